@@ -237,10 +237,9 @@ registers, and chip integration receives that arrival (minimum and maximum at
 each corner, given in ``doc/plan.rst``) as the clock arrival that the framer's
 receiving registers must match.
 
-Latency is at most 104 cycles from the rising core_clk edge at which a sample
-is captured in the core domain to the rising edge that presents its decision
-at ``frm_data_L``. The testbench measures it from the ADC edge that samples
-the symbol.
+Latency is at most 104 core cycles, counted from the ``adc_fclk_L`` edge that
+samples a symbol to the rising core_clk edge that presents its decision at
+``frm_data_L``, rounded up to whole cycles.
 
 Branch-metric table
 -------------------
