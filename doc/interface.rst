@@ -188,7 +188,8 @@ taken, in order, without gaps. A testbench must not change either reset within
 
 The ADC clock may stop at any time, after a falling edge, and start again. No
 sample is lost or repeated. A stopped clock only delays the decisions that
-depend on the samples that have not arrived.
+depend on samples that have not yet entered the FIFO. The word pair of the
+last ADC cycle before a stop enters it on the next rising edge.
 
 Blocks and decisions
 --------------------
