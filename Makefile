@@ -1,0 +1,108 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+.SUFFIXES:
+MAKEFLAGS += --no-builtin-rules
+
+BUILD := build
+THREADS ?= 4
+
+# KIT
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+
+# The first threshold gives the registers and clock buffers. SLVT is there for
+# the late paths and must stay at or below 35% of the cells of each level.
+SYNTH_VTS ?= LVT SLVT
+vt_tag = $(if $(filter SLVT,$(1)),SL,$(if $(filter LVT,$(1)),L,R))
+kit_libs = $(foreach vt,$(SYNTH_VTS), \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+SLOW_LIBS := $(strip $(call kit_libs,SS))
+KIT_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(SYNTH_VTS),$(LEF_DIR)/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
+WIRE_RC := $(PLATFORM_DIR)/setRC.tcl
+RAM_LIB := $(LIB_DIR)/fakeram7_128x64.lib
+RAM_LEF := $(LEF_DIR)/fakeram7_128x64.lef
+
+# Cells that synthesis must not use:
+# - x1p and xp sizes, which the platform bars for pin access;
+# - DFFHQx4 and DFFLQx4, which have no scan twin for the swap in layout;
+# - scan flip-flops and latches, which only layout adds (swap and lock-ups).
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF* DHL* DLL*
+
+# SOURCES
+COMMON_RTL := $(sort $(wildcard rtl/common/*.sv))
+LANE_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/lane/*.sv))
+TOP_ONLY_RTL := $(sort $(wildcard rtl/top/*.sv))
+TOP_RTL := $(COMMON_RTL) $(filter %_pkg.sv,$(TOP_ONLY_RTL)) $(filter-out %_pkg.sv,$(TOP_ONLY_RTL))
+
+LANE_FUNC_SDC := constraints/mlse_lane.func.sdc
+TOP_FUNC_SDC := constraints/mlse_top.func.sdc
+
+# RESULTS
+LANE_SYN := $(BUILD)/lane/synth
+TOP_SYN := $(BUILD)/top/synth
+LANE_NETLIST := $(LANE_SYN)/mlse_lane.v
+TOP_NETLIST := $(TOP_SYN)/mlse_top.v
+LANE_EQ := $(BUILD)/lane/eq
+
+# The top sees each lane as a black box with a timing view for each mode.
+# Until the placed lane has its own, views of the synthesized lane stand in:
+# ideal clocks, no wires, so top figures that rest on them are estimates.
+LANE_VIEW ?= $(LANE_SYN)/mlse_lane.func.lib
+LANE_SHIFT_VIEW ?= $(LANE_SYN)/mlse_lane.shift.lib
+
+# CONTENT STAMPS
+# A stage depends on a stamp that holds one hash of its input files and of
+# the settings given in $(2). The stamp is rewritten only when that hash
+# changes, so a stage is redone when an input changes content, not date.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); $(2); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+include $(sort $(wildcard tools/*.mk))
+
+# TARGETS
+.PHONY: all synth synth-lane synth-top eq-lane check-sdc check-sdc-lane check-sdc-top
+.PHONY: layout-lane layout-top views-lane
+
+all: synth eq-lane check-sdc
+
+synth: synth-lane synth-top
+
+synth-lane: $(LANE_NETLIST)
+
+synth-top: $(TOP_NETLIST)
+
+eq-lane: $(LANE_EQ)/equivalent
+
+check-sdc: check-sdc-lane check-sdc-top
+
+check-sdc-lane: $(LANE_SYN)/check/func/passed $(LANE_SYN)/check/shift/passed
+
+check-sdc-top: $(TOP_SYN)/check/func/passed $(TOP_SYN)/check/shift/passed
+
+# LAYOUT
+# The layout include in tools/ names the final file of each stage.
+layout-lane: $(or $(LANE_LAYOUT),no-layout-rules)
+
+layout-top: $(or $(TOP_LAYOUT),no-layout-rules)
+
+views-lane: $(or $(LANE_VIEWS),no-layout-rules)
+
+.PHONY: no-layout-rules
+no-layout-rules:
+	@echo "no layout rules are included for this stage (tools/pnr.mk)"
+	@exit 1
