@@ -1,0 +1,88 @@
+GATESYN ?= gatesyn
+EQCHECK ?= eqcheck
+LAYPNR ?= laypnr
+
+LAYPNR_RUN = $(LAYPNR) -no_init -no_splash -exit -threads $(THREADS)
+
+synth_args = libs "$(SLOW_LIBS) $(2)" lefs "$(KIT_LEFS) $(3)" rc $(WIRE_RC) \
+  dont_use '$(DONT_USE_CELLS)' threads $(THREADS) out $(1)
+
+# LANE SYNTHESIS
+$(LANE_SYN)/inputs.sha256: FORCE
+	$(call content_stamp,$(LANE_RTL) $(LANE_FUNC_SDC) tools/synth.tcl $(SLOW_LIBS) $(KIT_LEFS) $(WIRE_RC),$(GATESYN) --version; echo '$(DONT_USE_CELLS)')
+
+$(LANE_NETLIST): $(LANE_SYN)/inputs.sha256
+	$(GATESYN) tools/synth.tcl top mlse_lane files "$(LANE_RTL)" sdc $(LANE_FUNC_SDC) \
+	  $(call synth_args,$(LANE_SYN)) > $(LANE_SYN)/synth.log 2>&1 \
+	  || { tail -20 $(LANE_SYN)/synth.log; exit 1; }
+	grep -h 'FLOW-040' $(LANE_SYN)/synth.log
+	cat $(LANE_SYN)/summary.txt $(LANE_SYN)/slack.txt
+
+# LANE VIEWS FOR THE TOP
+$(LANE_SYN)/view.%.sha256: FORCE $(LANE_NETLIST)
+	$(call content_stamp,$(LANE_NETLIST) constraints/mlse_lane.$*.sdc syn/lane_view.tcl $(SLOW_LIBS),$(LAYPNR) --version)
+
+$(LANE_SYN)/mlse_lane.%.lib: $(LANE_SYN)/view.%.sha256
+	VIEW_LIBS="$(SLOW_LIBS)" VIEW_NETLIST=$(LANE_NETLIST) VIEW_SDC=constraints/mlse_lane.$*.sdc VIEW_OUT=$@ \
+	  $(LAYPNR_RUN) syn/lane_view.tcl > $(LANE_SYN)/view.$*.log 2>&1 \
+	  || { tail -20 $(LANE_SYN)/view.$*.log; exit 1; }
+
+# TOP SYNTHESIS
+$(TOP_SYN)/inputs.sha256: FORCE $(LANE_VIEW)
+	$(call content_stamp,$(TOP_RTL) $(TOP_FUNC_SDC) tools/synth.tcl $(SLOW_LIBS) $(LANE_VIEW) $(RAM_LIB) $(KIT_LEFS) $(RAM_LEF) $(WIRE_RC),$(GATESYN) --version; echo '$(DONT_USE_CELLS)')
+
+$(TOP_NETLIST): $(TOP_SYN)/inputs.sha256
+	$(GATESYN) tools/synth.tcl top mlse_top files "$(TOP_RTL)" sdc $(TOP_FUNC_SDC) \
+	  $(call synth_args,$(TOP_SYN),$(LANE_VIEW) $(RAM_LIB),$(RAM_LEF)) > $(TOP_SYN)/synth.log 2>&1 \
+	  || { tail -20 $(TOP_SYN)/synth.log; exit 1; }
+	grep -h 'FLOW-040' $(TOP_SYN)/synth.log
+	cat $(TOP_SYN)/summary.txt $(TOP_SYN)/slack.txt
+
+# CONSTRAINT CHECKS
+# Each mode's constraints on the synthesized netlist: every name matches,
+# check_setup is clean, and an input without a delay is bounded or unused.
+# Scan outputs are left out until the chains are stitched.
+define sdc_check
+$(1)/check/$(5)/inputs.sha256: FORCE $(2) $(3)
+	$$(call content_stamp,$(2) $(3) constraints/$(4).$(5).sdc syn/check_sdc.tcl,$$(LAYPNR) --version)
+
+$(1)/check/$(5)/passed: $(1)/check/$(5)/inputs.sha256
+	rm -f $$@
+	CHECK_LIBS="$(3)" CHECK_NETLIST=$(2) CHECK_TOP=$(4) CHECK_SDC=constraints/$(4).$(5).sdc \
+	  CHECK_OUT=$$(@D) CHECK_UNSTITCHED='scan_out*' \
+	  $$(LAYPNR_RUN) syn/check_sdc.tcl > $$(@D)/check.log 2>&1 \
+	  || { grep -A10 '^check_sdc' $$(@D)/check.log || tail -20 $$(@D)/check.log; exit 1; }
+	grep '^check_sdc' $$(@D)/check.log
+	touch $$@
+endef
+$(eval $(call sdc_check,$(LANE_SYN),$(LANE_NETLIST),$(SLOW_LIBS),mlse_lane,func))
+$(eval $(call sdc_check,$(LANE_SYN),$(LANE_NETLIST),$(SLOW_LIBS),mlse_lane,shift))
+$(eval $(call sdc_check,$(TOP_SYN),$(TOP_NETLIST),$(SLOW_LIBS) $(LANE_VIEW) $(RAM_LIB),mlse_top,func))
+$(eval $(call sdc_check,$(TOP_SYN),$(TOP_NETLIST),$(SLOW_LIBS) $(LANE_SHIFT_VIEW) $(RAM_LIB),mlse_top,shift))
+
+# LANE EQUIVALENCE
+# eqcheck refuses paths through a link and inputs in its own folder, so it runs
+# in the real folder behind build/ with its inputs one level below.
+LANE_EQ_NETLIST ?= $(LANE_NETLIST)
+LANE_EQ_HINTS ?= $(LANE_SYN)/stages
+comma := ,
+space := $(subst x,,x x)
+quoted_list = $(subst $(space),$(comma)$(space),$(foreach item,$(1),'$(item)'))
+
+$(LANE_EQ)/inputs.sha256: FORCE $(LANE_EQ_NETLIST)
+	$(call content_stamp,$(LANE_RTL) $(LANE_EQ_NETLIST) tools/eq/mlse_lane.yaml $(SLOW_LIBS),$(EQCHECK) --version; $(GATESYN) --version)
+
+$(LANE_EQ)/equivalent: $(LANE_EQ)/inputs.sha256
+	rm -rf $@ $(LANE_EQ)/in
+	mkdir -p $(LANE_EQ)/in
+	$(GATESYN) ref --top mlse_lane $(addprefix --lib ,$(SLOW_LIBS)) -o $(LANE_EQ)/in/ref.v \
+	  --findings $(LANE_EQ)/in/ref.findings $(LANE_RTL) > $(LANE_EQ)/ref.log 2>&1 \
+	  || { tail -20 $(LANE_EQ)/ref.log; exit 1; }
+	cp $(LANE_EQ_NETLIST) $(LANE_EQ)/in/netlist.v
+	cp -r $(LANE_EQ_HINTS) $(LANE_EQ)/in/stages
+	sed -e "s|@LIBERTY@|$(call quoted_list,$(SLOW_LIBS))|" -e "s|@THREADS@|$(THREADS)|" \
+	  tools/eq/mlse_lane.yaml > $(LANE_EQ)/job.yaml
+	cd "$$(readlink -f $(LANE_EQ))" && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1 \
+	  || { grep -h 'Verdict\|diagnosis' eqcheck.out | tail -8; exit 1; }
+	grep -h 'Verdict' $(LANE_EQ)/eqcheck.out | tail -1
+	touch $@
