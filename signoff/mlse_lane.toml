@@ -1,0 +1,53 @@
+include = "signoff/mlse_lane.limits.toml"
+design = "designs/mlse_lane.json"
+
+[files]
+synth = "build/lane/synth/mlse_lane.v"
+def = "build/lane/final/mlse_lane.def"
+gds = "build/lane/final/mlse_lane.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mlse_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mlse_lane.shift.sdc"]
+
+[[timing.port]]
+name = ["tbl_wr_*", "tbl_swap", "ctl_*"]
+modes = ["func"]
+input_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = ["frm_*", "tap_*", "tbl_ready", "sts_*"]
+modes = ["func"]
+output_ns = [0.0, 0.520]
+
+[[timing.port]]
+name = ["scan_in[0]", "scan_out[0]"]
+modes = ["func"]
+input_ns = [0.0, 1.241]
+output_ns = [0.0, 1.241]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.376]
+output_ns = [0.0, 0.376]
+
+[[timing.port]]
+name = ["adc_data*"]
+modes = ["shift"]
+input_ns = [4.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10

@@ -1,0 +1,50 @@
+include = ["signoff/mlse_top.limits.toml", "signoff/mlse_top.bumps.toml"]
+design = "designs/mlse_top.json"
+
+[files]
+synth = "build/top/synth/mlse_top.v"
+def = "build/top/final/mlse_top.def"
+gds = "build/top/final/mlse_top.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mlse_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mlse_top.shift.sdc"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "mlse_lane"
+
+[[timing.port]]
+name = ["scan_in[0]", "scan_out[0]", "scan_in[8]", "scan_out[8]", "scan_in[16]", "scan_out[16]", "scan_in[24]", "scan_out[24]", "scan_in[32]", "scan_out[32]", "scan_in[40]", "scan_out[40]", "scan_in[48]", "scan_out[48]", "scan_in[56]", "scan_out[56]"]
+modes = ["func"]
+input_ns = [0.0, 0.931]
+output_ns = [0.0, 0.931]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.282]
+output_ns = [0.0, 0.282]
+
+[[timing.port]]
+name = ["adc_data_*"]
+modes = ["shift"]
+input_ns = [3.0, 3.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
