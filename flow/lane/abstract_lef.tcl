@@ -1,0 +1,85 @@
+source [file join [file dirname [info script]] platform.tcl]
+set results $::env(RESULTS_DIR)
+set abstract_dir $::env(ABSTRACT_DIR)
+file mkdir $abstract_dir
+
+read_db $results/$::env(ABSTRACT_SOURCE).odb
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set m6 [$tech findLayer M6]
+
+# RESERVED BANDS
+# The bands are taken out and the abstract blocks every M6 track that the lane itself
+# may route on, wire for wire. The top can then use the band tracks and reach the
+# supply pins on the straps.
+set bands {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box getTechLayer] eq $m6} {
+    lappend bands [list [$box yMin] [$box yMax]]
+    odb::dbObstruction_destroy $obstruction
+  }
+}
+if {[llength $bands] == 0} {
+  error "abstract_lef: the database has no reserved M6 bands"
+}
+set keep_out $bands
+set spacing [$m6 getSpacing]
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box getTechLayer] eq $m6} {
+        lappend keep_out [list [expr {[$box yMin] - $spacing}] [expr {[$box yMax] + $spacing}]]
+      }
+    }
+  }
+}
+set half_width [expr {[$m6 getWidth] / 2}]
+set lane_tracks {}
+foreach y [[$block findTrackGrid $m6] getGridY] {
+  set low [expr {$y - $half_width}]
+  set high [expr {$y + $half_width}]
+  set free 1
+  foreach span $keep_out {
+    if {$high > [lindex $span 0] && $low < [lindex $span 1]} { set free 0 }
+  }
+  if {$free} { lappend lane_tracks [list $low $high] }
+}
+set runs {}
+foreach track [lsort -index 0 -integer $lane_tracks] {
+  if {[llength $runs] > 0 && [lindex $track 0] - [lindex $runs end 1] <= $spacing} {
+    lset runs end 1 [lindex $track 1]
+  } else {
+    lappend runs $track
+  }
+}
+foreach run $runs {
+  odb::dbObstruction_create $block $m6 [$die xMin] [lindex $run 0] [$die xMax] [lindex $run 1]
+}
+
+# LOWER LAYERS
+# M5 stays open along the north and south edges, where the pins are reached.
+set pin_clearance [expr {round(($PIN_LENGTH + 0.1) * $dbu)}]
+foreach name {M1 M2 M3 M4} {
+  odb::dbObstruction_create $block [$tech findLayer $name] [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+}
+odb::dbObstruction_create $block [$tech findLayer M5] [$die xMin] [expr {[$die yMin] + $pin_clearance}] \
+  [$die xMax] [expr {[$die yMax] - $pin_clearance}]
+
+# CELLS AND GRID
+# The abstract is written from pins and obstructions alone. Cells and straps are taken
+# out of this session, so that no implant or strap shape lands among the obstructions
+# and the straps stay reachable as supply pins.
+foreach inst [$block getInsts] {
+  odb::dbInst_destroy $inst
+}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+}
+
+write_abstract_lef -bloat_factor 0 $abstract_dir/mlse_lane.lef
+puts "abstract_lef: [llength $runs] M6 obstructions between [llength $bands] open bands"
