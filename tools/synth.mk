@@ -5,15 +5,15 @@ LAYPNR ?= laypnr
 LAYPNR_RUN = $(LAYPNR) -no_init -no_splash -exit -threads $(THREADS)
 
 synth_args = libs "$(SLOW_LIBS) $(2)" lefs "$(KIT_LEFS) $(3)" rc $(WIRE_RC) \
-  dont_use '$(DONT_USE_CELLS)' threads $(THREADS) out $(1)
+  dont_use '$(DONT_USE_CELLS)' clock_roots '$(4)' threads $(THREADS) out $(1)
 
 # LANE SYNTHESIS
 $(LANE_SYN)/inputs.sha256: FORCE
-	$(call content_stamp,$(LANE_RTL) $(LANE_FUNC_SDC) tools/synth.tcl $(SLOW_LIBS) $(KIT_LEFS) $(WIRE_RC),$(GATESYN) --version; echo '$(DONT_USE_CELLS)')
+	$(call content_stamp,$(LANE_RTL) $(LANE_FUNC_SDC) tools/synth.tcl $(SLOW_LIBS) $(KIT_LEFS) $(WIRE_RC),$(GATESYN) --version; echo '$(DONT_USE_CELLS)' '$(LANE_CLOCK_ROOTS)')
 
 $(LANE_NETLIST): $(LANE_SYN)/inputs.sha256
 	$(GATESYN) tools/synth.tcl top mlse_lane files "$(LANE_RTL)" sdc $(LANE_FUNC_SDC) \
-	  $(call synth_args,$(LANE_SYN)) > $(LANE_SYN)/synth.log 2>&1 \
+	  $(call synth_args,$(LANE_SYN),,,$(LANE_CLOCK_ROOTS)) > $(LANE_SYN)/synth.log 2>&1 \
 	  || { tail -20 $(LANE_SYN)/synth.log; exit 1; }
 	grep -h 'FLOW-040' $(LANE_SYN)/synth.log
 	cat $(LANE_SYN)/summary.txt $(LANE_SYN)/slack.txt
@@ -29,11 +29,11 @@ $(LANE_SYN)/mlse_lane.%.lib: $(LANE_SYN)/view.%.sha256
 
 # TOP SYNTHESIS
 $(TOP_SYN)/inputs.sha256: FORCE $(LANE_VIEW)
-	$(call content_stamp,$(TOP_RTL) $(TOP_FUNC_SDC) tools/synth.tcl $(SLOW_LIBS) $(LANE_VIEW) $(RAM_LIB) $(KIT_LEFS) $(RAM_LEF) $(WIRE_RC),$(GATESYN) --version; echo '$(DONT_USE_CELLS)')
+	$(call content_stamp,$(TOP_RTL) $(TOP_FUNC_SDC) tools/synth.tcl $(SLOW_LIBS) $(LANE_VIEW) $(RAM_LIB) $(KIT_LEFS) $(RAM_LEF) $(WIRE_RC),$(GATESYN) --version; echo '$(DONT_USE_CELLS)' '$(TOP_CLOCK_ROOTS)')
 
 $(TOP_NETLIST): $(TOP_SYN)/inputs.sha256
 	$(GATESYN) tools/synth.tcl top mlse_top files "$(TOP_RTL)" sdc $(TOP_FUNC_SDC) \
-	  $(call synth_args,$(TOP_SYN),$(LANE_VIEW) $(RAM_LIB),$(RAM_LEF)) > $(TOP_SYN)/synth.log 2>&1 \
+	  $(call synth_args,$(TOP_SYN),$(LANE_VIEW) $(RAM_LIB),$(RAM_LEF),$(TOP_CLOCK_ROOTS)) > $(TOP_SYN)/synth.log 2>&1 \
 	  || { tail -20 $(TOP_SYN)/synth.log; exit 1; }
 	grep -h 'FLOW-040' $(TOP_SYN)/synth.log
 	cat $(TOP_SYN)/summary.txt $(TOP_SYN)/slack.txt
@@ -63,26 +63,32 @@ $(eval $(call sdc_check,$(TOP_SYN),$(TOP_NETLIST),$(SLOW_LIBS) $(LANE_SHIFT_VIEW
 # LANE EQUIVALENCE
 # eqcheck refuses paths through a link and inputs in its own folder, so it runs
 # in the real folder behind build/ with its inputs one level below.
-LANE_EQ_NETLIST ?= $(LANE_NETLIST)
+# Layout swaps in scan flip-flops of every threshold that it loads and stitches
+# the chains, so the job reads all three thresholds, holds scan_en at 0 and
+# compares the scan outputs on neither side.
+EQ_LIBS := $(strip $(call kit_libs,SS,LVT RVT SLVT))
 LANE_EQ_HINTS ?= $(LANE_SYN)/stages
+LANE_EQ_CUT := scan_out
 comma := ,
 space := $(subst x,,x x)
 quoted_list = $(subst $(space),$(comma)$(space),$(foreach item,$(1),'$(item)'))
 
 $(LANE_EQ)/inputs.sha256: FORCE $(LANE_EQ_NETLIST)
-	$(call content_stamp,$(LANE_RTL) $(LANE_EQ_NETLIST) tools/eq/mlse_lane.yaml $(SLOW_LIBS),$(EQCHECK) --version; $(GATESYN) --version)
+	$(call content_stamp,$(LANE_RTL) $(LANE_EQ_NETLIST) tools/eq/mlse_lane.yaml syn/cut_ports.py $(SLOW_LIBS) $(EQ_LIBS),$(EQCHECK) --version; $(GATESYN) --version; echo '$(LANE_EQ_CUT)')
 
 $(LANE_EQ)/equivalent: $(LANE_EQ)/inputs.sha256
 	rm -rf $@ $(LANE_EQ)/in
 	mkdir -p $(LANE_EQ)/in
-	$(GATESYN) ref --top mlse_lane $(addprefix --lib ,$(SLOW_LIBS)) -o $(LANE_EQ)/in/ref.v \
-	  --findings $(LANE_EQ)/in/ref.findings $(LANE_RTL) > $(LANE_EQ)/ref.log 2>&1 \
+	$(GATESYN) ref --top mlse_lane $(addprefix --lib ,$(SLOW_LIBS)) $(addprefix --remove-port ,$(LANE_EQ_CUT)) \
+	  -o $(LANE_EQ)/in/ref.v --findings $(LANE_EQ)/in/ref.findings $(LANE_RTL) > $(LANE_EQ)/ref.log 2>&1 \
 	  || { tail -20 $(LANE_EQ)/ref.log; exit 1; }
-	cp $(LANE_EQ_NETLIST) $(LANE_EQ)/in/netlist.v
+	python3 syn/cut_ports.py --top mlse_lane $(addprefix --port ,$(LANE_EQ_CUT)) $(LANE_EQ_NETLIST) $(LANE_EQ)/in/netlist.v
 	cp -r $(LANE_EQ_HINTS) $(LANE_EQ)/in/stages
-	sed -e "s|@LIBERTY@|$(call quoted_list,$(SLOW_LIBS))|" -e "s|@THREADS@|$(THREADS)|" \
+	sed -e "s|@LIBERTY@|$(call quoted_list,$(EQ_LIBS))|" -e "s|@THREADS@|$(THREADS)|" \
 	  tools/eq/mlse_lane.yaml > $(LANE_EQ)/job.yaml
-	cd "$$(readlink -f $(LANE_EQ))" && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1 \
-	  || { grep -h 'Verdict\|diagnosis' eqcheck.out | tail -8; exit 1; }
-	grep -h 'Verdict' $(LANE_EQ)/eqcheck.out | tail -1
+	cd "$$(readlink -f $(LANE_EQ))" && start=$$(date +%s) \
+	  && { $(EQCHECK) --config job.yaml > eqcheck.out 2>&1 || status=$$?; } \
+	  && echo "eqcheck exit $${status:-0} after $$(( $$(date +%s) - start )) s" | tee eqcheck.time \
+	  && grep -h 'Verdict' eqcheck.out | tail -1 \
+	  && { [ "$${status:-0}" = 0 ] || { grep -h 'diagnosis' eqcheck.out | tail -8; exit 1; }; }
 	touch $@

@@ -1,6 +1,6 @@
 # ARGUMENTS
 # Called from tools/synth.mk as: gatesyn tools/synth.tcl key value ...
-set arg [dict create threads 4 params {} blackboxes {} lefs {} rc {} dont_use {}]
+set arg [dict create threads 4 params {} blackboxes {} lefs {} rc {} dont_use {} clock_roots {}]
 foreach {key value} $argv {
     dict set arg $key $value
 }
@@ -44,12 +44,50 @@ set_keep_registers
 set_design_rules -same_polarity
 set_reset_gates -where_needed
 
+# CLOCK ROOTS
+# Each clock multiplexer is kept as written. Flattened into the logic around it,
+# it gets an inverted copy of its output for the falling-edge registers behind
+# it, which then become rising-edge cells on one shared inverter, off the
+# balanced tree and without the falling-edge scan twin that layout swaps in.
+foreach root [dict get $arg clock_roots] {
+    set cells [get_cells -quiet $root]
+    if {![llength $cells]} {
+        error "synth.tcl: no instance matches the clock root '$root'"
+    }
+    set_dont_touch $cells
+}
+
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff [dict get $arg sdc]
 
 # SYNTHESIS
 file delete -force $out/stages
 synthesize -stages $out/stages
+
+# REGISTER EDGES
+# all_registers sorts registers by the edge of their cell, so it cannot see a
+# rising-edge cell behind an inverter. The edge is read instead from the tag
+# that each register name keeps from the RTL ($_DFF_N_ and the like).
+set channel [open $out/falling_edge.txt w]
+set falling 0
+set misfits 0
+foreach cell [get_cells *] {
+    set name [get_name $cell]
+    if {![regexp {\$_[A-Z]*DFF[A-Z]*_([NP])} $name -> edge]} {
+        continue
+    }
+    set master [get_property $cell ref_name]
+    set falling_cell [regexp {^S?DFFL} $master]
+    if {$edge eq "N"} {
+        incr falling
+        puts $channel "$master $name"
+    }
+    if {($edge eq "N") != $falling_cell} {
+        puts $channel "$master $name wrong edge"
+        incr misfits
+    }
+}
+close $channel
 
 # NETLIST
 write_netlist $out/$top.v
@@ -138,9 +176,14 @@ puts $channel [format "cells_logic         %d" [expr {$standard - $buffers - $ti
 puts $channel [format "cells_buffer        %d" $buffers]
 puts $channel [format "cells_tie           %d" $ties]
 puts $channel [format "cells_register      %d" $registers]
+puts $channel [format "cells_register_fall %d" $falling]
 puts $channel [format "cells_macro         %d" $macros]
 puts $channel [format "cells_slvt          %d" $slvt]
 puts $channel [format "slvt_share_pct      %.1f" [expr {$standard ? 100.0 * $slvt / $standard : 0.0}]]
 puts $channel [format "area_cells_um2      %.1f" $area]
 puts $channel [format "area_macros_um2     %.1f" $macro_area]
 close $channel
+
+if {$misfits} {
+    error "synth.tcl: $misfits registers are mapped to a cell of the other clock edge, see $out/falling_edge.txt"
+}
