@@ -14,17 +14,16 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR := $(PLATFORM_DIR)/lef
 
-# The first threshold gives the registers and clock buffers. SLVT is there for
-# the late paths and must stay at or below 35% of the cells of each level.
-SYNTH_VTS ?= LVT SLVT
+# Synthesis maps to the thresholds that layout uses, so SLVT is left out.
+SYNTH_VTS ?= LVT RVT
 vt_tag = $(if $(filter SLVT,$(1)),SL,$(if $(filter LVT,$(1)),L,R))
-kit_libs = $(foreach vt,$(SYNTH_VTS), \
+kit_libs = $(foreach vt,$(2), \
   $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
-SLOW_LIBS := $(strip $(call kit_libs,SS))
+SLOW_LIBS := $(strip $(call kit_libs,SS,$(SYNTH_VTS)))
 KIT_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef \
   $(foreach vt,$(SYNTH_VTS),$(LEF_DIR)/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
 WIRE_RC := $(PLATFORM_DIR)/setRC.tcl
@@ -36,6 +35,11 @@ RAM_LEF := $(LEF_DIR)/fakeram7_128x64.lef
 # - DFFHQx4 and DFFLQx4, which have no scan twin for the swap in layout;
 # - scan flip-flops and latches, which only layout adds (swap and lock-ups).
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF* DHL* DLL*
+
+# Clock multiplexers that synthesis keeps as written, so that the registers
+# behind them keep cells of their own clock edge.
+LANE_CLOCK_ROOTS := u_adc_clock_mux u_core_clock_mux
+TOP_CLOCK_ROOTS := u_clocking.u_core_mux
 
 # SOURCES
 COMMON_RTL := $(sort $(wildcard rtl/common/*.sv))
@@ -51,7 +55,11 @@ LANE_SYN := $(BUILD)/lane/synth
 TOP_SYN := $(BUILD)/top/synth
 LANE_NETLIST := $(LANE_SYN)/mlse_lane.v
 TOP_NETLIST := $(TOP_SYN)/mlse_top.v
-LANE_EQ := $(BUILD)/lane/eq
+
+# The lane's equivalence check runs on the synthesized netlist unless another
+# one is named, such as build/lane/pnr/3_global_place.v, each in its own folder.
+LANE_EQ_NETLIST ?= $(LANE_NETLIST)
+LANE_EQ := $(BUILD)/lane/eq/$(basename $(notdir $(LANE_EQ_NETLIST)))
 
 # The top sees each lane as a black box with a timing view for each mode.
 # Until the placed lane has its own, views of the synthesized lane stand in:
@@ -106,3 +114,5 @@ views-lane: $(or $(LANE_VIEWS),no-layout-rules)
 no-layout-rules:
 	@echo "no layout rules are included for this stage (tools/pnr.mk)"
 	@exit 1
+
+include ci.mk

@@ -1,0 +1,33 @@
+# CONTINUOUS INTEGRATION
+# The bench and the early sign-off runs call the sign-off command with folders of
+# their own, so that the runs can go side by side (make -j).
+SIGNOFF ?= signoff
+CI_OUT := $(BUILD)/ci
+CI_CORES ?= 2
+
+.PHONY: ci ci-model ci-bench-lane ci-bench-top ci-early-lane ci-early-top ci-eq-lane
+
+ci: ci-model ci-bench-top ci-bench-lane ci-early-top ci-early-lane ci-eq-lane ci-lane
+	@echo "ci: every step passed"
+
+# MODEL
+ci-model:
+	python3 model/gen_cases.py --check
+	python3 -m pytest -q tests
+
+# BENCH
+ci-bench-%:
+	$(SIGNOFF) run signoff/mlse_$*.toml --only lock,design,bench --out $(CI_OUT)/bench-$* -j $(CI_CORES)
+
+# EARLY SIGN-OFF
+# The lane is judged on its globally placed layout, the top on its synthesized
+# netlist, since CI does not place the top.
+ci-early-lane: $(LANE_PNR)/3_global_place.odb
+	$(SIGNOFF) run signoff/mlse_lane.toml --early $(LANE_PNR)/3_global_place.def --out $(CI_OUT)/early-lane -j $(CI_CORES)
+
+ci-early-top: $(TOP_NETLIST)
+	$(SIGNOFF) run signoff/mlse_top.toml --early $(TOP_NETLIST) --out $(CI_OUT)/early-top -j $(CI_CORES)
+
+# LANE LAYOUT
+ci-eq-lane: $(LANE_PNR)/3_global_place.odb
+	$(MAKE) eq-lane LANE_EQ_NETLIST=$(LANE_PNR)/3_global_place.v
