@@ -118,3 +118,140 @@ proc check_top_endpoints {} {
     error "check_top_endpoints: [llength $failing] unconstrained endpoints, such as [join [lrange $failing 0 4] {, }]"
   }
 }
+
+# MODES
+# func takes the scenes of the platform's corners. shift gets a scene of its own
+# at each corner, on the same libraries. Reading a mode again, as after the clock
+# tree, replaces its constraints. A name in the constraints that matches nothing
+# is an error.
+proc read_modes {} {
+  set queries {get_ports get_pins get_cells get_nets get_clocks}
+  foreach query $queries {
+    rename $query strict_$query
+    proc $query {args} [string map [list QUERY $query] {
+      set result [strict_QUERY {*}$args]
+      if {[llength $result] == 0 && [lsearch -exact $args -quiet] < 0} {
+        error "QUERY $args matches nothing"
+      }
+      return $result
+    }]
+  }
+  # The shift scenes exist only once the shift mode does. The port budgets of
+  # the constraints look up the clock arrival in every scene, so the modes are
+  # read a second time when the scenes are new.
+  set failed [catch {
+    set passes 1
+    for {set pass 0} {$pass < $passes} {incr pass} {
+      read_sdc -mode func $::env(SDC_FILE)
+      read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+      set scenes [lmap scene [sta::scenes] {$scene name}]
+      foreach corner $::corners {
+        if {"shift_$corner" ni $scenes} {
+          define_scene shift_$corner -mode shift -liberty [dict get $::corner_libraries $corner]
+          set passes 2
+        }
+      }
+    }
+  } message]
+  foreach query $queries {
+    rename $query {}
+    rename strict_$query $query
+  }
+  if {$failed} {
+    error "constraints: $message"
+  }
+  set_mode func
+}
+
+# ROUTING VIOLATIONS
+# The count of the router's violation report. A missing report is an error.
+proc drc_count {file} {
+  if {![file exists $file]} {
+    error "drc_count: no report $file"
+  }
+  set handle [open $file]
+  set count [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+  return $count
+}
+
+# SCAN CHAINS
+# Each chain of the list runs from its scan_in port through the flops in the
+# listed order to its scan_out port, with only buffers and pairs of inverters
+# between them, and every scan flop of the design is listed once.
+proc scan_source {net} {
+  set inverted 0
+  while 1 {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list [$bterm getName] $inverted]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} { return [list "" $inverted] }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV)x} $master -> kind]} {
+      return [list "[$inst getName]/[[$driver getMTerm] getName]" $inverted]
+    }
+    if {$kind eq "INV"} { set inverted [expr {!$inverted}] }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+proc check_scan_chains {list_path} {
+  set block [ord::get_db_block]
+  set handle [open $list_path]
+  set lines [split [read $handle] \n]
+  close $handle
+  set listed [dict create]
+  set faults {}
+  set previous ""
+  set chain ""
+  set lasts [dict create]
+  foreach line $lines {
+    if {$line eq "" || [string index $line 0] eq "#"} { continue }
+    if {[llength [split $line \t]] != 4} {
+      error "check_scan_chains: unread line: $line"
+    }
+    lassign [split $line \t] line_chain position name
+    set inst [$block findInst [string map {\[ \\\[ \] \\\]} $name]]
+    if {$inst eq "NULL"} {
+      lappend faults "$name is not in the design"
+      continue
+    }
+    dict set listed [$inst getName] 1
+    if {$line_chain ne $chain} {
+      set chain $line_chain
+      set expected "scan_in\[$chain\]"
+    } else {
+      set expected "[$previous getName]/QN"
+    }
+    lassign [scan_source [[$inst findITerm SI] getNet]] found inverted
+    if {$found ne $expected || $inverted} {
+      lappend faults "chain $chain position $position takes SI from $found, not $expected"
+    }
+    set previous $inst
+    dict set lasts $chain $inst
+  }
+  dict for {chain inst} $lasts {
+    lassign [scan_source [[$block findBTerm "scan_out\[$chain\]"] getNet]] found inverted
+    if {$found ne "[$inst getName]/QN" || $inverted} {
+      lappend faults "scan_out\[$chain\] comes from $found, not [$inst getName]/QN"
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]] && ![dict exists $listed [$inst getName]]} {
+      lappend faults "[$inst getName] is not listed"
+    }
+  }
+  if {[dict size $lasts] == 0} {
+    error "check_scan_chains: no chains in $list_path"
+  }
+  if {[llength $faults] > 0} {
+    error "check_scan_chains: [llength $faults] faults, such as [join [lrange $faults 0 2] {; }]"
+  }
+  puts "check_scan_chains: [dict size $lasts] chains, [dict size $listed] flops, as listed"
+}

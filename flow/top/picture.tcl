@@ -11,10 +11,18 @@ read_lef $::env(LANE_LEF)
 read_def $::env(PICTURE_DEF)
 
 # VIEW
-# Of the metal only the M7 straps are drawn, which drop onto the lanes, so the
-# lane outlines, the SRAMs and the placed cells stay visible.
-set view {-display_option {Layers/* false} -display_option {Layers/M7 true}
-  -display_option {Instances/Physical/* false} -display_option {{Shape Types/Pins} false}}
+# Of the metal only the named layers are drawn: by default the M7 straps, which
+# drop onto the lanes, so that the lane outlines, the SRAMs and the placed cells
+# stay visible. M8 and M9 would cover the whole die.
+set layers [expr {[info exists ::env(PICTURE_LAYERS)] ? $::env(PICTURE_LAYERS) : "M7"}]
+set view {-display_option {Layers/* false} -display_option {Instances/Physical/* false}
+  -display_option {{Shape Types/Pins} false}}
+foreach layer $layers {
+  lappend view -display_option [list Layers/$layer true]
+}
+if {[info exists ::env(PICTURE_SIGNALS_ONLY)]} {
+  lappend view -display_option {Nets/Power false} -display_option {Nets/Ground false}
+}
 save_image -width $::env(PICTURE_WIDTH) {*}$view $::env(PICTURE_PNG)
 
 # STRIP DETAIL

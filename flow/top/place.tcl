@@ -4,15 +4,37 @@ source [file join $flow_dir .. lane checks.tcl]
 source $flow_dir/checks.tcl
 set results $::env(RESULTS_DIR)
 set reports $results/reports
+file mkdir $reports
 
 read_db $results/2_floorplan.odb
-read_constraints $::env(SDC_FILE)
+source $flow_dir/scan_swap.tcl
+read_modes
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
+if {[info exists ::env(PRE_PLACE_TCL)]} {
+  source $::env(PRE_PLACE_TCL)
+}
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $PLACE_DENSITY
 
+# SCAN CHAINS
+source $flow_dir/scan_stitch.tcl
+
+# SCAN ENABLE TREE
+# Both modes hold scan_en by case analysis, and the repair leaves a held net
+# unbuffered. The case is lifted for this one repair, so that the net gets its
+# buffer tree, and the constraints are read again after it.
+estimate_parasitics -placement
+foreach mode {func shift} {
+  set_mode $mode
+  unset_case_analysis [get_ports $SCAN_ENABLE_PORT]
+}
+set_mode func
+repair_design
+read_modes
+
 # DESIGN RULES
+detailed_placement
 estimate_parasitics -placement
 repair_design
 detailed_placement
@@ -35,7 +57,15 @@ source $flow_dir/report_timing.tcl
 estimate_parasitics -placement
 set report [open $reports/3_place.rpt w]
 puts $report [area_summary]
-puts $report [timing_summary {core_clk cfg_clk}]
+puts $report [timing_summary $report_groups]
+set enable_nets [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    dict incr enable_nets [[[$inst findITerm SE] getNet] getName]
+  }
+}
+puts $report "scan_enable_leaf_nets [dict size $enable_nets]"
+puts $report "scan_enable_largest_fanout [tcl::mathfunc::max {*}[dict values $enable_nets]]"
 close $report
 puts [read [open $reports/3_place.rpt]]
 report_checks -path_group core_clk -format full_clock_expanded > $reports/3_place_core_clk.rpt

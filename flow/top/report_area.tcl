@@ -1,5 +1,6 @@
 # The top's utilization counts its cells, taps and SRAMs over its own area,
-# which is the die less the lane footprints.
+# which is the die less the lane footprints. Filler and decap cells are counted
+# apart and left out.
 proc area_summary {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -11,6 +12,7 @@ proc area_summary {} {
   set cell_area 0.0
   set cells 0
   set taps 0
+  set fillers 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {double([$master getWidth]) * [$master getHeight] / $um2}]
@@ -18,6 +20,8 @@ proc area_summary {} {
       set lane_area [expr {$lane_area + $area}]
     } elseif {[$master getName] eq $::SRAM_MASTER} {
       set sram_area [expr {$sram_area + $area}]
+    } elseif {[$master getName] in $::FILL_CELLS} {
+      incr fillers
     } else {
       set cell_area [expr {$cell_area + $area}]
       if {[$master getType] eq "CORE_WELLTAP"} {
@@ -34,6 +38,7 @@ proc area_summary {} {
   lappend lines [format "top_area_um2 %.1f" $top_area]
   lappend lines [format "top_cells %d" $cells]
   lappend lines [format "top_tap_cells %d" $taps]
+  lappend lines [format "top_fill_cells %d" $fillers]
   lappend lines [format "top_cell_area_um2 %.1f" $cell_area]
   lappend lines [format "sram_area_um2 %.1f" $sram_area]
   lappend lines [format "top_utilization_pct %.2f" [expr {100.0 * ($cell_area + $sram_area) / $top_area}]]
