@@ -417,7 +417,7 @@ in SLVERR changes nothing, and its read data is 0.
    * - 0x0020 + 4L
      - ``LANE_STATUS_L``
      - RO, W1C, core
-     - 0x0
+     - live
      - bit 0 ``overrun`` (write 1 to clear), bit 1 ``bank``, bit 2
        ``tbl_ready``, bit 3 ``in_reset``, bit 4 ``skipped`` (last pass),
        bits 15 to 8 ``sparse`` (last pass)
@@ -459,6 +459,11 @@ mode is active, the core is out of reset, and the lane's ``tbl_ready`` is 1 when
 the command reaches it. A table write therefore never waits on a lane whose
 ADC clock has stopped.
 
+``EPOCH_LEN``, ``FLOOR`` and ``MIN_COUNT`` are 32 bits wide. ``TBL_WRITE`` and
+``TBL_SWAP`` read as 0. ``LANE_STATUS_L`` shows the lane's state as it is, so
+``tbl_ready`` reads 1 once the lane is out of reset. A skipped lane's
+``sparse`` field reads 0.
+
 A ``HIST`` read waits for the lane's sequencer and then returns the counter.
 If the core reset is asserted before the reply, the read ends with SLVERR, and
 a late reply is discarded. ``EPOCH_COUNT`` saturates.
@@ -490,7 +495,10 @@ synchronized reset is held inactive.
        reset as a whole, on both sides. Tables return to the default, the
        histograms are swept, the epoch parity returns to 0 and the generator
        stops. The register block keeps its values, and answers SLVERR to
-       every access marked "core" while the core is in reset.
+       every access marked "core" while the core is in reset. The core
+       counts as in reset until its synchronized reset releases, four
+       cycles after ``core_rst_n`` rises; an access that falls into those
+       four cycles may end either way.
    * - ``cfg_rst_n`` alone
      - Resets the register block to the values above. While it is low the
        AXI port takes no transfer (``axi_awready``, ``axi_wready`` and
