@@ -75,11 +75,11 @@
     "plusargs": [
       "+test=workload",
       "+test=fast_adc",
+      "+test=vectors",
       "+test=adc_reset",
       "+test=core_reset",
       "+test=cfg_reset",
       "+test=registers",
-      "+test=manual",
       "+test=adaptive",
       "+test=clock_stop"
     ]
