@@ -116,3 +116,4 @@ no-layout-rules:
 	@exit 1
 
 include ci.mk
+include scripts/checks/checks.mk
