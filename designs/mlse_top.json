@@ -161,7 +161,8 @@
   "spec": "doc/interface.rst",
   "model": "model/lane.py",
   "macros": [
-    "fakeram7_128x64"
+    "fakeram7_128x64",
+    "mlse_lane"
   ],
   "platform": "asap7",
   "flow": {
