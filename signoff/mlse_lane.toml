@@ -6,6 +6,10 @@ synth = "build/lane/synth/mlse_lane.v"
 def = "build/lane/final/mlse_lane.def"
 gds = "build/lane/final/mlse_lane.gds"
 
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/models/fakeram7_128x64.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mlse_lane.func.sdc"]
