@@ -316,8 +316,10 @@ module metric_gen (
   assign row_done = count_valid && count_index[2:0] == 3'd7;
 
   always_ff @(posedge clk) begin
-    if (count_valid) begin
-      tbl_data[5*count_index[2:0] +: 5] <= metric;
+    for (int pattern = 0; pattern < 8; pattern++) begin
+      if (count_valid && count_index[2:0] == 3'(pattern)) begin
+        tbl_data[5*pattern +: 5] <= metric;
+      end
     end
     if (row_done) begin
       tbl_level <= count_index[6:3];
