@@ -26,7 +26,8 @@ ci-early-lane: $(LANE_PNR)/3_global_place.odb
 	$(SIGNOFF) run signoff/mlse_lane.toml --early $(LANE_PNR)/3_global_place.def --out $(CI_OUT)/early-lane -j $(CI_CORES)
 
 ci-early-top: $(TOP_NETLIST)
-	$(SIGNOFF) run signoff/mlse_top.toml --early $(TOP_NETLIST) --out $(CI_OUT)/early-top -j $(CI_CORES)
+	$(SIGNOFF) run signoff/mlse_top.toml --early $(TOP_NETLIST) --out $(CI_OUT)/early-top -j $(CI_CORES) \
+		-D lane_lef= -D lane_lib_slow= -D lane_lib_typical= -D lane_lib_fast=
 
 # LANE LAYOUT
 ci-eq-lane: $(LANE_PNR)/3_global_place.odb

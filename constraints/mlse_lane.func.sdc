@@ -65,19 +65,21 @@ set_output_delay {*}$top_side -min 0 $top_outputs
 # SCAN PORTS
 # Chain 0 holds the adc_fclk registers and chains 1 to 7 the core_clk ones.
 # The scan ports keep the split of shift mode, 40% of the chain's clock
-# period outside the lane.
+# period outside the lane, counted like the other ports from the mean clock
+# arrival at the lane's registers.
 set adc_chain_in [get_ports {scan_in[0]}]
 set adc_chain_out [get_ports {scan_out[0]}]
-set_input_delay -clock adc_fclk -max 1241 $adc_chain_in
-set_input_delay -clock adc_fclk -min 0 $adc_chain_in
-set_output_delay -clock adc_fclk -max 1241 $adc_chain_out
-set_output_delay -clock adc_fclk -min 0 $adc_chain_out
+set adc_side [at_mean_arrival adc_fclk]
+set_input_delay {*}$adc_side -max 1241 $adc_chain_in
+set_input_delay {*}$adc_side -min 0 $adc_chain_in
+set_output_delay {*}$adc_side -max 1241 $adc_chain_out
+set_output_delay {*}$adc_side -min 0 $adc_chain_out
 set core_chains_in [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_chains_out [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay -clock core_clk -max 376 $core_chains_in
-set_input_delay -clock core_clk -min 0 $core_chains_in
-set_output_delay -clock core_clk -max 376 $core_chains_out
-set_output_delay -clock core_clk -min 0 $core_chains_out
+set_input_delay {*}$top_side -max 376 $core_chains_in
+set_input_delay {*}$top_side -min 0 $core_chains_in
+set_output_delay {*}$top_side -max 376 $core_chains_out
+set_output_delay {*}$top_side -min 0 $core_chains_out
 
 # RESET PORTS
 # adc_rst_n and core_rst_n are asynchronous and reach only the clear pins of
@@ -106,5 +108,5 @@ set_false_path -hold -from [get_cells u_adc_reset.u_sync.stage2*] -to [get_cells
 # An entry is read no earlier than two core_clk edges after its pointer
 # changed, and it was written no later than that pointer, so storage that
 # settles within one core_clk period is stable when it is read.
-set_max_delay 941 -ignore_clock_latency -from [get_cells u_fifo.g_entry*.stored*]
-set_false_path -hold -from [get_cells u_fifo.g_entry*.stored*]
+set_max_delay 941 -ignore_clock_latency -from [get_cells u_fifo.g_entry*.stored*] -to [get_clocks core_clk]
+set_false_path -hold -from [get_cells u_fifo.g_entry*.stored*] -to [get_clocks core_clk]

@@ -103,10 +103,10 @@ foreach lane {0 1 2 3 4 5 6 7} {
         lappend core_chains_out scan_out\[[expr {8 * $lane + $chain}]\]
     }
 }
-set_input_delay -clock core_clk -max 282 [get_ports $core_chains_in]
-set_input_delay -clock core_clk -min 0 [get_ports $core_chains_in]
-set_output_delay -clock core_clk -max 282 [get_ports $core_chains_out]
-set_output_delay -clock core_clk -min 0 [get_ports $core_chains_out]
+set_input_delay {*}$framer_side -max 282 [get_ports $core_chains_in]
+set_input_delay {*}$framer_side -min 0 [get_ports $core_chains_in]
+set_output_delay {*}$framer_side -max 282 [get_ports $core_chains_out]
+set_output_delay {*}$framer_side -min 0 [get_ports $core_chains_out]
 
 # RESET PORTS
 # core_rst_n, cfg_rst_n and adc_rst_n_L are asynchronous and reach only the

@@ -461,8 +461,9 @@ ADC clock has stopped.
 
 ``EPOCH_LEN``, ``FLOOR`` and ``MIN_COUNT`` are 32 bits wide. ``TBL_WRITE`` and
 ``TBL_SWAP`` read as 0. ``LANE_STATUS_L`` shows the lane's state as it is, so
-``tbl_ready`` reads 1 once the lane is out of reset. A skipped lane's
-``sparse`` field reads 0.
+``tbl_ready`` reads 1 once the lane is out of reset. A lane skipped when its
+turn begins reads ``sparse`` 0. A lane whose ``tbl_ready`` falls during its
+turn reads ``skipped`` 1 and keeps the ``sparse`` mask of that turn.
 
 A ``HIST`` read waits for the lane's sequencer and then returns the counter.
 If the core reset is asserted before the reply, the read ends with SLVERR, and

@@ -1,6 +1,14 @@
 include = ["signoff/mlse_top.limits.toml", "signoff/mlse_top.bumps.toml"]
 design = "designs/mlse_top.json"
 
+# The lane's routed views. CI places no lane to the end, so its early run
+# clears them and the lane stands as a box with its RTL's ports.
+[vars]
+lane_lef = "build/lane/abstract/mlse_lane.lef"
+lane_lib_slow = "build/lane/abstract/mlse_lane_slow.lib"
+lane_lib_typical = "build/lane/abstract/mlse_lane_typical.lib"
+lane_lib_fast = "build/lane/abstract/mlse_lane_fast.lib"
+
 [files]
 synth = "build/top/synth/mlse_top.v"
 def = "build/top/final/mlse_top.def"
@@ -20,6 +28,9 @@ model = ["rtl/models/fakeram7_128x64.sv"]
 
 [[macro]]
 name = "mlse_lane"
+lef = "$lane_lef"
+gds = "build/lane/final/mlse_lane.gds"
+lib = { slow = "$lane_lib_slow", typical = "$lane_lib_typical", fast = "$lane_lib_fast" }
 
 [[timing.port]]
 name = ["scan_in[0]", "scan_out[0]", "scan_in[8]", "scan_out[8]", "scan_in[16]", "scan_out[16]", "scan_in[24]", "scan_out[24]", "scan_in[32]", "scan_out[32]", "scan_in[40]", "scan_out[40]", "scan_in[48]", "scan_out[48]", "scan_in[56]", "scan_out[56]"]
