@@ -132,6 +132,7 @@ module adc_driver #(
         last_rise_ns = rise_time;
         next_rise_ns = rise_time + period_ns;
         if (adc_rst_n && core_rst_n && rises_high < 1000) rises_high++;
+        lane_model(LANE).rising_edge();
         take_word();
 
         #(rise_time + period_ns / 4.0 - $realtime);

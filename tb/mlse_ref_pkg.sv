@@ -16,6 +16,9 @@ package mlse_ref_pkg;
   typedef logic [BLOCK_STEP-1:0] block_decisions_t;
   typedef int unsigned counts_t [BINS];             // bin 16p+r
 
+  // The larger functions carry a no_inline_task metacomment. Verilator otherwise copies them into
+  // every caller, which made about 190 MB of C++ and a build of over ten minutes.
+
   // TABLE ACCESS
 
   function automatic int unsigned table_entry(table_t table_bits, int level, int pattern);
@@ -27,6 +30,7 @@ package mlse_ref_pkg;
   endfunction
 
   function automatic table_t default_table();
+    /* verilator no_inline_task */
     table_t result;
     int centre;
     int distance;
@@ -43,6 +47,7 @@ package mlse_ref_pkg;
   // Row write into the inactive bank, with kept patterns taken from the active bank
   function automatic table_t write_row(table_t inactive, table_t active, int level,
                                        logic [39:0] data, logic [7:0] keep);
+    /* verilator no_inline_task */
     table_t result = inactive;
     for (int pattern = 0; pattern < PATTERNS; pattern++) begin
       result[40*level + 5*pattern +: 5] = keep[pattern] ? active[40*level + 5*pattern +: 5]
@@ -54,12 +59,14 @@ package mlse_ref_pkg;
   // VITERBI BLOCK
 
   function automatic bit metric_less(logic [7:0] x, logic [7:0] y);
+    /* verilator no_inline_task */
     logic [7:0] difference;
     difference = x - y;
     return difference[7];
   endfunction
 
   function automatic block_decisions_t equalize(block_samples_t samples, table_t table_bits);
+    /* verilator no_inline_task */
     logic [7:0] metric [4];
     logic [7:0] next_metric [4];
     logic [71:0] path [4];
@@ -106,6 +113,7 @@ package mlse_ref_pkg;
   // METRIC GENERATOR
 
   function automatic int unsigned log_fixed(logic [35:0] x);
+    /* verilator no_inline_task */
     int leading;
     logic [38:0] shifted;
     leading = 0;
@@ -118,6 +126,7 @@ package mlse_ref_pkg;
 
   function automatic int unsigned bin_metric(int unsigned count, logic [35:0] total,
                                              int unsigned floor_count);
+    /* verilator no_inline_task */
     int unsigned difference;
     if (count == 0 || count < floor_count) return METRIC_LIMIT;
     difference = (log_fixed(total) - log_fixed(36'(count))) >> 1;
@@ -128,6 +137,7 @@ package mlse_ref_pkg;
   function automatic void generate_rows(input counts_t counts, input int unsigned floor_count,
                                         input int unsigned min_count, output table_t rows,
                                         output logic [7:0] sparse);
+    /* verilator no_inline_task */
     logic [35:0] total [PATTERNS];
     rows = '0;
     for (int pattern = 0; pattern < PATTERNS; pattern++) begin
@@ -149,6 +159,7 @@ package mlse_ref_pkg;
 
   function automatic table_t apply_rows(table_t inactive, table_t active, table_t rows,
                                         logic [7:0] keep);
+    /* verilator no_inline_task */
     table_t result = inactive;
     for (int level = 0; level < LEVELS; level++) begin
       result = write_row(result, active, level, rows[40*level +: 40], keep);
@@ -159,6 +170,7 @@ package mlse_ref_pkg;
   // STIMULUS
 
   function automatic logic [31:0] next_random(inout logic [31:0] state);
+    /* verilator no_inline_task */
     state ^= state << 13;
     state ^= state >> 17;
     state ^= state << 5;
@@ -168,6 +180,7 @@ package mlse_ref_pkg;
   // Levels 3 (dark) to 12 (light) with the same two-symbol memory as the reference model
   function automatic int channel_level(bit now, bit previous, bit earlier, int sigma_milli,
                                        inout logic [31:0] state);
+    /* verilator no_inline_task */
     int clean;
     int total;
     int noise;
@@ -182,6 +195,7 @@ package mlse_ref_pkg;
   endfunction
 
   function automatic int dark_level(int sigma_milli, inout logic [31:0] state);
+    /* verilator no_inline_task */
     int total;
     int noise;
     total = 0;

@@ -6,6 +6,7 @@ package mlse_scoreboard_pkg;
 
   int error_count = 0;
   real core_period_ns = 0.941176;
+  realtime core_rise_time = 0;              // latest rising edge of core_clk
   logic [63:0] file_words [LANES][$];       // ADC words that a lane takes from symbol 0 on
 
   function automatic void report_error(string message);
@@ -29,6 +30,7 @@ package mlse_scoreboard_pkg;
     bit sent_bits [$];                      // transmitted bit of each sample, same indexing
     longint sample_base;
     longint sample_count;
+    longint entered;                        // samples in the FIFO: all taken before the last rising edge
     realtime word_time [$];                 // sampling edge of each ADC word, from word_base
     longint word_base;
 
@@ -53,6 +55,7 @@ package mlse_scoreboard_pkg;
       started = 0;
       sample_base = 0;
       sample_count = 0;
+      entered = 0;
       word_base = 0;
       next_block = 0;
       word_count = 0;
@@ -92,8 +95,14 @@ package mlse_scoreboard_pkg;
       return result;
     endfunction
 
-    function bit block_complete(longint block);
-      return BLOCK_STEP*block + BLOCK_LENGTH <= sample_count;
+    // The capture registers hand an ADC cycle's word pair to the FIFO at the next rising edge, so
+    // a stopped clock holds back the last 32 samples taken.
+    function void rising_edge();
+      entered = sample_count;
+    endfunction
+
+    function bit block_entered(longint block);
+      return BLOCK_STEP*block + BLOCK_LENGTH <= entered;
     endfunction
 
     // Table that a block must use, when the timeline fixes it without looking at decisions
@@ -178,7 +187,7 @@ package mlse_scoreboard_pkg;
     // Taps of blocks that the lane has decided but whose words have not left yet
     function bit collect_taps(ref int unsigned hist [BINS]);
       bit certain = 1;
-      while (block_complete(tap_block)) begin
+      while (block_entered(tap_block)) begin
         if (!table_fixed(tap_block)) certain = 0;
         count_taps(tap_block, equalize(block_samples(tap_block), tables[forced_table(tap_block)]), hist);
         tap_block++;
@@ -186,8 +195,8 @@ package mlse_scoreboard_pkg;
       return certain;
     endfunction
 
-    function longint complete_blocks();
-      return (sample_count < BLOCK_LENGTH) ? 0 : (sample_count - BLOCK_LENGTH) / BLOCK_STEP + 1;
+    function longint complete_blocks(longint samples);
+      return (samples < BLOCK_LENGTH) ? 0 : (samples - BLOCK_LENGTH) / BLOCK_STEP + 1;
     endfunction
 
     function void drop_checked();
@@ -210,8 +219,10 @@ package mlse_scoreboard_pkg;
     int generation;
     LaneStream current;
     LaneStream previous;
-    realtime previous_until;
-    realtime grace_ns;
+    realtime previous_until;                // last edge that may still present a word of the previous stream
+    realtime reset_time;
+    realtime last_word_time;
+    realtime word_interval;
 
     int unsigned hist [BINS];               // taps of the running epoch
     bit hist_certain;
@@ -230,7 +241,8 @@ package mlse_scoreboard_pkg;
     function new(int lane);
       this.lane = lane;
       generation = 0;
-      grace_ns = 16.0;
+      last_word_time = -1;
+      word_interval = 0;
       core_reset();
       current = new(lane, generation, bank[active]);
       previous = null;
@@ -261,16 +273,19 @@ package mlse_scoreboard_pkg;
       return bank[active];
     endfunction
 
-    // Called when a reset that restarts the stream is asserted
+    // Called when a reset that restarts the stream is asserted. Its synchronized copy asserts two
+    // cycles later, the lane's registers take it on the next edge and the top adds one more, so the
+    // old stream may present a word on the first three core edges after the reset and on none after.
     function void reset_seen(realtime now);
       if (!current.started) return;
       if (drained) begin
         if (current.collect_taps(hist) == 0) hist_certain = 0;
-      end else if (current.complete_blocks() > current.tap_block) begin
+      end else if (current.complete_blocks(current.sample_count) > current.tap_block) begin
         hist_certain = 0;
       end
       previous = current;
-      previous_until = now + grace_ns;
+      reset_time = now;
+      previous_until = core_rise_time + 3*core_period_ns + 0.001;
       generation++;
       current = new(lane, generation, bank[active]);
     endfunction
@@ -280,6 +295,10 @@ package mlse_scoreboard_pkg;
       reset_seen(now);
       core_reset();
       current.tables[0] = bank[active];
+    endfunction
+
+    function void rising_edge();
+      current.rising_edge();
     endfunction
 
     function void push_adc_word(logic [63:0] word, logic [15:0] bits, realtime edge_time);
@@ -294,9 +313,17 @@ package mlse_scoreboard_pkg;
       longint sample_word;
       int latency;
 
+      if (last_word_time >= 0) word_interval = edge_time - last_word_time;
+      last_word_time = edge_time;
+
       if (previous != null && edge_time <= previous_until) begin
         stream = previous;
       end else begin
+        if (previous != null && !current.started) begin
+          report_error($sformatf("lane %0d word (data %016h) on the core edge %0.3f ns after a reset was asserted, later than the third edge",
+                                 lane, word, edge_time - reset_time));
+          return;
+        end
         previous = null;
         stream = current;
       end
@@ -326,9 +353,9 @@ package mlse_scoreboard_pkg;
         vector_index++;
       end
       last_block = (64*w + 63) / BLOCK_STEP;
-      if (!stream.block_complete(last_block)) begin
-        report_error($sformatf("%s word %0d (data %016h) left before the samples of block %0d were taken (%0d samples taken)",
-                               stream.name(), w, word, last_block, stream.sample_count));
+      if (!stream.block_entered(last_block)) begin
+        report_error($sformatf("%s word %0d (data %016h) left before the samples of block %0d entered the FIFO (%0d of %0d samples taken)",
+                               stream.name(), w, word, last_block, stream.entered, stream.sample_count));
         return;
       end
 
@@ -367,10 +394,11 @@ package mlse_scoreboard_pkg;
       current.add_table(bank[active], first_block, last_block);
     endfunction
 
-    // Swap while no sample arrives: blocks whose first chunk was taken use the old bank
+    // Swap with the ADC clock stopped: blocks whose first chunk is in the FIFO use the old bank, and
+    // the rest, including a block that starts in the held word pair, the new one
     function void table_swap_stopped();
       longint first;
-      first = (current.sample_count + BLOCK_STEP - 1) / BLOCK_STEP;
+      first = (current.entered + BLOCK_STEP - 1) / BLOCK_STEP;
       table_swap(first, first);
     endfunction
 
@@ -394,8 +422,9 @@ package mlse_scoreboard_pkg;
       clear_hist();
     endfunction
 
+    // Words whose decisions depend only on samples in the FIFO
     function longint words_due();
-      return (BLOCK_STEP*current.complete_blocks()) / 64;
+      return (BLOCK_STEP*current.complete_blocks(current.entered)) / 64;
     endfunction
   endclass
 

@@ -87,7 +87,6 @@ module mlse_tb;
   bit monitor_enable;
 
   real period_ns = 0.941176;
-  realtime core_rise_time = 0;
   string test_name;
   logic [31:0] test_random;
 
@@ -228,6 +227,30 @@ module mlse_tb;
     end
   end
 
+  // cfg_clk_out is gated from the core clock root, so it rises with core_clk and never sooner than
+  // two core cycles after its last rise. Its enable toggle has no reset and takes a known phase only
+  // when the core reset releases, so the check starts eight cycles after core_rst_n rises.
+  realtime cfg_rise_time = -1.0;
+  int core_cycles_running = 0;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n !== 1'b1) core_cycles_running = 0;
+    else if (core_cycles_running < 1000) core_cycles_running++;
+  end
+
+  always @(posedge cfg_clk_out) begin
+    if (monitor_enable && core_cycles_running >= 8) begin
+      if ($realtime != core_rise_time) begin
+        report_error($sformatf("cfg_clk_out rose %0.3f ns after the last core_clk rising edge",
+                               $realtime - core_rise_time));
+      end
+      if (cfg_rise_time >= 0 && $realtime - cfg_rise_time < 2*period_ns - 0.002) begin
+        report_error($sformatf("cfg_clk_out rose %0.3f ns after its previous rise", $realtime - cfg_rise_time));
+      end
+    end
+    cfg_rise_time = $realtime;
+  end
+
   // BASIC STEPS
 
   task automatic cycles(int count);
@@ -308,6 +331,7 @@ module mlse_tb;
   // REGISTER ACCESS
 
   function automatic string response_name(logic [1:0] response);
+    /* verilator no_inline_task */
     case (response)
       OKAY: return "OKAY";
       SLVERR: return "SLVERR";
@@ -434,8 +458,9 @@ module mlse_tb;
     model = lane_model(lane);
     if (!model.current.started || !model.current.checking) return;
     if (model.current.word_count != model.words_due()) begin
-      report_error($sformatf("lane %0d: %0d words left after the ADC clock stopped, %0d are due from the %0d samples taken",
-                             lane, model.current.word_count, model.words_due(), model.current.sample_count));
+      report_error($sformatf("lane %0d: %0d words left after the ADC clock stopped, %0d are due from the %0d samples in the FIFO (%0d taken)",
+                             lane, model.current.word_count, model.words_due(), model.current.entered,
+                             model.current.sample_count));
     end
   endfunction
 
@@ -712,19 +737,17 @@ module mlse_tb;
       logic [31:0] expected;
       logic [31:0] mask;
       model = lane_model(lane);
+      mask = 32'hFF1F;
       if (adc_rst_n[lane] == 1'b0) begin
         expected = (32'h1 << LANE_SKIPPED) | (32'h1 << LANE_IN_RESET) | (32'(model.active) << LANE_BANK);
-        mask = (32'h1 << LANE_SKIPPED) | (32'h1 << LANE_IN_RESET) | (32'h1 << LANE_BANK) |
-               (32'h1 << LANE_TBL_READY) | (32'h1 << LANE_OVERRUN);
       end else begin
         generate_rows(closing_counts[lane], floor_setting, min_count_setting, rows, sparse);
         model.table_write_all(rows, sparse);
         model.table_swap_stopped();
         expected = (32'(sparse) << 8) | (32'(model.active) << LANE_BANK);
-        mask = 32'hFF00 | (32'h1 << LANE_SKIPPED) | (32'h1 << LANE_IN_RESET) | (32'h1 << LANE_BANK) |
-               (32'h1 << LANE_OVERRUN);
-        // a block that began on the old bank waits for its samples, so the port stays closed
-        if (model.current.started) mask |= 32'h1 << LANE_TBL_READY;
+        // Any sample in the FIFO has started a block on the old bank that waits for the rest of its
+        // samples, so the port stays closed.
+        if (model.current.entered == 0) expected |= 32'h1 << LANE_TBL_READY;
       end
       reg_check(lane_status_address(lane), expected, mask);
 
@@ -878,6 +901,31 @@ module mlse_tb;
     finish_checks();
   endtask
 
+  // ADC reset of one lane a chosen number of edges after one of its words. Two words three or four
+  // cycles apart come from blocks one FIFO entry apart, and the next word then usually follows six or
+  // seven cycles after the second, where the fourth edge after the reset is aimed.
+  int resets_done;
+
+  task automatic reset_after_word(int lane, int edges);
+    LaneModel model;
+    realtime seen;
+
+    model = lane_model(lane);
+    seen = model.last_word_time;
+    forever begin
+      @(negedge core_clk);
+      #0.01;
+      if (model.last_word_time != seen) begin
+        seen = model.last_word_time;
+        if (model.word_interval < 4.5 * period_ns) break;
+      end
+    end
+    #(seen + edges * period_ns + 0.15 - $realtime);
+    set_adc_reset(lane, 0);
+    cycles(20);
+    set_adc_reset(lane, 1);
+  endtask
+
   // ADC reset of one lane in traffic, and of one lane with its clock stopped
   task automatic test_adc_reset();
     bit lanes [LANES];
@@ -919,7 +967,24 @@ module mlse_tb;
     set_adc_reset(6, 1);
     cycles(30);
     adc_start(6);
-    cycles(800);
+    cycles(400);
+
+    // every lane reset at varied phases against its words
+    for (int round = 0; round < 6; round++) begin
+      resets_done = 0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        automatic int chosen = lane;
+        automatic int edges = 2 + round % 2;
+        fork
+          begin
+            reset_after_word(chosen, edges);
+            resets_done++;
+          end
+        join_none
+      end
+      wait (resets_done == LANES);
+      cycles(150);
+    end
     finish_checks();
   endtask
 
@@ -933,6 +998,8 @@ module mlse_tb;
     logic [1:0] response;
     int replies_before;
     realtime give_up;
+    realtime sweep_end;
+    int epoch_cycles;
 
     set_sources(0, 600);
     start_up(0);
@@ -943,6 +1010,10 @@ module mlse_tb;
     load_rows(lanes, table_bits, 8'h00, OKAY, BUSY_LEVELS);
     for (int lane = 0; lane < LANES; lane++) swap_in_traffic(lane);
     cycles(300);
+
+    // the last table write before the reset goes to every inactive bank, and must not outlive it
+    table_bits = random_table();
+    load_rows(lanes, table_bits, 8'h00, OKAY, 16'h0100);
     reg_write(ADDR_FLOOR, 32'h5);
     reg_write(ADDR_MIN_COUNT, 32'h77);
     reg_write(ADDR_EPOCH_LEN, 32'h1);
@@ -986,6 +1057,8 @@ module mlse_tb;
     reg_write(lane_status_address(4), 32'h1, SLVERR);
     reg_write(ADDR_TBL_WRITE, table_command(1, 0), SLVERR);
     reg_write(ADDR_TBL_SWAP, 32'd1, SLVERR);
+    reg_read(ADDR_TBL_WRITE, value, SLVERR);
+    reg_read(ADDR_TBL_SWAP, value, SLVERR);
     reg_write(ADDR_EPOCH_LEN, 32'h3000);
     reg_check(ADDR_EPOCH_LEN, 32'h3000);
     reg_check(ADDR_FLOOR, 32'h5);
@@ -1040,6 +1113,31 @@ module mlse_tb;
     end
     swap_in_traffic(1);
     cycles(500);
+
+    // a second core reset, with a core access presented in the first cfg_clk cycle after its
+    // four release cycles
+    set_core_reset(0);
+    cycles(20);
+    set_core_reset(1);
+    cycles(4);
+    reg_check(ADDR_STATUS, 32'h1 << STATUS_SWEEPING, (32'h1 << STATUS_SWEEPING) | (32'h1 << STATUS_PARITY) |
+              (32'h1 << STATUS_BUSY));
+    reg_check(ADDR_EPOCH_COUNT, 32'h0);
+    reg_check(lane_status_address(1), 32'h1 << LANE_TBL_READY, 32'hFF1F);
+
+    // The first epoch after the sweep lasts EPOCH_LEN cycles. Both ends are seen through register
+    // polls, so the check allows three polls either way.
+    reg_write(ADDR_EPOCH_LEN, 32'd1000);
+    wait_status(STATUS_SWEEPING, 0, 2000, "the histogram sweep ends");
+    sweep_end = $realtime;
+    give_up = $realtime + 3000 * period_ns;
+    do begin
+      reg_read(ADDR_EPOCH_COUNT, value);
+    end while (value == 0 && $realtime < give_up);
+    epoch_cycles = int'(($realtime - sweep_end) / period_ns);
+    if (value != 1 || epoch_cycles < 1000 - 24 || epoch_cycles > 1000 + 24) begin
+      report_error($sformatf("first epoch with EPOCH_LEN 1000 seen to last %0d cycles (EPOCH_COUNT %0d)", epoch_cycles, value));
+    end
     finish_checks();
   endtask
 
@@ -1049,6 +1147,9 @@ module mlse_tb;
     table_t table_bits;
     logic [31:0] value;
     logic [31:0] epochs_before;
+    logic [31:0] mask;
+    logic [31:0] expected;
+    bit bank_before;
     realtime give_up;
 
     set_sources(0, 600);
@@ -1090,7 +1191,11 @@ module mlse_tb;
     reg_write(ADDR_TBL_WRITE, table_command(1, 0), SLVERR);
     cycles(300);
 
-    // the core goes on in automatic mode: keep-all passes leave every table as it is
+    // The core goes on in automatic mode, and keep-all passes leave every table as it is. Lane 0 comes
+    // first in the pass. Lane 1 goes into ADC reset in the middle of its turn and leaves it before the
+    // turn ends, so its tbl_ready is high again when its swap would come. Lane 2 is in reset when its
+    // turn begins. Both read as skipped. Lane 2 reads a sparse mask of 0, lane 1 keeps the mask of its
+    // dropped turn (all patterns here) and its bank, and both have their closed halves cleared.
     reg_write(ADDR_MIN_COUNT, 32'hFFFF_FFFF);
     reg_read(ADDR_EPOCH_COUNT, epochs_before);
     reg_write(ADDR_EPOCH_LEN, 32'd1200);
@@ -1101,16 +1206,49 @@ module mlse_tb;
     end while (value < epochs_before + 1 && $realtime < give_up);
     if (value < epochs_before + 1) report_error("epochs did not go on after the register reset");
     reg_write(ADDR_CTRL, 32'h0);
+    reg_read(lane_status_address(1), value);
+    bank_before = value[LANE_BANK];
 
-    // lane 0 comes first in the pass, which is followed no further
     give_up = $realtime + 3000 * period_ns;
     do begin
-      cycles(50);
       reg_read(lane_status_address(0), value);
     end while (value[15:8] != 8'hFF && $realtime < give_up);
     if (value[15:8] != 8'hFF || value[LANE_SKIPPED] || value[LANE_OVERRUN]) begin
       report_error($sformatf("LANE_STATUS_0 %08h after a keep-all pass that followed the register reset", value));
     end
+
+    // A turn reads 128 counters and then clears 128 with three SRAM slots each, so lane 1 is still in
+    // its turn from 150 to 500 cycles after the end of lane 0's.
+    cycles(150);
+    set_adc_reset(1, 0);
+    set_adc_reset(2, 0);
+    cycles(50);
+    set_adc_reset(1, 1);
+    give_up = $realtime + 6000 * period_ns;
+    do begin
+      cycles(50);
+      reg_read(lane_status_address(2), value);
+    end while (!value[LANE_SKIPPED] && $realtime < give_up);
+
+    // both banks of lanes 0 and 2 are not followed through the keep-all passes
+    mask = 32'hFF1F & ~(32'h1 << LANE_BANK);
+    for (int lane = 1; lane < 3; lane++) begin
+      reg_read(lane_status_address(lane), value);
+      expected = (lane == 1) ? 32'hFF00 | (32'h1 << LANE_SKIPPED) | (32'h1 << LANE_TBL_READY)
+                             : (32'h1 << LANE_SKIPPED) | (32'h1 << LANE_IN_RESET);
+      if ((value & mask) !== expected) begin
+        report_error($sformatf("LANE_STATUS_%0d %08h after a pass that skipped the lane (%s), expected %08h",
+                               lane, value, (lane == 1) ? "tbl_ready fell during its turn" : "in reset when its turn began",
+                               expected));
+      end
+      if (lane == 1 && value[LANE_BANK] !== bank_before) report_error("lane 1 swapped its bank in a turn that was dropped");
+    end
+    reg_read(ADDR_STATUS, value);
+    for (int lane = 1; lane < 3; lane++) begin
+      reg_check(hist_address(lane, 0, 3, 1 - int'(value[STATUS_PARITY])), 32'h0);
+      reg_check(hist_address(lane, 7, 12, 1 - int'(value[STATUS_PARITY])), 32'h0);
+    end
+    set_adc_reset(2, 1);
     finish_checks();
   endtask
 
@@ -1140,7 +1278,7 @@ module mlse_tb;
     reg_check(ADDR_STATUS, 32'h0, 32'hF);
     reg_check(ADDR_EPOCH_COUNT, 32'h0);
     for (int lane = 0; lane < LANES; lane++) begin
-      reg_check(lane_status_address(lane), 32'h1 << LANE_IN_RESET, 32'hFF1F & ~(32'h1 << LANE_TBL_READY));
+      reg_check(lane_status_address(lane), 32'h1 << LANE_IN_RESET, 32'hFF1F);
     end
     for (int lane = 0; lane < LANES; lane++) set_adc_reset(lane, 1);
     cycles(200);
@@ -1192,6 +1330,8 @@ module mlse_tb;
     reg_read(16'hFFFC, value, SLVERR);
     reg_write(ADDR_TBL_WRITE, table_command(0, 0), SLVERR);
     reg_write(ADDR_TBL_SWAP, 32'h0, SLVERR);
+    reg_check(ADDR_TBL_WRITE, 32'h0);
+    reg_check(ADDR_TBL_SWAP | 16'h1, 32'h0);
     reg_check(ADDR_EPOCH_LEN, 32'hFF22_5A44);
     reg_check(ADDR_FLOOR, 32'h0F0F_00F0);
 
@@ -1206,15 +1346,20 @@ module mlse_tb;
       if (read_time > write_time && value !== 32'h3) report_error("read after a write returned the old value");
     end
 
-    // overrun: lane 7 runs a third fast until an engine is still busy when its next block comes
+    // Overrun: lane 7 runs a third fast until an engine is still busy when its next block comes.
+    // Lane 6 runs 1.8% fast, so that some blocks start in the cycle after the previous block's last
+    // sample on the same engine, which the FIFO's whole-entry delivery allows up to about 2%. Its
+    // decisions are still checked, but it may lose taps, which are only promised at the line rate.
     model = lane_model(7);
     model.current.checking = 0;
     adc_period[7] = ADC_PERIOD_NS * 0.75;
+    adc_period[6] = ADC_PERIOD_NS * 0.982;
     cycles(500);
     adc_period[7] = ADC_PERIOD_NS;
     cycles(200);
     reg_check(lane_status_address(7), 32'h1, 32'h1);
     reg_check(lane_status_address(6), 32'h0, 32'h1);
+    reg_check(lane_status_address(5), 32'h0, 32'h1);
     reg_write(lane_status_address(7), 32'h0);
     reg_check(lane_status_address(7), 32'h1, 32'h1);
     reg_write(lane_status_address(7), 32'hFFFF_FFFE);
@@ -1240,18 +1385,31 @@ module mlse_tb;
         bin = (probe == 0) ? 16*0 + 3 : (probe == 1) ? 16*5 + 12 : int'(random32() % BINS);
         if (lane == 7) begin
           reg_read(hist_address(lane, bin / 16, bin % 16, 0), value);
+        end else if (lane == 6) begin
+          reg_read(hist_address(lane, bin / 16, bin % 16, 0), value);
+          if (value > model.hist[bin]) begin
+            report_error($sformatf("lane 6 bin %0d: %0d counts, more than the %0d taps of its decided blocks",
+                                   bin, value, model.hist[bin]));
+          end
         end else begin
           reg_check(hist_address(lane, bin / 16, bin % 16, 0), model.hist[bin]);
         end
         reg_check(hist_address(lane, bin / 16, bin % 16, 1), 32'h0);
       end
     end
+    adc_period[6] = ADC_PERIOD_NS;
     start_all();
 
-    // a manual table on every lane, with one more loaded under a keep mask
+    // A full table on every lane that gives each path and its complement the same metric, so that the
+    // choice among tied final states decides every bit. Then one more under a keep mask.
     manual_mode(1);
     table_bits = random_table();
-    load_rows(lanes, table_bits, 8'h00, OKAY, BUSY_LEVELS);
+    for (int level = 0; level < LEVELS; level++) begin
+      for (int pattern = 4; pattern < PATTERNS; pattern++) begin
+        table_bits[40*level + 5*pattern +: 5] = table_bits[40*level + 5*(7 - pattern) +: 5];
+      end
+    end
+    load_rows(lanes, table_bits, 8'h00);
     for (int lane = 0; lane < LANES; lane++) swap_in_traffic(lane);
     for (int lane = 0; lane < LANES; lane++) begin
       reg_check(lane_status_address(lane), 32'(lane_model(lane).active) << LANE_BANK, 32'h1 << LANE_BANK);
@@ -1297,10 +1455,9 @@ module mlse_tb;
     for (int lane = 0; lane < 6; lane++) begin
       for (int pattern = 0; pattern < PATTERNS; pattern++) if (pattern_sum(lane, pattern) < fewest) fewest = pattern_sum(lane, pattern);
     end
-    if (fewest < min_count_setting) begin
-      min_count_setting = 32'(fewest);
-      reg_write(ADDR_MIN_COUNT, min_count_setting);
-    end
+    // MIN_COUNT equal to the smallest sum, which must not be kept
+    min_count_setting = 32'(fewest);
+    reg_write(ADDR_MIN_COUNT, min_count_setting);
     if (expected_sparse(6) !== 8'hFE) begin
       report_error($sformatf("test setup: dark lane 6 has sparse %02h, not FE", expected_sparse(6)));
     end
@@ -1328,7 +1485,8 @@ module mlse_tb;
     cycles(1000);
     close_epochs();
 
-    // MIN_COUNT is set between the sums, so that pattern 7 alone is sparse on lanes 0 to 5
+    // MIN_COUNT is set to the smallest sum of the other patterns, so that pattern 7 alone is sparse on
+    // lanes 0 to 5. FLOOR 0 leaves only the empty bins at 31.
     most = 0;
     fewest = '1;
     for (int lane = 0; lane < 6; lane++) begin
@@ -1336,8 +1494,10 @@ module mlse_tb;
       for (int pattern = 0; pattern < 7; pattern++) if (pattern_sum(lane, pattern) < fewest) fewest = pattern_sum(lane, pattern);
     end
     if (most + 1 > fewest) report_error($sformatf("test setup: pattern 7 sums up to %0d, other sums from %0d", most, fewest));
-    min_count_setting = 32'(most + 1);
+    min_count_setting = 32'(fewest);
     reg_write(ADDR_MIN_COUNT, min_count_setting);
+    floor_setting = 0;
+    reg_write(ADDR_FLOOR, floor_setting);
     run_pass(1);
     for (int lane = 0; lane < 6; lane++) begin
       for (int level = 0; level < LEVELS; level++) begin
