@@ -264,7 +264,7 @@ def test_case_files_have_header_and_widths():
     folder = gen_cases.CASE_DIR
     widths = {".adc.hex": {16}, ".frm.hex": {16}, ".tblfrm.hex": {16}, ".tbl.hex": {10},
               ".in.hex": {8, 10}, ".out.hex": {12, 10, 2}}
-    names = sorted(os.listdir(folder))
+    names = sorted(name for name in os.listdir(folder) if os.path.isfile(os.path.join(folder, name)))
     assert names
     for name in names:
         suffix = "." + name.split(".", 1)[1]

@@ -1,0 +1,58 @@
+run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
+lane_place_first,,lane,global_place,5.9,0,,,,8462,43593,SS ideal clocks and estimated wires; hold not judged before the tree
+lane_place_first,,lane,place,25.8,0,,,,8480,43652,SS ideal clocks and estimated wires; worst path tbl_wr_level to u_table.pending_row
+lane_scan_inputs,,lane,global_place,20.1,0,,,,,,scan inputs on scan_en; 13-engine sweep netlist; equal to the synthesized netlist
+lane_engine_free,,lane,global_place,16.3,0,,,,8550,,13-engine sweep netlist; engines placed freely
+lane_engine_columns,,lane,global_place,-92.4,-2339.1,,,,8698,47858,engine registers fenced in two columns; detailed placement failed
+top-fp-stub,406f74b+tree,top,place,40.2,0.0,2.3,,,710.2,3317,"stand-in netlist and SDC, provisional lane view, SS only; halo, channel and M7 strap faults fixed (top_floorplan.rst)"
+top-halo-1p08,406f74b+tree,top,place,55.4,0.0,3.4,2,,1615.5,10150,"scratch synthesis of rtl/top, provisional lane view, SS only; SRAM pin-side halo 1.08 um; overflow from a global-route trial"
+top-halo-2p16,406f74b+tree,top,place,20.6,0.0,3.6,1,,1623.9,10325,"as top-halo-1p08 with a 2.16 um halo"
+top-strip-22p9,406f74b+tree,top,place,48.0,0.0,3.5,43,,1616.9,10186,"strip 22.86 um (SRAM gaps 0.54 um): M6 over lane 3 at 121%"
+top-strip-23p9,406f74b+tree,top,place,85.6,0.0,3.5,3,,1636.1,10211,"strip 23.94 um (SRAM gaps 1.08 um), kept"
+top-place-1,406f74b+tree,top,place,99.9,0.0,-12.5,3,,1732.6,11164,"lane abstract 86.4 x 167.04, scratch rtl/top synthesis, stand-in SDC, SS setup and FF hold before CTS; IR estimate 10.15% at the top row (top_place.rst)"
+top-place-2,406f74b+tree,top,place,35.0,0.0,-9.6,1,,1735.0,11173,"top row 0.81 um below the north pins; IR estimate 0.55% (VDD, 40 mW a lane); utilization 19.75% against 54% (R6)"
+top-place-3,406f74b+tree,top,place,53.2,0.0,-10.8,44,,1738.0,11074,"top func SDC, scratch rtl/top synthesis, lane abstract 86.4 x 167.04; overflow beside SRAM 4 (top_floorplan.rst)"
+top-sram-m6,406f74b+tree,top,place,67.0,0.0,-10.8,13,,1738.3,11108,as top-place-3 with the SRAM grid's M6 straps 5.76 um apart
+top-place-4,406f74b+tree,top,place,98.8,0.0,-11.9,1,,1733.2,10991,"gap above the SRAMs 1.62 um, strip 24.39 um; IR estimate 0.64% (VDD, 40 mW a lane); utilization 19.42% against 54% (R6)"
+top-scan-place,,top,place,96.6,0.0,-12.3,,,1894.4,11087,"first inputs; scan swap and stitch, 4 chains of 493 to 494 flops; FF hold before the tree (top_scan.rst)"
+top-cts-1,,top,cts,9.3,0.0,-6.0,,,,13975,"BUFx12 H-tree and strip tree; lane pins 425 ps at SS on placement estimates (top_cts.rst)"
+top-cts-2,,top,cts,25.3,0.0,-16.0,,,,,"BUFx16f H-tree and roots; lane pins 358 ps; shift FF hold at cfg_clk_out"
+top-cts-3,,top,cts,26.2,0.0,11.4,,,,,"scan_clk H-tree, cfg_clk_out behind three stages"
+top-route-1,,top,route,8.1,0.0,-32.2,2,0,,16379,"balance on placement estimates only; hierarchy spread 109.5 ps; shift budgets read without scenes (top_route.rst)"
+top-route-2,,top,global_route,-45.4,-230.3,,,,,,"budgets fixed, no balance on global route; 3983 hold buffers, setup repair taken back"
+top-route-3,,top,route,24.6,0.0,4.9,3,0,,14935,"balance on global route; hierarchy 53.2 ps"
+top-eco-1,,top,eco,25.2,0.0,16.9,,0,2359.5,16174,"ECO on top-route-3: balance on extracted wires, hold margin; 2303 nets routed again"
+top-scan-reorder,,top,final,75.6,0.0,17.1,,0,,15474,"clusters of 40, chains grouped by clock leaf; ECO inserted 1234 hold buffers"
+top-hold-missed,,top,final,102.6,0.0,15.1,1,0,2024.3,12577,"hold repair pads only ends under the margin; ECO 48 hold buffers, 99 nets"
+top-htree-low,,top,final,48.6,0.0,15.1,2,0,,12572,"lane H-tree 6 um lower; hot spot unchanged; taken back"
+top-inputs-2,e802190+tree,top,final,80.1,0.0,15.1,6,0,2047.0,12700,"second inputs (LVT and RVT netlist, new lane abstract); strip tree 7 to 8 levels, lane pins 376 ps"
+top-strip-htree,e802190+tree,top,final,53.9,0.0,3.4,,0,2102.1,13532,"strip H-tree, balance on placement estimates; ECO hold repair before the clock round was routed"
+top-strip-grt,e802190+tree,top,final,74.2,0.0,2.3,5,0,2105.8,13169,"balance and repair on a global route at the tree, ECO in two rounds; cfg_clk_out shift hold 2.3 ps"
+top-strip-4out,e802190+tree,top,final,24.4,0.0,15.5,,0,,14188,"four cfg_clk_out stages; balance stopped 72 ps apart without a root buffer, 2294 hold buffers"
+top-final,e802190+tree,top,place,61.0,0.0,1.0,,,1919.1,11451,"second inputs; ideal clocks"
+top-final,e802190+tree,top,cts,34.8,0.0,15.1,,,2064.7,12849,"root buffer, lane and strip H-trees; on a global route"
+top-final,e802190+tree,top,global_route,35.8,0.0,15.3,0,,2067.1,12886,"2 to 3 tracks over the 25% hold-back, none over the tracks"
+top-final,e802190+tree,top,route,48.6,0.0,5.3,,0,2067.1,12886,"extracted"
+top-final,e802190+tree,top,eco,63.4,0.0,13.0,,0,2085.0,13114,"one cfg delay buffer out, 229 hold buffers, 481 nets routed again"
+top-final,e802190+tree,top,final,63.3,0.0,15.1,,0,2085.0,13114,"filled; lane pins 333 to 337 ps, spread 3.9 ps, hierarchy 42.1 ps at SS; GDS with lane and SRAM as LEF views"
+lane_cts_clk_nets,e802190+tree,lane,cts,,,,,,,,"inverter netlist; tree builder given the core root net alone; gated nets unbuffered, 607.7 to 751.0 ps of tree latency (lane_clock_tree.rst)"
+lane_cts_stock,e802190+tree,lane,cts,,,,,,,,"inverter netlist; stock trees over both clocks rebuilt the fishbone; core insertion 350.7 to 375.1 ps at SS; 1739 hold buffers"
+lane_cts_tree_clocks,e802190+tree,lane,cts,-7.2,-42.3,10.2,,,8763.7,46077,"inverter netlist; trees on clocks at the multiplexer and gate outputs, clusters of 30; core insertion 360.2 to 384.8 ps"
+lane_cts_cluster50,e802190+tree,lane,cts,0.7,0.0,10.2,,,8707.4,45577,"inverter netlist; clusters of 50, slew aim 60 ps, LVT multiplexer; core insertion 316.5 to 342.4 ps; capture spread 90.3 ps"
+lane_grt_025,e802190+tree,lane,global_route,2.8,0.0,10.4,4,,8743.1,45836,"inverter netlist; 25% held back; overflow beside the M5 strap at x 65.15 um (lane_grt_overflow.rst)"
+lane_grt_020,e802190+tree,lane,global_route,,,,2,,,,"inverter netlist; 20% held back; stopped by the overflow check"
+lane_grt_m2,e802190+tree,lane,global_route,7.2,0.0,10.3,0,,8720.8,45745,"inverter netlist; M2 5%, others 20%"
+lane_route_inverter,e802190+tree,lane,route,11.9,0.0,7.2,,0,8720.8,45745,"inverter netlist; detailed route in 16 s; ECO then hold 10.4 ps, 8 nets routed again, 0 violations"
+lane_cts_slvt,e802190+tree,lane,cts,0.6,0.0,10.2,,,8702.1,45192,"SDFL netlist; SLVT tree and multiplexers; core insertion 248.0 to 270.0 ps; capture spread 20.0 ps"
+lane_grt_m2,e802190+tree,lane,global_route,,,,2,,,,"SDFL netlist; M2 5%, others 20%; two M3 edges over beside the strap"
+lane_route_1,e802190+tree,lane,final,11.4,0.0,10.2,0,0,8714.8,45351,"SDFL netlist, M2 and M3 5%; no port buffers; sign-off electrical failed on 72 ports (lane_port_buffers.rst)"
+lane_route_3,e802190+tree,lane,final,5.4,0.0,10.1,0,0,8722.8,45733,"buffer_ports; sign-off electrical failed on adc_fclk, adc_rst_n, core_clk, scan_clk"
+lane_route_4,e802190+tree,lane,global_route,,,,1,,,,"clock and reset ports buffered; the repairs' incremental route left one edge over"
+lane_route_5,e802190+tree,lane,final,-7.8,-65.0,10.3,0,0,8704.5,45538,"all 220 port buffers dont_touch; table port buffers could not be sized"
+lane_route,e802190+tree,lane,place,24.0,0.0,,,,8494,,"SDFL netlist; chains stitched; 212 port buffers, 7 kept (lane_route.rst)"
+lane_route,e802190+tree,lane,cts,0.7,0.0,10.2,,,8664.5,45399,"core insertion 273.1 to 296.9 ps at SS, skew 23.9 ps; capture spread 21.8 ps"
+lane_route,e802190+tree,lane,global_route,8.0,0.0,8.1,0,,8713.6,45692,"routed again in full after the repairs"
+lane_route,e802190+tree,lane,route,13.5,0.0,9.0,,0,8713.6,45692,"extracted; 0 antenna violations"
+lane_route,e802190+tree,lane,eco,13.5,0.0,10.4,0,0,8713.8,45695,"3 hold buffers, 6 nets routed again"
+lane_route,e802190+tree,lane,final,13.5,0.0,10.4,,0,8713.8,45695,"filled; core insertion 262.6 to 287.4 ps, skew 24.8 ps; capture spread 20.5 ps at SS, 15.7 at FF; sign-off slack and electrical passed (setup 24.6 ps, hold 9.7 ps)"
+lane_signoff_1,1798e84,lane,signoff,24.6,0,9.7,,0,8651.5,45695,"first whole sign-off run: slack, clocks, routing, DRC, LVS pass; netlist name clash on clk_adc_rib_N stops rtl, equiv, power and IR (lane_signoff_1.rst)"
