@@ -3,7 +3,7 @@
 # their own, so that the runs can go side by side (make -j).
 SIGNOFF ?= signoff
 CI_OUT := $(BUILD)/ci
-CI_CORES ?= 2
+CI_CORES ?= 4
 
 .PHONY: ci ci-model ci-bench-lane ci-bench-top ci-early-lane ci-early-top ci-eq-lane
 
@@ -16,8 +16,12 @@ ci-model:
 	python3 -m pytest -q tests
 
 # BENCH
-ci-bench-%:
-	$(SIGNOFF) run signoff/mlse_$*.toml --only lock,design,bench --out $(CI_OUT)/bench-$* -j $(CI_CORES)
+# Mutants are drawn at the top, over the RTL of both levels.
+ci-bench-top:
+	$(SIGNOFF) run signoff/mlse_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/bench-top -j $(CI_CORES)
+
+ci-bench-lane:
+	$(SIGNOFF) run signoff/mlse_lane.toml --only lock,design,bench --out $(CI_OUT)/bench-lane -j $(CI_CORES)
 
 # EARLY SIGN-OFF
 # The lane is judged on its globally placed layout, the top on its synthesized

@@ -56,3 +56,4 @@ lane_route,e802190+tree,lane,route,13.5,0.0,9.0,,0,8713.6,45692,"extracted; 0 an
 lane_route,e802190+tree,lane,eco,13.5,0.0,10.4,0,0,8713.8,45695,"3 hold buffers, 6 nets routed again"
 lane_route,e802190+tree,lane,final,13.5,0.0,10.4,,0,8713.8,45695,"filled; core insertion 262.6 to 287.4 ps, skew 24.8 ps; capture spread 20.5 ps at SS, 15.7 at FF; sign-off slack and electrical passed (setup 24.6 ps, hold 9.7 ps)"
 lane_signoff_1,1798e84,lane,signoff,24.6,0,9.7,,0,8651.5,45695,"first whole sign-off run: slack, clocks, routing, DRC, LVS pass; netlist name clash on clk_adc_rib_N stops rtl, equiv, power and IR (lane_signoff_1.rst)"
+top_signoff_1,1798e84,top,signoff,-153.1,-3113,-64.6,,1184,,13114,"first whole sign-off run on the top laid out against the placed lane view: netlist name, LVS against the routed lane GDS, ADC port buffers and EOL keep-out markers fail (top_signoff_1.rst)"

@@ -73,6 +73,7 @@ odb::dbObstruction_create $block [$tech findLayer M5] [$die xMin] [expr {[$die y
 # out of this session, so that no implant or strap shape lands among the obstructions
 # and the straps stay reachable as supply pins.
 foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
   odb::dbInst_destroy $inst
 }
 foreach net {VDD VSS} {

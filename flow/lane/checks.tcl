@@ -1,7 +1,7 @@
 # STRICT CONSTRAINTS
 # While the SDC is read, an object query that finds nothing stops the run, where the
 # timer would only warn and drop the constraint.
-proc read_constraints {file} {
+proc strictly {script} {
   set queries {get_ports get_pins get_cells get_nets get_clocks}
   foreach query $queries {
     rename $query strict_$query
@@ -13,7 +13,7 @@ proc read_constraints {file} {
       return $result
     }]
   }
-  set failed [catch {read_sdc $file} message]
+  set failed [catch {uplevel 1 $script} message]
   foreach query $queries {
     rename $query {}
     rename strict_$query $query
@@ -21,6 +21,34 @@ proc read_constraints {file} {
   if {$failed} {
     error "constraints: $message"
   }
+}
+
+proc read_constraints {file} {
+  strictly [list read_sdc $file]
+}
+
+# MODES
+# func takes the scenes of the corners, and shift gets a scene of its own at each
+# corner on the same libraries. The port budgets look up the clock arrival in every
+# scene, so the modes are read a second time when the shift scenes are new. Reading
+# them again, as after the clock tree, replaces the constraints.
+proc read_modes {} {
+  strictly {
+    set passes 1
+    for {set pass 0} {$pass < $passes} {incr pass} {
+      read_sdc -mode func $::env(SDC_FILE)
+      read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+      set scenes [lmap scene [sta::scenes] {$scene name}]
+      foreach corner $::corners {
+        if {"shift_$corner" ni $scenes} {
+          define_scene shift_$corner -mode shift -liberty [dict get $::corner_libraries $corner]
+          set passes 2
+        }
+      }
+    }
+  }
+  set_mode func
+  set ::scenes [concat $::corners [lmap corner $::corners {string cat shift_ $corner}]]
 }
 
 # UNCONSTRAINED ENDPOINTS
@@ -102,4 +130,41 @@ proc check_supplies {} {
     }
   }
   puts "check_supplies: every supply pin is on its net"
+}
+
+# ROUTING VIOLATIONS
+# The count of the router's violation report. A missing report is an error.
+proc drc_count {file} {
+  if {![file exists $file]} {
+    error "drc_count: no report $file"
+  }
+  set handle [open $file]
+  set count [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+  return $count
+}
+
+# GLOBAL ROUTE WITHOUT OVERFLOW
+# The router writes its congestion report only when gcell edges overflow, so a
+# report that holds any entry fails. A later route would write the markers of an
+# earlier one into its own report, so these are removed before each route.
+proc global_route_checked {report args} {
+  set block [ord::get_db_block]
+  set markers [$block findMarkerCategory "Global route"]
+  if {$markers ne "NULL"} {
+    odb::dbMarkerCategory_destroy $markers
+  }
+  file delete $report
+  global_route {*}$args -congestion_report_file $report
+  if {![file exists $report]} {
+    puts "global_route_checked: no gcell edge overflows"
+    return
+  }
+  set handle [open $report]
+  set count [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+  if {$count > 0} {
+    error "global_route_checked: $count gcell edges overflow, see $report"
+  }
+  error "global_route_checked: $report holds no entry that can be read"
 }

@@ -6,6 +6,48 @@ set reports $results/reports
 read_db $results/3_global_place.odb
 read_constraints $::env(SDC_FILE)
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
+
+# SCAN CHAINS
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own. The ADC bits then reach both
+# capture flops through one buffer each, and outputs that the logic also reads
+# back are kept apart from their pins. The clock inputs and a few others, which
+# buffer_ports passes by, get theirs one by one.
+buffer_ports -inputs -outputs
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set kept_ports $PORT_BUFFERS_KEPT
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net isSpecial]} { continue }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^BUFx} [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
+  }
+  if {!$bare} { continue }
+  set box [$bterm getBBox]
+  insert_buffer -net [$net getName] -buffer_cell $PORT_BUFFER -buffer_name port_buffer -net_name port_[$bterm getName] \
+    -location [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]]
+  lappend kept_ports [$bterm getName]
+}
+
+# The buffers added one by one, and those of the reset ports, whose paths only a
+# set_max_delay bounds, are kept, because the repairs would take them out again.
+# The others stay free to be sized.
+set kept_buffers {}
+foreach port $kept_ports {
+  set net [[$block findBTerm $port] getNet]
+  foreach iterm [$net getITerms] {
+    if {[regexp {^BUFx} [[[$iterm getInst] getMaster] getName]]} { lappend kept_buffers [[$iterm getInst] getName] }
+  }
+}
+if {[llength $kept_buffers] != [llength $kept_ports]} {
+  error "place: [llength $kept_buffers] buffers found for the ports $kept_ports"
+}
+set_dont_touch [get_cells $kept_buffers]
+puts "place: port buffers kept on $kept_ports"
 estimate_parasitics -placement
 
 # DESIGN RULES

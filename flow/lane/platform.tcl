@@ -17,7 +17,9 @@ set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "slow"}]
 if {[llength $corners] > 1} {
   define_corners {*}$corners
 }
+set corner_libraries [dict create]
 foreach corner $corners {
+  set libraries_before [lmap library [get_libs -quiet *] {get_name $library}]
   set tag [dict get $corner_tags $corner]
   foreach vt $ASAP7_USE_VT {
     set files [list \
@@ -34,6 +36,11 @@ foreach corner $corners {
       }
     }
   }
+  set libraries {}
+  foreach library [get_libs *] {
+    if {[get_name $library] ni $libraries_before} { lappend libraries [get_name $library] }
+  }
+  dict set corner_libraries $corner $libraries
 }
 suppress_message STA 1212
 

@@ -43,9 +43,38 @@ set NORTH_PINS_EAST {tbl_wr_en tbl_wr_level* tbl_wr_keep* tbl_wr_data* tbl_swap 
 
 # SCAN
 set SCAN_KEEP_PATTERNS {*.stage1$* *.stage2$* *.stage3$* *.stage4$*}
+set SCAN_CHAIN_CLOCKS {adc_fclk core_clk core_clk core_clk core_clk core_clk core_clk core_clk}   ;# by chain
 
 # PLACEMENT
 set PLACE_DENSITY 0.66
 set CAPTURE_ROWS 4                  ;# two flops a bit, two bit phases
 set SETUP_SLACK_MARGIN 0
 set PLACE_SEED 1
+set PORT_BUFFER BUFx4_ASAP7_75t_L
+set PORT_BUFFERS_KEPT {adc_rst_n core_rst_n}   ;# bounded by set_max_delay alone
+
+# CLOCK TREES
+set CLOCK_MUX_ROW 5                 ;# rows between the edge and each clock multiplexer
+set CLOCK_VT SL                     ;# clock trees, multiplexers and clock port buffers
+set CLOCK_ROOT_BUFFER BUFx16f_ASAP7_75t_SL
+set CLOCK_BUFFERS {BUFx12_ASAP7_75t_SL}
+set CTS_MAX_SKEW 40
+set CTS_MAX_SLEW 60                 ;# at the slow corner, about 40 at typical
+set CTS_CLUSTER_SIZE 50
+set CTS_CLUSTER_DIAMETER 50
+set ADC_SPINE_BUFFER BUFx16f_ASAP7_75t_L
+set ADC_RIB_BUFFER BUFx12_ASAP7_75t_L
+set ADC_RIB_PITCH 3.456             ;# half the M5 strap pitch
+
+# TIMING REPAIR
+set HOLD_SLACK_MARGIN 10
+
+# ROUTING
+set GLOBAL_ROUTE_ADJUSTMENT 0.2
+set GLOBAL_ROUTE_LOW_LAYERS M2-M3    ;# the via stacks under the M5 straps already take their tracks
+set GLOBAL_ROUTE_LOW_ADJUSTMENT 0.05
+
+# FILL
+# Each threshold has fillers of its own. Decap cells are left out, because after
+# routing they can break the spacing to wires.
+set FILL_CELLS {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -6,10 +6,16 @@ file mkdir $abstract_dir
 
 read_db $results/$::env(ABSTRACT_SOURCE).odb
 
+# The functional view keeps the lane's own name per corner. The shift view times
+# the scan paths on scan_clk, for the top's shift mode.
+set mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
+set view [expr {$mode eq "func" ? "mlse_lane_$corner" : "mlse_lane_${mode}_$corner"}]
+set sdc_file [dict get [list func $::env(SDC_FILE) shift $::env(SHIFT_SDC_FILE)] $mode]
+
 # CONSTRAINTS WITHOUT DRIVING CELLS
 # A driving cell on the clock port would be counted into every arc of the model, and
 # the top adds its own drivers.
-set source [open $::env(SDC_FILE)]
+set source [open $sdc_file]
 set text [read $source]
 close $source
 set kept {}
@@ -21,11 +27,20 @@ foreach line [split $text \n] {
   }
   lappend kept $line
 }
-set copy $abstract_dir/mlse_lane_$corner.sdc
+set copy $abstract_dir/$view.sdc
 set sink [open $copy w]
 puts $sink [join $kept \n]
 close $sink
-read_sdc $copy
-estimate_parasitics -placement
 
-write_timing_model -library_name mlse_lane_$corner -cell_name mlse_lane $abstract_dir/mlse_lane_$corner.lib
+# A routed lane is timed on its extracted wires and its clock tree. A placed one
+# has ideal clocks and estimated wires.
+if {[info exists ::env(ABSTRACT_SPEF)]} {
+  set ::clock_tree_built 1
+  read_sdc $copy
+  read_spef $::env(ABSTRACT_SPEF)
+} else {
+  read_sdc $copy
+  estimate_parasitics -placement
+}
+
+write_timing_model -library_name $view -cell_name mlse_lane $abstract_dir/$view.lib
