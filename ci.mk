@@ -16,12 +16,8 @@ ci-model:
 	python3 -m pytest -q tests
 
 # BENCH
-# Mutants are drawn at the top, over the RTL of both levels.
-ci-bench-top:
-	$(SIGNOFF) run signoff/mlse_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/bench-top -j $(CI_CORES)
-
-ci-bench-lane:
-	$(SIGNOFF) run signoff/mlse_lane.toml --only lock,design,bench --out $(CI_OUT)/bench-lane -j $(CI_CORES)
+ci-bench-%:
+	$(SIGNOFF) run signoff/mlse_$*.toml --only lock,design,bench,mutants --out $(CI_OUT)/bench-$* -j $(CI_CORES)
 
 # EARLY SIGN-OFF
 # The lane is judged on its globally placed layout, the top on its synthesized

@@ -45,7 +45,7 @@ from a placed layout, a pre-tree lane view or the SRAM's typical-only view.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model cases and tests, the testbench at both levels through the sign-off command, the lane through global placement with its floorplan check, equivalence of that netlist with the RTL, and the early sign-off of both levels |
+| `make ci` | The test command: model cases and tests, the testbench and its mutants at both levels through the sign-off command, the lane through global placement with its floorplan check, equivalence of that netlist with the RTL, and the early sign-off of both levels |
 | `make synth` | Synthesis of both levels |
 | `make place-lane`, `make place-top` | Floorplan and placement |
 | `make layout-lane`, `make layout-top` | Layout to GDS |
@@ -80,7 +80,8 @@ and is needed too. `build/` holds every result and is not committed.
   self-checking testbench (nine runs pass at both levels), constraints by
   level and mode, synthesis, floorplans, placement, clock trees, routing and
   GDS of both levels, and CI through the lane's global placement with
-  equivalence and early sign-off.
+  equivalence and early sign-off. A trial of CI on a clean clone took
+  21 minutes on a loaded machine.
 - Open, with figures in `signoff/pending`: the first whole sign-off run of
   the lane failed on a netlist name clash in the ADC clock fishbone (fixed in
   the script, layout not yet redone) and on the scan-port budgets (fixed in
