@@ -90,6 +90,10 @@ and is needed too. `build/` holds every result and is not committed.
   reach 54% (R6); IR drop, flat timing on routed data, the scan shift
   simulation and the eight-lane capture report are not yet run on the routed
   design.
+- Mutants pass their bars at both levels, but four survivors still need a
+  better test: at the top, `lane_rst_n` stuck at 1 in the FIFO clear and the
+  index compare of the generator's `sum_done`; in the lane, the engine's
+  `finish_bank` condition and a reset constant of `read_offset`.
 - RTL freeze is not yet declared.
 - Sign-off is the machine's `signoff` command; only SIGNOFF PASS at every
   level counts as signed off.
