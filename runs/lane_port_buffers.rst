@@ -59,7 +59,7 @@ hand are kept with ``set_dont_touch``.
      - not run
      - -7.8
      - 19.4
-   * - ``lane_route``
+   * - ``lane_route_6``
      - ``buffer_ports``, the rest by hand, seven kept
      - 0
      - 13.5
@@ -72,4 +72,5 @@ port buffer from the repairs (``lane_route_5``) took another 13 ps, because
 the buffers of the table port could then not be sized, so only the buffers
 added one by one and those of the two reset ports are kept. The capture spread
 moved by 1 to 4 ps, because each bit's buffer is placed by the legalizer above
-the capture rows.
+the capture rows. The electrical check also passed on ``lane_route``, which
+followed on the changed scan port constraints (``lane_route.rst``).

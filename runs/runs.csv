@@ -49,11 +49,18 @@ lane_route_1,e802190+tree,lane,final,11.4,0.0,10.2,0,0,8714.8,45351,"SDFL netlis
 lane_route_3,e802190+tree,lane,final,5.4,0.0,10.1,0,0,8722.8,45733,"buffer_ports; sign-off electrical failed on adc_fclk, adc_rst_n, core_clk, scan_clk"
 lane_route_4,e802190+tree,lane,global_route,,,,1,,,,"clock and reset ports buffered; the repairs' incremental route left one edge over"
 lane_route_5,e802190+tree,lane,final,-7.8,-65.0,10.3,0,0,8704.5,45538,"all 220 port buffers dont_touch; table port buffers could not be sized"
-lane_route,e802190+tree,lane,place,24.0,0.0,,,,8494,,"SDFL netlist; chains stitched; 212 port buffers, 7 kept (lane_route.rst)"
-lane_route,e802190+tree,lane,cts,0.7,0.0,10.2,,,8664.5,45399,"core insertion 273.1 to 296.9 ps at SS, skew 23.9 ps; capture spread 21.8 ps"
-lane_route,e802190+tree,lane,global_route,8.0,0.0,8.1,0,,8713.6,45692,"routed again in full after the repairs"
-lane_route,e802190+tree,lane,route,13.5,0.0,9.0,,0,8713.6,45692,"extracted; 0 antenna violations"
-lane_route,e802190+tree,lane,eco,13.5,0.0,10.4,0,0,8713.8,45695,"3 hold buffers, 6 nets routed again"
-lane_route,e802190+tree,lane,final,13.5,0.0,10.4,,0,8713.8,45695,"filled; core insertion 262.6 to 287.4 ps, skew 24.8 ps; capture spread 20.5 ps at SS, 15.7 at FF; sign-off slack and electrical passed (setup 24.6 ps, hold 9.7 ps)"
+lane_route_6,e802190+tree,lane,place,24.0,0.0,,,,8494,,"SDFL netlist; chains stitched; 212 port buffers, 7 kept "
+lane_route_6,e802190+tree,lane,cts,0.7,0.0,10.2,,,8664.5,45399,"core insertion 273.1 to 296.9 ps at SS, skew 23.9 ps; capture spread 21.8 ps"
+lane_route_6,e802190+tree,lane,global_route,8.0,0.0,8.1,0,,8713.6,45692,"routed again in full after the repairs"
+lane_route_6,e802190+tree,lane,route,13.5,0.0,9.0,,0,8713.6,45692,"extracted; 0 antenna violations"
+lane_route_6,e802190+tree,lane,eco,13.5,0.0,10.4,0,0,8713.8,45695,"3 hold buffers, 6 nets routed again"
+lane_route_6,e802190+tree,lane,final,13.5,0.0,10.4,,0,8713.8,45695,"filled; core insertion 262.6 to 287.4 ps, skew 24.8 ps; capture spread 20.5 ps at SS, 15.7 at FF; sign-off slack and electrical passed (setup 24.6 ps, hold 9.7 ps)"
 lane_signoff_1,1798e84,lane,signoff,24.6,0,9.7,,0,8651.5,45695,"first whole sign-off run: slack, clocks, routing, DRC, LVS pass; netlist name clash on clk_adc_rib_N stops rtl, equiv, power and IR (lane_signoff_1.rst)"
 top_signoff_1,1798e84,top,signoff,-153.1,-3113,-64.6,,1184,,13114,"first whole sign-off run on the top laid out against the placed lane view: netlist name, LVS against the routed lane GDS, ADC port buffers and EOL keep-out markers fail (top_signoff_1.rst)"
+lane_route_7,e802190+tree,lane,final,2.6,0.0,10.3,0,0,8666.2,45500,"same inputs and scripts as lane_route_6; cts stage at -26.2 ps; run-to-run spread (lane_route.rst)"
+lane_route,921502e+tree,lane,place,22.9,0.0,,,,8494,,"scan ports of func counted from the mean arrival; distinct fishbone net names (lane_route.rst)"
+lane_route,921502e+tree,lane,cts,-20.3,-20.3,10.1,,,8645.1,45335,"worst scan_in[0] to the first falling-edge capture flop; core insertion 267.3 to 290.4 ps"
+lane_route,921502e+tree,lane,global_route,-12.2,-13.3,8.2,0,,8696.7,45599,"same end; routed again in full after the repairs"
+lane_route,921502e+tree,lane,route,6.9,0.0,7.9,,0,8696.7,45599,"extracted; 0 antenna violations"
+lane_route,921502e+tree,lane,eco,6.9,0.0,10.3,0,0,8697.1,45604,"5 hold buffers, 14 nets routed again"
+lane_route,921502e+tree,lane,final,6.9,0.0,10.3,,0,8697.1,45604,"filled; core insertion 258.1 to 279.7 ps, skew 21.6 ps; capture spread 21.1 ps at SS, 16.8 at FF; sign-off slack and electrical passed (setup 16.6 ps, hold 8.8 ps)"

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] platform.tcl]
 set flow_dir [file dirname [info script]]
 source $flow_dir/checks.tcl
+source $flow_dir/reports.tcl
 set results $::env(RESULTS_DIR)
 
 read_db $results/3_place.odb
@@ -162,7 +163,69 @@ clock_tree_synthesis -root_buf $CLOCK_ROOT_BUFFER -buf_list $CLOCK_BUFFERS -max_
 global_connect
 detailed_placement
 set_dont_use $DONT_USE_CELLS
-set_dont_touch [get_cells [lmap cell $clock_cells {$cell getName}]]
+
+# ADC BALANCE
+# The FIFO entries take their clock through a clock gate and its tree, about
+# 100 ps after the registers that hang on a rib directly. Each rib's direct
+# registers are put behind a chain of delay buffers, one stage at a time on
+# every rib, until their mean arrival is within ADC_BALANCE_TOLERANCE of the
+# gated registers'. The fishbone is then balanced along the capture row and the
+# FIFO write side alike.
+delete_clock [all_clocks]
+create_clock -name adc_balance -period $adc_period [get_pins -of_objects [get_nets [$adc_root getName]] -filter "direction == output"]
+set_propagated_clock [all_clocks]
+set balance_scene [get_name [lindex [sta::scenes] 0]]
+proc rib_arrivals {rib_nets scene} {
+  set direct {}
+  set gated {}
+  foreach pin [all_registers -clock adc_balance -edge_triggered -clock_pins] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set late [lindex [clock_arrival $pin $scene adc_balance] 1]
+    if {$net in $rib_nets || [string match clk_adc_delay_* [$net getName]]} {
+      lappend direct $late
+    } elseif {![string match ICG* [get_property [get_property $pin instance] ref_name]]} {
+      lappend gated $late
+    }
+  }
+  return [list [mean $direct] [mean $gated]]
+}
+set delay_buffers {}
+set tails $rib_nets
+for {set stage 0} {1} {incr stage} {
+  estimate_parasitics -placement
+  lassign [rib_arrivals $rib_nets $balance_scene] direct gated
+  puts [format "cts: adc_fclk direct registers at %.1f ps, gated registers at %.1f ps" $direct $gated]
+  if {$gated - $direct <= $ADC_BALANCE_TOLERANCE} { break }
+  if {$stage == $ADC_BALANCE_STAGES} {
+    error [format "cts: adc_fclk registers still %.1f ps apart after %d delay stages" [expr {$gated - $direct}] $stage]
+  }
+  set next_tails {}
+  foreach tail $tails rib_buffer [lrange $fishbone 1 end] {
+    set loads {}
+    foreach iterm [$tail getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+        lappend loads [$inst getName]/[[$iterm getMTerm] getName]
+      }
+    }
+    if {[llength $loads] == 0} {
+      lappend next_tails $tail
+      continue
+    }
+    set rib [lsearch $tails $tail]
+    set box [[$block findInst $rib_buffer] getBBox]
+    set buffer [insert_buffer -buffer_cell $ADC_RIB_BUFFER -load_pins $loads -buffer_name clk_adc_delay_${rib}_$stage \
+      -net_name clk_adc_delay_${rib}_${stage}_net \
+      -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]]
+    set inst [$block findInst [get_full_name $buffer]]
+    lappend delay_buffers $inst
+    lappend next_tails [output_net $inst]
+  }
+  set tails $next_tails
+}
+puts "cts: [llength $delay_buffers] adc_fclk delay buffers"
+detailed_placement
+set_dont_touch [get_cells [concat [lmap cell $clock_cells {$cell getName}] [lmap cell $delay_buffers {$cell getName}]]]
 check_placement -verbose
 check_supplies
 

@@ -65,6 +65,8 @@ set CTS_CLUSTER_DIAMETER 50
 set ADC_SPINE_BUFFER BUFx16f_ASAP7_75t_L
 set ADC_RIB_BUFFER BUFx12_ASAP7_75t_L
 set ADC_RIB_PITCH 3.456             ;# half the M5 strap pitch
+set ADC_BALANCE_TOLERANCE 10        ;# ps, at the slow corner
+set ADC_BALANCE_STAGES 8
 
 # TIMING REPAIR
 set HOLD_SLACK_MARGIN 10
