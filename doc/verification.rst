@@ -205,10 +205,14 @@ Runs
        one cycle, overrun on lane 7 (ADC clock a third fast) with W1C, exact
        histogram reads after a drain. Lane 6 runs 1.8% fast meanwhile, so that
        some blocks start on an engine in the cycle after its previous block's
-       last sample, with no overrun and every decision checked. Then a full
-       table on every lane that gives each path and its complement the same
-       metric, so the choice among tied final states decides every bit, and
-       one more table under a keep mask.
+       last sample, with no overrun, every decision checked and every bin at
+       most the taps of its decided blocks. Then a full table on every lane
+       that gives each path and its complement the same metric, so the
+       choice among tied final states decides every bit. It is swapped in
+       with the clocks stopped and the lanes restart from an ADC reset, so
+       each engine's first block begins on it while the engine's metric
+       registers hold the end of a block on the default table. Last, one
+       more table under a keep mask.
      - Register map, M5, S1, R3 (engines back to back)
      - ``EPOCH_COUNT`` saturation
    * - ``adaptive``

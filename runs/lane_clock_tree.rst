@@ -86,7 +86,7 @@ The ADC fishbone
 A spine buffer above the ``adc_fclk`` pin drives a horizontal spine through
 the middle of the ADC strip, and 16 rib buffers at 3.456 um pitch drive the
 registers and clock gates nearest to them in x. With the SDFL netlist the
-128 capture flops hang directly on the ribs.
+128 capture flops hang on the ribs like the other registers.
 
 .. list-table::
    :header-rows: 1
@@ -107,17 +107,53 @@ registers and clock gates nearest to them in x. With the SDFL netlist the
      - 20.0
      - 15.6
 
-The FIFO storage behind the clock gates takes its clock about 100 ps after
+The FIFO storage behind the clock gates took its clock about 100 ps after
 the capture row (adc_fclk registers at 109.9 to 225.4 ps in
-``lane_cts_slvt``). That is within the 350 ps insertion limit and within the
-sign-off's 5% of the period for registers on port paths, and the hold repair
-pads the capture-to-FIFO paths.
+``lane_cts_slvt``). The hold repair padded the capture-to-FIFO paths, and the
+first link of scan chain 0, which counts from the mean adc_fclk arrival, lost
+that 100 ps against the early capture row (``lane_route.rst``).
+
+The tree stage now puts the registers on each rib behind a chain of delay
+buffers, one stage on every rib at a time, until their mean arrival comes
+within 10 ps of the gated registers' at the slow corner. It took four stages
+of ``BUFx12``. Both runs below are routed and on the same netlist and
+constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (routed, slow corner unless named)
+     - ``lane_route_8``, ribs direct
+     - ``lane_route``, ribs delayed
+   * - adc_fclk insertion (ps)
+     - 131.7 to 238.6
+     - 227.2 to 265.2
+   * - adc_fclk registers apart, slow and fast (ps)
+     - 106.9, 72.1
+     - 38.1, 13.7
+   * - Capture spread, slow and fast (ps)
+     - 21.1, 16.8
+     - 41.2, 15.4
+   * - Capture hold slack, worst (ps)
+     - 440.9
+     - 327.2
+   * - Hold buffers, all stages
+     - 576
+     - 393
+   * - Setup WNS before the detailed route (ps)
+     - -12.2 (``scan_in[0]`` to the capture row)
+     - -4.5 (table write decode)
+
+The chains add rise-to-fall difference stage by stage, so the falling-edge
+capture flops now see their clock about 20 ps after the rising-edge ones in
+the hold view, which doubles the capture spread at the slow corner. It stays
+at a third of the 120 ps limit.
 
 Not checked
 -----------
 
-- Insertion and skew after routing are in ``lane_route``. The top's part of
-  the 595 ps budget was not checked here.
+- Insertion and skew after routing are in ``lane_route.rst``. The top's part
+  of the 595 ps and 350 ps budgets was not checked here.
 - The trials ran on the netlist with the inverter, the last run on the
   netlist with SDFL flops, so the two halves of the tables differ in their
   netlist as well.

@@ -58,9 +58,15 @@ lane_route_6,e802190+tree,lane,final,13.5,0.0,10.4,,0,8713.8,45695,"filled; core
 lane_signoff_1,1798e84,lane,signoff,24.6,0,9.7,,0,8651.5,45695,"first whole sign-off run: slack, clocks, routing, DRC, LVS pass; netlist name clash on clk_adc_rib_N stops rtl, equiv, power and IR (lane_signoff_1.rst)"
 top_signoff_1,1798e84,top,signoff,-153.1,-3113,-64.6,,1184,,13114,"first whole sign-off run on the top laid out against the placed lane view: netlist name, LVS against the routed lane GDS, ADC port buffers and EOL keep-out markers fail (top_signoff_1.rst)"
 lane_route_7,e802190+tree,lane,final,2.6,0.0,10.3,0,0,8666.2,45500,"same inputs and scripts as lane_route_6; cts stage at -26.2 ps; run-to-run spread (lane_route.rst)"
-lane_route,921502e+tree,lane,place,22.9,0.0,,,,8494,,"scan ports of func counted from the mean arrival; distinct fishbone net names (lane_route.rst)"
-lane_route,921502e+tree,lane,cts,-20.3,-20.3,10.1,,,8645.1,45335,"worst scan_in[0] to the first falling-edge capture flop; core insertion 267.3 to 290.4 ps"
-lane_route,921502e+tree,lane,global_route,-12.2,-13.3,8.2,0,,8696.7,45599,"same end; routed again in full after the repairs"
-lane_route,921502e+tree,lane,route,6.9,0.0,7.9,,0,8696.7,45599,"extracted; 0 antenna violations"
-lane_route,921502e+tree,lane,eco,6.9,0.0,10.3,0,0,8697.1,45604,"5 hold buffers, 14 nets routed again"
-lane_route,921502e+tree,lane,final,6.9,0.0,10.3,,0,8697.1,45604,"filled; core insertion 258.1 to 279.7 ps, skew 21.6 ps; capture spread 21.1 ps at SS, 16.8 at FF; sign-off slack and electrical passed (setup 16.6 ps, hold 8.8 ps)"
+lane_route_8,921502e+tree,lane,place,22.9,0.0,,,,8494,,"scan ports of func counted from the mean arrival; distinct fishbone net names "
+lane_route_8,921502e+tree,lane,cts,-20.3,-20.3,10.1,,,8645.1,45335,"worst scan_in[0] to the first falling-edge capture flop; core insertion 267.3 to 290.4 ps"
+lane_route_8,921502e+tree,lane,global_route,-12.2,-13.3,8.2,0,,8696.7,45599,"same end; routed again in full after the repairs"
+lane_route_8,921502e+tree,lane,route,6.9,0.0,7.9,,0,8696.7,45599,"extracted; 0 antenna violations"
+lane_route_8,921502e+tree,lane,eco,6.9,0.0,10.3,0,0,8697.1,45604,"5 hold buffers, 14 nets routed again"
+lane_route_8,921502e+tree,lane,final,6.9,0.0,10.3,,0,8697.1,45604,"filled; core insertion 258.1 to 279.7 ps, skew 21.6 ps; capture spread 21.1 ps at SS, 16.8 at FF; sign-off slack and electrical passed (setup 16.6 ps, hold 8.8 ps)"
+lane_route,921502e+tree,lane,place,22.9,0.0,,,,8494,,"balanced fishbone; run in build/lane/run9 and copied to build/lane/pnr (lane_route.rst)"
+lane_route,921502e+tree,lane,cts,-7.9,-76.1,10.1,,,8677.3,45232,"64 delay buffers in the ribs; adc_fclk registers within 38.6 ps; capture spread 42.4 ps"
+lane_route,921502e+tree,lane,global_route,-4.5,-32.3,8.8,0,,8689.4,45386,"worst the table write decode; routed again in full after the repairs"
+lane_route,921502e+tree,lane,route,5.4,0.0,7.6,,0,8689.4,45386,"extracted; 0 antenna violations"
+lane_route,921502e+tree,lane,eco,5.4,0.0,10.2,0,0,8690.0,45394,"8 hold buffers, 16 nets routed again"
+lane_route,921502e+tree,lane,final,5.4,0.0,10.2,,0,8690.0,45394,"filled; core insertion 258.3 to 280.4 ps, skew 22.1 ps; adc_fclk 227.2 to 265.2 ps; capture spread 41.2 ps at SS, 15.4 at FF; sign-off slack and electrical passed (setup 9.4 ps, hold 9.7 ps)"

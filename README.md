@@ -27,11 +27,11 @@ from a placed layout, a pre-tree lane view or the SRAM's typical-only view.
 | core_clk setup / hold, top | slack >= 0 | +63.3 / +15.1 ps (router's timer, lane view before its tree: estimate) | `top-final` |
 | Throughput | >= 9,650 decisions per 1,000 cycles | 9,705 | testbench `workload` |
 | Latency | <= 104 core cycles | 91 | testbench `workload` |
-| Capture spread, lane | <= 120 ps, setup and hold > 0 | 21.1 ps SS, 16.8 ps FF (lane alone; eight placed lanes not yet measured) | `lane_route` |
-| adc_fclk insertion | <= 350 ps | 191 ps mean at SS | `lane_signoff_1` |
-| core_clk skew in a lane | <= 80 ps | 21.6 ps | `lane_route` |
+| Capture spread, lane | <= 120 ps, setup and hold > 0 | 41.2 ps SS, 15.4 ps FF (lane alone; eight placed lanes not yet measured) | `lane_route` |
+| adc_fclk insertion | <= 350 ps | 227.2 to 265.2 ps inside the lane at SS; the top's share not yet measured | `lane_route` |
+| core_clk skew in a lane | <= 80 ps | 22.1 ps | `lane_route` |
 | core_clk skew across the hierarchy | <= 100 ps | 42.1 ps among the top's registers, 3.9 ps among lane pins; flat figure not measured | `top-final` |
-| core_clk insertion at any register | <= 595 ps | about 617 ps (lane pin 337 ps plus 280 ps inside the lane: estimate, over the limit) | `top-final`, `lane_route` |
+| core_clk insertion at any register | <= 595 ps | about 617 ps (lane pin 337 ps plus 280.4 ps inside the lane: estimate, over the limit) | `top-final`, `lane_route` |
 | Framer outputs | 400 ps from the mean clock at the output registers | constrained; not yet signed off | |
 | AXI4-Lite | 940 ps in and out, against `cfg_clk_out` | constrained; not yet signed off | |
 | SLVT share | <= 35% of cells at each level | lane 0.01%, top 5.42% (placed) | `make checks` on placed data |
