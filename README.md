@@ -50,6 +50,7 @@ from a placed layout, a pre-tree lane view or the SRAM's typical-only view.
 | `make place-lane`, `make place-top` | Floorplan and placement |
 | `make layout-lane`, `make layout-top` | Layout to GDS |
 | `make xcheck` | Four-state simulation: no control output unknown after reset |
+| `make scan-shift-lane`, `make scan-shift-top` | Scan shift simulation through every chain of the routed netlists |
 | `make checks-lane`, `make checks-top` | The project's own checks of targets that the sign-off command does not measure |
 
 The flow needs the machine's EDA installation: the ASAP7 platform of
@@ -87,9 +88,10 @@ and is needed too. `build/` holds every result and is not committed.
   the script, layout not yet redone) and on the scan-port budgets (fixed in
   the constraints, not yet re-run); the top has not had a clean whole run;
   core_clk insertion is estimated over 595 ps; the top's utilization cannot
-  reach 54% (R6); IR drop, flat timing on routed data, the scan shift
-  simulation and the eight-lane capture report are not yet run on the routed
-  design.
+  reach 54% (R6); IR drop, flat timing on routed data and the eight-lane capture report are
+  not yet run on the routed design. The scan shift simulation passes every
+  chain of both routed levels (8 lane chains, 68 top chains through the
+  eight lanes), with no timing.
 - Mutants pass their bars at both levels, but four survivors still need a
   better test: at the top, `lane_rst_n` stuck at 1 in the FIFO clear and the
   index compare of the generator's `sum_done`; in the lane, the engine's
