@@ -22,9 +22,9 @@ SCAN_CLOCK_GATE_MODEL := rtl/models/ICGx2_ASAP7_75t_L.sv
 # script, which fails the run on any status but 0. The self-test passes
 # "|| true" and then checks the verdicts itself.
 #
-# Poppy took 25 s to 30 s for the top with all eight lanes on a quiet machine,
-# and 15 to 25 minutes while the load average stood above 10, with or without
-# timeout around it. --threads 1 took 16 minutes.
+# Poppy took from 27 s to 25 minutes for the top with all eight lanes, by the
+# load of the machine and the lane netlist, with or without timeout around it
+# and with 2 or 4 threads. --threads 1 took 16 minutes on a quiet machine.
 define scan_run
 	@mkdir -p $(1)
 	@rm -f $(1)/record.txt $(1)/verdict.txt $(1)/sim.log
