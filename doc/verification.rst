@@ -20,8 +20,9 @@ Testbench
    * - File
      - Content
    * - ``tb/mlse_tb.sv``
-     - Top module: the design as ``dut``, the core clock, resets, the runs
-       and the watchdog
+     - Top module: the design as ``dut``, the core clock, resets, the runs,
+       the watchdog, and the timing checks of the framer outputs and
+       ``cfg_clk_out``
    * - ``tb/adc_driver.sv``
      - One per lane: its own forwarded DDR clock, stop and restart after a
        falling edge, symbol numbering from the third rising edge with both
@@ -29,8 +30,7 @@ Testbench
        vector file)
    * - ``tb/framer_monitor.sv``
      - One per lane: reads ``frm_valid_L`` and ``frm_data_L`` half a cycle
-       after the presenting edge, and checks that neither changes between
-       rising edges
+       after the presenting edge
    * - ``tb/axi_master.sv``
      - AXI4-Lite master on ``cfg_clk_out``, with a check that no response
        comes without a request
@@ -67,8 +67,9 @@ capture registers until it starts again. From this rule we check that:
 Every run ends by stopping all ADC clocks after a falling edge and applying
 the drain check, and then checks that every lane presented at least one word.
 
-``cfg_clk_out`` must rise together with ``core_clk`` and never less than two
-core cycles after its previous rise. Its enable toggle has no reset and takes
+The framer outputs must not change between a quarter and three quarters of a
+core cycle after a rising edge. ``cfg_clk_out`` must rise together with
+``core_clk`` and never less than two core cycles after its previous rise. Its enable toggle has no reset and takes
 its phase only when the core reset releases, so this check starts eight cycles
 after ``core_rst_n`` rises.
 
@@ -81,7 +82,7 @@ The design is instantiated once, with no parameter override and no
 hierarchical reference into it. The bench reads ``tests/cases/*.hex`` and
 writes no file. The larger reference functions carry Verilator's
 ``no_inline_task`` metacomment. Inlined into every caller they made about
-190 MB of C++ and a build of over twelve minutes on the shared machine, and
+190 MB of C++ and a build of over ten minutes on the build machine, and
 out of line they make about 29 MB and five minutes.
 
 Timing that the specification leaves free
@@ -219,11 +220,11 @@ Runs
      - Two passes with the ADC clocks stopped. In epoch 1 lane 6 is dark and
        lane 7 is held in ADC reset across the flip. In epoch 2 lanes 0 to 5
        send no pattern 111, lane 6 turns from dark to data and lane 7
-       restarts. ``MIN_COUNT`` equals the smallest pattern sum that must not
-       be kept in both passes, so that only pattern 7 is sparse on lanes 0 to
-       5 in the second, and it keeps the column of the first pass's table
-       (which differs from the other bank). The second pass runs with
-       ``FLOOR`` 0. Manual mode is asked for during the second pass, and
+       restarts. In both passes ``MIN_COUNT`` equals the smallest pattern sum
+       that must not be kept, so that no pattern of lanes 0 to 5 is sparse in
+       the first pass and only pattern 7 in the second. There it keeps the
+       column of the first pass's table (which differs from the other bank).
+       The second pass runs with ``FLOOR`` 0. Manual mode is asked for during the second pass, and
        table writes give SLVERR until the pass ends. Lane 3 then runs on a
        table written in full by software. Every lane except lane 3 must stay
        under 20% bit errors in epoch 3.
@@ -232,10 +233,11 @@ Runs
    * - ``clock_stop``
      - ADC clocks of lanes 0 to 3 stopped three times at different places in
        their blocks, for 160 to 460 cycles, and lane 0 once for about one
-       ADC cycle. Lane 5 gets a swap with its clock stopped, which the block
-       that starts in its held word pair must not use until the clock starts
-       again. ``tbl_ready`` stays low, a table write to lane 5 gives SLVERR,
-       and one to lane 6 is served within 40 cycles.
+       ADC cycle. Lane 5 gets a swap with its clock stopped. Blocks whose
+       first chunk entered the FIFO stay on the old bank, and the block that
+       starts in the held word pair must use the new one. ``tbl_ready`` stays
+       low, a table write to lane 5 gives SLVERR, and one to lane 6 is served
+       within 40 cycles.
      - M8, S3 (case c)
      - Clocks that stop after a rising edge, which the specification
        excludes
@@ -253,123 +255,115 @@ The scan shift simulation is not part of this bench. ``scan_mode``,
 Results
 -------
 
-The design passes all nine sign-off runs. The seven that failed before failed
-on the stopped-clock rule, which the bench now follows. While this work went
-on, the interface was settled for a lane whose ``tbl_ready`` falls during its
-turn (it reads skipped and keeps the ``sparse`` mask of that turn), and
-``cfg_reset`` checks that behaviour.
+The design passes all nine sign-off runs. The seven that failed with the
+previous bench failed on the stopped-clock rule, which the bench now follows.
+``doc/interface.rst`` now also says that a lane whose ``tbl_ready`` falls
+during its turn reads skipped and keeps the ``sparse`` mask of that turn, and
+``cfg_reset`` checks it.
 
-The table gives the sign-off runs before and after this work.
+.. code-block:: text
+
+   signoff run signoff/mlse_top.toml --only lock,design,bench -j 4
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 43 s
+   PASS  bench        21 of 21 items passed, 174 s
+           note: the runs took 46 s in all; over 40 s makes gatesim and mutants slow
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 14 12 12 12 34
+   :widths: 16 13 13 13 11 34
 
    * - Run
      - Simulated
      - Verilator
      - Four-state
      - Result
-     - Before (previous bench)
+     - Previous bench
    * - ``workload``
      - 19.6 us
-     - 5.7 s
-     - 5.8 s
+     - 11.1 s
+     - 3.6 s
      - PASS
-     - FAIL, end-of-run word on all lanes
+     - FAIL, last word on every lane
    * - ``fast_adc``
      - 19.8 us
-     - 5.0 s
-     - 5.7 s
+     - 10.7 s
+     - 4.0 s
      - PASS
      - PASS
    * - ``vectors``
      - 6.0 us
-     - 1.7 s
-     - 3.6 s
+     - 3.5 s
+     - 2.1 s
      - PASS
      - PASS
    * - ``adc_reset``
      - 4.3 us
-     - 1.5 s
-     - 3.1 s
+     - 2.4 s
+     - 2.0 s
      - PASS
-     - FAIL, end-of-run word
+     - FAIL, last word on six lanes
    * - ``core_reset``
      - 9.2 us
-     - 2.7 s
-     - 4.2 s
+     - 5.1 s
+     - 3.2 s
      - PASS
-     - FAIL, end-of-run word
+     - FAIL, last word on every lane
    * - ``cfg_reset``
      - 3.5 us
-     - 1.2 s
-     - 3.9 s
+     - 2.0 s
+     - 2.8 s
      - PASS
-     - FAIL, end-of-run word
+     - FAIL, last word on every lane
    * - ``registers``
-     - 6.5 us
-     - 2.1 s
-     - 3.7 s
+     - 8.7 us
+     - 4.2 s
+     - 3.2 s
      - PASS
-     - FAIL, drain word
+     - FAIL, words missing after a drain
    * - ``adaptive``
      - 14.1 us
-     - 2.9 s
-     - 3.5 s
+     - 5.5 s
+     - 4.0 s
      - PASS
-     - FAIL, drain word and bank of block 172
+     - FAIL, a missing word and block 172 on the new bank
    * - ``clock_stop``
      - 2.9 us
-     - 0.8 s
-     - 3.0 s
+     - 1.5 s
+     - 2.9 s
      - PASS
-     - FAIL, drain words and bank of block 317
+     - FAIL, missing words and block 317 on the new bank
    * - Total
-     - 85.7 us
-     - 23.6 s
-     - 36.5 s
+     - 88.1 us
+     - 46.0 s
+     - 27.7 s
      -
      -
 
-Verilator times are wall-clock times of the bench built as the sign-off
-command builds it, one run at a time on the shared 15-core machine at a load
-average of about 5, except ``workload``, ``fast_adc`` and ``adc_reset``,
-which were taken at a load of about 17 and are scaled by the ratio seen on
-the other runs. Four-state times include the simulator's compilation, with one
-thread per run and three runs at a time. The sign-off command, which runs
-eight at once, reported 45 s for the runs together in its coverage run, and
-notes that more than 40 s slows gate simulation and mutants.
+The Verilator times are those of the sign-off run above, four runs at a time
+on the 15-core build machine, which other jobs also use. Run one at a time at
+a load average of about 2, the nine took 32.6 s. Times on this machine vary by
+about a third with the other jobs, and the previous bench's ``workload`` run
+took 8.7 s at that time against the 7.0 s recorded for it before. The
+four-state times include the simulator's compilation, two runs at a time with
+one thread each. ``xcheck`` passes in the four-state simulator, and the nine
+sign-off runs give the same verdicts there as in Verilator.
+
+The runs reach or pass the command's guide of 40 s in all when other jobs load
+the machine (39 s to 46 s in the runs above). The two 20,000-cycle windows of
+``workload`` and ``fast_adc``, which the throughput figure and R3 ask for, make
+up 45% of the simulated time.
 
 Figures of the ``workload`` run: ``decisions_per_kcycle`` 9,705 (goal at
 least 9,650) and ``latency_cycles`` 91 (goal at most 104). ``fast_adc`` gives
 9,708 and 91.
 
-``xcheck`` passes in the four-state simulator, and the nine sign-off runs
-give the same verdicts there as in Verilator.
-
-The bench with its ``sign-off`` command checks gave these results:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 60
-
-   * - Command
-     - Result
-   * - ``signoff run signoff/mlse_top.toml --only lock,design,bench``
-     - bench OPEN on ``cfg_reset``, the other eight runs pass. design fails
-       on ``macros`` (``mlse_lane`` is not in the design's list of macros),
-       which the bench does not touch.
-   * - The same with ``coverage,mutants``
-     - coverage and mutants are not judged, because ``cfg_reset`` fails with
-       no mutant on
-   * - ``signoff run signoff/mlse_lane.toml`` with the same checks
-     - the same, through the same bench
-
 Coverage and mutants
 --------------------
 
-We ran the command's coverage and mutant checks on the tree as it stands:
+We ran the command's coverage and mutant checks at both levels on the tree as
+it stands:
 
 .. code-block:: text
 
@@ -386,43 +380,47 @@ We ran the command's coverage and mutant checks on the tree as it stands:
      - Bar
    * - Lines
      - 99.5% (804 of 808)
-     - LANE_LINES
+     - 100% (318 of 318)
      - 90%
    * - Branches
      - 98.5% (391 of 397)
-     - LANE_BRANCHES
+     - 99.3% (149 of 150)
      - 90%
    * - Mutants over all modules
      - 29 of 30
-     - LANE_ALL
+     - 30 of 30
      - 26 of 30
    * - Mutants in control logic
      - 19 of 20
-     - LANE_CONTROL
+     - 19 of 20
      - 14 of 20
    * - Wall time of the command
-     - 15 min
-     - LANE_TIME
+     - 10.9 min
+     - 7.9 min
      -
 
-The top's run took its 15 minutes at a load average of about 27 on the
-shared machine, 4 of them in the bench and 15 in the mutants, which run
-alongside. No coverage exclusion is needed. The lines not reached are the
-saturation of a histogram counter and the default arm of the generator's state
-machine. The branches not reached are those two, the scan arm of the core
-clock mux, ``EPOCH_COUNT`` saturation, and a command that a cfg reset
+Both ran at a load average of about 4 on the build machine. At the top the
+bench check took 173 s, coverage 200 s and mutants 648 s, partly side by side,
+and in the lane 176 s, 180 s and 468 s. The runs took 39 s and 41 s in all
+there. No coverage exclusion is needed. At the top the lines not reached are
+the saturation of a histogram counter and the default arm of the generator's
+state machine. The branches not reached are those two, the scan arm of the
+core clock mux, ``EPOCH_COUNT`` saturation, and a command that a cfg reset
 withdraws while it waits for the core (two arms of ``core_command``).
+In the lane every line is reached, and the one branch not reached is the scan
+arm of its clock muxes.
 
 The first mutant runs came before ``metric_gen`` wrote its table row with
 constant part-selects. The command simulates Yosys's netlist of the RTL in
 Verilator, and Yosys wrote the variable part-select write of that row as a
 select at a negative base, which Verilator read as zero, so ``adaptive``
 failed with no mutant on. Those runs were made on a copy of the tree with
-``metric_gen`` under ``[[mutants.keep]]`` and lane 1's ``sparse`` left out of
-one comparison (the interface had not yet settled it). The first, with the
-stopped-clock rule alone, caught 24 of 30 over all modules and 18 of 20 in
-control logic. Each survivor of that draw then got a better test, and the
-same mutants are caught in the run above under the same numbers or new ones:
+``metric_gen`` under ``[[mutants.keep]]`` and the dropped lane's ``sparse``
+field left out of one comparison, which the interface had not yet settled.
+With the stopped-clock rule alone the bench caught 24 of 30 mutants over all
+modules and 18 of 20 in control logic. Each survivor of that draw then got a better
+test. The same mutants are in the present draw, under the numbers below, and
+are caught there.
 
 .. list-table::
    :header-rows: 1
@@ -445,7 +443,8 @@ same mutants are caught in the run above under the same numbers or new ones:
    * - 15
      - Top core clock root inverted
      - ``cfg_clk_out`` must rise with ``core_clk``, and the framer outputs
-       must not change between rising edges. Caught in the first run tried.
+       must not change between rising edges. Seen to fail in ``workload``,
+       ``vectors`` and ``clock_stop``.
    * - 90
      - One engine's best-state register never loads
      - A full complement-symmetric table on every lane in ``registers``, so
@@ -465,7 +464,7 @@ out of range. Verilator wraps such a select into range and returns the same
 sample, where a four-state simulator returns an unknown value, so no run in
 Verilator can show it.
 
-Two mutants survive the run above, and no input reaches either:
+Two mutants survive at the top, and no input reaches either:
 
 - 16, ``u_lane_0.u_fifo.clear_n`` stuck at 1. The read-side synchronizers of
   the FIFO then lose their asynchronous clear. The write pointer is cleared by
@@ -473,21 +472,38 @@ Two mutants survive the run above, and no input reaches either:
   that release before it reads, so the synchronizers hold 0 again before they
   are used.
 - 100, ``return_index[3:0] == 4'd15`` stuck at 1 in ``metric_gen``, so a
-  pattern's sum and keep bit are stored after every count instead of after the
-  sixteenth. Each pattern's last store still holds its full sum, and nothing
-  reads the stored sums or keep bits before the pass has summed all eight
-  patterns.
+  pattern's sum and keep bit are stored after every count instead of after
+  the sixteenth. Each pattern's last store still holds its full sum, and
+  nothing reads the stored sums or keep bits before the pass has summed all
+  eight patterns.
+
+In the lane's draw, mutant 96 (the reset value of an engine's read offset
+set to 1) survived the first lane run. It makes an engine's first block after
+a reset skip its first warm-up sample and keep the metrics of the engine's
+last block, which changes no decision while the metrics start equal. The
+``registers`` run now swaps a complement-symmetric table in with the clocks
+stopped and restarts the lanes from an ADC reset, so that each engine's first
+block starts from the unequal metrics of a block on the default table, and
+mutant 96 is caught there. One lane mutant survives:
+
+- 91, the load condition of ``finish_bank`` stuck at 1 in one engine, so the
+  finishing block's bank follows a next block that has already started. After
+  a swap, and only when the engine's next block starts on the new bank within
+  three cycles of the old block's last sample, ``tbl_ready`` can rise a few
+  cycles early. The finishing block has made all its lookups by then, so only
+  a table command judged in those cycles could see it, and the register port
+  cannot aim one there.
 
 While ``metric_gen`` was outside the draw, its logic was also tried with 24
 mutants made by hand in the style of the command's (conditions stuck, an
 operator or constant changed, a lost reset), each run in the four-state
 simulator through the nine runs until one failed. 19 were caught once the
 ``MIN_COUNT`` boundary, ``FLOOR`` 0, the bank of a dropped lane and the epoch
-length were added to the runs. The five survivors are an epoch one cycle longer
-or shorter (two mutants), a lane reset ignored at the start of a turn (which a
-low ``tbl_ready`` also covers, so no output changes), the clip of a metric at 31
-and a manual pass that marks lanes skipped. These hand mutants are not a
-committed check.
+length were added to the runs. The five survivors are an epoch one cycle
+longer or shorter (two mutants), a lane reset ignored at the start of a turn
+(which a low ``tbl_ready`` also covers, so no output changes), the clip of a
+metric at 31 and a manual pass that marks lanes skipped. These hand mutants
+are not a committed check.
 
 Checks seen to fail
 -------------------
@@ -500,33 +516,38 @@ Each check below was seen to fail on a bad input:
   that no longer matches ``manual.tblfrm.hex``, and both the reference check
   and the comparison on lanes 4 and 7 fail.
 - A changed row in ``gen2.out.hex``. The generator reference check fails.
-- The cfg_clk enable toggle without its clear at the core reset release.
-  ``xcheck`` fails in the four-state simulator with ``cfg_clk_out`` unknown.
-- A capture that hands the word pair to the FIFO at the falling edge, which
-  is earlier than the rule allows. ``clock_stop`` and ``workload`` fail with
-  words that left before their samples entered the FIFO and one word more
-  than was due after the stop.
-- The previous bench's expectation of the last word pair (every sampled word
-  due at a stop) on the design as it stands. Seven runs fail, as in the
-  table above.
+- The cfg_clk enable toggle without its clear at the core reset release, and
+  an unreset ``frm_valid`` in the framer stage (``make xcheck-selftest``).
+  ``xcheck`` fails in the four-state simulator.
+- A capture that hands the word pair to the FIFO at the falling edge, earlier
+  than the rule allows. ``clock_stop`` and ``workload`` fail with words that
+  left before their samples entered the FIFO, and with one word more than was
+  due after the stop.
+- The previous bench's expectation that every sampled word is due at a stop,
+  on the RTL. Seven runs fail, as in the results table.
 - ``frm_out`` on the falling edge. ``workload`` fails the stability check of
   the framer outputs.
 - Command addresses that read as 1, and ``tbl_ready`` high in reset. The
   register checks of ``registers`` fail.
-- The ``sparse`` field of a dropped lane, on the design as it stands.
-- Mutants 7, 8, 13, 90 and 91 of the command's draw, and hand mutants of
-  ``metric_gen`` that keep the swap of a dropped lane, ignore ``tbl_ready``
-  falling during a turn, keep a pattern whose sum equals ``MIN_COUNT``, floor
-  no empty bin at ``FLOOR`` 0, and count an epoch two cycles at a time. They
-  fail the checks named in the tables above.
+- Mutants 8, 9, 15, 90 and 91 of the top's draw and mutant 96 of the lane's
+  (a wrong reset value of an engine's read offset, seen when the first block
+  after an ADC reset starts from the metrics of a block on another table).
+- Hand mutants of ``metric_gen`` that keep the swap of a dropped lane, do not
+  mark it skipped, keep a pattern whose sum equals ``MIN_COUNT``, floor no
+  empty bin at ``FLOOR`` 0, or count an epoch two cycles at a time.
+
+The changed RTL for these inputs was made as copies outside the tree and run
+in the four-state simulator. The mutants were run by the sign-off command, or
+from its netlist with the bench as it stands.
 
 Not checked
 -----------
 
 - Histogram counter and ``EPOCH_COUNT`` saturation, which need 2^32 taps or
-  epochs, and the clip of a metric at 31.
+  epochs, and the clip of a metric at 31, which needs a pattern sum about 215
+  times a bin's count.
 - The length of an epoch to the cycle. Register polls see a flip only to
-  within a few cycles.
+  within a few cycles, and the check allows 24.
 - ``LANE_STATUS`` after a pass in manual mode.
 - A core command withdrawn by a cfg reset while it waits for the core.
 - Scan mode. ``scan_mode`` stays 0, so the scan arm of every clock mux is
@@ -535,25 +556,27 @@ Not checked
   no sign-off run sets.
 - Anything that depends on delays: every simulation here has zero delay.
 
-Weaknesses found on the way, which the specification does not make faults:
+Two weaknesses were found on the way. The specification makes neither a
+fault:
 
-- Above about 2% over the line rate a block's first chunk can reach a busy
-  engine, because the FIFO delivers samples a whole entry (32 samples) at a
-  time. With lane 6 2.5% fast the lane sets ``overrun`` and then presents
-  the decisions of a block 13 blocks later in place of some blocks. The plan
-  gives a capacity of 10.11 decisions per cycle at 13 engines (4% over the
-  line rate), which this delivery does not reach. The interface asks for
-  the line rate only.
-- No tap is lost at the line rate, but the bench checks histogram counts
-  only as an upper bound on a lane that runs fast.
+- The FIFO hands samples over a whole entry (32 samples) at a time, so a
+  block's first chunk can reach its engine up to about a cycle and a half
+  before the average. With lane 6 2.2% fast every decision was still right.
+  At 2.5% fast the lane presented, in place of some blocks, the decisions of
+  the block 13 later on the same engine. The plan gives a capacity of 10.11
+  decisions per cycle at 13 engines, 4% over the line rate, which the lane
+  does not reach. The interface asks for the line rate only, and the bench
+  does not check the lane above 1.8%.
+- At 1.8% over the line rate the bench holds lane 6's histogram only to an
+  upper bound, because taps are promised only at the line rate.
 
 Open questions
 --------------
 
 - A cut histogram read. The bench asserts ``core_rst_n`` two cycles after
-  the read address is taken, while a pass clears the same SRAM, and
-  requires SLVERR, which the design gives. The release window of the core
-  reset does not decide the assertion side.
-- The epoch length is given in cycles, but the flip is seen only through
+  the read address is taken, while a pass clears the same SRAM, and requires
+  SLVERR, which the design gives. The release window of the core reset does
+  not cover the assertion side.
+- The epoch length is given in cycles, but a flip is seen only through
   ``EPOCH_COUNT`` and ``STATUS.parity``, so a bench can check it only to
   within its polls.

@@ -24,16 +24,4 @@ module framer_monitor #(
     end
   end
 
-  // Both outputs leave registers on the rising edge, so they hold from a quarter to three quarters
-  // of the cycle
-  always @(posedge core_clk) begin
-    logic [64:0] early;
-    #(core_period_ns / 4.0);
-    early = {frm_valid, frm_data};
-    #(core_period_ns / 2.0);
-    if (enable && {frm_valid, frm_data} !== early) begin
-      report_error($sformatf("lane %0d frm_valid or frm_data changed between core_clk rising edges", LANE));
-    end
-  end
-
 endmodule

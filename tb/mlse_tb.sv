@@ -227,6 +227,20 @@ module mlse_tb;
     end
   end
 
+  // The framer outputs leave registers on the rising edge, so they hold from a quarter to three
+  // quarters of the cycle. One process samples all lanes, which keeps the cost per cycle low.
+  always @(posedge core_clk) begin
+    logic [64:0] early [LANES];
+    #(period_ns / 4.0);
+    for (int lane = 0; lane < LANES; lane++) early[lane] = {frm_valid[lane], frm_data[lane]};
+    #(period_ns / 2.0);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (monitor_enable && {frm_valid[lane], frm_data[lane]} !== early[lane]) begin
+        report_error($sformatf("lane %0d frm_valid or frm_data changed between core_clk rising edges", lane));
+      end
+    end
+  end
+
   // cfg_clk_out is gated from the core clock root, so it rises with core_clk and never sooner than
   // two core cycles after its last rise. Its enable toggle has no reset and takes a known phase only
   // when the core reset releases, so the check starts eight cycles after core_rst_n rises.
@@ -894,8 +908,9 @@ module mlse_tb;
         report_error($sformatf("lane %0d: %0d of %0d model vector words seen", lane, model.vector_index,
                                model.vector_words.size()));
       end else if (model.vector_errors == 0) begin
-        $display("lane %0d: %0d words agree with %s.%s", lane, model.vector_index, case_name[lane],
-                 table_lane[lane] ? "tblfrm" : "frm");
+        string suffix;
+        suffix = table_lane[lane] ? "tblfrm" : "frm";
+        $display("lane %0d: %0d words agree with %s.%s", lane, model.vector_index, case_name[lane], suffix);
       end
     end
     finish_checks();
@@ -1230,7 +1245,7 @@ module mlse_tb;
       reg_read(lane_status_address(2), value);
     end while (!value[LANE_SKIPPED] && $realtime < give_up);
 
-    // both banks of lanes 0 and 2 are not followed through the keep-all passes
+    // the scoreboard does not follow the banks through keep-all passes
     mask = 32'hFF1F & ~(32'h1 << LANE_BANK);
     for (int lane = 1; lane < 3; lane++) begin
       reg_read(lane_status_address(lane), value);
@@ -1372,36 +1387,39 @@ module mlse_tb;
     cycles(200);
     reg_check(lane_status_address(7), 32'h0, 32'h1);
 
-    // histogram: every lane drained, so each bin is known exactly
+    // Histogram: every lane drained, so each bin is known exactly. Lane 6 may have lost taps while it
+    // ran fast, so each of its bins is held to the taps of its decided blocks.
     all_lanes(lanes);
     stop_and_drain(lanes);
     for (int lane = 0; lane < LANES; lane++) begin
-      counts_t counts;
-      bit certain;
       model = lane_model(lane);
       if (model.current.started) void'(model.current.collect_taps(model.hist));
-      for (int probe = 0; probe < 3; probe++) begin
-        int bin;
-        bin = (probe == 0) ? 16*0 + 3 : (probe == 1) ? 16*5 + 12 : int'(random32() % BINS);
-        if (lane == 7) begin
-          reg_read(hist_address(lane, bin / 16, bin % 16, 0), value);
-        end else if (lane == 6) begin
+      if (lane == 6) begin
+        for (int bin = 0; bin < BINS; bin++) begin
           reg_read(hist_address(lane, bin / 16, bin % 16, 0), value);
           if (value > model.hist[bin]) begin
             report_error($sformatf("lane 6 bin %0d: %0d counts, more than the %0d taps of its decided blocks",
                                    bin, value, model.hist[bin]));
           end
-        end else begin
+        end
+      end
+      for (int probe = 0; probe < 3; probe++) begin
+        int bin;
+        bin = (probe == 0) ? 16*0 + 3 : (probe == 1) ? 16*5 + 12 : int'(random32() % BINS);
+        if (lane == 7) begin
+          reg_read(hist_address(lane, bin / 16, bin % 16, 0), value);
+        end else if (lane != 6) begin
           reg_check(hist_address(lane, bin / 16, bin % 16, 0), model.hist[bin]);
         end
         reg_check(hist_address(lane, bin / 16, bin % 16, 1), 32'h0);
       end
     end
     adc_period[6] = ADC_PERIOD_NS;
-    start_all();
 
     // A full table on every lane that gives each path and its complement the same metric, so that the
-    // choice among tied final states decides every bit. Then one more under a keep mask.
+    // choice among tied final states decides every bit. It is swapped in with the clocks stopped, and
+    // the lanes restart from an ADC reset, so that every engine's first block after the reset starts on
+    // it while the engine's metric registers still hold the end of a block on the default table.
     manual_mode(1);
     table_bits = random_table();
     for (int level = 0; level < LEVELS; level++) begin
@@ -1410,11 +1428,18 @@ module mlse_tb;
       end
     end
     load_rows(lanes, table_bits, 8'h00);
-    for (int lane = 0; lane < LANES; lane++) swap_in_traffic(lane);
     for (int lane = 0; lane < LANES; lane++) begin
+      reg_write(ADDR_TBL_SWAP, 32'(lane));
+      lane_model(lane).table_swap_stopped();
       reg_check(lane_status_address(lane), 32'(lane_model(lane).active) << LANE_BANK, 32'h1 << LANE_BANK);
     end
+    for (int lane = 0; lane < LANES; lane++) set_adc_reset(lane, 0);
+    cycles(20);
+    for (int lane = 0; lane < LANES; lane++) set_adc_reset(lane, 1);
+    start_all();
     cycles(600);
+
+    // one more table under a keep mask
     table_bits = random_table();
     one_lane(3, lanes);
     load_rows(lanes, table_bits, 8'hA5, OKAY, BUSY_LEVELS);
