@@ -92,10 +92,9 @@ and is needed too. `build/` holds every result and is not committed.
   not yet run on the routed design. The scan shift simulation passes every
   chain of both routed levels (8 lane chains, 68 top chains through the
   eight lanes), with no timing.
-- Mutants pass their bars at both levels, but four survivors still need a
-  better test: at the top, `lane_rst_n` stuck at 1 in the FIFO clear and the
-  index compare of the generator's `sum_done`; in the lane, the engine's
-  `finish_bank` condition and a reset constant of `read_offset`.
+- Mutants pass their bars at both levels (top 29 of 30 and 19 of 20, lane
+  30 of 30 and 19 of 20). The three survivors are ones that no input
+  reaches; `doc/verification.rst` gives the reason for each.
 - RTL freeze is not yet declared.
 - Sign-off is the machine's `signoff` command; only SIGNOFF PASS at every
   level counts as signed off.
