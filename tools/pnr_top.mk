@@ -42,7 +42,7 @@ endef
 top_lane_views := $(TOP_LANE_VIEWS)/mlse_lane.lef $(foreach corner,$(TOP_CORNERS),$(TOP_LANE_VIEWS)/mlse_lane_$(corner).lib)
 top_flow_common := $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/platform.tcl $(TOP_FLOW)/checks.tcl flow/lane/checks.tcl flow/lane/settings.tcl
 top_floorplan_scripts := $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/lanes.tcl $(TOP_FLOW)/srams.tcl \
-	$(TOP_FLOW)/pins.tcl $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/blockages.tcl $(TOP_FLOW)/report_area.tcl
+	$(TOP_FLOW)/pins.tcl $(TOP_FLOW)/port_buffers.tcl $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/blockages.tcl $(TOP_FLOW)/report_area.tcl
 top_report_scripts := $(TOP_FLOW)/report_area.tcl $(TOP_FLOW)/report_timing.tcl $(TOP_FLOW)/report_clock.tcl
 
 .PHONY: floorplan-top place-top cts-top route-top eco-top final-top gds-top picture-routed-top chains-top picture-top check-floorplan-top bumps-top
