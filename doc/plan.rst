@@ -563,7 +563,12 @@ The north edge of the lane carries 153 pins and the south edge 66, which at 72
 um of width leaves about 0.47 um and 1.1 um per pin.
 
 The top places the lanes in a row along the south edge, each under its ADC,
-with plain channels of 10 um between them. A channel holds the H-tree branch
+with plain channels of 10 um between them. A band of 2.304 um lies
+between the die edge and the lanes. It is four times 0.576 um, the least
+common multiple of the M2, M4 and M6 pitches, so that the lanes keep the top's
+horizontal tracks. It holds one port buffer for each ADC port
+(66 a lane), in one row, straight below the lane pin, all of one cell, so that
+the clock and the data bits of a lane see the same added delay. A channel holds the H-tree branch
 buffers and their drops. The lanes sit at an equal pitch, so the H-tree
 segments are equal. The strip along the north edge holds each lane's SRAM and
 histogram unit above that lane, the metric generator and the register block at

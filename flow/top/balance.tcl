@@ -1,8 +1,9 @@
 # The core root feeds three branches: the H-tree to the lanes, the strip's
 # register tree and the cfg_clk gate. The lanes' registers take their clock at
 # the lane pin plus the lane's own latency, from its view. Delay buffers between
-# the root net and a branch bring its mean register arrival to that of the
-# latest branch. Each branch starts at one cell, found by name or kind.
+# the root net and a branch bring its latest register arrival to that of the
+# latest branch, which keeps the largest insertion as low as the lane branch
+# allows. Each branch starts at one cell, found by name or kind.
 proc branch_first_cells {} {
   set block [ord::get_db_block]
   set firsts [dict create]
@@ -50,22 +51,25 @@ proc branch_head {branch} {
   return [$inst getName]/$pin
 }
 
-proc mean {values} {
-  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-}
-
 proc branch_arrivals {corner} {
   set block [ord::get_db_block]
-  set lane_latency [lane_internal_latency $::env(LANE_LIB_[string toupper $corner])]
+  set view $::env(LANE_LIB_[string toupper $corner])
   set lanes {}
   for {set index 0} {$index < $::LANE_COUNT} {incr index} {
     set pin [get_pins [format $::LANE_INSTANCE_FORMAT $index]/core_clk]
-    lappend lanes [lindex [clock_arrival $pin $corner] 1]
+    lappend lanes [expr {[lindex [clock_arrival $pin $corner] 1] + \
+      [lane_internal_latency $view [get_property $pin slew_max_rise]]}]
+  }
+  set srams {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::SRAM_MASTER} {
+      lappend srams [lindex [clock_arrival [get_pins [$inst getName]/$::SRAM_CLOCK_PIN] $corner] 1]
+    }
   }
   return [dict create \
-    lanes [expr {[mean $lanes] + $lane_latency}] \
-    strip [mean [register_arrivals core_clk $corner]] \
-    cfg [mean [register_arrivals cfg_clk $corner]]]
+    lanes [tcl::mathfunc::max {*}$lanes] \
+    strip [tcl::mathfunc::max {*}[register_arrivals core_clk $corner] {*}$srams] \
+    cfg [tcl::mathfunc::max {*}[register_arrivals cfg_clk $corner]]]
 }
 
 # A delay buffer goes, and its load moves onto its input net. Both may be under
@@ -97,7 +101,7 @@ proc add_delay_buffer {branch location} {
   set touched [$cell isDoNotTouch]
   $cell setDoNotTouch 0
   set buffer [insert_buffer -buffer_cell $::CLOCK_DELAY_BUFFER -load_pins [list $head] \
-    -location $location -buffer_name clk_delay_$branch -net_name clk_delay_$branch]
+    -location $location -buffer_name clk_delay_$branch -net_name clk_delay_${branch}_net]
   $cell setDoNotTouch $touched
   return [[ord::get_db_block] findInst [get_full_name $buffer]]
 }

@@ -19,10 +19,11 @@ set track_pitch [expr {[lindex $track_ys 1] - [lindex $track_ys 0]}]
 set tracks_per_window [expr {round($strap_pitch * $dbu) / $track_pitch}]
 set half_width [expr {[$m6 getWidth] / 2}]
 set lane_height_dbu [$lane_master getHeight]
-set lane_south [[$block getDieArea] yMin]
+set lane_south [[[$block findInst [format $LANE_INSTANCE_FORMAT 0]] getBBox] yMin]
 set bands {}
 foreach y $track_ys {
   set y [expr {$y - $lane_south}]
+  if {$y < 0} { continue }
   if {$y >= $lane_height_dbu} { break }
   if {$y / $track_pitch % $tracks_per_window == $band_first} {
     set last [expr {$y + ($band_tracks - 1) * $track_pitch}]
@@ -126,8 +127,8 @@ set tap_width [[[ord::get_db] findMaster $TAP_CELL_NAME] getWidth]
 set row_halo [expr {round($ROW_HALO_X * $dbu)}]
 foreach channel $channels {
   lassign $channel low high
-  odb::dbBlockage_create $block [expr {$low + $row_halo + $tap_width}] 0 \
-    [expr {$high - $row_halo - $tap_width}] $lane_height_dbu
+  odb::dbBlockage_create $block [expr {$low + $row_halo + $tap_width}] $lane_south \
+    [expr {$high - $row_halo - $tap_width}] [expr {$lane_south + $lane_height_dbu}]
   incr count
 }
 puts [format "blockages: %d M6 bands of %d tracks open over each lane, %d blockages" \

@@ -1,11 +1,12 @@
 # MACROS
-# Lanes stand fixed in R0 on the south edge, SRAMs fixed in R0 or MY in the
+# Lanes stand fixed in R0 above the port buffer band, SRAMs fixed in R0 or MY in the
 # strip, all inside the die, on the manufacturing grid and clear of each other.
 proc check_top_macros {} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
   set grid [[[ord::get_db] getTech] getManufacturingGrid]
   set lane_top 0
+  set lane_y [expr {[$die yMin] + round($::ADC_BUFFER_BAND * [$block getDbUnitsPerMicron])}]
   set macros {}
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
@@ -22,8 +23,8 @@ proc check_top_macros {} {
       error "check_top_macros: $name is off the manufacturing grid"
     }
     if {$master eq $::LANE_MASTER} {
-      if {[$inst getOrient] ne "R0" || [$box yMin] != [$die yMin]} {
-        error "check_top_macros: $name is not in R0 on the south edge"
+      if {[$inst getOrient] ne "R0" || [$box yMin] != $lane_y} {
+        error "check_top_macros: $name is not in R0 above the port buffer band"
       }
       set lane_top [expr {max($lane_top, [$box yMax])}]
     } elseif {$master eq $::SRAM_MASTER} {

@@ -48,6 +48,14 @@ foreach iterm [$root getITerms] {
 if {!$from_port} {
   error "cts: [$root getName] does not take the core_clk port"
 }
+# The root gate takes the fastest threshold, since its delay counts into every
+# register's insertion.
+set fast_root [regsub {_ASAP7_75t_[A-Z]+$} [[$root getMaster] getName] _ASAP7_75t_$CLOCK_ROOT_VT]
+set fast_master [[ord::get_db] findMaster $fast_root]
+if {$fast_master eq "NULL"} {
+  error "cts: no cell $fast_root for the clock root"
+}
+$root swapMaster $fast_master
 set port_box [[$block findBTerm core_clk] getBBox]
 set root_x [expr {[$port_box xCenter] - [[$root getMaster] getWidth] / 2}]
 set root_y [expr {[[$block getCoreArea] yMax] - 2 * [[$root getMaster] getHeight]}]
@@ -58,10 +66,10 @@ puts "cts: clock root [$root getName] ([[$root getMaster] getName]) under the co
 # CHANNELS
 # The channel blockages kept logic out of the channels during placement. They are
 # taken off for the branch buffers.
-set lane_height [[[ord::get_db] findMaster $LANE_MASTER] getHeight]
+set lane_top [[[$block findInst [format $LANE_INSTANCE_FORMAT 0]] getBBox] yMax]
 set removed 0
 foreach blockage [$block getBlockages] {
-  if {[[$blockage getBBox] yMax] <= $lane_height} {
+  if {[[$blockage getBBox] yMax] <= $lane_top} {
     odb::dbBlockage_destroy $blockage
     incr removed
   }
@@ -91,7 +99,7 @@ proc htree_branch {pin prefix y first last level} {
     [htree_branch $pin $prefix $y $middle $last [expr {$level + 1}]]]
   set name ${prefix}_${level}_[expr {$middle - 1}]
   set buffer [insert_buffer -buffer_cell $::HTREE_BUFFER -load_pins $loads \
-    -location [list [channel_centre [expr {$middle - 1}]] $y] -buffer_name $name -net_name $name]
+    -location [list [channel_centre [expr {$middle - 1}]] $y] -buffer_name $name -net_name ${name}_net]
   lappend ::htree_buffers [get_full_name $buffer]
   return [get_full_name $buffer]/A
 }
@@ -99,11 +107,24 @@ if {$LANE_COUNT & ($LANE_COUNT - 1)} {
   error "cts: an H-tree needs a power of two lanes, not $LANE_COUNT"
 }
 set htree_buffers {}
-set htree_y [microns [expr {$lane_height - round($HTREE_DEPTH * $dbu)}]]
+set htree_y [microns [expr {$lane_top - round($HTREE_DEPTH * $dbu)}]]
 htree_branch core_clk clk_htree $htree_y 0 [expr {$LANE_COUNT - 1}] 1
-set scan_htree_y [microns [expr {$lane_height - round($SCAN_HTREE_DEPTH * $dbu)}]]
+set scan_htree_y [microns [expr {$lane_top - round($SCAN_HTREE_DEPTH * $dbu)}]]
 htree_branch scan_clk clk_scan_htree $scan_htree_y 0 [expr {$LANE_COUNT - 1}] 1
 puts "cts: H-trees of [llength $htree_buffers] buffers at y $htree_y and $scan_htree_y: [join $htree_buffers {, }]"
+
+# The repairs after the tree builder would otherwise put small buffers on the
+# long trunks, which slows the lane branch by some 70 ps.
+proc driven_nets {names} {
+  set nets {}
+  foreach name $names {
+    lappend nets [[[[ord::get_db_block] findInst $name] findITerm Y] getNet]
+  }
+  return $nets
+}
+foreach net [driven_nets $htree_buffers] {
+  $net setDoNotTouch 1
+}
 
 # STRIP AND CFG_CLK BRANCHES
 # The SRAM clock pins stay off the tree builder's macro tree and are hung on the
@@ -165,14 +186,14 @@ proc strip_branch {first last level} {
   if {$first == $last} {
     set name clk_strip_htree_${level}_[expr {2 * $first}]
     set buffer [insert_buffer -buffer_cell $::HTREE_BUFFER -load_pins [dict get $::pair_loads $first] \
-      -location [list [channel_centre [expr {2 * $first}]] $::strip_y] -buffer_name $name -net_name $name]
+      -location [list [channel_centre [expr {2 * $first}]] $::strip_y] -buffer_name $name -net_name ${name}_net]
   } else {
     set middle [expr {$first + ($last - $first + 1) / 2}]
     set loads [list [strip_branch $first [expr {$middle - 1}] [expr {$level + 1}]] \
       [strip_branch $middle $last [expr {$level + 1}]]]
     set name clk_strip_htree_${level}_[expr {2 * $middle - 1}]
     set buffer [insert_buffer -buffer_cell $::HTREE_BUFFER -load_pins $loads \
-      -location [list [channel_centre [expr {2 * $middle - 1}]] $::strip_y] -buffer_name $name -net_name $name]
+      -location [list [channel_centre [expr {2 * $middle - 1}]] $::strip_y] -buffer_name $name -net_name ${name}_net]
   }
   lappend ::strip_htree [get_full_name $buffer]
   return [get_full_name $buffer]/A
@@ -194,6 +215,9 @@ if {[llength $quarter_nets] != $pairs} {
   error "cts: [llength $quarter_nets] strip nets with registers for $pairs lane pairs"
 }
 puts "cts: strip H-tree of [llength $strip_htree] buffers at y $strip_y, leaves on [join $quarter_nets {, }]"
+foreach net [driven_nets $strip_htree] {
+  if {[$net getName] ni $quarter_nets} { $net setDoNotTouch 1 }
+}
 
 # The cfg_clk_out port leaves the gate's net here and is joined at the leaf level
 # of the cfg_clk tree once that is built.
@@ -207,7 +231,7 @@ $cfg_port disconnect
 # The multiplexer is a weak gate. A buffer after it drives the three branch
 # heads, so that a delay buffer put ahead of one branch hardly moves the others.
 insert_buffer -buffer_cell $CLOCK_ROOT_BUFFER -net [$root_net getName] \
-  -location [list [expr {$port_x - 2.0}] [microns $root_y]] -buffer_name clk_root -net_name clk_root
+  -location [list [expr {$port_x - 2.0}] [microns $root_y]] -buffer_name clk_root -net_name clk_root_net
 detailed_placement
 foreach name [concat $htree_buffers $strip_htree] {
   [$block findInst $name] setPlacementStatus FIRM
@@ -285,7 +309,7 @@ set out_buffers {}
 for {set stage 0} {$stage < $CFG_OUT_STAGES} {incr stage} {
   set out_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $CFG_OUT_BUFFER] clk_cfg_out_$stage]
   [$out_buffer findITerm A] connect $net
-  set net [odb::dbNet_create $block clk_cfg_out_$stage]
+  set net [odb::dbNet_create $block clk_cfg_out_${stage}_net]
   [$out_buffer findITerm Y] connect $net
   $out_buffer setLocation [expr {[$port_box xCenter] + (4 + 2 * $stage) * [[$out_buffer getMaster] getWidth]}] $root_y
   $out_buffer setPlacementStatus PLACED

@@ -23,9 +23,10 @@ foreach {kind name} [list lane $LANE_MASTER sram $SRAM_MASTER] {
 }
 
 # OUTLINE
-# The lanes stand on the south edge at one pitch on the lane grid, so that every
-# lane sees the same tracks and straps. The strip above them is one SRAM high
-# with its gaps, rounded up to whole rows.
+# The lanes stand in a row at one pitch on the lane grid, so that every lane
+# sees the same tracks and straps, above a band along the south edge that holds
+# the ADC port buffers. The strip above them is one SRAM high with its gaps,
+# rounded up to whole rows.
 proc snap_up {value step} {
   return [expr {ceil($value / $step - 1e-9) * $step}]
 }
@@ -39,9 +40,16 @@ if {$channel_width > $CHANNEL_MAX + 1e-6} {
   error [format "floorplan: a %.3f um channel is over the %.1f um limit" $channel_width $CHANNEL_MAX]
 }
 set die_width [expr {($LANE_COUNT - 1) * $lane_pitch + $lane_width}]
-set sram_y [snap_up [expr {$lane_height + $SRAM_GAP_SOUTH}] $m4_pitch]
+set lane_y $ADC_BUFFER_BAND
+foreach layer {M2 M4 M6} {
+  set pitch [[[$db getTech] findLayer $layer] getPitchY]
+  if {round($lane_y * $dbu) % $pitch != 0} {
+    error "floorplan: the band of $lane_y um is not a whole number of $layer pitches"
+  }
+}
+set sram_y [snap_up [expr {$lane_y + $lane_height + $SRAM_GAP_SOUTH}] $m4_pitch]
 set die_height [snap_up [expr {$sram_y + $sram_height + $SRAM_GAP_NORTH}] $row_height]
-set strip_height [expr {$die_height - $lane_height}]
+set strip_height [expr {$die_height - $lane_y - $lane_height}]
 
 # The rows keep clear of the south edge, so that the rails at the core edge stay
 # inside the die, and of the north pins, which otherwise take the place of the
@@ -62,6 +70,7 @@ source $flow_dir/pins.tcl
 # them and their end caps, which are the taps of the branch buffers.
 tapcell -distance $TAPCELL_DISTANCE -tapcell_master $TAP_CELL_NAME -endcap_master $TAP_CELL_NAME \
   -halo_width_x $ROW_HALO_X -halo_width_y $ROW_HALO_Y -row_min_width 0
+source $flow_dir/port_buffers.tcl
 
 # GRID AND BLOCKAGES
 source $flow_dir/pdn.tcl
@@ -74,6 +83,7 @@ source $flow_dir/report_area.tcl
 set report [open $results/reports/2_floorplan.rpt w]
 puts $report [format "die_um %.3f %.3f" $die_width $die_height]
 puts $report [format "lane_um %.3f %.3f" $lane_width $lane_height]
+puts $report [format "lane_y_um %.3f" $lane_y]
 puts $report [format "lane_pitch_um %.3f" $lane_pitch]
 puts $report [format "channel_um %.3f" $channel_width]
 puts $report [format "strip_height_um %.3f" $strip_height]

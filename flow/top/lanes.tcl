@@ -3,10 +3,11 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 
 # LANE ROW
-# Every lane stands in R0 on the south edge, so that its ADC pins meet the die
-# edge and the eight lanes are exact copies for the capture timing. The lanes
-# reach below the rows, which place_macro refuses, so they are set in the
-# database directly.
+# Every lane stands in R0 just above the port buffer band, so that the eight
+# lanes are exact copies for the capture timing. The lanes do not sit on the
+# row grid, which place_macro refuses, so they are set in the database
+# directly.
+set lane_y_dbu [expr {[$die yMin] + round($ADC_BUFFER_BAND * $dbu)}]
 set lanes {}
 for {set index 0} {$index < $LANE_COUNT} {incr index} {
   set name [format $LANE_INSTANCE_FORMAT $index]
@@ -18,7 +19,7 @@ for {set index 0} {$index < $LANE_COUNT} {incr index} {
     error "lanes: $name is a [[$inst getMaster] getName], not a $LANE_MASTER"
   }
   $inst setOrient R0
-  $inst setLocation [expr {round($index * $lane_pitch * $dbu)}] [$die yMin]
+  $inst setLocation [expr {round($index * $lane_pitch * $dbu)}] $lane_y_dbu
   $inst setPlacementStatus FIRM
   lappend lanes $inst
 }
@@ -39,8 +40,8 @@ set channels {}
 set previous ""
 foreach inst $lanes {
   set box [$inst getBBox]
-  if {[$box yMin] != [$die yMin] || [$inst getOrient] ne "R0"} {
-    error "lanes: [$inst getName] is not in R0 on the south edge"
+  if {[$box yMin] != $lane_y_dbu || [$inst getOrient] ne "R0"} {
+    error "lanes: [$inst getName] is not in R0 above the port buffer band"
   }
   if {$previous ne ""} {
     set gap [expr {double([$box xMin] - [[$previous getBBox] xMax]) / $dbu}]

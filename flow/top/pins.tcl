@@ -6,8 +6,9 @@ set pin_layer [$tech findLayer $PIN_LAYER]
 set pin_width [expr {double([$pin_layer getWidth]) / $dbu}]
 
 # SOUTH EDGE
-# Each ADC port lies on its lane's pin, same layer and same shape, so the bus
-# enters the lane without a top-level wire.
+# Each ADC port stands on the die edge straight below its lane pin, on the same
+# layer and with the same width, so that every bit of a lane crosses the band
+# through the same port buffer and the same short wire.
 set placed [dict create]
 for {set index 0} {$index < $LANE_COUNT} {incr index} {
   set lane [$block findInst [format $LANE_INSTANCE_FORMAT $index]]
@@ -32,8 +33,8 @@ for {set index 0} {$index < $LANE_COUNT} {incr index} {
       }
     }
     place_pin -pin_name $name -layer $layer \
-      -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
-      -pin_size [list [expr {double([$box dx]) / $dbu}] [expr {double([$box dy]) / $dbu}]]
+      -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {[$die yMin] / double($dbu) + $PIN_LENGTH / 2}]] \
+      -pin_size [list [expr {double([$box dx]) / $dbu}] $PIN_LENGTH]
     dict set placed $name south
   }
 }

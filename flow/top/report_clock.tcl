@@ -30,23 +30,44 @@ proc register_arrivals {clock scene} {
 }
 
 # Latency that the lane's own tree adds behind its core_clk pin, from the
-# max_clock_tree_path arc of the view of this corner. A view written before the
-# lane's tree gives 0.
-proc lane_internal_latency {view} {
+# max_clock_tree_path arc of the view of this corner. A routed view gives it as
+# a table over the pin's slew, which is read at the slew given (ps).
+proc lane_internal_latency {view {slew 0}} {
   set file [open $view]
-  set text [read $file]
+  set library [read $file]
   close $file
-  if {![regexp -indices {\n\s*pin\s*\(\s*"?core_clk"?\s*\)} $text found]} {
+  if {![regexp -indices {\n\s*pin\s*\(\s*"?core_clk"?\s*\)} $library found]} {
     error "report_clock: no core_clk pin in $view"
   }
-  set text [string range $text [lindex $found 1] end]
+  set text [string range $library [lindex $found 1] end]
   if {[regexp -indices {\n\s*pin\s*\(} $text next]} {
     set text [string range $text 0 [lindex $next 0]]
   }
-  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} $text -> value]} {
+  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\((\w+)\) \{([^\}]*)\}} $text -> template table]} {
     error "report_clock: no max_clock_tree_path arc at core_clk in $view"
   }
-  return $value
+  if {![regexp {values\(\s*"([^"]*)"} $table -> values]} {
+    error "report_clock: no values in the max_clock_tree_path arc of $view"
+  }
+  set values [split [string map {" " ""} $values] ,]
+  if {$template eq "scalar"} {
+    return [lindex $values 0]
+  }
+  set pattern [format {lu_table_template\(%s\) \{\s*variable_1 : input_net_transition;\s*index_1\(\s*"([^"]*)"} $template]
+  if {![regexp $pattern $library -> slews]} {
+    error "report_clock: no slew index for $template in $view"
+  }
+  set slews [split [string map {" " ""} $slews] ,]
+  if {[llength $slews] != [llength $values] || [llength $values] < 2} {
+    error "report_clock: the max_clock_tree_path table of $view is not one row"
+  }
+  set last [expr {[llength $slews] - 1}]
+  for {set k 0} {$k < $last - 1} {incr k} {
+    if {$slew <= [lindex $slews [expr {$k + 1}]]} { break }
+  }
+  lassign [lrange $slews $k [expr {$k + 1}]] x0 x1
+  lassign [lrange $values $k [expr {$k + 1}]] y0 y1
+  return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / double($x1 - $x0)}]
 }
 
 # Insertion at each lane pin, spread among the lane pins, and arrival at the
@@ -56,20 +77,22 @@ proc clock_summary {corners} {
   set lines {}
   foreach corner $corners {
     set view $::env(LANE_LIB_[string toupper $corner])
-    set lane_latency [lane_internal_latency $view]
-    lappend lines [format "%s_lane_internal_latency_ps %.1f" $corner $lane_latency]
     set lane_lates {}
+    set lane_registers {}
     for {set index 0} {$index < $::LANE_COUNT} {incr index} {
       set pin [get_pins [format $::LANE_INSTANCE_FORMAT $index]/core_clk]
       lassign [clock_arrival $pin $corner] early late
+      set lane_latency [lane_internal_latency $view [get_property $pin slew_max_rise]]
       lappend lane_lates $late
+      lappend lane_registers [expr {$late + $lane_latency}]
       lappend lines [format "%s_lane_%d_core_clk_insertion_ps %.1f" $corner $index $late]
+      lappend lines [format "%s_lane_%d_internal_latency_ps %.1f" $corner $index $lane_latency]
     }
     set lane_min [tcl::mathfunc::min {*}$lane_lates]
     set lane_max [tcl::mathfunc::max {*}$lane_lates]
     lappend lines [format "%s_lane_pin_skew_ps %.1f" $corner [expr {$lane_max - $lane_min}]]
-    set all_min [expr {$lane_min + $lane_latency}]
-    set all_max [expr {$lane_max + $lane_latency}]
+    set all_min [tcl::mathfunc::min {*}$lane_registers]
+    set all_max [tcl::mathfunc::max {*}$lane_registers]
     foreach clock {core_clk cfg_clk} {
       set lates [register_arrivals $clock $corner]
       set low [tcl::mathfunc::min {*}$lates]

@@ -14,6 +14,7 @@ set LANE_GRID_X 1.728
 set SRAM_GRID_X 0.432
 set CHANNEL_MIN 5.0
 set CHANNEL_MAX 10.0
+set ADC_BUFFER_BAND 2.304                ;# um below the lanes, a whole number of M2, M4 and M6 pitches
 set CORE_MARGIN_SOUTH 0.27
 set CORE_MARGIN_NORTH 0.81
 set SRAM_GAP_SOUTH 1.08
@@ -35,6 +36,8 @@ set LANE_SHARED_LAYER M6
 set PIN_LAYER M5
 set PIN_LENGTH 0.48
 set NORTH_PIN_PITCH 0.576
+set ADC_PORT_BUFFER BUFx4_ASAP7_75t_L
+set ADC_PORT_BUFFER_ROW 2                ;# row of the band, counted from the core's south edge
 
 # POWER GRID
 set PDN_RAIL_WIDTH 0.018
@@ -67,11 +70,12 @@ set SCAN_COLUMN_WIDTH 6.0
 set SCAN_EXCLUDE_PATTERNS {*.stage1$* *.stage2$* *.stage3$* *.stage4$* u_clocking.cfg_enable$*}
 
 # CLOCK TREE
-set HTREE_BUFFER BUFx16f_ASAP7_75t_L
+set HTREE_BUFFER BUFx16f_ASAP7_75t_SL          ;# SLVT from the root to the lane pins, for the insertion budget
 set HTREE_DEPTH 3.0
 set SCAN_HTREE_DEPTH 6.0
 set STRIP_HTREE_DEPTH 12.0
-set CLOCK_ROOT_BUFFER BUFx16f_ASAP7_75t_L
+set CLOCK_ROOT_BUFFER BUFx16f_ASAP7_75t_SL
+set CLOCK_ROOT_VT SL
 set CLOCK_BUFFERS {BUFx12_ASAP7_75t_L}
 set CLOCK_DELAY_BUFFER BUFx4_ASAP7_75t_L
 set CFG_OUT_BUFFER BUFx4_ASAP7_75t_L
