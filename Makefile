@@ -115,5 +115,21 @@ no-layout-rules:
 	@echo "no layout rules are included for this stage (tools/pnr.mk)"
 	@exit 1
 
+# SIGN-OFF
+# Every level from the checkout to GDS, the sign-off command on the lane and
+# then on the top, and the project's own checks on the routed design. Each step
+# runs even when an earlier one fails, and the target fails if any did.
+SIGNOFF ?= signoff
+.PHONY: signoff
+signoff:
+	@status=0; \
+	$(MAKE) layout-lane views-lane || status=1; \
+	$(SIGNOFF) run signoff/mlse_lane.toml || status=1; \
+	$(MAKE) layout-top || status=1; \
+	$(SIGNOFF) run signoff/mlse_top.toml || status=1; \
+	$(MAKE) checks CHECK_STAGE=routed || status=1; \
+	$(MAKE) xcheck scan-shift-lane scan-shift-top || status=1; \
+	exit $$status
+
 include ci.mk
 include scripts/checks/checks.mk

@@ -17,7 +17,7 @@ ci-model:
 
 # BENCH
 ci-bench-%:
-	$(SIGNOFF) run signoff/mlse_$*.toml --only lock,design,bench,mutants --out $(CI_OUT)/bench-$* -j $(CI_CORES)
+	$(SIGNOFF) run signoff/mlse_$*.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/bench-$* -j $(CI_CORES)
 
 # EARLY SIGN-OFF
 # The lane is judged on its globally placed layout, the top on its synthesized
