@@ -73,16 +73,18 @@ $(TOP_PNR)/6_final.odb: $(TOP_PNR)/5_3_eco.odb $(TOP_FLOW)/final.tcl $(top_repor
 	$(call top_pnr,6_final,$(TOP_FLOW)/final.tcl)
 
 # GDS
-# The kit's SRAM and the lane have no GDS yet and stay as their LEF views.
+# The kit's SRAM has no GDS and stays as its LEF view. The lane comes from its
+# own routed GDS.
+TOP_LANE_GDS     ?= build/lane/final/mlse_lane.gds
 top_gds_lefs := $(PNR_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,L R SL,$(PNR_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(PNR_PLATFORM)/lef/fakeram7_128x64.lef $(TOP_LANE_VIEWS)/mlse_lane.lef
-top_gds_cells := $(foreach vt,L R SL,$(PNR_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+top_gds_cells := $(foreach vt,L R SL,$(PNR_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(TOP_LANE_GDS)
 
-$(TOP_FINAL)/mlse_top.gds: $(TOP_PNR)/6_final.odb $(TOP_FLOW)/gds.py
+$(TOP_FINAL)/mlse_top.gds: $(TOP_PNR)/6_final.odb $(TOP_FLOW)/gds.py $(TOP_LANE_GDS)
 	$(PYTHON_KLAYOUT) $(TOP_FLOW)/gds.py --def $(TOP_FINAL)/mlse_top.def --tech $(PNR_PLATFORM)/KLayout/asap7.lyt \
 		$(addprefix --lef ,$(top_gds_lefs)) $(addprefix --gds ,$(top_gds_cells)) \
-		--abstract 'fakeram7_.*|mlse_lane' --top mlse_top --out $@ > $(TOP_PNR)/logs/gds.log 2>&1 \
+		--abstract 'fakeram7_.*' --top mlse_top --out $@ > $(TOP_PNR)/logs/gds.log 2>&1 \
 		|| { tail -20 $(TOP_PNR)/logs/gds.log; exit 1; }
 	cat $(TOP_PNR)/logs/gds.log
 
