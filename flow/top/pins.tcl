@@ -33,8 +33,8 @@ for {set index 0} {$index < $LANE_COUNT} {incr index} {
       }
     }
     place_pin -pin_name $name -layer $layer \
-      -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {[$die yMin] / double($dbu) + $PIN_LENGTH / 2}]] \
-      -pin_size [list [expr {double([$box dx]) / $dbu}] $PIN_LENGTH]
+      -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {[$die yMin] / double($dbu) + $ADC_PIN_LENGTH / 2}]] \
+      -pin_size [list [expr {double([$box dx]) / $dbu}] $ADC_PIN_LENGTH]
     dict set placed $name south
   }
 }
