@@ -83,4 +83,56 @@ foreach net {VDD VSS} {
 }
 
 write_abstract_lef -bloat_factor 0 $abstract_dir/mlse_lane.lef
+
+# PIN WIRES
+# The lane's own M5 wire on each edge pin's track runs on past the pin. Written
+# as an obstruction, it stands at the pin's end, where every top wire that lands
+# there breaks the end-of-line keep-out against it. The pin takes that metal,
+# which is its own net, into its shape instead.
+proc lef_rect {line} {
+  if {![regexp {^(\s*RECT\s+)(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> lead x1 y1 x2 y2]} {
+    error "abstract_lef: cannot read [string trim $line]"
+  }
+  return [list $lead $x1 $y1 $x2 $y2]
+}
+set file [open $abstract_dir/mlse_lane.lef]
+set lines [split [read $file] \n]
+close $file
+set pin_rects {}
+set obs_rects {}
+set section ""
+set layer ""
+for {set index 0} {$index < [llength $lines]} {incr index} {
+  set line [string trim [lindex $lines $index]]
+  if {[string match "PIN *" $line]} {
+    set section pin
+  } elseif {$line eq "OBS"} {
+    set section obs
+  } elseif {[regexp {^LAYER\s+(\S+)} $line -> layer]} {
+  } elseif {[string match RECT* $line] && $layer eq "M5"} {
+    lappend ${section}_rects [list $index {*}[lrange [lef_rect [lindex $lines $index]] 1 end]]
+  }
+}
+set merged 0
+foreach pin $pin_rects {
+  lassign $pin pin_line x1 y1 x2 y2
+  foreach obstruction $obs_rects {
+    lassign $obstruction obs_line ox1 oy1 ox2 oy2
+    if {$ox1 == $x1 && $ox2 == $x2 && $oy1 <= $y2 && $oy2 >= $y1} {
+      set y1 [expr {min($y1, $oy1)}]
+      set y2 [expr {max($y2, $oy2)}]
+      lset lines $obs_line ""
+      incr merged
+    }
+  }
+  set lead [lindex [lef_rect [lindex $lines $pin_line]] 0]
+  lset lines $pin_line "$lead$x1 $y1 $x2 $y2 ;"
+}
+set file [open $abstract_dir/mlse_lane.lef w]
+puts $file [join [lsearch -all -inline -not -exact $lines ""] \n]
+close $file
+if {$merged == 0} {
+  error "abstract_lef: no pin wire found on M5"
+}
+puts "abstract_lef: $merged M5 wires taken into [llength $pin_rects] pin shapes"
 puts "abstract_lef: [llength $runs] M6 obstructions between [llength $bands] open bands"

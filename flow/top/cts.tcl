@@ -38,24 +38,37 @@ foreach iterm [$root_net getITerms] {
 if {$root eq ""} {
   error "cts: the core clock root net [$root_net getName] has no driver"
 }
+# The port's own buffer stands between the port and the root.
+set port_net [[$block findBTerm core_clk] getNet]
+set port_buffer ""
+foreach iterm [$port_net getITerms] {
+  if {[$iterm isInputSignal]} { set port_buffer [$iterm getInst] }
+}
+if {$port_buffer eq "" || [llength [$port_net getITerms]] != 1} {
+  error "cts: the core_clk port does not drive one port buffer"
+}
 set from_port 0
 foreach iterm [$root getITerms] {
-  set net [$iterm getNet]
-  if {[$iterm isInputSignal] && $net ne "NULL" && "core_clk" in [lmap bterm [$net getBTerms] {$bterm getName}]} {
+  if {[$iterm isInputSignal] && [$iterm getNet] eq [[$port_buffer findITerm Y] getNet]} {
     set from_port 1
   }
 }
 if {!$from_port} {
-  error "cts: [$root getName] does not take the core_clk port"
+  error "cts: [$root getName] does not take the core_clk port through its buffer"
 }
-# The root gate takes the fastest threshold, since its delay counts into every
-# register's insertion.
-set fast_root [regsub {_ASAP7_75t_[A-Z]+$} [[$root getMaster] getName] _ASAP7_75t_$CLOCK_ROOT_VT]
-set fast_master [[ord::get_db] findMaster $fast_root]
-if {$fast_master eq "NULL"} {
-  error "cts: no cell $fast_root for the clock root"
+# The port buffer and the root gate take the fastest threshold, since their
+# delay counts into every register's insertion.
+foreach inst [list $port_buffer $root] {
+  set fast [regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] _ASAP7_75t_$CLOCK_ROOT_VT]
+  set fast_master [[ord::get_db] findMaster $fast]
+  if {$fast_master eq "NULL"} {
+    error "cts: no cell $fast for the clock root"
+  }
+  set touched [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $inst swapMaster $fast_master
+  $inst setDoNotTouch $touched
 }
-$root swapMaster $fast_master
 set port_box [[$block findBTerm core_clk] getBBox]
 set root_x [expr {[$port_box xCenter] - [[$root getMaster] getWidth] / 2}]
 set root_y [expr {[[$block getCoreArea] yMax] - 2 * [[$root getMaster] getHeight]}]
@@ -220,12 +233,25 @@ foreach net [driven_nets $strip_htree] {
 }
 
 # The cfg_clk_out port leaves the gate's net here and is joined at the leaf level
-# of the cfg_clk tree once that is built.
+# of the cfg_clk tree once that is built. The port buffer of the placement goes,
+# since the chain of buffers below takes its place.
 set cfg_port [$block findBTerm cfg_clk_out]
-if {[$cfg_port getNet] ne $cfg_net} {
-  error "cts: cfg_clk_out is not on the clock gate's net"
+set port_net [$cfg_port getNet]
+if {$port_net ne $cfg_net} {
+  set driver ""
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq "" || [llength [$port_net getITerms]] != 1 || ![regexp {^BUFx} [[$driver getMaster] getName]] \
+      || [[$driver findITerm A] getNet] ne $cfg_net} {
+    error "cts: cfg_clk_out is neither on the clock gate's net nor behind one buffer on it"
+  }
+  $cfg_port disconnect
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $port_net
+} else {
+  $cfg_port disconnect
 }
-$cfg_port disconnect
 
 # ROOT BUFFER
 # The multiplexer is a weak gate. A buffer after it drives the three branch

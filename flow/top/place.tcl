@@ -20,6 +20,46 @@ global_placement -timing_driven -routability_driven -density $PLACE_DENSITY
 # SCAN CHAINS
 source $flow_dir/scan_stitch.tcl
 
+# PORT BUFFERS
+# Every other port that switches gets a buffer of its own. buffer_ports passes by
+# inputs under case analysis and clock ports, which get theirs one by one and
+# are kept from the repairs, since these would take them out again. The ADC
+# ports have theirs from the floorplan.
+buffer_ports -inputs -outputs
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set kept_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial] || [string match adc_* [$bterm getName]]} { continue }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^BUFx} [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
+  }
+  if {!$bare || [$bterm getIoType] ne "INPUT"} { continue }
+  set box [$bterm getBBox]
+  set base [regsub -all {\[(\d+)\]} [$bterm getName] {_\1}]
+  set buffer [insert_buffer -net [$net getName] -buffer_cell $PORT_BUFFER -buffer_name port_buffer_$base \
+    -net_name port_$base -location [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]]]
+  lappend kept_buffers [get_full_name $buffer]
+}
+if {[llength $kept_buffers] > 0} {
+  set_dont_touch [get_cells $kept_buffers]
+}
+# cfg_clk_out gets its chain of buffers with the clock tree.
+set bare_ports {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial] || [$bterm getName] eq "cfg_clk_out"} { continue }
+  foreach iterm [$net getITerms] {
+    if {![regexp {^BUFx} [[[$iterm getInst] getMaster] getName]]} { lappend bare_ports [$bterm getName] }
+  }
+}
+if {[llength $bare_ports] > 0} {
+  error "place: ports without a buffer: [lrange $bare_ports 0 9]"
+}
+puts "place: port buffers added one by one on [llength $kept_buffers] ports and kept"
+
 # SCAN ENABLE TREE
 # Both modes hold scan_en by case analysis, and the repair leaves a held net
 # unbuffered. The case is lifted for this one repair, so that the net gets its

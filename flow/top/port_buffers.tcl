@@ -76,6 +76,9 @@ foreach bterm [$block getBTerms] {
   $inst setLocation $x $row_y
   $inst setPlacementStatus FIRM
   $inst setDoNotTouch 1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} { [$iterm getNet] setDoNotTouch 1 }
+  }
   lappend taken [list $x [expr {$x + $width}]]
   incr count
 }

@@ -37,6 +37,7 @@ set PIN_LAYER M5
 set PIN_LENGTH 0.48
 set ADC_PIN_LENGTH 0.144                 ;# ends 0.072 um (wide-metal spacing) below the supply vias of the first rail
 set NORTH_PIN_PITCH 0.576
+set PORT_BUFFER BUFx4_ASAP7_75t_L
 set ADC_PORT_BUFFER BUFx4_ASAP7_75t_L
 set ADC_PORT_BUFFER_ROW 2                ;# row of the band, counted from the core's south edge
 
