@@ -40,6 +40,13 @@ def main():
         sys.exit(f"gds: the DEF has no cell {args.top}")
     used = {layout.cell(index).name for index in top.called_cells()}
 
+    # VIA CELLS
+    # The top's via cells take its name as a prefix, since a block's GDS holds via
+    # cells of the same names with other enclosures, which would replace them.
+    for cell in layout.each_cell():
+        if cell.name != args.top and cell.name not in macros:
+            cell.name = f"{args.top}_{cell.name}"
+
     # CELL LAYOUTS
     # A cell from the kit's GDS replaces the view that the LEF gave it.
     drawn = set()
