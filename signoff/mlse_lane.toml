@@ -10,6 +10,13 @@ gds = "build/lane/final/mlse_lane.gds"
 name = "fakeram7_128x64"
 model = ["rtl/models/fakeram7_128x64.sv"]
 
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Scan flip-flops are swapped in and stitched by location in layout; the RTL ties scan_out low."
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mlse_lane.func.sdc"]
@@ -55,3 +62,20 @@ output_ns = [0.0, 4.0]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.write_gray", "u_adc_reset.u_sync.stage2"]
+reason = "The FIFO's Gray write pointer and the write side's reset release each enter core_clk through a two-flop synchronizer."
+
+[[crossing]]
+scheme = "reset"
+from = ["adc_rst_n", "core_rst_n"]
+reason = "Asynchronous reset ports, which clear only reset and pointer synchronizers that release on their own clock."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.g_entry[*].stored"]
+to = ["u_distributor.bus_data"]
+reason = "FIFO words are written on adc_fclk and read on core_clk only after the synchronized Gray write pointer shows them written."

@@ -14,6 +14,13 @@ synth = "build/top/synth/mlse_top.v"
 def = "build/top/final/mlse_top.def"
 gds = "build/top/final/mlse_top.gds"
 
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Scan flip-flops are swapped in and stitched by location in layout; the RTL ties scan_out low."
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mlse_top.func.sdc"]
@@ -59,3 +66,28 @@ output_ns = [0.0, 3.0]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "Responses are OKAY or SLVERR only, so bit 0 of each is always 0."
+
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "Registers are 32-bit words, and address bits 1 and 0 are ignored."
+
+# CROSSINGS
+# The lanes' own reset pins come first: their synchronizers lie inside the lane,
+# whose own run checks them.
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "adc_rst_n_*"]
+to = ["u_lane_*.core_rst_n", "u_lane_*.adc_rst_n"]
+reason = "Reset ports wired straight to the lanes' reset pins; inside a lane they reach only reset synchronizers."
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n"]
+reason = "Asynchronous reset ports, which clear only the top's reset synchronizers and the cfg port flag, all released on their own clock."
