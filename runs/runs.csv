@@ -70,3 +70,5 @@ lane_route,921502e+tree,lane,global_route,-4.5,-32.3,8.8,0,,8689.4,45386,"worst 
 lane_route,921502e+tree,lane,route,5.4,0.0,7.6,,0,8689.4,45386,"extracted; 0 antenna violations"
 lane_route,921502e+tree,lane,eco,5.4,0.0,10.2,0,0,8690.0,45394,"8 hold buffers, 16 nets routed again"
 lane_route,921502e+tree,lane,final,5.4,0.0,10.2,,0,8690.0,45394,"filled; core insertion 258.3 to 280.4 ps, skew 22.1 ps; adc_fclk 227.2 to 265.2 ps; capture spread 41.2 ps at SS, 15.4 at FF; sign-off slack and electrical passed (setup 9.4 ps, hold 9.7 ps)"
+lane_rebuild,eb7f8f5,lane,final,5.4,0.0,10.2,,0,8690.0,45394,"clean checkout, 8 threads: identical to lane_route (lane_signoff_2.rst)"
+lane_signoff_2,f5ad32a,lane,signoff,9.4,0.0,9.7,,0,8627.7,45394,"SIGNOFF PASS: 27 passed; IR 0.74%, power 22.4 mW, utilization 62.3% (lane_signoff_2.rst)"

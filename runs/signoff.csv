@@ -1,0 +1,16 @@
+name,figure,value
+mlse_lane,bench_decisions_per_kcycle,9705
+mlse_lane,bench_latency_cycles,91
+mlse_lane,cell_area_um2,8627.69
+mlse_lane,core_area_um2,13945.5
+mlse_lane,die_area_um2,14432.3
+mlse_lane,excepted_endpoints,170
+mlse_lane,exceptions,12
+mlse_lane,hold_slack_ns,0.009688
+mlse_lane,max_delays_ns,1.411
+mlse_lane,period_ns,0.941176
+mlse_lane,power_mw,22.3705
+mlse_lane,setup_slack_ns,0.00941
+mlse_lane,synth_cells,40325
+mlse_lane,timed_endpoints,51959
+mlse_lane,wire_length_um,364526
