@@ -72,3 +72,9 @@ lane_route,921502e+tree,lane,eco,5.4,0.0,10.2,0,0,8690.0,45394,"8 hold buffers, 
 lane_route,921502e+tree,lane,final,5.4,0.0,10.2,,0,8690.0,45394,"filled; core insertion 258.3 to 280.4 ps, skew 22.1 ps; adc_fclk 227.2 to 265.2 ps; capture spread 41.2 ps at SS, 15.4 at FF; sign-off slack and electrical passed (setup 9.4 ps, hold 9.7 ps)"
 lane_rebuild,eb7f8f5,lane,final,5.4,0.0,10.2,,0,8690.0,45394,"clean checkout, 8 threads: identical to lane_route (lane_signoff_2.rst)"
 lane_signoff_2,f5ad32a,lane,signoff,9.4,0.0,9.7,,0,8627.7,45394,"SIGNOFF PASS: 27 passed; IR 0.74%, power 22.4 mW, utilization 62.3% (lane_signoff_2.rst)"
+top_route_2,ea951c1,top,place,56.3,0.0,-6.2,,,2011.8,12840,"lanes above a 2.304 um band of 528 ADC port buffers; every port buffered (top_route_2.rst)"
+top_route_2,ea951c1,top,cts,2.8,0.0,15.7,,,2137.1,14081,"SLVT H-tree kept from the repairs; balanced to the latest arrival of each branch"
+top_route_2,ea951c1,top,route,58.6,0.0,-3.4,,0,2152.1,14101,"extracted"
+top_route_2,ea951c1,top,eco,97.7,0.0,15.2,,0,2153.2,14117,"19 hold buffers"
+top_route_2,ea951c1,top,final,97.5,0.0,7.1,,0,2153.2,14117,"lane pins 219.4 to 223.8 ps, largest insertion 504.4 ps at SS; hold 7.1 ps in shift at FF"
+top_signoff_2,f5ad32a,top,signoff,109.9,0.0,15.3,,22594,1839.0,14117,"FAIL on drc alone (V6 cut pitch in the rail stacks, M4 spacing to the SRAM view's obstruction); 28 passed, IR 1.56% (top_signoff_2.rst)"
