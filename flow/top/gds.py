@@ -26,8 +26,10 @@ def main():
     options.lefdef_config.lef_files = [os.path.abspath(path) for path in args.lef]
     options.lefdef_config.read_lef_with_def = False
     # Every macro takes its LEF view first, so that the cells without a GDS keep
-    # their pins and outline instead of becoming empty ghost cells.
+    # their pins and outline instead of becoming empty ghost cells. The view's
+    # obstructions are a keep-out for the router, not metal, and stay out.
     options.lefdef_config.macro_resolution_mode = 1
+    options.lefdef_config.produce_obstructions = False
     macros = set()
     for path in args.lef:
         with open(path) as lef:

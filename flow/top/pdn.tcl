@@ -60,10 +60,11 @@ foreach offset $m9_offsets {
     -pitch $lane_pitch -offset $offset -extend_to_boundary
 }
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch $PDN_M6_M7_CUT_PITCH
 add_pdn_connect -grid top -layers {M7 M8}
-# The default via arrays between M8 and M9, and between M6 and M7 below, fail
-# the sign-off checks (GDS wires, V6 cut spacing), so both get a cut pitch.
+# The default via arrays between M8 and M9, and between M6 and M7 here and
+# below, fail the sign-off checks (GDS wires, V6 cut spacing), so they get a
+# cut pitch. In the stack from the M2 rails it sets every cut layer's pitch.
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $PDN_M8_M9_CUT_PITCH
 
 # LANES
