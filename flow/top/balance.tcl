@@ -163,3 +163,65 @@ proc delay_buffers {} {
   }
   return $names
 }
+
+# SCAN CLOCK AT THE LANES
+# In shift mode a lane takes scan_clk at two pins: at scan_clk from its own
+# H-tree, for the ADC side, and at core_clk through the core root, whose gate
+# and root buffer make it later. The lane was timed with both pins on one
+# clock, so delay buffers ahead of the scan H-tree bring its lane pins to the
+# core_clk pins' arrival.
+proc scan_pin_arrivals {corner} {
+  set arrivals {}
+  set_mode shift
+  foreach pin {scan_clk core_clk} {
+    set lates {}
+    for {set index 0} {$index < $::LANE_COUNT} {incr index} {
+      set lane_pin [get_pins [format $::LANE_INSTANCE_FORMAT $index]/$pin]
+      lappend lates [lindex [clock_arrival $lane_pin shift_$corner scan_clk] 1]
+    }
+    lappend arrivals [expr {[tcl::mathop::+ {*}$lates] / [llength $lates]}]
+  }
+  set_mode func
+  return $arrivals
+}
+
+proc scan_tree_head {} {
+  set first ""
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clk_scan_htree_1_* [$inst getName]]} { set first [list $inst A] }
+  }
+  if {$first eq ""} {
+    error "balance: no scan H-tree root"
+  }
+  set chain [branch_chain $first]
+  if {[llength $chain] > 0} {
+    return [[lindex $chain 0] getName]/A
+  }
+  lassign $first inst pin
+  return [$inst getName]/$pin
+}
+
+# Returns the scan_clk and core_clk pin arrivals and the count of buffers added.
+proc balance_scan_tree {corner location update} {
+  lassign [scan_pin_arrivals $corner] scan core
+  set added 0
+  while {$core - $scan >= $::BALANCE_TOLERANCE && $added < $::BALANCE_MAX_BUFFERS} {
+    set head [scan_tree_head]
+    set cell [[ord::get_db_block] findInst [file dirname $head]]
+    set touched [$cell isDoNotTouch]
+    $cell setDoNotTouch 0
+    set buffer [insert_buffer -buffer_cell $::CLOCK_DELAY_BUFFER -load_pins [list $head] \
+      -location $location -buffer_name clk_delay_scan -net_name clk_delay_scan_net]
+    $cell setDoNotTouch $touched
+    eval $update
+    lassign [scan_pin_arrivals $corner] next core
+    if {$next - $core > $core - $scan} {
+      remove_delay_buffer [[ord::get_db_block] findInst [get_full_name $buffer]]
+      eval $update
+      break
+    }
+    set scan $next
+    incr added
+  }
+  return [list $scan $core $added]
+}

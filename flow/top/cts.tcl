@@ -366,6 +366,8 @@ set root_location [list $port_x [microns $root_y]]
 puts "cts: branch arrivals before balancing (ps): [branch_arrivals $balance_corner]"
 lassign [balance_branches $balance_corner $root_location {estimate_parasitics -global_routing}] arrivals added removed
 puts "cts: $added delay buffers added, $removed removed, branch arrivals (ps): $arrivals"
+lassign [balance_scan_tree $balance_corner $root_location {estimate_parasitics -global_routing}] scan core added
+puts "cts: $added delay buffers ahead of the scan H-tree, scan_clk at the lanes' scan_clk pins $scan ps, at their core_clk pins $core ps"
 set_dont_touch [get_cells [concat $htree_buffers $strip_htree $out_buffers [delay_buffers]]]
 
 # TIMING REPAIR

@@ -104,6 +104,8 @@ global_route -start_incremental
 puts "eco: branch arrivals before balancing (ps): [branch_arrivals [lindex $corners 0]]"
 lassign [balance_branches [lindex $corners 0] $root_location {}] arrivals added removed
 puts "eco: $added delay buffers added, $removed removed, branch arrivals (ps): $arrivals"
+lassign [balance_scan_tree [lindex $corners 0] $root_location {}] scan core added
+puts "eco: $added delay buffers ahead of the scan H-tree, scan_clk at the lanes' scan_clk pins $scan ps, at their core_clk pins $core ps"
 set_dont_touch [get_cells [delay_buffers]]
 set clock_nets [route_changes $state clock]
 extract 5_3_eco_clock

@@ -34,6 +34,8 @@ set root_location [list [expr {double([$port_box xCenter]) / $dbu}] [expr {doubl
 puts "route: branch arrivals before balancing (ps): [branch_arrivals [lindex $corners 0]]"
 lassign [balance_branches [lindex $corners 0] $root_location {estimate_parasitics -global_routing}] arrivals added removed
 puts "route: $added delay buffers added, $removed removed, branch arrivals (ps): $arrivals"
+lassign [balance_scan_tree [lindex $corners 0] $root_location {estimate_parasitics -global_routing}] scan core added
+puts "route: $added delay buffers ahead of the scan H-tree, scan_clk at the lanes' scan_clk pins $scan ps, at their core_clk pins $core ps"
 set_dont_touch [get_cells [delay_buffers]]
 
 # REPAIR ON GLOBAL ROUTES
