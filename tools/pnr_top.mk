@@ -45,7 +45,7 @@ top_floorplan_scripts := $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/lanes.tcl $(TOP_F
 	$(TOP_FLOW)/pins.tcl $(TOP_FLOW)/port_buffers.tcl $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/blockages.tcl $(TOP_FLOW)/report_area.tcl
 top_report_scripts := $(TOP_FLOW)/report_area.tcl $(TOP_FLOW)/report_timing.tcl $(TOP_FLOW)/report_clock.tcl
 
-.PHONY: floorplan-top place-top cts-top route-top eco-top final-top gds-top picture-routed-top chains-top picture-top check-floorplan-top bumps-top
+.PHONY: framer-arrival-top floorplan-top place-top cts-top route-top eco-top final-top gds-top picture-routed-top chains-top picture-top check-floorplan-top bumps-top
 
 # STAGES
 $(TOP_PNR)/2_floorplan.odb: $(TOP_PNR_NETLIST) $(TOP_SDC) $(top_lane_views) $(top_flow_common) $(top_floorplan_scripts)
@@ -96,6 +96,12 @@ $(TOP_ROUTED_PICTURE): $(TOP_PNR)/6_final.odb $(TOP_FLOW)/picture.tcl
 		PICTURE_LAYERS="M2 M3 M4 M5 M6 M7" PICTURE_SIGNALS_ONLY=1 \
 		openroad -no_init -exit $(TOP_FLOW)/picture.tcl > $(TOP_PNR)/logs/picture_routed.log 2>&1
 	@test -s $@ && test -s $(TOP_ROUTED_DETAIL)
+
+# FRAMER ARRIVAL
+$(TOP_FINAL)/framer_arrival.rpt: $(TOP_PNR)/6_final.odb $(TOP_FLOW)/framer_arrival.tcl
+	$(call top_pnr,framer_arrival,$(TOP_FLOW)/framer_arrival.tcl)
+
+framer-arrival-top: $(TOP_FINAL)/framer_arrival.rpt
 
 floorplan-top: $(TOP_PNR)/2_floorplan.odb
 place-top: $(TOP_PNR)/3_place.odb
