@@ -441,15 +441,18 @@ from the routed top.
      - Mean arrival (ps)
      - Run
    * - SS, 0.63 V, 100 C
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     -
+     - 457.9
+     - 492.9
+     - 476.4
+     - ``top_route_3``
    * - FF, 0.77 V, 0 C
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     -
+     - 295.2
+     - 315.3
+     - 306.7
+     - ``top_route_3``
+
+The figures are the late arrivals at the 520 output registers, with the
+top's extracted wires, from ``make framer-arrival-top``.
 
 Resets
 ------
@@ -550,14 +553,37 @@ of 2:1 the outline follows from the cell count:
      - 7,800
      - 13,450
      - 82 x 164
-   * - Measured (synthesis, then placement)
-     - not yet measured
-     -
-     -
-     -
+   * - Measured (synthesis, then the floorplan with scan flip-flops)
+     - 40,325
+     - 8,104
+     - 13,945 (58.11%)
+     - 86.4 x 167.04
 
-These are estimates until synthesis and placement give the figures, and the
-outline is set from the measured row.
+The outline is set from the measured row. The core is rounded to whole rows
+and sites, so the utilization at the start is 58.11%.
+
+The outlines of both levels, as the flow builds them (runs ``lane_rebuild``
+and ``top_route_3``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Core (um, lower left to upper right)
+     - Utilization at the start
+   * - ``mlse_lane``
+     - 0 0 86.400 167.040
+     - 0.864 1.080 85.536 165.780
+     - 58.11% of the core
+   * - ``mlse_top``
+     - 0 0 727.488 193.860
+     - 0 0.270 727.488 193.050
+     - 17.56% of the die less the lane footprints (see below)
+
+The top's die is eight lanes at a pitch of 91.584 um (channels of 5.184 um)
+wide, and the port buffer band, the lane and the strip high. The lanes stand
+at x = 91.584 k, y = 2.304 (k = 0 to 7), and the SRAMs at y = 170.448.
 
 The north edge of the lane carries 153 pins and the south edge 66, which at 72
 um of width leaves about 0.47 um and 1.1 um per pin.
@@ -603,9 +629,9 @@ reached in the required floorplan:
    * - Area that 54% would need
      - 9,790
      -
-   * - Measured (placed top, utilization script)
-     - not yet measured
-     - not yet measured
+   * - Measured at the start (floorplan of ``top_route_3``, utilization script)
+     - 25,573
+     - 17.56%
 
 The strip must span the row of lanes and can be no lower than an SRAM, so
 even the third case, which has no room for clock buffers or routing, stays
