@@ -78,3 +78,5 @@ top_route_2,ea951c1,top,route,58.6,0.0,-3.4,,0,2152.1,14101,"extracted"
 top_route_2,ea951c1,top,eco,97.7,0.0,15.2,,0,2153.2,14117,"19 hold buffers"
 top_route_2,ea951c1,top,final,97.5,0.0,7.1,,0,2153.2,14117,"lane pins 219.4 to 223.8 ps, largest insertion 504.4 ps at SS; hold 7.1 ps in shift at FF"
 top_signoff_2,f5ad32a,top,signoff,109.9,0.0,15.3,,22594,1839.0,14117,"FAIL on drc alone (V6 cut pitch in the rail stacks, M4 spacing to the SRAM view's obstruction); 28 passed, IR 1.56% (top_signoff_2.rst)"
+top_route_3,bc7100c+e408af8,top,final,8.9,0.0,13.2,,0,2153.2,14117,"78 nm rail stack cut pitch; scan H-tree balanced to the core_clk pins (238.2 and 237.1 ps at SS); largest insertion 505.5 ps"
+top_signoff_3,245ebf8,top,signoff,22.8,0.0,15.1,,418,1770.7,13299,"FAIL on drc alone: M4.S.2 at SRAM pins 24 nm from the SRAM LEF's own rail ends; 28 passed (top_signoff_3.rst)"

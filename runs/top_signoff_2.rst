@@ -61,13 +61,12 @@ Causes and fixes:
   M2-to-M7 connection now takes the same cut pitch as the M6-to-M7 drops
   (78 nm), which sets every cut layer of the stack.
 - M4.S.2. Each marker lies between a top wire that lands on an SRAM pin
-  and the SRAM's LEF obstruction, which the GDS carried as the SRAM's view.
-  The kit's SRAM LEF puts its 24 nm pins 24 nm from its own M4 obstruction,
-  so any wire on such a pin reads as a spacing fault. The obstruction is
-  the router's keep-out and no metal, and the SRAM has no layout of its
-  own. The GDS now carries the SRAM's pins and outline only. The SRAM's
-  real metal near its pins is therefore not checked; that stays a known
-  limit of the kit's abstract.
+  and the end of one of the SRAM's own M4 supply rails. The kit's SRAM LEF
+  ends each rail 24 nm short of the 24 nm signal pin at the same height, so
+  any wire on such a pin reads 24 nm from the rail against 40 nm. (The
+  GDS's SRAM view also held the LEF obstructions, which are no metal; they
+  are left out from ``top_route_3`` on. That did not change this count:
+  see ``top_signoff_3``.)
 
-Both fixes need the top's layout again (the grid is built at the
+The V6 fix needs the top's layout again (the grid is built at the
 floorplan), and a new whole run, ``top_signoff_3``.
