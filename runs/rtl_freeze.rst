@@ -2,9 +2,10 @@ RTL freeze
 ==========
 
 The RTL of both levels is frozen at commit 4e7f389, the last change to
-``rtl/``. The sign-off runs of the full layout pass (``lane_signoff_2``,
-``top_signoff_2``) and called for no further RTL change: the items that
-failed on the way were constraints, configuration and layout scripts.
+``rtl/``. The sign-off runs of the full layout (``lane_signoff_2``, which
+passes, and ``top_signoff_3``, open on one DRC rule at the SRAM pins)
+called for no further RTL change: the items that failed on the way were
+constraints, configuration and layout scripts.
 
 What the freeze rests on:
 
