@@ -68,7 +68,7 @@ def read_lef_masters(paths):
                 elif name is None:
                     continue
                 elif words[0] == "CLASS" and pin is None and masters[name]["class"] is None:
-                    masters[name]["class"] = words[1]
+                    masters[name]["class"] = " ".join(word for word in words[1:] if word != ";")
                 elif words[0] == "SIZE":
                     masters[name]["size"] = (float(words[1]), float(words[3]))
                 elif words[0] == "PIN":
@@ -190,14 +190,17 @@ def read_statement(design, section, words):
                     y2 = int(points[3]) if points[3] != "*" else y1
                     design["special"].append((net, layer, width, x1, y1, x2, y2))
     elif section == "NETS":
+        # The connections come before the first option. In a routed net the
+        # wire points and the router's patches are in parentheses too.
         connections = []
         layers = set()
         position = 2
+        while position < len(words) and words[position] != "+":
+            if words[position] != "(" or position + 3 >= len(words) or words[position + 3] != ")":
+                raise CheckError(f"unread connection of net {words[1]}: {' '.join(words[position:position + 4])}")
+            connections.append((words[position + 1], words[position + 2]))
+            position += 4
         while position < len(words):
-            if words[position] == "(":
-                connections.append((words[position + 1], words[position + 2]))
-                position += 4
-                continue
             if words[position] in ("ROUTED", "NEW", "FIXED", "COVER") and position + 1 < len(words):
                 layers.add(words[position + 1])
             position += 1
@@ -209,13 +212,31 @@ class Report:
     def __init__(self):
         self.passed = 0
         self.failed = 0
+        self.unread = False
+        self.lines = []
+
+    def note(self, line):
+        print(line)
+        self.lines.append(line)
 
     def result(self, name, ok, detail):
-        print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
+        self.note(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
         if ok:
             self.passed += 1
         else:
             self.failed += 1
+
+    def read_error(self, error):
+        self.note(f"FAIL read: {type(error).__name__}: {error}")
+        self.failed += 1
+        self.unread = True
+
+    def write(self, path, key):
+        verdict = "ERROR" if self.unread else "FAIL" if self.failed else "PASS"
+        result = f"RESULT {key} {verdict} {self.passed} passed, {self.failed} failed"
+        with open(path, "w") as handle:
+            handle.write("\n".join(self.lines + ["", result]) + "\n")
+        print(result)
 
 
 def layer_number(name):
@@ -289,14 +310,15 @@ def check_outline(report, design, settings):
     return core
 
 
-def check_utilization(report, placed, start, masters, targets, core):
-    for label, design in (("start", start), ("placed", placed)):
+def check_utilization(report, placed, start, masters, targets, core, stage):
+    for label, design in (("start", start), (stage, placed)):
         if design is None:
             continue
         units = design["units"]
         core_area = (core[2] - core[0]) * (core[3] - core[1]) / units ** 2
+        # Fillers are added after routing and take no part in the utilization.
         names = [name for name, entry in design["components"].items()
-                 if masters.get(entry["master"], {}).get("class") != "BLOCK"]
+                 if masters.get(entry["master"], {}).get("class") not in ("BLOCK", "CORE SPACER")]
         utilization = 100.0 * area_um2(design, masters, names) / core_area
         if label == "start":
             ok = abs(utilization - targets["utilization_pct"]) <= UTILIZATION_TOLERANCE
@@ -304,7 +326,7 @@ def check_utilization(report, placed, start, masters, targets, core):
                           f"{utilization:.2f}% of the core, target {targets['utilization_pct']:g}% "
                           f"within {UTILIZATION_TOLERANCE:g}")
         else:
-            print(f"INFO utilization/placed: {utilization:.2f}% of the core, {len(names)} cells")
+            report.note(f"INFO utilization/{label}: {utilization:.2f}% of the core, {len(names)} cells")
 
 
 def check_placed(report, design, stage):
@@ -417,13 +439,14 @@ def check_reserved_m6(report, design, settings):
                   f"{straps} M6 straps, {len(clashes)} in a reserved band")
 
 
-def check_routing_layers(report, design, targets):
+def check_routing_layers(report, design, targets, stage):
     top = layer_number(targets["top_layer"])
     high = sorted({layer for net in design["nets"].values() for layer in net["layers"]
                    if re.fullmatch(r"M\d+", layer) and layer_number(layer) > top})
     high_special = sorted({entry[1] for entry in design["special"] if layer_number(entry[1]) > top})
     routed = sum(1 for net in design["nets"].values() if net["layers"])
-    report.result("routing/layers", not high and not high_special,
+    # A placed DEF given as the routed one would pass every other check.
+    report.result("routing/layers", not high and not high_special and (routed > 0 or stage != "routed"),
                   f"{routed} routed nets, wires above {targets['top_layer']}: {high + high_special or 'none'}")
 
 
@@ -549,7 +572,7 @@ def check_chains(report, design, masters, scan, drivers, nets, targets):
     through = re.compile(r"^(BUF|HB|INV)")
     previous = {}
     for name in scan:
-        source, _ = trace_back(design, masters, drivers, nets, nets[(name, "SI")], through)
+        source, _ = trace_back(design, masters, drivers, nets, nets.get((name, "SI")), through)
         previous[name] = source
     following = {}
     for name, source in previous.items():
@@ -605,13 +628,14 @@ def check_chains(report, design, masters, scan, drivers, nets, targets):
 
 def main():
     parser = argparse.ArgumentParser(
-        description="Holds the placed lane and its flow settings to the floorplan and scan targets.")
-    parser.add_argument("--stage", choices=["floorplan", "global", "place"], required=True)
-    parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
+        description="Holds the placed or routed lane and its flow settings to the floorplan and scan targets.")
+    parser.add_argument("--stage", choices=["floorplan", "global", "place", "routed"], required=True)
+    parser.add_argument("--def", dest="def_file", required=True, help="placed or routed DEF")
     parser.add_argument("--floorplan-def", help="DEF of the floorplan, for the start utilization")
     parser.add_argument("--settings", required=True)
     parser.add_argument("--platform", required=True, help="the kit's platform folder")
     parser.add_argument("--chains", choices=["open", "stitched"], default="open")
+    parser.add_argument("--result", help="also write the results here, ending in a RESULT line")
     options = parser.parse_args()
 
     report = Report()
@@ -629,19 +653,20 @@ def main():
         check_settings(report, settings, targets)
         core = check_outline(report, design, settings)
         check_utilization(report, design if options.stage != "floorplan" else None, start,
-                          masters, targets, core)
+                          masters, targets, core, options.stage)
         check_placed(report, design, options.stage)
         check_pins(report, design, settings, targets)
         check_supply_pins(report, design, targets)
         check_macros(report, design, masters)
         check_keepouts(report, design)
         check_reserved_m6(report, design, settings)
-        check_routing_layers(report, design, targets)
+        check_routing_layers(report, design, targets, options.stage)
         check_scan(report, design, masters, settings, options.chains, targets)
     except (CheckError, OSError, ValueError, IndexError, KeyError) as error:
-        print(f"FAIL read: {type(error).__name__}: {error}")
-        report.failed += 1
+        report.read_error(error)
     print(f"{report.passed} passed, {report.failed} failed")
+    if options.result:
+        report.write(options.result, f"mlse_lane.floorplan.{options.stage}")
     return 1 if report.failed else 0
 
 

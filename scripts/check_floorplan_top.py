@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds the placed mlse_top and its flow settings to the top's floorplan targets."""
+"""Holds the placed or routed mlse_top and its flow settings to the top's floorplan targets."""
 
 import argparse
 import glob
@@ -14,6 +14,7 @@ LANE_COUNT = 8
 LANE_MASTER = "mlse_lane"
 SRAM_MASTER = "fakeram7_128x64"
 CHANNEL_LIMIT_UM = 10.0
+ADC_BAND_UM = 2.304
 TOP_LAYER = "M7"
 SUPPLY_LAYERS = ("M8", "M9")
 UTILIZATION_TARGET_PCT = 54.0
@@ -25,6 +26,8 @@ M6_TRACK_OFFSET_UM = 0.016
 M6_TRACK_PITCH_UM = 0.064
 EDGE_STRIP_LIMIT_UM = 1.0
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+# The H-tree branch buffers of core_clk and scan_clk stand in the channels.
+HTREE = re.compile(r"^clk_(scan_)?htree_")
 
 
 # EXTRA DEF CONTENT
@@ -116,13 +119,17 @@ def check_settings(report, settings):
     top = setting(settings, "MAX_ROUTING_LAYER")
     channel = float(setting(settings, "CHANNEL_MAX"))
     count = int(setting(settings, "LANE_COUNT"))
-    report.result("top/settings", top == TOP_LAYER and channel <= CHANNEL_LIMIT_UM and count == LANE_COUNT,
-                  f"signal layers up to {top}, channels up to {channel:g} um, {count} lanes")
+    band = float(setting(settings, "ADC_BUFFER_BAND"))
+    report.result("top/settings", top == TOP_LAYER and channel <= CHANNEL_LIMIT_UM and count == LANE_COUNT
+                  and band == ADC_BAND_UM,
+                  f"signal layers up to {top}, channels up to {channel:g} um, {count} lanes, "
+                  f"port buffer band {band:g} um")
 
 
 def check_lanes(report, design, masters):
     units = design["units"]
     x1, y1, x2, y2 = design["die"]
+    lane_y = y1 + round(ADC_BAND_UM * units)
     lanes = []
     problems = []
     for index in range(LANE_COUNT):
@@ -131,7 +138,7 @@ def check_lanes(report, design, masters):
         if entry is None or entry["master"] != LANE_MASTER:
             problems.append(f"{name} missing")
             continue
-        if entry["status"] not in ("FIXED", "FIRM") or entry["orient"] != "N" or entry["y"] != y1:
+        if entry["status"] not in ("FIXED", "FIRM") or entry["orient"] != "N" or entry["y"] != lane_y:
             problems.append(f"{name} {entry['status']} {entry['orient']} at y {entry['y']}")
         lanes.append(box_of(design, masters, name))
     others = [name for name, entry in design["components"].items()
@@ -140,7 +147,8 @@ def check_lanes(report, design, masters):
     channels = [(later[0] - earlier[2]) / units for earlier, later in zip(lanes, lanes[1:])]
     wrong = [width for width in channels if not 0 < width <= CHANNEL_LIMIT_UM + 1e-6]
     report.result("top/lanes", not problems and len(lanes) == LANE_COUNT,
-                  f"{len(lanes)} lanes fixed in R0 on the south edge, west to east by index"
+                  f"{len(lanes)} lanes fixed in R0 above the {ADC_BAND_UM:g} um port buffer band, "
+                  f"west to east by index"
                   f"{'; ' + problems[0] if problems else ''}")
     report.result("top/channels", len(channels) == LANE_COUNT - 1 and not wrong,
                   f"channels of {min(channels, default=0):.3f} to {max(channels, default=0):.3f} um, "
@@ -182,28 +190,41 @@ def check_srams(report, design, masters, lanes, halos):
                   f"{'; ' + problems[0] if problems else ''}")
 
 
-def check_keepouts(report, design, masters, lanes, halos, placement):
+def check_keepouts(report, design, masters, lanes, halos, placement, stage):
     boxes = []
     for name, halo in halos.items():
         box = box_of(design, masters, name)
         boxes.append((box[0] - halo[0], box[1] - halo[1], box[2] + halo[2], box[3] + halo[3]))
-    channels = [(earlier[2], 0, later[0], min(earlier[3], later[3])) for earlier, later in zip(lanes, lanes[1:])]
+    channels = [(earlier[2], max(earlier[1], later[1]), later[0], min(earlier[3], later[3]))
+                for earlier, later in zip(lanes, lanes[1:])]
     hard = [rect for is_soft, rect in placement if not is_soft]
     unguarded = [channel for channel in channels
                  if not any(rect[0] < (channel[0] + channel[2]) / 2 < rect[2] and rect[1] <= channel[1]
                             and rect[3] >= channel[3] for rect in hard)]
     in_halo = []
     in_channel = []
+    branch_buffers = 0
     for name, entry in design["components"].items():
         if entry["x"] is None or masters.get(entry["master"], {}).get("class") == "BLOCK":
             continue
         if any(box[0] <= entry["x"] < box[2] and box[1] <= entry["y"] < box[3] for box in boxes):
             in_halo.append(name)
-        if not PHYSICAL.match(entry["master"]) and \
-                any(box[0] <= entry["x"] < box[2] and box[1] <= entry["y"] < box[3] for box in channels):
+        if PHYSICAL.match(entry["master"]) or \
+                not any(box[0] <= entry["x"] < box[2] and box[1] <= entry["y"] < box[3] for box in channels):
+            continue
+        if HTREE.match(name) and stage == "routed":
+            branch_buffers += 1
+        else:
             in_channel.append(name)
     report.result("top/halos", bool(boxes) and not in_halo,
                   f"{len(in_halo)} cells inside an SRAM halo{': ' + in_halo[0] if in_halo else ''}")
+    # The tree stage takes the channel blockages off and puts the H-tree branch
+    # buffers there, so a routed top is judged by what stands in the channels.
+    if stage == "routed":
+        report.result("top/channel_keepouts", branch_buffers > 0 and not in_channel,
+                      f"{branch_buffers} H-tree buffers and {len(in_channel)} other logic cells in the "
+                      f"{len(channels)} channels{': ' + in_channel[0] if in_channel else ''}")
+        return
     report.result("top/channel_keepouts", not unguarded and not in_channel,
                   f"{len(channels) - len(unguarded)} of {len(channels)} channels under a placement blockage, "
                   f"{len(in_channel)} logic cells in them{': ' + in_channel[0] if in_channel else ''}")
@@ -311,7 +332,7 @@ def check_utilization(report, design, masters, area_report):
     units = design["units"]
     x1, y1, x2, y2 = design["die"]
     die = (x2 - x1) * (y2 - y1) / units ** 2
-    lanes = cells = srams = 0.0
+    lanes = cells = srams = fill = 0.0
     for entry in design["components"].values():
         size = masters.get(entry["master"], {}).get("size")
         if size is None:
@@ -321,6 +342,8 @@ def check_utilization(report, design, masters, area_report):
             lanes += area
         elif entry["master"] == SRAM_MASTER:
             srams += area
+        elif masters[entry["master"]]["class"] == "CORE SPACER":
+            fill += area
         else:
             cells += area
     utilization = 100.0 * (cells + srams) / (die - lanes)
@@ -333,11 +356,12 @@ def check_utilization(report, design, masters, area_report):
         report.result("top/utilization_report", abs(flow - utilization) < 0.05,
                       f"flow report {flow:.2f}%, recounted {utilization:.2f}%")
     detail = (f"{utilization:.2f}% of the top's own area ({die - lanes:.0f} um2), "
-              f"cells {cells:.0f} um2, SRAMs {srams:.0f} um2, target {UTILIZATION_TARGET_PCT:g}%")
+              f"cells {cells:.1f} um2, SRAMs {srams:.1f} um2, target {UTILIZATION_TARGET_PCT:g}%, "
+              f"fillers and decaps ({fill:.1f} um2) not counted")
     if utilization >= UTILIZATION_TARGET_PCT:
         report.result("top/utilization", True, detail)
     else:
-        print(f"OPEN top/utilization: {detail}; {UTILIZATION_OPEN_REASON}")
+        report.note(f"OPEN top/utilization: {detail}; {UTILIZATION_OPEN_REASON}")
     return utilization
 
 
@@ -365,13 +389,14 @@ def check_sources(report, design, path):
                   f"{': off ' + missing[0] if missing else ''}")
 
 
-def run_checks(report, design, masters, settings, lane_lef, extras_path, area_report=None, sources=None):
+def run_checks(report, design, masters, settings, lane_lef, extras_path, area_report=None, sources=None,
+               stage="place"):
     lane_size, lane_shapes = read_lane_shapes(lane_lef)
     halos, placement = read_extras(extras_path)
     check_settings(report, settings)
     lanes = check_lanes(report, design, masters)
     check_srams(report, design, masters, lanes, halos)
-    check_keepouts(report, design, masters, lanes, halos, placement)
+    check_keepouts(report, design, masters, lanes, halos, placement, stage)
     check_pins(report, design, lanes)
     check_lane_layers(report, design, lanes, lane_size, lane_shapes)
     check_supply_layers(report, design, lanes)
@@ -382,12 +407,14 @@ def run_checks(report, design, masters, settings, lane_lef, extras_path, area_re
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--def", dest="def_file", required=True, help="placed DEF of mlse_top")
+    parser.add_argument("--stage", choices=["place", "routed"], default="place")
+    parser.add_argument("--def", dest="def_file", required=True, help="placed or routed DEF of mlse_top")
     parser.add_argument("--lane-lef", required=True, help="abstract of mlse_lane")
     parser.add_argument("--settings", required=True, help="flow/top/settings.tcl")
     parser.add_argument("--platform", required=True, help="the kit's platform folder")
     parser.add_argument("--report", help="the flow's area report, to compare its utilization")
     parser.add_argument("--sources", help="supply sources for the IR check, to hold them to the M9 straps")
+    parser.add_argument("--result", help="also write the results here, ending in a RESULT line")
     options = parser.parse_args()
 
     report = Report()
@@ -398,11 +425,12 @@ def main():
         masters = read_lef_masters(lefs)
         design = read_def(options.def_file)
         run_checks(report, design, masters, settings, options.lane_lef, options.def_file, options.report,
-                   options.sources)
+                   options.sources, options.stage)
     except (CheckError, OSError, ValueError, IndexError, KeyError) as error:
-        print(f"FAIL read: {type(error).__name__}: {error}")
-        report.failed += 1
+        report.read_error(error)
     print(f"{report.passed} passed, {report.failed} failed")
+    if options.result:
+        report.write(options.result, f"mlse_top.floorplan.{options.stage}")
     return 1 if report.failed else 0
 
 

@@ -28,8 +28,10 @@ CHECK_LANE_VIEWS ?= $(BUILD)/lane/abstract
 CHECK_LANE_FLOORPLAN_DEF ?= $(CHECK_LANE_PNR)/2_floorplan.def
 CHECK_TOP_FLOORPLAN_DEF ?= $(CHECK_TOP_PNR)/2_floorplan.def
 ifeq ($(CHECK_STAGE),placed)
+CHECK_FLOORPLAN_STAGE := place
 CHECK_LANE_DEF ?= $(CHECK_LANE_PNR)/3_place.def
 CHECK_TOP_DEF ?= $(CHECK_TOP_PNR)/3_place.def
+CHECK_TOP_AREA_REPORT ?= $(CHECK_TOP_PNR)/reports/3_place.rpt
 CHECK_LANE_NETLIST := $(CHECKS_DIR)/lane/estimate/mlse_lane.v
 CHECK_TOP_NETLIST := $(CHECKS_DIR)/top/estimate/mlse_top.v
 lane_spef = $(CHECKS_DIR)/lane/estimate/mlse_lane.spef
@@ -37,8 +39,10 @@ top_spef = $(CHECKS_DIR)/top/estimate/mlse_top.spef
 lane_inputs := $(lane_spef)
 top_inputs := $(lane_spef) $(top_spef)
 else ifeq ($(CHECK_STAGE),routed)
+CHECK_FLOORPLAN_STAGE := routed
 CHECK_LANE_DEF ?= $(CHECK_LANE_PNR)/6_final.def
 CHECK_TOP_DEF ?= $(CHECK_TOP_PNR)/6_final.def
+CHECK_TOP_AREA_REPORT ?= $(CHECK_TOP_PNR)/reports/6_final.rpt
 CHECK_LANE_NETLIST ?= $(CHECK_LANE_PNR)/6_final.v
 CHECK_TOP_NETLIST ?= $(CHECK_TOP_FINAL)/mlse_top.v
 lane_spef = $(CHECK_LANE_PNR)/6_final.$(1).spef
@@ -124,12 +128,20 @@ $(CHECKS_DIR)/top/estimate/mlse_top.spef: FORCE
 	  $(call check_kit_libs,slow) $(CHECK_SRAM_LIB) $(CHECK_LANE_VIEWS)/mlse_lane_slow.lib,$(CHECK_TOP_NETLIST),$@)
 
 # LANE
-lane_reports := $(CHECKS_DIR)/lane/vt_mix.rpt $(CHECKS_DIR)/lane/utilization.rpt \
+lane_reports := $(CHECKS_DIR)/lane/floorplan.rpt $(CHECKS_DIR)/lane/vt_mix.rpt $(CHECKS_DIR)/lane/utilization.rpt \
   $(foreach corner,$(CHECK_CORNERS),$(CHECKS_DIR)/lane/capture.$(corner).rpt $(CHECKS_DIR)/lane/clocks.$(corner).rpt)
 
 lane_session = CHECK_TOP=mlse_lane CHECK_STAGE=$(CHECK_STAGE) CHECK_MODE=func CHECK_CORNER=$(1) \
   CHECK_LIBS="$(call check_kit_libs,$(1))" CHECK_NETLISTS=$(CHECK_LANE_NETLIST) CHECK_SPEF=$(call lane_spef,$(1)) \
   CHECK_SDC=constraints/mlse_lane.func.sdc
+
+# The floorplan and scan targets again on the latest DEF, which at the routed
+# stage holds the chains as the clock tree regrouped them.
+$(CHECKS_DIR)/lane/floorplan.rpt: FORCE
+	@rm -f $@
+	$(call check_run,$(@:.rpt=.log),$(PYTHON) scripts/check_floorplan.py --stage $(CHECK_FLOORPLAN_STAGE) \
+	  --chains stitched --def $(CHECK_LANE_DEF) --floorplan-def $(CHECK_LANE_FLOORPLAN_DEF) \
+	  --settings flow/lane/settings.tcl --platform $(CHECK_PLATFORM) --result $@)
 
 $(CHECKS_DIR)/lane/vt_mix.rpt: FORCE
 	@rm -f $@
@@ -160,8 +172,9 @@ checks-lane: $(lane_reports)
 
 # TOP
 # Flat: the top's netlist with the lane's own netlist and SPEF under each of
-# the eight instances, and the exceptions inside the lane from its own SDC.
-top_reports := $(CHECKS_DIR)/top/vt_mix.rpt $(CHECKS_DIR)/top/utilization.rpt \
+# the eight instances, and the mode settings and exceptions inside the lane
+# from its own SDC.
+top_reports := $(CHECKS_DIR)/top/floorplan.rpt $(CHECKS_DIR)/top/vt_mix.rpt $(CHECKS_DIR)/top/utilization.rpt \
   $(foreach corner,$(CHECK_CORNERS),$(CHECKS_DIR)/top/capture.$(corner).rpt $(CHECKS_DIR)/top/clocks.$(corner).rpt \
     $(foreach mode,$(CHECK_MODES),$(CHECKS_DIR)/top/flat_timing.$(mode).$(corner).rpt))
 
@@ -169,7 +182,22 @@ top_session = CHECK_TOP=mlse_top CHECK_STAGE=$(CHECK_STAGE) CHECK_MODE=$(2) CHEC
   CHECK_LIBS="$(call check_kit_libs,$(1)) $(CHECK_SRAM_LIB)" \
   CHECK_NETLISTS="$(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST)" CHECK_SPEF=$(call top_spef,$(1)) \
   CHECK_BLOCKS="$(CHECK_LANE_INSTANCES)" CHECK_BLOCK_SPEF=$(call lane_spef,$(1)) CHECK_SDC=constraints/mlse_top.$(2).sdc \
-  $(if $(filter func,$(2)),CHECK_BLOCK_SDC=constraints/mlse_lane.func.sdc CHECK_BLOCK_SECTION="FIFO CROSSINGS")
+  CHECK_BLOCK_SDC=constraints/mlse_lane.$(2).sdc CHECK_BLOCK_SECTIONS="$(block_sections_$(2))"
+
+# The lane's mode settings in both modes, and its crossing exceptions in func.
+# In shift the top runs scan_clk into the lane's core_clk pins, which the
+# lane's shift constraints hold at 0. The lane's clock multiplexers pass
+# scan_clk alone when scan_mode is 1, but the timer cannot see that through
+# their gates and would take the later of the two arrivals.
+block_sections_func := MODE,FIFO CROSSINGS
+block_sections_shift := MODE
+
+$(CHECKS_DIR)/top/floorplan.rpt: FORCE
+	@rm -f $@
+	$(call check_run,$(@:.rpt=.log),$(PYTHON) scripts/check_floorplan_top.py --stage $(CHECK_FLOORPLAN_STAGE) \
+	  --def $(CHECK_TOP_DEF) --lane-lef $(CHECK_LANE_VIEWS)/mlse_lane.lef --settings flow/top/settings.tcl \
+	  --platform $(CHECK_PLATFORM) --report $(CHECK_TOP_AREA_REPORT) --sources signoff/mlse_top.bumps.toml \
+	  --result $@)
 
 $(CHECKS_DIR)/top/vt_mix.rpt: FORCE
 	@rm -f $@
@@ -215,4 +243,4 @@ checks-top: $(top_reports)
 # Every check on inputs that must fail, and on inputs that are missing.
 checks-selftest:
 	@CHECKS_DIR=$(CHECKS_DIR)/selftest STA="$(sta_run)" PYTHON=$(PYTHON) CHECK_CELL_LEFS="$(CHECK_CELL_LEFS)" \
-	  CHECK_SLOW_LIBS="$(call check_kit_libs,slow)" bash scripts/checks/selftest.sh
+	  CHECK_SLOW_LIBS="$(call check_kit_libs,slow)" CHECK_PLATFORM=$(CHECK_PLATFORM) bash scripts/checks/selftest.sh

@@ -20,11 +20,11 @@ set_propagated_clock [all_clocks]
 sta::worst_slack_cmd max
 
 # Late latency at a clock pin, from the clock port: the arrival of the pin's
-# rising edge less the time of the clock edge that caused it.
-proc pin_latency {pin clock} {
+# active edge less the time of the clock edge that caused it.
+proc pin_latency {pin clock edge} {
   set clock_object [sta::find_clock $clock]
   set latency {}
-  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  set paths [[lindex [$pin vertices] 0] path_iterator $edge max]
   while {[$paths has_next]} {
     set path [$paths next]
     if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock prop\)} [$path tag] -> source mark]} continue
@@ -38,32 +38,44 @@ proc pin_latency {pin clock} {
   return $latency
 }
 
-# Register and SRAM clock pins of one clock, each with its latency, and the
-# pins that the timer lists under the clock but that only a clock generated
-# from it reaches. Every ASAP7 register used here takes the rising edge at its
-# clock pin, and a falling-edge register is built with an inverter ahead of it.
+# Register and SRAM clock pins of one clock, each with its latency, the
+# falling-edge registers among them, and the pins that the timer lists under
+# the clock but that only a clock generated from it reaches. A falling-edge
+# register (SDFL, DFFL) is timed at the fall of its clock pin, every other one
+# at the rise, which also covers a rising-edge register behind an inverter.
 proc clock_sinks {clock} {
   set registers {}
   set memories {}
   set generated {}
+  set falling {}
   foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
     set name [get_full_name $pin]
     set cell [$pin instance]
-    set latency [pin_latency $pin $clock]
+    set master [get_property $cell ref_name]
+    set memory [get_property [get_property $cell liberty_cell] is_memory]
+    if {$memory || [regexp {^(SDFH|DFFH|DFFASRHQN|ASYNC_DFFH)} $master]} {
+      set edge rise
+    } elseif {[regexp {^(SDFL|DFFL)} $master]} {
+      set edge fall
+    } else {
+      error "cannot tell the active clock edge of $master ($name)"
+    }
+    set latency [pin_latency $pin $clock $edge]
     if {$latency eq ""} {
       lappend generated $name
-    } elseif {[get_property [get_property $cell liberty_cell] is_memory]} {
+    } elseif {$memory} {
       dict set memories $name $latency
-    } elseif {[regexp {^(SDFH|DFFH|DFFASRHQN|ASYNC_DFFH)} [get_property $cell ref_name]]} {
-      dict set registers $name $latency
     } else {
-      error "cannot tell the active clock edge of [get_property $cell ref_name] ($name)"
+      dict set registers $name $latency
+      if {$edge eq "fall"} {
+        lappend falling $name
+      }
     }
   }
   if {![dict size $registers]} {
     error "$clock reaches no register"
   }
-  return [list $registers $memories $generated]
+  return [list $registers $memories $generated $falling]
 }
 
 # The partition that a pin belongs to: its block instance, or the level itself.
@@ -80,22 +92,24 @@ proc extremes {values} {
   list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
 }
 
-proc row {group clock count low high verdict} {
+proc row {group clock count falling low high verdict} {
   if {$::check_stage ne "routed"} {
     set verdict "not judged"
   }
-  format "%-22s %-10s %8d %10.1f %10.1f %10.1f  %s" $group $clock $count $low $high [expr {$high - $low}] $verdict
+  format "%-22s %-10s %8d %8s %10.1f %10.1f %10.1f  %s" $group $clock $count $falling $low $high \
+    [expr {$high - $low}] $verdict
 }
 
 set rows {}
 set misses {}
 
 # CORE_CLK AT THE REGISTERS
-lassign [clock_sinks core_clk] core memories generated
+lassign [clock_sinks core_clk] core memories generated core_falling
 foreach clock $gated_clocks {
-  lassign [clock_sinks $clock] registers gated_memories
+  lassign [clock_sinks $clock] registers gated_memories - gated_falling
   set core [dict merge $core $registers]
   set memories [dict merge $memories $gated_memories]
+  lappend core_falling {*}$gated_falling
 }
 foreach pin $generated {
   if {![dict exists $core $pin] && ![dict exists $memories $pin]} {
@@ -103,8 +117,12 @@ foreach pin $generated {
   }
 }
 set groups {}
+set group_falling {}
 dict for {pin latency} $core {
   dict lappend groups [partition $pin] $latency
+}
+foreach pin [lsort -unique $core_falling] {
+  dict incr group_falling [partition $pin]
 }
 set all_values [dict values $core]
 lassign [extremes $all_values] core_low core_high
@@ -123,7 +141,8 @@ foreach group [lsort [dict keys $groups]] {
     lappend misses [format "%s core_clk skew %.1f ps" $group $skew]
     set verdict FAIL
   }
-  lappend rows [row $group core_clk [llength $values] $low $high $verdict]
+  set falling [expr {[dict exists $group_falling $group] ? [dict get $group_falling $group] : 0}]
+  lappend rows [row $group core_clk [llength $values] $falling $low $high $verdict]
 }
 if {$check_blocks ne ""} {
   set skew [expr {$core_high - $core_low}]
@@ -131,7 +150,8 @@ if {$check_blocks ne ""} {
   if {$verdict eq "FAIL"} {
     lappend misses [format "core_clk skew across the hierarchy %.1f ps" $skew]
   }
-  lappend rows [row hierarchy core_clk [llength $all_values] $core_low $core_high $verdict]
+  lappend rows [row hierarchy core_clk [llength $all_values] [llength [lsort -unique $core_falling]] \
+    $core_low $core_high $verdict]
 }
 
 # CORE_CLK AT THE LANE PINS
@@ -144,7 +164,7 @@ if {$check_blocks ne ""} {
     set loads {}
     foreach pin [get_pins -quiet -of_objects [get_nets $instance/core_clk]] {
       if {[get_property $pin is_hierarchical] || [get_property $pin direction] ne "input"} continue
-      set latency [pin_latency $pin core_clk]
+      set latency [pin_latency $pin core_clk rise]
       if {$latency ne ""} {
         lappend loads $latency
       }
@@ -160,7 +180,7 @@ if {$check_blocks ne ""} {
   if {$verdict eq "FAIL"} {
     lappend misses [format "core_clk skew among the lane pins %.1f ps" $skew]
   }
-  lappend rows [row "lane core_clk pins" core_clk [llength $pin_values] $low $high $verdict]
+  lappend rows [row "lane core_clk pins" core_clk [llength $pin_values] - $low $high $verdict]
 }
 
 # SRAMS
@@ -168,12 +188,12 @@ if {$check_blocks ne ""} {
 # Their timing is in the flat timing report, and the row is for the record.
 if {[dict size $memories]} {
   lassign [extremes [dict values $memories]] low high
-  lappend rows [row "SRAM clock pins" core_clk [dict size $memories] $low $high "not judged"]
+  lappend rows [row "SRAM clock pins" core_clk [dict size $memories] - $low $high "not judged"]
 }
 
 # ADC_FCLK
 foreach clock $adc_clocks {
-  lassign [clock_sinks $clock] latencies adc_memories generated
+  lassign [clock_sinks $clock] latencies adc_memories generated adc_falling
   if {[llength $generated]} {
     error "$clock reaches [lindex $generated 0] only through a generated clock"
   }
@@ -184,7 +204,7 @@ foreach clock $adc_clocks {
   if {$verdict eq "FAIL"} {
     lappend misses [format "%s insertion %.1f ps" $clock $high]
   }
-  lappend rows [row $group $clock [llength $values] $low $high $verdict]
+  lappend rows [row $group $clock [llength $values] [llength $adc_falling] $low $high $verdict]
 }
 
 # REPORT
@@ -193,14 +213,16 @@ puts $report "Clock arrival of $check_top, $check_mode mode, $check_corner corne
 if {$check_stage ne "routed"} {
   puts $report "NOT JUDGED: the layout has no clock tree yet, and the clocks are single unbuffered nets."
 }
-puts $report "Late latency from the clock port to each register clock pin, in ps. Limits: core_clk insertion"
+puts $report "Late latency from the clock port to each register clock pin, in ps, at the pin's active edge."
+puts $report "The falling column counts the registers that take the fall of their clock pin. Limits: core_clk insertion"
 puts $report "$insertion_limit, skew $lane_skew_limit in a lane[expr {$check_blocks ne "" ? ", $hierarchy_skew_limit across the hierarchy, $pin_skew_limit among the lane pins" : ""}],\
  adc_fclk insertion $adc_insertion_limit."
 if {$gated_clocks ne ""} {
   puts $report "The core_clk rows include the registers of $gated_clocks, which is gated from the core root."
 }
 puts $report ""
-puts $report [format "%-22s %-10s %8s %10s %10s %10s  %s" group clock registers minimum maximum skew verdict]
+puts $report [format "%-22s %-10s %8s %8s %10s %10s %10s  %s" group clock registers falling minimum maximum skew \
+  verdict]
 puts $report [join $rows \n]
 puts $report ""
 close $report

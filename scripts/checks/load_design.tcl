@@ -101,27 +101,33 @@ if {abs([sta::unit_scale time] - 1e-12) > 1e-15} {
   error "the Liberty time unit is not 1 ps"
 }
 
-# Exceptions inside a block, from its own SDC, under each copy of it.
+# BLOCK CONSTRAINTS
+# Mode settings and exceptions inside a block, from its own SDC, under each
+# copy of it. Every named section must be there.
+set block_notes {}
 if {[info exists ::env(CHECK_BLOCK_SDC)] && $::env(CHECK_BLOCK_SDC) ne ""} {
-  set section [required_env CHECK_BLOCK_SECTION]
+  set sections [split [required_env CHECK_BLOCK_SECTIONS] ,]
   set source [open [required_file $::env(CHECK_BLOCK_SDC)]]
   set lines [split [read $source] \n]
   close $source
-  set found 0
+  set found {}
   set inside 0
   set block_text {}
   foreach line $lines {
     if {[regexp {^# ([A-Z0-9_ ]+)$} $line -> title]} {
-      set inside [expr {$title eq $section}]
-      if {$inside} { set found 1 }
+      set inside [expr {$title in $sections}]
+      if {$inside} { lappend found $title }
       continue
     }
     if {$inside} { lappend block_text $line }
   }
-  if {!$found} {
-    error "$::env(CHECK_BLOCK_SDC) has no section $section"
+  foreach section $sections {
+    if {$section ni $found} {
+      error "$::env(CHECK_BLOCK_SDC) has no section $section"
+    }
   }
-  # Every object that the section names must exist in every copy.
+
+  # Every object that the sections name must exist in every copy.
   rename get_cells block_get_cells
   proc get_cells {args} {
     set found [block_get_cells {*}$args]
@@ -130,13 +136,72 @@ if {[info exists ::env(CHECK_BLOCK_SDC)] && $::env(CHECK_BLOCK_SDC) ne ""} {
     }
     return $found
   }
+
+  # A port of the block stands for the cell pins that its net reaches inside
+  # the copy, because the timer keeps no value or clock on a hierarchical pin.
+  rename get_ports block_get_ports
+  proc get_ports {patterns} {
+    current_instance
+    set found {}
+    foreach pattern $patterns {
+      set ports [get_pins -quiet $::block_instance/$pattern]
+      if {![llength $ports]} {
+        error "the block constraint get_ports $pattern matches no pin of $::block_instance"
+      }
+      foreach port $ports {
+        foreach pin [get_pins -quiet -of_objects [get_nets [get_full_name $port]]] {
+          if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq "input"} {
+            lappend found $pin
+          }
+        }
+      }
+    }
+    current_instance $::block_instance
+    if {![llength $found]} {
+      error "the block constraint get_ports $patterns reaches no cell under $::block_instance"
+    }
+    return $found
+  }
+
+  # Case settings are gathered over every copy and set together, since each
+  # one makes the timer search the whole design again.
+  set block_cases {}
+  rename set_case_analysis block_set_case_analysis
+  proc set_case_analysis {value pins} {
+    lappend ::block_cases $value $pins
+  }
+
   foreach ::block_instance $check_blocks {
     current_instance $::block_instance
     eval [join $block_text \n]
     current_instance
   }
-  rename get_cells {}
-  rename block_get_cells get_cells
+  foreach command {get_cells get_ports set_case_analysis} {
+    rename $command {}
+    rename block_$command $command
+  }
+
+  # A block's value must agree with a constant of the level. Where the level
+  # runs a clock into the pin instead, the block's setting stands and is
+  # listed, because the block's own timing was closed with it.
+  foreach {value pins} $block_cases {
+    foreach pin $pins {
+      set level_value [sta::pin_sim_logic_value $pin]
+      if {$level_value in {0 1} && $level_value != $value} {
+        error "[get_full_name $pin] is $level_value in $check_top, and its block sets $value"
+      }
+      set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+      if {[llength $clocks]} {
+        dict lappend block_notes "[join [lsort -unique $clocks]] held at $value in the block" [get_full_name $pin]
+      }
+    }
+  }
+  foreach {value pins} $block_cases {
+    set_case_analysis $value $pins
+  }
+  dict for {note pins} $block_notes {
+    puts "block setting over the level: $note at [llength $pins] pins, such as [lindex $pins 0]"
+  }
 }
 
 set estimate_note ""

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 set -u
 
-: "${CHECKS_DIR:?}" "${STA:?}" "${PYTHON:?}" "${CHECK_CELL_LEFS:?}" "${CHECK_SLOW_LIBS:?}"
+: "${CHECKS_DIR:?}" "${STA:?}" "${PYTHON:?}" "${CHECK_CELL_LEFS:?}" "${CHECK_SLOW_LIBS:?}" "${CHECK_PLATFORM:?}"
 cases=tests/cases/checks
 rm -rf "$CHECKS_DIR"
 mkdir -p "$CHECKS_DIR"
@@ -36,6 +36,17 @@ expect() {
   fi
 }
 
+# $1 name, $2 a line that the report must hold, $3 the report.
+report_has() {
+  if grep -q -- "$2" "$3" 2>/dev/null; then
+    printf '%-34s holds "%s"\n' "$1" "$2"
+    passed=$((passed + 1))
+  else
+    printf '%-34s lacks "%s"  MISS, see %s\n' "$1" "$2" "$3"
+    missed=$((missed + 1))
+  fi
+}
+
 # VT MIX
 lefs=()
 for lef in $CHECK_CELL_LEFS; do lefs+=(--lef "$lef"); done
@@ -65,6 +76,15 @@ sed 's/BUFx2_ASAP7_75t_R/BUFx2_NOT_IN_LEF/' $cases/sparse_floorplan.def > "$CHEC
 expect utilization_unknown_cell ERROR "$CHECKS_DIR/util_unknown.rpt" \
   "$PYTHON" scripts/checks/utilization.py --level lane --start-def "$CHECKS_DIR/unknown.def" \
   --def "$CHECKS_DIR/unknown.def" "${lefs[@]}" --target 58 --report "$CHECKS_DIR/util_unknown.rpt"
+# Fillers close the rows of a routed DEF, and the latest figure must not count them.
+sed -e 's/^COMPONENTS 3 ;/COMPONENTS 5 ;/' \
+  -e '/^END COMPONENTS/i\    - fill_0 FILLER_ASAP7_75t_R + PLACED ( 1080 540 ) N ;\n    - fill_1 DECAPx1_ASAP7_75t_R + PLACED ( 1080 810 ) FS ;' \
+  $cases/sparse_floorplan.def > "$CHECKS_DIR/filled.def"
+expect utilization_filled_lane FAIL "$CHECKS_DIR/util_filled.rpt" \
+  "$PYTHON" scripts/checks/utilization.py --level lane --start-def $cases/sparse_floorplan.def \
+  --def "$CHECKS_DIR/filled.def" "${lefs[@]}" --target 58 --report "$CHECKS_DIR/util_filled.rpt"
+start_figure=$(awk '$1 == "start" {print $6}' "$CHECKS_DIR/util_filled.rpt")
+report_has utilization_filled_latest "^latest .* $start_figure " "$CHECKS_DIR/util_filled.rpt"
 expect utilization_missing ERROR "$CHECKS_DIR/util_missing.rpt" \
   "$PYTHON" scripts/checks/utilization.py --level lane --start-def "$CHECKS_DIR/no_such.def" \
   --def $cases/sparse_floorplan.def "${lefs[@]}" --target 58 --report "$CHECKS_DIR/util_missing.rpt"
@@ -103,10 +123,11 @@ done
 
 top_check() {
   local name=$1 expected=$2 script=$3 folder=$4 block_sdc=${5:-$cases/tiny_lane.sdc}
+  local sections=${6:-FIFO CROSSINGS} top_sdc=${7:-$cases/tiny_top.sdc}
   timing_check "$name" "$expected" "$script" CHECK_TOP=mlse_top CHECK_STAGE=routed \
     CHECK_NETLISTS="$folder/mlse_lane.v $folder/mlse_top.v" CHECK_SPEF="$folder/mlse_top.spef" \
-    CHECK_BLOCKS="$blocks" CHECK_BLOCK_SPEF="$folder/mlse_lane.spef" CHECK_SDC=$cases/tiny_top.sdc \
-    CHECK_BLOCK_SDC="$block_sdc" CHECK_BLOCK_SECTION="FIFO CROSSINGS" CHECK_CAPTURE_LANES="$capture_lanes" \
+    CHECK_BLOCKS="$blocks" CHECK_BLOCK_SPEF="$folder/mlse_lane.spef" CHECK_SDC="$top_sdc" \
+    CHECK_BLOCK_SDC="$block_sdc" CHECK_BLOCK_SECTIONS="$sections" CHECK_CAPTURE_LANES="$capture_lanes" \
     CHECK_ADC_CLOCKS="$adc_clocks"
 }
 
@@ -122,6 +143,39 @@ top_check flat_timing_top_long_path FAIL flat_timing "$CHECKS_DIR/long_path"
 top_check clocks_top_pin_skew FAIL clock_report "$CHECKS_DIR/pin_skew"
 top_check capture_top_spread FAIL capture_report "$CHECKS_DIR/capture_spread"
 
+# FALLING-EDGE REGISTERS
+# The fall capture row as the lane builds it: falling-edge scan flops on a
+# clock that is not inverted. In the late copy a chain of buffers delays their
+# leaves, so only the falling-edge registers miss the insertion limit.
+"$PYTHON" - "$design/mlse_lane.v" "$CHECKS_DIR" <<'EOF'
+import re
+import shutil
+import sys
+from pathlib import Path
+
+source = Path(sys.argv[1])
+text = source.read_text().replace("INVx4_ASAP7_75t_R u_adc_invert", "BUFx4_ASAP7_75t_R u_adc_invert")
+text = re.sub(r"DFFHQNx1_ASAP7_75t_R (\\u_capture\.fall_word\[\d+\] +)\(",
+              r"SDFLx1_ASAP7_75t_R \1(.SE(1'b0), .SI(1'b0), ", text)
+root = re.search(r"u_adc_invert \(\.A\(adc_fclk\), \.Y\((\w+)\)\);", text).group(1)
+chain = [f"u_adc_invert (.A(adc_fclk), .Y(late_0));", "  wire late_0;"]
+for index in range(40):
+    output = root if index == 39 else f"late_{index + 1}"
+    if index < 39:
+        chain.append(f"  wire {output};")
+    chain.append(f"  BUFx2_ASAP7_75t_R u_adc_late_{index} (.A(late_{index}), .Y({output}));")
+late = text.replace(f"u_adc_invert (.A(adc_fclk), .Y({root}));", "\n".join(chain))
+for name, body in (("falling", text), ("falling_late", late)):
+    folder = Path(sys.argv[2]) / name
+    folder.mkdir(parents=True, exist_ok=True)
+    (folder / "mlse_lane.v").write_text(body)
+    shutil.copy(source.with_name("mlse_lane.spef"), folder / "mlse_lane.spef")
+EOF
+lane_check clocks_lane_falling_good PASS clock_report "$CHECKS_DIR/falling"
+report_has clocks_lane_falling_counted "adc_fclk  *129  *64 " "$CHECKS_DIR/clocks_lane_falling_good.rpt"
+lane_check capture_lane_falling_good PASS capture_report "$CHECKS_DIR/falling"
+lane_check clocks_lane_falling_late FAIL clock_report "$CHECKS_DIR/falling_late"
+
 # Without the lane's own exceptions, the FIFO crossings of all eight copies are
 # timed as synchronous paths and miss.
 sed '/^# FIFO CROSSINGS/,$ s/^set_/# set_/' $cases/tiny_lane.sdc > "$CHECKS_DIR/empty_section.sdc"
@@ -130,9 +184,108 @@ grep -v '^# FIFO CROSSINGS' $cases/tiny_lane.sdc > "$CHECKS_DIR/no_section.sdc"
 top_check flat_timing_top_no_section ERROR flat_timing "$design" "$CHECKS_DIR/no_section.sdc"
 sed 's/u_fifo.sync_stage1/u_fifo.no_such_stage/' $cases/tiny_lane.sdc > "$CHECKS_DIR/no_match.sdc"
 top_check flat_timing_top_no_match ERROR flat_timing "$design" "$CHECKS_DIR/no_match.sdc"
+# The lane's mode settings under each copy. Holding the lanes' core_clk at 0
+# removes the long path, and the report lists the setting over the top's
+# clock. A setting against a constant of the top, a port that the lane does
+# not have, and a missing section stop the check.
+block_mode() {
+  { cat $cases/tiny_lane.sdc; printf '\n# MODE\nset_case_analysis %s [get_ports %s]\n' "$2" "$3"; } \
+    > "$CHECKS_DIR/$1.sdc"
+}
+block_mode mode_core_stopped 0 core_clk
+block_mode mode_core_high 1 core_clk
+block_mode mode_no_port 0 no_such_port
+{ cat $cases/tiny_top.sdc; echo 'set_case_analysis 0 [get_ports core_clk]'; } > "$CHECKS_DIR/top_core_stopped.sdc"
+top_check flat_timing_top_block_mode PASS flat_timing "$CHECKS_DIR/long_path" "$CHECKS_DIR/mode_core_stopped.sdc" \
+  "MODE,FIFO CROSSINGS"
+report_has flat_timing_top_block_mode_listed "core_clk held at 0 in the block, at 8 pins" \
+  "$CHECKS_DIR/flat_timing_top_block_mode.rpt"
+top_check flat_timing_top_block_mode_conflict ERROR flat_timing "$design" "$CHECKS_DIR/mode_core_high.sdc" \
+  "MODE,FIFO CROSSINGS" "$CHECKS_DIR/top_core_stopped.sdc"
+top_check flat_timing_top_block_mode_no_port ERROR flat_timing "$design" "$CHECKS_DIR/mode_no_port.sdc" \
+  "MODE,FIFO CROSSINGS"
+top_check flat_timing_top_block_no_mode ERROR flat_timing "$design" $cases/tiny_lane.sdc "MODE,FIFO CROSSINGS"
 STA=no_such_timer lane_check capture_lane_no_timer ERROR capture_report "$design"
 rm "$design/mlse_lane.spef"
 top_check flat_timing_top_missing_spef ERROR flat_timing "$design"
+
+# FLOORPLAN
+# The sparse floorplan with pins and one net, which the routed stage reads
+# with and without wires, and once with a connection that it cannot read. The
+# other targets fail on so small a DEF, so the routing line is checked too.
+floorplan_def() {
+  { sed '/^END DESIGN/d' $cases/sparse_floorplan.def
+    printf 'PINS 0 ;\nEND PINS\nNETS 1 ;\n    - n1 %s ;\nEND NETS\nEND DESIGN\n' "$2"
+  } > "$CHECKS_DIR/$1.def"
+}
+floorplan_def unrouted '( cell_0 Y ) ( cell_1 A )'
+floorplan_def routed '( cell_0 Y ) ( cell_1 A ) + USE SIGNAL + ROUTED M2 ( 594 600 ) ( * 870 ) RECT ( -9 5 9 17 )'
+floorplan_def unread_net '( cell_0 Y ) ( cell_1 + ROUTED M2 ( 594 600 ) ( * 870 )'
+floorplan_check() {
+  local name=$1 expected=$2 def=$3
+  expect "$name" "$expected" "$CHECKS_DIR/$name.rpt" "$PYTHON" scripts/check_floorplan.py --stage routed \
+    --chains stitched --def "$def" --floorplan-def "$CHECKS_DIR/unrouted.def" --settings flow/lane/settings.tcl \
+    --platform "$CHECK_PLATFORM" --result "$CHECKS_DIR/$name.rpt"
+}
+floorplan_check floorplan_routed_wired FAIL "$CHECKS_DIR/routed.def"
+report_has floorplan_routed_wires_read "^PASS routing/layers: 1 routed nets" "$CHECKS_DIR/floorplan_routed_wired.rpt"
+report_has floorplan_routed_one_net "^FAIL scan/flops: 0 scan flops" "$CHECKS_DIR/floorplan_routed_wired.rpt"
+floorplan_check floorplan_routed_unrouted FAIL "$CHECKS_DIR/unrouted.def"
+report_has floorplan_routed_no_wires "^FAIL routing/layers: 0 routed nets" "$CHECKS_DIR/floorplan_routed_unrouted.rpt"
+floorplan_check floorplan_unread_net ERROR "$CHECKS_DIR/unread_net.def"
+floorplan_check floorplan_missing ERROR "$CHECKS_DIR/no_such.def"
+
+# A small top: eight lanes of 10 x 20 um above the port buffer band, one
+# H-tree buffer and fillers in the channels, and in the bad copies a stray
+# cell in a channel or the lanes on the die edge. The SRAMs, pins and grid are
+# missing, so only the lines named here are judged.
+"$PYTHON" - "$CHECKS_DIR/top_floorplan" <<'EOF'
+import sys
+from pathlib import Path
+
+folder = Path(sys.argv[1])
+folder.mkdir(parents=True, exist_ok=True)
+(folder / "mlse_lane.lef").write_text("VERSION 5.8 ;\nMACRO mlse_lane\n  CLASS BLOCK ;\n  SIZE 10 BY 20 ;\n"
+                                      "END mlse_lane\nEND LIBRARY\n")
+
+
+def top(name, lane_y, stray):
+    lines = ["VERSION 5.8 ;", "DESIGN mlse_top ;", "UNITS DISTANCE MICRONS 1000 ;",
+             "DIEAREA ( 0 0 ) ( 94000 30000 ) ;"]
+    lines += [f"ROW ROW_{row} asap7sc7p5t 0 {270 * row} N DO 1700 BY 1 STEP 54 0 ;" for row in range(100)]
+    cells = [f"- u_lane_{lane} mlse_lane + FIXED ( {lane * 12000} {lane_y} ) N ;" for lane in range(8)]
+    cells.append("- clk_htree_1_3 BUFx16f_ASAP7_75t_SL + PLACED ( 46500 10530 ) N ;")
+    cells.append("- fill_0 FILLER_ASAP7_75t_R + PLACED ( 22500 10530 ) N ;")
+    cells.append("- fill_1 DECAPx10_ASAP7_75t_R + PLACED ( 22500 10800 ) N ;")
+    if stray:
+        cells.append("- u_stray BUFx2_ASAP7_75t_R + PLACED ( 70500 10530 ) N ;")
+    lines += [f"COMPONENTS {len(cells)} ;"] + ["    " + cell for cell in cells] + ["END COMPONENTS"]
+    lines += ["PINS 0 ;", "END PINS", "NETS 0 ;", "END NETS", "END DESIGN", ""]
+    (folder / f"{name}.def").write_text("\n".join(lines))
+
+
+top("good", 2304, False)
+top("stray", 2304, True)
+top("edge", 0, False)
+EOF
+top_floorplan_check() {
+  local name=$1 expected=$2 def=$3
+  expect "$name" "$expected" "$CHECKS_DIR/$name.rpt" "$PYTHON" scripts/check_floorplan_top.py --stage routed \
+    --def "$def" --lane-lef "$CHECKS_DIR/top_floorplan/mlse_lane.lef" --settings flow/top/settings.tcl \
+    --platform "$CHECK_PLATFORM" --result "$CHECKS_DIR/$name.rpt"
+}
+top_floorplan_check top_floorplan_routed FAIL "$CHECKS_DIR/top_floorplan/good.def"
+report_has top_floorplan_lanes_on_band "^PASS top/lanes:" "$CHECKS_DIR/top_floorplan_routed.rpt"
+report_has top_floorplan_tree_in_channel "^PASS top/channel_keepouts: 1 H-tree buffers and 0 other" \
+  "$CHECKS_DIR/top_floorplan_routed.rpt"
+report_has top_floorplan_fill_apart "^OPEN top/utilization: .* cells 0\.3 um2, .* fillers and decaps (0\.3 um2)" \
+  "$CHECKS_DIR/top_floorplan_routed.rpt"
+top_floorplan_check top_floorplan_stray FAIL "$CHECKS_DIR/top_floorplan/stray.def"
+report_has top_floorplan_stray_found "^FAIL top/channel_keepouts: 1 H-tree buffers and 1 other logic cells" \
+  "$CHECKS_DIR/top_floorplan_stray.rpt"
+top_floorplan_check top_floorplan_edge FAIL "$CHECKS_DIR/top_floorplan/edge.def"
+report_has top_floorplan_edge_found "^FAIL top/lanes:" "$CHECKS_DIR/top_floorplan_edge.rpt"
+top_floorplan_check top_floorplan_missing ERROR "$CHECKS_DIR/no_such.def"
 
 # SUMMARY
 # $1 name, $2 the text of one report; the summary must refuse it.

@@ -8,6 +8,10 @@ from pathlib import Path
 # floorplan check holds it there within a point. This check does the same.
 TOLERANCE = 1.0
 
+# Fillers and decaps close the rows after routing. They are counted apart and
+# never as cells, or a routed core would read as full.
+FILL = re.compile(r"^(FILLER|DECAP)")
+
 
 class CheckError(Exception):
     pass
@@ -76,7 +80,7 @@ def core_area(design):
 
 
 def measure(design, sizes, level, blocks, srams):
-    cells = blocked = macros = 0.0
+    cells = blocked = macros = fill = 0.0
     for master in design["masters"]:
         if master not in sizes:
             raise CheckError(f"no LEF size for {master}")
@@ -84,14 +88,16 @@ def measure(design, sizes, level, blocks, srams):
             blocked += sizes[master]
         elif master in srams:
             macros += sizes[master]
+        elif FILL.match(master):
+            fill += sizes[master]
         else:
             cells += sizes[master]
     if level == "lane":
         area = core_area(design)
-        return 100.0 * (cells + macros) / area, cells, macros, area
-    x1, y1, x2, y2 = design["die"]
-    area = (x2 - x1) * (y2 - y1) - blocked
-    return 100.0 * (cells + macros) / area, cells, macros, area
+    else:
+        x1, y1, x2, y2 = design["die"]
+        area = (x2 - x1) * (y2 - y1) - blocked
+    return 100.0 * (cells + macros) / area, cells, macros, fill, area
 
 
 def main():
@@ -124,11 +130,13 @@ def main():
         area_name = "core" if options.level == "lane" else "die less the blocks"
         lines.append(f"Utilization of {key.split('.')[0]}: cells and SRAMs over the {area_name}")
         lines.append("")
-        lines.append(f"{'stage':<8} {'cells (um2)':>12} {'SRAMs (um2)':>12} {'area (um2)':>12} {'utilization':>12}  DEF")
+        lines.append(f"{'stage':<8} {'cells (um2)':>12} {'SRAMs (um2)':>12} {'fill (um2)':>12} {'area (um2)':>12} "
+                     f"{'utilization':>12}  DEF")
         for label, path in (("start", options.start_def), ("latest", options.def_file)):
-            percent, cells, macros, area = figures[label]
-            lines.append(f"{label:<8} {cells:>12.1f} {macros:>12.1f} {area:>12.1f} {percent:>11.2f}%  {path}")
+            percent, cells, macros, fill, area = figures[label]
+            lines.append(f"{label:<8} {cells:>12.1f} {macros:>12.1f} {fill:>12.1f} {area:>12.1f} {percent:>11.2f}%  {path}")
         lines.append("")
+        lines.append("Fillers and decaps are not counted as cells.")
         lines.append(f"Target: a start of {options.target:g}% within {TOLERANCE:g} point")
         percent = figures["start"][0]
         detail = f"start {percent:.2f}%, latest {figures['latest'][0]:.2f}%, target {options.target:g}%"
