@@ -11,35 +11,38 @@ metric generator and an AXI4-Lite register block.
 
 ![The routed top level](doc/pictures/mlse_top_routed.png)
 
-The design is **not signed off**. See "Status" below.
+The lane is signed off; the top is not, on one DRC rule at the SRAM pins.
+See "Status" below.
 
 ## Targets and results
 
-Figures name the run that made them (`runs/runs.csv`, `runs/*.rst`). Timing
-at SS 0.63 V 100 C with 5% OCV, hold also at FF. "Estimate" marks a figure
-from a placed layout, a pre-tree lane view or the SRAM's typical-only view.
+Figures name the run that made them (`runs/runs.csv`, `runs/*.rst`,
+`runs/signoff.csv`). Timing at SS 0.63 V 100 C with 5% OCV, hold also at FF.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at both levels | not met: lane FAIL on 14 checks, top not yet complete | `lane_signoff_1` |
-| core_clk setup, lane | slack >= 0 at 0.941176 ns | +24.6 ps (sign-off, routed) | `lane_signoff_1` |
-| Hold, lane | slack >= 0, SS and FF | +9.7 ps (sign-off, routed) | `lane_signoff_1` |
-| core_clk setup / hold, top | slack >= 0 | +63.3 / +15.1 ps (router's timer, lane view before its tree: estimate) | `top-final` |
-| Throughput | >= 9,650 decisions per 1,000 cycles | 9,705 | testbench `workload` |
-| Latency | <= 104 core cycles | 91 | testbench `workload` |
-| Capture spread, lane | <= 120 ps, setup and hold > 0 | 41.2 ps SS, 15.4 ps FF (lane alone; eight placed lanes not yet measured) | `lane_route` |
-| adc_fclk insertion | <= 350 ps | 227.2 to 265.2 ps inside the lane at SS; the top's share not yet measured | `lane_route` |
-| core_clk skew in a lane | <= 80 ps | 22.1 ps | `lane_route` |
-| core_clk skew across the hierarchy | <= 100 ps | 42.1 ps among the top's registers, 3.9 ps among lane pins; flat figure not measured | `top-final` |
-| core_clk insertion at any register | <= 595 ps | about 617 ps (lane pin 337 ps plus 280.4 ps inside the lane: estimate, over the limit) | `top-final`, `lane_route` |
-| Framer outputs | 400 ps from the mean clock at the output registers | constrained; not yet signed off | |
-| AXI4-Lite | 940 ps in and out, against `cfg_clk_out` | constrained; not yet signed off | |
-| SLVT share | <= 35% of cells at each level | lane 0.01%, top 5.42% (placed) | `make checks` on placed data |
-| Utilization, lane | 58% at start | 58.02% at start, 62.5% routed | `lane_signoff_1` |
-| Utilization, top | 54% at start | 18.62% at start (cannot be reached in the required floorplan, review R6) | `make checks` on placed data |
-| Channels between lanes | <= 10 um | 5.184 um | `top-place-4` |
-| Static IR drop | <= 3% (1% lane, 2% top) | not measured (the lane run stopped before power); top estimate 0.64% | `top-place-4` |
-| Cells | about 252,000 | 40,325 per lane and 9,068 in the top: about 332,000 synthesized | `runs/num_engines.rst` |
+| Sign-off, lane | SIGNOFF PASS | PASS, 27 checks | `lane_signoff_2` |
+| Sign-off, top | SIGNOFF PASS | FAIL on one DRC rule (418 M4.S.2 markers at the SRAM pins, listed open); 28 checks pass, `levels` among them | `top_signoff_3` |
+| core_clk setup, lane | slack >= 0 at 0.941176 ns | +9.4 ps | `lane_signoff_2` |
+| Hold, lane | slack >= 0, SS and FF | +9.7 ps | `lane_signoff_2` |
+| core_clk setup / hold, top | slack >= 0 | +22.8 / +15.1 ps | `top_signoff_3` |
+| Flat timing across the hierarchy | slack >= 0, both modes, SS and FF | func +9.6 / +34.0 ps at SS, +405.0 / +10.2 ps at FF (FF on `top_route_2`); shift +517.2 / +34.8 ps at SS, +645.6 / +10.4 ps at FF | `checks_routed` |
+| Throughput | >= 9,650 decisions per 1,000 cycles | 9,705 | `lane_signoff_2` |
+| Latency | <= 104 core cycles | 91 | `lane_signoff_2` |
+| Capture spread | <= 120 ps, setup and hold > 0 | 54.2 ps at SS in each of the eight lanes, from the lane pins; the lane alone 45.2 ps at SS, 13.2 ps at FF | `checks_routed` |
+| adc_fclk insertion | <= 350 ps | 251.0 to 297.8 ps from the top's port at SS | `checks_routed` |
+| core_clk skew in a lane | <= 80 ps | 22.1 ps | `checks_routed` |
+| core_clk skew across the hierarchy, among lane pins | <= 100 ps, <= 20 ps | 47.6 ps at SS over 95,482 registers; lane pins 2.8 ps | `checks_routed` |
+| core_clk insertion at any register | <= 595 ps | 503.6 ps at SS (flat) | `checks_routed` |
+| Framer outputs | 400 ps from the mean clock at the output registers | met in sign-off's slack check at both corners | `top_signoff_3` |
+| AXI4-Lite | 940 ps in and out, against `cfg_clk_out` | met in sign-off's slack check | `top_signoff_3` |
+| SLVT share | <= 35% of cells at each level | lane 1.48%, top 5.74% (routed) | `checks_routed` |
+| Utilization, lane | 58% at start | 58.11% at start, 62.3% routed | `lane_signoff_2` |
+| Utilization, top | 54% at start | 17.56% at start, 19.45% routed (cannot be reached in the required floorplan, review R6) | `checks_routed` |
+| Channels between lanes | <= 10 um | 5.184 um | `top_route_2` |
+| Static IR drop | <= 3% (1% lane, 2% top) | lane 0.74%, top 1.56% | `lane_signoff_2`, `top_signoff_3` |
+| Coverage | >= 90% of lines and branches | lane 100% / 99.3%, top 99.5% / 98.5% | `lane_signoff_2`, `top_signoff_2` |
+| Cells | about 252,000 | 331,563 at all levels (40,315 per lane and 9,052 in the top, synthesized) | `top_signoff_2` |
 
 ## Use
 
@@ -51,7 +54,9 @@ from a placed layout, a pre-tree lane view or the SRAM's typical-only view.
 | `make layout-lane`, `make layout-top` | Layout to GDS |
 | `make xcheck` | Four-state simulation: no control output unknown after reset |
 | `make scan-shift-lane`, `make scan-shift-top` | Scan shift simulation through every chain of the routed netlists |
-| `make checks-lane`, `make checks-top` | The project's own checks of targets that the sign-off command does not measure |
+| `make checks-lane`, `make checks-top` | The project's own checks of targets that the sign-off command does not measure (`CHECK_STAGE=routed` on the routed design) |
+| `make framer-arrival-top` | The core_clk arrival at the framer output registers of the routed top |
+| `make signoff` | Every level from the checkout to GDS, the sign-off command on the lane and then the top, the project's own checks, the four-state run and the scan shift runs |
 
 The flow needs the machine's EDA installation: the ASAP7 platform of
 OpenROAD-flow-scripts in `$FLOW_HOME` (default `/opt/orfs/flow`), OpenROAD,
@@ -77,24 +82,28 @@ and is needed too. `build/` holds every result and is not committed.
 
 ## Status
 
-- Closed: specification (`doc/`), reference model, RTL of both levels,
-  self-checking testbench (nine runs pass at both levels), constraints by
-  level and mode, synthesis, floorplans, placement, clock trees, routing and
-  GDS of both levels, and CI through the lane's global placement with
-  equivalence and early sign-off. A trial of CI on a clean clone took
-  21 minutes on a loaded machine.
-- Open, with figures in `signoff/pending`: the first whole sign-off run of
-  the lane failed on a netlist name clash in the ADC clock fishbone (fixed in
-  the script, layout not yet redone) and on the scan-port budgets (fixed in
-  the constraints, not yet re-run); the top has not had a clean whole run;
-  core_clk insertion is estimated over 595 ps; the top's utilization cannot
-  reach 54% (R6); IR drop, flat timing on routed data and the eight-lane capture report are
-  not yet run on the routed design. The scan shift simulation passes every
-  chain of both routed levels (8 lane chains, 68 top chains through the
-  eight lanes), with no timing.
-- Mutants pass their bars at both levels (top 29 of 30 and 19 of 20, lane
-  30 of 30 and 19 of 20). The three survivors are ones that no input
-  reaches; `doc/verification.rst` gives the reason for each.
-- RTL freeze is not yet declared.
+- The lane is signed off: SIGNOFF PASS on all 27 checks that apply
+  (`lane_signoff_2`), with its figures in `runs/signoff.csv`.
+- The top passes 28 checks, `levels` among them, and fails one DRC rule
+  (`top_signoff_3`): 418 M4.S.2 markers where top wires land on SRAM pins
+  that the kit's SRAM LEF puts 24 nm from the end of its own supply rails.
+  The item stands in `signoff/pending` with that cause. The top is
+  therefore not signed off.
+- The project's own checks ran on the routed design (`runs/checks_routed.rst`):
+  every one passes at both levels, but for the top's utilization;
+  capture and clock arrival at FF and flat timing of func at FF ran on the
+  previous top layout (`top_route_2`) only.
+- The top's utilization cannot reach 54% in the required floorplan (review
+  R6, `doc/plan.rst`); it stands as an open item.
+- The scan shift simulation passes every chain of both routed levels, with
+  no timing; the four-state run finds no control output unknown after
+  reset.
+- RTL freeze is declared at commit 4e7f389 (`runs/rtl_freeze.rst`). From
+  here on an RTL change needs a reason from a report, a review or a failing
+  test, named in its commit.
+- Coverage and mutants run in CI at both levels. The three surviving
+  mutants are ones that no input reaches; `doc/verification.rst` gives the
+  reason for each.
+- CI (`.ci/run`, `make ci`) took 14 minutes on a clean clone.
 - Sign-off is the machine's `signoff` command; only SIGNOFF PASS at every
   level counts as signed off.
