@@ -4,9 +4,12 @@ Top sign-off, third full run
 ``signoff run signoff/mlse_top.toml --record`` on ``top_route_3``: the
 layout of ``top_route_2`` built again from the floorplan with the rail
 stacks at a 78 nm cut pitch, the SRAM view's obstructions left out of the
-GDS, and the scan H-tree balanced to the lanes' core_clk pins in shift mode
-(flat timing had read hold down to -11.6 ps at FF in shift mode before, and
-+10.4 ps after). The run took 53 minutes, 49 of them DRC.
+GDS, and the scan H-tree balanced to the lanes' core_clk pins in shift mode.
+That balance answered a flat hold reading of -11.6 ps at FF in shift mode
+which came from the flat analysis itself, not from the layout
+(``checks_routed``); it is kept, since it makes the lanes' scan_clk pins
+and the top's core root agree in shift mode. The run took 53 minutes, 49
+of them DRC.
 
 .. code-block:: text
 
