@@ -9,7 +9,9 @@ level histograms, and delivers 64-bit decision words to the framer at a
 times in the top level `mlse_top`, which holds the eight histogram SRAMs, the
 metric generator and an AXI4-Lite register block.
 
-![The routed top level](doc/pictures/mlse_top_routed.png)
+![The routed top level (top_route_3)](doc/pictures/mlse_top_routed.png)
+
+![The routed lane (lane_rebuild)](doc/pictures/mlse_lane_routed.png)
 
 The lane is signed off; the top is not, on one DRC rule at the SRAM pins.
 See "Status" below.
