@@ -7,9 +7,9 @@ routed top. The checks read the final netlists and the extracted SPEF of
 each corner. At the top each lane's own netlist and SPEF stand under its
 instance, with the lane's own mode settings and, in func, its FIFO
 exceptions. The top figures are from ``top_route_3`` unless the table says
-``top_route_2``: three sessions at FF finished only on that earlier layout,
-which has the same lanes and clock tree but for the scan H-tree's two delay
-buffers and the rail vias.
+``top_route_2``: flat timing of func at FF finished only on that earlier
+layout, which has the same lanes and clock tree but for the scan H-tree's
+two delay buffers and the rail vias.
 
 .. list-table::
    :header-rows: 1
@@ -42,8 +42,8 @@ buffers and the rail vias.
      - 456.0 to 503.6 ps over 95,482 registers, skew 47.6 ps
      - 595, 100
      - PASS
-   * - core_clk across the hierarchy, FF (``top_route_2``)
-     - 290.4 to 341.6 ps, skew 51.2 ps
+   * - core_clk across the hierarchy, FF
+     - 293.4 to 339.6 ps, skew 46.2 ps; lane pins within 2.6 ps
      - 595, 100
      - PASS
    * - core_clk at the eight lane pins, SS
@@ -58,8 +58,9 @@ buffers and the rail vias.
      - spread 45.2 / 13.2 ps; setup 662.4 / 619.1, hold 325.4 / 442.7 ps
      - 120
      - PASS
-   * - Capture, eight placed lanes, SS
-     - spread 54.2 ps in each lane; setup 659.5, hold 317.9 ps
+   * - Capture, eight placed lanes, SS / FF
+     - spread 54.2 / 14.2 ps in each lane; setup 659.5 / 617.4, hold 317.9 /
+       440.6 ps
      - 120
      - PASS
    * - Flat timing, func, SS
@@ -97,6 +98,6 @@ lane the same path reads +10.4 ps. The scan H-tree balance added for that
 reading (``top_route_3``) was kept: it makes the lanes' scan_clk pins and
 the top's core root agree in shift mode.
 
-Not run on ``top_route_3``: capture and clock arrival at FF, and flat
-timing of func at FF, which ran on ``top_route_2`` only. Every check of
+Not run on ``top_route_3``: flat timing of func at FF, which ran on
+``top_route_2`` only. Every check of
 this set was seen to fail on a bad input (``make checks-selftest``).

@@ -31,7 +31,7 @@ Figures name the run that made them (`runs/runs.csv`, `runs/*.rst`,
 | Flat timing across the hierarchy | slack >= 0, both modes, SS and FF | func +9.6 / +34.0 ps at SS, +405.0 / +10.2 ps at FF (FF on `top_route_2`); shift +517.2 / +34.8 ps at SS, +645.6 / +10.4 ps at FF | `checks_routed` |
 | Throughput | >= 9,650 decisions per 1,000 cycles | 9,705 | `lane_signoff_2` |
 | Latency | <= 104 core cycles | 91 | `lane_signoff_2` |
-| Capture spread | <= 120 ps, setup and hold > 0 | 54.2 ps at SS in each of the eight lanes, from the lane pins; the lane alone 45.2 ps at SS, 13.2 ps at FF | `checks_routed` |
+| Capture spread | <= 120 ps, setup and hold > 0 | 54.2 ps at SS and 14.2 ps at FF in each of the eight lanes, from the lane pins | `checks_routed` |
 | adc_fclk insertion | <= 350 ps | 251.0 to 297.8 ps from the top's port at SS | `checks_routed` |
 | core_clk skew in a lane | <= 80 ps | 22.1 ps | `checks_routed` |
 | core_clk skew across the hierarchy, among lane pins | <= 100 ps, <= 20 ps | 47.6 ps at SS over 95,482 registers; lane pins 2.8 ps | `checks_routed` |
@@ -93,8 +93,8 @@ and is needed too. `build/` holds every result and is not committed.
   therefore not signed off.
 - The project's own checks ran on the routed design (`runs/checks_routed.rst`):
   every one passes at both levels, but for the top's utilization;
-  capture and clock arrival at FF and flat timing of func at FF ran on the
-  previous top layout (`top_route_2`) only.
+  flat timing of func at FF ran on the previous top layout (`top_route_2`)
+  only.
 - The top's utilization cannot reach 54% in the required floorplan (review
   R6, `doc/plan.rst`); it stands as an open item.
 - The scan shift simulation passes every chain of both routed levels, with
