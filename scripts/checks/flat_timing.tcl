@@ -27,7 +27,7 @@ if {$estimate_note ne ""} {
 }
 puts $report "Blocks read with their own SPEF: [expr {$check_blocks eq "" ? "none" : $check_blocks}]"
 dict for {note pins} $block_notes {
-  puts $report "Block setting over a clock of the level: $note, at [llength $pins] pins such as [lindex $pins 0]"
+  puts $report "Block setting over a clock: $note, at [llength $pins] pins such as [lindex $pins 0]"
 }
 puts $report ""
 puts $report [format "%-6s %10s %12s %10s" check "WNS (ps)" "TNS (ps)" failing]

@@ -152,6 +152,7 @@ if {[info exists ::env(CHECK_BLOCK_SDC)] && $::env(CHECK_BLOCK_SDC) ne ""} {
         foreach pin [get_pins -quiet -of_objects [get_nets [get_full_name $port]]] {
           if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq "input"} {
             lappend found $pin
+            dict set ::block_port_of [get_full_name $pin] [get_property $port name]
           }
         }
       }
@@ -166,6 +167,7 @@ if {[info exists ::env(CHECK_BLOCK_SDC)] && $::env(CHECK_BLOCK_SDC) ne ""} {
   # Case settings are gathered over every copy and set together, since each
   # one makes the timer search the whole design again.
   set block_cases {}
+  set block_port_of {}
   rename set_case_analysis block_set_case_analysis
   proc set_case_analysis {value pins} {
     lappend ::block_cases $value $pins
@@ -192,7 +194,9 @@ if {[info exists ::env(CHECK_BLOCK_SDC)] && $::env(CHECK_BLOCK_SDC) ne ""} {
       }
       set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
       if {[llength $clocks]} {
-        dict lappend block_notes "[join [lsort -unique $clocks]] held at $value in the block" [get_full_name $pin]
+        set port [dict get $block_port_of [get_full_name $pin]]
+        dict lappend block_notes "$port carries [join [lsort -unique $clocks]] in $check_top and is held at $value in the block" \
+          [get_full_name $pin]
       }
     }
   }

@@ -198,7 +198,7 @@ block_mode mode_no_port 0 no_such_port
 { cat $cases/tiny_top.sdc; echo 'set_case_analysis 0 [get_ports core_clk]'; } > "$CHECKS_DIR/top_core_stopped.sdc"
 top_check flat_timing_top_block_mode PASS flat_timing "$CHECKS_DIR/long_path" "$CHECKS_DIR/mode_core_stopped.sdc" \
   "MODE,FIFO CROSSINGS"
-report_has flat_timing_top_block_mode_listed "core_clk held at 0 in the block, at 8 pins" \
+report_has flat_timing_top_block_mode_listed "core_clk carries core_clk in mlse_top and is held at 0 in the block, at 8 pins" \
   "$CHECKS_DIR/flat_timing_top_block_mode.rpt"
 top_check flat_timing_top_block_mode_conflict ERROR flat_timing "$design" "$CHECKS_DIR/mode_core_high.sdc" \
   "MODE,FIFO CROSSINGS" "$CHECKS_DIR/top_core_stopped.sdc"
