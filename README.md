@@ -28,7 +28,7 @@ Figures name the run that made them (`runs/runs.csv`, `runs/*.rst`,
 | core_clk setup, lane | slack >= 0 at 0.941176 ns | +9.4 ps | `lane_signoff_2` |
 | Hold, lane | slack >= 0, SS and FF | +9.7 ps | `lane_signoff_2` |
 | core_clk setup / hold, top | slack >= 0 | +22.8 / +15.1 ps | `top_signoff_3` |
-| Flat timing across the hierarchy | slack >= 0, both modes, SS and FF | func +9.6 / +34.0 ps at SS, +405.0 / +10.2 ps at FF (FF on `top_route_2`); shift +517.2 / +34.8 ps at SS, +645.6 / +10.4 ps at FF | `checks_routed` |
+| Flat timing across the hierarchy | slack >= 0, both modes, SS and FF | func +9.6 / +34.0 ps at SS, +397.5 / +10.2 ps at FF; shift +517.2 / +34.8 ps at SS, +645.6 / +10.4 ps at FF | `checks_routed` |
 | Throughput | >= 9,650 decisions per 1,000 cycles | 9,705 | `lane_signoff_2` |
 | Latency | <= 104 core cycles | 91 | `lane_signoff_2` |
 | Capture spread | <= 120 ps, setup and hold > 0 | 54.2 ps at SS and 14.2 ps at FF in each of the eight lanes, from the lane pins | `checks_routed` |
@@ -92,9 +92,7 @@ and is needed too. `build/` holds every result and is not committed.
   The item stands in `signoff/pending` with that cause. The top is
   therefore not signed off.
 - The project's own checks ran on the routed design (`runs/checks_routed.rst`):
-  every one passes at both levels, but for the top's utilization;
-  flat timing of func at FF ran on the previous top layout (`top_route_2`)
-  only.
+  every one passes at both levels, but for the top's utilization.
 - The top's utilization cannot reach 54% in the required floorplan (review
   R6, `doc/plan.rst`); it stands as an open item.
 - The scan shift simulation passes every chain of both routed levels, with
