@@ -37,3 +37,8 @@ against = "pin"
 [[goal]]
 figure = "bench_decisions_per_kcycle"
 min = 9650
+
+# Outline at RTL freeze: 58% starting utilization of the frozen netlist, core rounded to rows and sites
+[[goal]]
+figure = "die_area_um2"
+max = 14433

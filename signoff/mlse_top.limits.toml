@@ -61,3 +61,9 @@ min = 9650
 [[goal]]
 figure = "bench_latency_cycles"
 max = 104
+
+# Outline at RTL freeze: eight lanes in a row at 5.184 um channels, the port buffer band and the SRAM strip.
+# 54% utilization of the top's own cells cannot be reached in the required floorplan, so this is the smallest outline that it allows.
+[[goal]]
+figure = "die_area_um2"
+max = 141031
