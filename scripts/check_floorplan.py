@@ -21,6 +21,8 @@ M6_TRACK_PITCH_UM = 0.064
 # Clock edges are told by the names of the gates on the clock path, which holds for
 # the inverters and clock multiplexers of the lane.
 INVERTING = re.compile(r"^(INV|NAND|NOR|AOI|OAI|XNOR)")
+# Spare cells stay out of the scan chains.
+SPARE = re.compile(r"^spare_\d+_\d+_\d+$")
 
 
 class CheckError(Exception):
@@ -535,7 +537,7 @@ def clock_ports(design, masters, drivers, nets, inst):
 def check_scan(report, design, masters, settings, chains_mode, targets):
     keep = setting(settings, "SCAN_KEEP_PATTERNS")
     flops = {name: entry["master"] for name, entry in design["components"].items()
-             if re.match(r"^(DFF|SDF)", entry["master"])}
+             if re.match(r"^(DFF|SDF)", entry["master"]) and not SPARE.match(name)}
     scan = sorted(name for name, master in flops.items() if master.startswith("SDF"))
     plain = sorted(name for name, master in flops.items() if not master.startswith("SDF"))
     unlisted = [name for name in plain

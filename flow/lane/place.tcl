@@ -48,6 +48,14 @@ if {[llength $kept_buffers] != [llength $kept_ports]} {
 }
 set_dont_touch [get_cells $kept_buffers]
 puts "place: port buffers kept on $kept_ports"
+
+# SPARE CELLS
+# Above the capture rows, over the rest of the core.
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set spare_region [list [expr {double([$core xMin]) / $dbu}] [expr {double([$core yMin] + $CAPTURE_ROWS * $row_height) / $dbu}] \
+  [expr {double([$core xMax]) / $dbu}] [expr {double([$core yMax]) / $dbu}]]
+source [file join [file dirname [info script]] spare_cells.tcl]
 estimate_parasitics -placement
 
 # DESIGN RULES

@@ -53,6 +53,15 @@ set PLACE_SEED 1
 set PORT_BUFFER BUFx4_ASAP7_75t_L
 set PORT_BUFFERS_KEPT {adc_rst_n core_rst_n}   ;# bounded by set_max_delay alone
 
+# SPARE CELLS
+set SPARE_GROUP {INVx1_ASAP7_75t_R INVx1_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R AOI22x1_ASAP7_75t_R
+  BUFx2_ASAP7_75t_R SDFHx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R}
+set SPARE_TIE TIELOx1_ASAP7_75t_R
+set SPARE_COLUMNS 4
+set SPARE_ROWS 9                    ;# 36 groups, 0.5% of the cell area
+set SPARE_CLOCK_PORT core_clk
+set SPARE_MACRO_HALO {0 0}
+
 # CLOCK TREES
 set CLOCK_MUX_ROW 5                 ;# rows between the edge and each clock multiplexer
 set CLOCK_VT SL                     ;# clock trees, multiplexers and clock port buffers

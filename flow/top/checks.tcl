@@ -244,7 +244,8 @@ proc check_scan_chains {list_path} {
     }
   }
   foreach inst [$block getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]] && ![dict exists $listed [$inst getName]]} {
+    if {[string match SDF* [[$inst getMaster] getName]] && ![dict exists $listed [$inst getName]]
+        && ![regexp {^spare_\d+_\d+_\d+$} [$inst getName]]} {
       lappend faults "[$inst getName] is not listed"
     }
   }

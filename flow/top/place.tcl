@@ -60,6 +60,17 @@ if {[llength $bare_ports] > 0} {
 }
 puts "place: port buffers added one by one on [llength $kept_buffers] ports and kept"
 
+# SPARE CELLS
+# In the strip above the lanes, clear of the SRAMs' halos and the channels.
+set core [$block getCoreArea]
+set lane_top [$core yMin]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $LANE_MASTER} { set lane_top [expr {max($lane_top, [[$inst getBBox] yMax])}] }
+}
+set spare_region [list [expr {double([$core xMin]) / $dbu}] [expr {double($lane_top) / $dbu}] \
+  [expr {double([$core xMax]) / $dbu}] [expr {double([$core yMax]) / $dbu}]]
+source $flow_dir/../lane/spare_cells.tcl
+
 # SCAN ENABLE TREE
 # Both modes hold scan_en by case analysis, and the repair leaves a held net
 # unbuffered. The case is lifted for this one repair, so that the net gets its

@@ -15,6 +15,7 @@ CHAINS_PER_LANE = 8
 MARGIN = 16
 SCAN_IN = "scan_in"
 SCAN_OUT = "scan_out"
+SPARE = re.compile(r"^spare_\d+_\d+_\d+$")   # spare cells, left out of the chains
 RESET = re.compile(r"(^|_)rst_n(_\d+)?$")
 
 
@@ -380,7 +381,8 @@ def main():
                 (netlist.modules[name], chains) for name, chains in block_chains.items()]:
             listed = {flop.name for flops in chains.values() for flop in flops}
             unlisted += [f"{module.name}/{plain_name(name)}" for name, instance in module.instances.items()
-                         if re.match(r"^SDF[HL]", instance.cell) and plain_name(name) not in listed]
+                         if re.match(r"^SDF[HL]", instance.cell) and plain_name(name) not in listed
+                         and not SPARE.match(plain_name(name))]
         only = parse_range(args.only) if args.only else None
         width, entries = predict(netlist, top, read_chain_list(args.chains), block_chains, set(args.stub), only, args.read)
         streams, segments, reads = stimulus_streams(entries, width)
