@@ -13,7 +13,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--gds", action="append", required=True)
     parser.add_argument("--abstract", default="",
-                        help="regular expression of cells that may stay as their LEF view")
+                        help="regular expression of cells without a layout, written as empty black boxes")
     parser.add_argument("--top", required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -65,9 +65,13 @@ def main():
     missing = sorted(name for name in placed - drawn if not (abstract and abstract.fullmatch(name)))
     if missing:
         sys.exit(f"gds: {len(missing)} cells have no layout: {', '.join(missing[:10])}")
+    # The kit ships no layout for its SRAMs, so they are written as empty cells,
+    # as a stock block streams them. Their LEF pins and rails drawn as metal
+    # would be judged as the top's own, 24 nm rail-to-pin gaps included.
     views = sorted(placed - drawn)
     for name in views:
-        print(f"gds: {name} stays as its LEF view (pins and outline only)")
+        layout.cell(name).clear()
+        print(f"gds: {name} is written as an empty black box")
 
     # Only the top's own tree is written, so library cells that it never places
     # stay out.
