@@ -49,7 +49,7 @@ $(LANE_PNR)/3_global_place.odb: $(LANE_PNR)/2_floorplan.odb $(LANE_SDC) $(LANE_F
 	$(call lane_pnr,3_global_place,$(LANE_FLOW)/global_place.tcl,$(PNR_STRICT))
 
 # Placement stitches the scan chains by location before its repairs.
-$(LANE_PNR)/3_place.odb: $(LANE_PNR)/3_global_place.odb $(LANE_SDC) $(LANE_FLOW)/place.tcl $(LANE_FLOW)/scan_stitch.tcl \
+$(LANE_PNR)/3_place.odb: $(LANE_PNR)/3_global_place.odb $(LANE_SDC) $(LANE_FLOW)/place.tcl $(LANE_FLOW)/scan_stitch.tcl $(LANE_FLOW)/spare_cells.tcl \
 	tools/hooks/place_report.tcl
 	$(call lane_pnr,3_place,$(LANE_FLOW)/place.tcl)
 

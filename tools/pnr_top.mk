@@ -54,7 +54,7 @@ $(TOP_PNR)/2_floorplan.odb: $(TOP_PNR_NETLIST) $(TOP_SDC) $(top_lane_views) $(to
 # Placement does not run strict: before the clock tree every clock pin sees the
 # slew of one unbuffered net, and the run's closing limit check fails on pulse width.
 $(TOP_PNR)/3_place.odb: $(TOP_PNR)/2_floorplan.odb $(TOP_SHIFT_SDC) $(TOP_FLOW)/place.tcl $(TOP_FLOW)/report_timing.tcl \
-		$(TOP_FLOW)/scan_swap.tcl $(TOP_FLOW)/scan_stitch.tcl tools/hooks/top_noise_off.tcl tools/hooks/top_place_report.tcl
+		$(TOP_FLOW)/scan_swap.tcl $(TOP_FLOW)/scan_stitch.tcl flow/lane/spare_cells.tcl tools/hooks/top_noise_off.tcl tools/hooks/top_place_report.tcl
 	$(call top_pnr,3_place,$(TOP_FLOW)/place.tcl)
 
 $(TOP_PNR)/4_cts.odb: $(TOP_PNR)/3_place.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/balance.tcl $(TOP_FLOW)/scan_reorder.tcl $(top_report_scripts) \
