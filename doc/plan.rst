@@ -654,6 +654,65 @@ spacing takes about 11, and about 49 remain for the lane. A 144 um lane holds
 lane abstract shows its real M6 shapes. The top routes up to M7, and M8 and
 M9 carry power.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry groups of spare cells, so that a late logic fix can be made
+in metal alone. They are added at placement, after the scan chains are
+stitched, by ``flow/lane/spare_cells.tcl``. Each group lies in one row at the
+free span nearest a point of a regular grid, clear of fixed cells, macros with
+their halos and placement blockages. Every signal input is tied low by the
+group's own tie cell and every output is left open. The scan flops take the
+core clock at its root, so the tree reaches them and a fix can use them as
+they stand. They are left out of the scan chains, because chains through
+them would change the chain lengths that test patterns assume.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Grid
+     - Region
+     - Groups
+     - Area
+   * - Lane
+     - 4 x 9
+     - the core above the four capture rows
+     - 36
+     - 45.1 um2, 0.5% of the cell area
+   * - Top
+     - 8 x 1
+     - the strip above the lanes, outside the SRAM halos and the channels
+     - 8
+     - 10.0 um2, 0.6% of the top's own cell area
+
+Each group holds, in this order in its row:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+   * - ``INVx1_ASAP7_75t_R``
+     - 2
+   * - ``NAND2x1_ASAP7_75t_R``
+     - 1
+   * - ``NOR2x1_ASAP7_75t_R``
+     - 1
+   * - ``AOI22x1_ASAP7_75t_R``
+     - 1
+   * - ``BUFx2_ASAP7_75t_R``
+     - 1
+   * - ``SDFHx1_ASAP7_75t_R``
+     - 2
+   * - ``TIELOx1_ASAP7_75t_R``
+     - 1
+
+The cells are named ``spare_C_R_N`` for grid column C, grid row R and
+position N in the group. The gates and the tie cell are dont_touch, so that
+the repairs neither size nor remove them. The flops are left free, since a
+dont_touch flop stops the clock tree builder.
+
 Power grid and IR drop
 ----------------------
 

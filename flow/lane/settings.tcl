@@ -71,6 +71,9 @@ set CTS_MAX_SKEW 40
 set CTS_MAX_SLEW 60                 ;# at the slow corner, about 40 at typical
 set CTS_CLUSTER_SIZE 50
 set CTS_CLUSTER_DIAMETER 50
+set USEFUL_SKEW_SLACK 15            ;# ps, worst path from an input port
+set USEFUL_SKEW_ROOM 60             ;# ps, worst path out of the register
+set USEFUL_SKEW_BUFFER BUFx2_ASAP7_75t_SL
 set ADC_SPINE_BUFFER BUFx16f_ASAP7_75t_L
 set ADC_RIB_BUFFER BUFx12_ASAP7_75t_L
 set ADC_RIB_PITCH 3.456             ;# half the M5 strap pitch
