@@ -371,7 +371,7 @@ puts "cts: $added delay buffers ahead of the scan H-tree, scan_clk at the lanes'
 set_dont_touch [get_cells [concat $htree_buffers $strip_htree $out_buffers [delay_buffers]]]
 
 # TIMING REPAIR
-repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN
+repair_timing -setup -setup_margin $GLOBAL_ROUTE_SETUP_MARGIN
 if {[info exists ::env(HOLD_REPAIR_TCL)]} {
   source $::env(HOLD_REPAIR_TCL)
 } else {

@@ -40,7 +40,7 @@ set_dont_touch [get_cells [delay_buffers]]
 
 # REPAIR ON GLOBAL ROUTES
 repair_design
-repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN
+repair_timing -setup -setup_margin $GLOBAL_ROUTE_SETUP_MARGIN
 if {[info exists ::env(HOLD_REPAIR_TCL)]} {
   source $::env(HOLD_REPAIR_TCL)
 } else {

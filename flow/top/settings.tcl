@@ -98,6 +98,10 @@ set BALANCE_TOLERANCE 5
 set BALANCE_MAX_BUFFERS 24
 set SRAM_CLOCK_PIN clk
 set HOLD_SLACK_MARGIN 15                 ;# ps, from the clock tree on
+# The clock branches come out of detailed routing up to 50 ps apart from
+# their global-route estimate, so the setup repairs on a global route keep
+# slack in hand for that.
+set GLOBAL_ROUTE_SETUP_MARGIN 40         ;# ps, clock-tree and route stages
 
 # ROUTING
 set HTREE_LAYERS {M6 M7}
