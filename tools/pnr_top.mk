@@ -138,3 +138,22 @@ chains-top: $(TOP_PNR)/4_cts.odb
 # The supply sources for the top's IR check follow the M9 straps of the placed DEF.
 bumps-top: $(TOP_PNR)/3_place.odb
 	python3 scripts/bump_sources.py --def $(TOP_PNR)/3_place.def --out signoff/mlse_top.bumps.toml
+
+# ABSTRACT
+# The top's LEF for chip integration, written from the final database. It is
+# written again when the database or the script changes content.
+TOP_ABSTRACT     ?= build/top/abstract
+TOP_VIEWS        := $(TOP_ABSTRACT)/mlse_top.lef
+
+$(TOP_ABSTRACT)/abstract_lef.stamp: FORCE
+	$(call content_stamp,$(TOP_PNR)/6_final.odb $(TOP_FLOW)/abstract_lef.tcl $(TOP_FLOW)/platform.tcl,$(LAYPNR) -version)
+
+$(TOP_ABSTRACT)/mlse_top.lef: $(TOP_ABSTRACT)/abstract_lef.stamp
+	@echo "laypnr $(TOP_FLOW)/abstract_lef.tcl > $(TOP_ABSTRACT)/abstract_lef.log"
+	@env $(top_pnr_env) ABSTRACT_DIR=$(TOP_ABSTRACT) ABSTRACT_SOURCE=6_final CORNERS=slow $(LAYPNR) -threads $(TOP_PNR_THREADS) \
+		-exit $(TOP_FLOW)/abstract_lef.tcl > $(TOP_ABSTRACT)/abstract_lef.log 2>&1 \
+		|| { tail -30 $(TOP_ABSTRACT)/abstract_lef.log; exit 1; }
+	@test -s $@
+
+.PHONY: abstract-top
+abstract-top: $(TOP_VIEWS)
