@@ -133,3 +133,4 @@ signoff:
 
 include ci.mk
 include scripts/checks/checks.mk
+include scripts/handoff/handoff.mk

@@ -1,0 +1,207 @@
+# HAND-OFF
+# The views that chip integration takes, in one folder with a manifest. They
+# are copied from the final results of both levels or written from them. The
+# flow's results are no prerequisites here, so that no layout rule can run
+# from this include, and a step whose input is missing fails.
+
+HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_WORK ?= $(BUILD)/handoff_work
+HANDOFF_LANE_FINAL ?= $(BUILD)/lane/final
+HANDOFF_LANE_PNR ?= $(BUILD)/lane/pnr
+HANDOFF_LANE_VIEWS ?= $(BUILD)/lane/abstract
+HANDOFF_TOP_FINAL ?= $(BUILD)/top/final
+HANDOFF_TOP_LEF ?= $(or $(TOP_VIEWS),$(BUILD)/top/abstract/mlse_top.lef)
+HANDOFF_THREADS ?= 4
+HANDOFF_TIMEOUT ?= 3600
+STA ?= sta
+PYTHON ?= python3
+
+# The runs that made the layouts and judged them, as runs/runs.csv names them.
+HANDOFF_LANE_RUN ?= lane_rebuild
+HANDOFF_TOP_RUN ?= top_route_3
+HANDOFF_LANE_SIGNOFF_RUN ?= lane_signoff_2
+HANDOFF_TOP_SIGNOFF_RUN ?= top_signoff_3
+
+# The sign-off command's output folder, with NAME/report.json,
+# NAME/layout/final.v and NAME/parasitics/CORNER.spef of each level.
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff
+
+# The per-lane capture report, which its own target writes.
+HANDOFF_CAPTURE ?= $(BUILD)/checks/top
+HANDOFF_CAPTURE_FILES := $(foreach corner,slow fast,capture_lanes.$(corner).rpt capture_lanes.$(corner).tsv)
+
+# The record of the lane's Liberty against its routed layout. Until that
+# comparison runs, the manifest lists it as not run.
+HANDOFF_LIB_COMPARE ?=
+
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func shift
+handoff_corner_tag = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
+handoff_corner_name = $(if $(filter SS,$(1)),slow,$(if $(filter FF,$(1)),fast,typical))
+
+# KIT
+handoff_kit_libs = $(foreach vt,RVT LVT SLVT, \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+
+# At the top, each lane is its timing view and each SRAM the kit's typical view.
+# $(call handoff_libs,LEVEL,CORNER NAME)
+handoff_libs = $(strip $(call handoff_kit_libs,$(call handoff_corner_tag,$(2))) \
+  $(if $(filter mlse_top,$(1)),$(RAM_LIB) $(HANDOFF_LANE_VIEWS)/mlse_lane_$(2).lib))
+
+handoff_netlist_mlse_lane := $(HANDOFF_LANE_FINAL)/mlse_lane.v
+handoff_netlist_mlse_top := $(HANDOFF_TOP_FINAL)/mlse_top.v
+# The parasitics that sign-off extracted from the final layouts, with the via
+# resistances that the flow's own extraction leaves out. The port budgets are
+# resolved on them, since the reference register nearest the mean clock
+# arrival moved by up to 2.3 ps of budget on the flow's SPEF.
+handoff_spef = $(HANDOFF_SIGNOFF)/$(1)/parasitics/$(call handoff_corner_tag,$(2)).spef
+
+# COPIES
+# DEST|SOURCE|LEVEL
+handoff_copies := \
+  gds/mlse_lane.gds|$(HANDOFF_LANE_FINAL)/mlse_lane.gds|lane \
+  gds/mlse_top.gds|$(HANDOFF_TOP_FINAL)/mlse_top.gds|top \
+  lef/mlse_lane.lef|$(HANDOFF_LANE_VIEWS)/mlse_lane.lef|lane \
+  $(foreach corner,$(HANDOFF_CORNERS), \
+    lib/mlse_lane_$(corner).lib|$(HANDOFF_LANE_VIEWS)/mlse_lane_$(corner).lib|lane \
+    lib/mlse_lane_shift_$(corner).lib|$(HANDOFF_LANE_VIEWS)/mlse_lane_shift_$(corner).lib|lane \
+    spef/mlse_lane.$(corner).spef|$(call handoff_spef,mlse_lane,$(corner))|lane \
+    spef/mlse_top.$(corner).spef|$(call handoff_spef,mlse_top,$(corner))|top) \
+  netlist/mlse_lane.v|$(HANDOFF_LANE_FINAL)/mlse_lane.v|lane \
+  netlist/mlse_lane.pg.v|$(HANDOFF_LANE_FINAL)/mlse_lane.pg.v|lane \
+  netlist/mlse_top.v|$(HANDOFF_TOP_FINAL)/mlse_top.v|top \
+  netlist/mlse_top.pg.v|$(HANDOFF_TOP_FINAL)/mlse_top.pg.v|top
+
+# Files that the hand-off writes itself: DEST|INPUT|LEVEL.
+handoff_written := lef/mlse_top.lef|$(HANDOFF_TOP_LEF)|top \
+  $(foreach level,lane top,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+    sdc/mlse_$(level).$(mode).$(corner).sdc|constraints/mlse_$(level).$(mode).sdc|$(level))))
+
+.PHONY: handoff handoff-copy handoff-top-lef handoff-sdc handoff-check handoff-capture handoff-manifest \
+  handoff-selftest
+
+# Every step runs even when an earlier one fails, and the target fails if
+# any did, so that the manifest shows all that is missing at once.
+handoff:
+	@status=0; \
+	$(MAKE) --no-print-directory handoff-copy || status=1; \
+	$(MAKE) --no-print-directory handoff-top-lef || status=1; \
+	$(MAKE) --no-print-directory handoff-sdc || status=1; \
+	$(MAKE) --no-print-directory handoff-check || status=1; \
+	$(MAKE) --no-print-directory handoff-capture || status=1; \
+	$(MAKE) --no-print-directory handoff-manifest || status=1; \
+	if [ $$status -ne 0 ]; then echo "handoff: incomplete, see the steps above and $(HANDOFF_DIR)/MANIFEST.tsv"; fi; \
+	exit $$status
+
+handoff-copy:
+	@missing=0; \
+	for entry in $(foreach entry,$(handoff_copies),'$(entry)'); do \
+	  IFS='|' read -r dest source level <<< "$$entry"; \
+	  if [ -s "$$source" ]; then \
+	    mkdir -p $(HANDOFF_DIR)/$$(dirname $$dest); cp "$$source" $(HANDOFF_DIR)/$$dest; \
+	  else \
+	    echo "handoff: missing $$source"; missing=1; \
+	  fi; \
+	done; \
+	exit $$missing
+
+# TOP LEF
+# The layout include writes it, from the final database.
+handoff-top-lef:
+	@test -n "$(TOP_VIEWS)" || { echo "handoff: no layout rule names the top's LEF (TOP_VIEWS)"; exit 1; }
+	$(MAKE) --no-print-directory $(HANDOFF_TOP_LEF)
+	@mkdir -p $(HANDOFF_DIR)/lef
+	cp $(HANDOFF_TOP_LEF) $(HANDOFF_DIR)/lef/mlse_top.lef
+
+# SDC
+# Each mode's constraints read on the final netlist and SPEF of one corner,
+# with propagated clocks, and written by the timer with the sign-off helper's
+# reference register resolved. Sign-off resolves it in a session of each
+# corner, and the register it picks differs from corner to corner, so there is
+# one SDC for each mode and corner.
+# $(call handoff_sdc_rule,LEVEL,MODE,CORNER)
+define handoff_sdc_rule
+$(HANDOFF_WORK)/$(1).$(2).$(3).stamp: FORCE
+	$$(call content_stamp,$(handoff_netlist_$(1)) $$(call handoff_spef,$(1),$(3)) $$(call handoff_libs,$(1),$(3)) \
+	  constraints/$(1).$(2).sdc scripts/handoff/write_sdc.tcl,echo $(3))
+
+$(HANDOFF_DIR)/sdc/$(1).$(2).$(3).sdc: $(HANDOFF_WORK)/$(1).$(2).$(3).stamp
+	@mkdir -p $$(dir $$@)
+	@echo "sta write_sdc.tcl > $(HANDOFF_WORK)/$(1).$(2).$(3).log"
+	@env HANDOFF_TOP=$(1) HANDOFF_CORNERS=$(3) HANDOFF_WORK=$(HANDOFF_WORK)/$(1).$(2).$(3) HANDOFF_OUT=$$@ \
+	  HANDOFF_NETLIST=$(handoff_netlist_$(1)) HANDOFF_SDC=constraints/$(1).$(2).sdc \
+	  HANDOFF_LIBS_$(3)="$$(call handoff_libs,$(1),$(3))" HANDOFF_SPEF_$(3)=$$(call handoff_spef,$(1),$(3)) \
+	  timeout $(HANDOFF_TIMEOUT) $(STA) -no_init -threads $(HANDOFF_THREADS) -exit scripts/handoff/write_sdc.tcl \
+	  > $(HANDOFF_WORK)/$(1).$(2).$(3).log 2>&1 || { grep -v '^Warning 1212' $(HANDOFF_WORK)/$(1).$(2).$(3).log | tail -10; exit 1; }
+endef
+$(foreach level,mlse_lane mlse_top,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+  $(eval $(call handoff_sdc_rule,$(level),$(mode),$(corner))))))
+
+handoff_sdc_files := $(foreach level,mlse_lane mlse_top,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+  $(HANDOFF_DIR)/sdc/$(level).$(mode).$(corner).sdc)))
+
+handoff-sdc: $(handoff_sdc_files)
+
+# SDC CHECK
+# Each hand-off SDC alone in a fresh timer, one corner a session, on the
+# netlist and SPEF that sign-off timed: no warning while it is read, no
+# endpoint left open, and the worst setup and hold of the sign-off run to
+# within HANDOFF_TOLERANCE_PS.
+HANDOFF_TOLERANCE_PS ?= 1
+HANDOFF_CHECK_CORNERS ?= SS TT FF
+
+# $(call handoff_check_rule,LEVEL,MODE,CORNER)
+define handoff_check_rule
+$(HANDOFF_WORK)/check.$(1).$(2).$(3).stamp: FORCE
+	$$(call content_stamp,$(HANDOFF_DIR)/sdc/$(1).$(2).$$(call handoff_corner_name,$(3)).sdc $(HANDOFF_SIGNOFF)/$(1)/report.json \
+	  $(HANDOFF_SIGNOFF)/$(1)/layout/final.v $(HANDOFF_SIGNOFF)/$(1)/parasitics/$(3).spef \
+	  $$(call handoff_libs,$(1),$$(call handoff_corner_name,$(3))) scripts/handoff/check_sdc.py scripts/handoff/check_sdc.tcl,\
+	  echo $(HANDOFF_TOLERANCE_PS))
+
+$(HANDOFF_DIR)/check/sdc.$(1).$(2).$(3).rpt: $(HANDOFF_WORK)/check.$(1).$(2).$(3).stamp
+	@echo "check: hand-off SDC of $(1), $(2), $(3)"
+	@$(PYTHON) scripts/handoff/check_sdc.py --top $(1) --mode $(2) --corner $(3) \
+	  --sdc $(HANDOFF_DIR)/sdc/$(1).$(2).$$(call handoff_corner_name,$(3)).sdc --netlist $(HANDOFF_SIGNOFF)/$(1)/layout/final.v \
+	  --spef $(HANDOFF_SIGNOFF)/$(1)/parasitics/$(3).spef \
+	  $$(addprefix --lib ,$$(call handoff_libs,$(1),$$(call handoff_corner_name,$(3)))) \
+	  --figures $(HANDOFF_SIGNOFF)/$(1)/report.json --tolerance-ps $(HANDOFF_TOLERANCE_PS) \
+	  --sta "$(STA) -no_init -threads $(HANDOFF_THREADS) -exit" --timeout $(HANDOFF_TIMEOUT) --report $$@ || true
+endef
+$(foreach level,mlse_lane mlse_top,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CHECK_CORNERS), \
+  $(eval $(call handoff_check_rule,$(level),$(mode),$(corner))))))
+
+handoff_check_reports := $(foreach level,mlse_lane mlse_top,$(foreach mode,$(HANDOFF_MODES), \
+  $(foreach corner,$(HANDOFF_CHECK_CORNERS),$(HANDOFF_DIR)/check/sdc.$(level).$(mode).$(corner).rpt)))
+
+handoff-check: $(handoff_check_reports)
+	$(PYTHON) scripts/checks/summary.py $^ | tee $(HANDOFF_DIR)/check/sdc_summary.txt
+
+# CAPTURE REPORT
+handoff-capture:
+	@for file in $(HANDOFF_CAPTURE_FILES); do \
+	  test -s $(HANDOFF_CAPTURE)/$$file || { echo "handoff: the per-lane capture report $(HANDOFF_CAPTURE)/$$file is missing; its own target writes it"; exit 1; }; \
+	done
+	@mkdir -p $(HANDOFF_DIR)/capture
+	cp $(addprefix $(HANDOFF_CAPTURE)/,$(HANDOFF_CAPTURE_FILES)) $(HANDOFF_DIR)/capture/
+
+# MANIFEST
+handoff-manifest:
+	$(PYTHON) scripts/handoff/manifest.py --dir $(HANDOFF_DIR) --runs runs/runs.csv \
+	  --commit "$$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- . || echo +changes)" \
+	  --run lane=$(HANDOFF_LANE_RUN) --run top=$(HANDOFF_TOP_RUN) \
+	  --signoff lane=$(HANDOFF_LANE_SIGNOFF_RUN)=$(HANDOFF_SIGNOFF)/mlse_lane/report.json \
+	  --signoff top=$(HANDOFF_TOP_SIGNOFF_RUN)=$(HANDOFF_SIGNOFF)/mlse_top/report.json \
+	  $(foreach entry,$(handoff_copies),--copied '$(entry)') $(foreach entry,$(handoff_written),--written '$(entry)') \
+	  $(addprefix --capture ,$(addprefix capture/,$(HANDOFF_CAPTURE_FILES))) \
+	  --checks "check/sdc.*.rpt" --liberty-comparison "$(HANDOFF_LIB_COMPARE)"
+
+# SELF-TEST
+# The SDC check and the manifest on inputs that must fail.
+handoff-selftest:
+	@HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF) HANDOFF_WORK=$(HANDOFF_WORK)/selftest PYTHON=$(PYTHON) \
+	  STA="$(STA) -no_init -threads $(HANDOFF_THREADS) -exit" HANDOFF_TOP_LIBS="$(call handoff_libs,mlse_top,slow)" \
+	  bash scripts/handoff/selftest.sh

@@ -1,0 +1,125 @@
+#!/usr/bin/env bash
+set -u
+
+work=${HANDOFF_WORK:?}
+handoff=${HANDOFF_DIR:?}
+signoff=${HANDOFF_SIGNOFF:?}
+read -r -a libs <<< "${HANDOFF_TOP_LIBS:?}"
+rm -rf "$work"
+mkdir -p "$work"
+passed=0
+missed=0
+
+# $1 name, $2 expected verdict, then the command; the report is $work/$1.rpt.
+expect() {
+  local name=$1 expected=$2
+  shift 2
+  "$@" > "$work/$name.out" 2>&1
+  local verdict
+  verdict=$(sed -n 's/^RESULT [^ ]* \([A-Z_]*\).*/\1/p' "$work/$name.rpt" 2>/dev/null | tail -1)
+  if [ "$verdict" = "$expected" ]; then
+    printf '%-34s %-6s as expected\n' "$name" "$verdict"
+    passed=$((passed + 1))
+  else
+    printf '%-34s %-6s expected %s  MISS\n' "$name" "${verdict:-none}" "$expected"
+    missed=$((missed + 1))
+  fi
+}
+
+# SDC CHECK
+# The top's functional SDC at SS, as the hand-off wrote it, and copies with
+# one fault each.
+sdc=$handoff/sdc/mlse_top.func.slow.sdc
+figures=$signoff/mlse_top/report.json
+lib_args=()
+for lib in "${libs[@]}"; do
+  lib_args+=(--lib "$lib")
+done
+sdc_check() {
+  local name=$1 expected=$2 file=$3
+  shift 3
+  expect "$name" "$expected" "$PYTHON" scripts/handoff/check_sdc.py --top mlse_top --mode func --corner SS \
+    --sdc "$file" --netlist "$signoff/mlse_top/layout/final.v" --spef "$signoff/mlse_top/parasitics/SS.spef" \
+    "${lib_args[@]}" --figures "$figures" --sta "$STA" --report "$work/$name.rpt" "$@"
+}
+
+sdc_check sdc_good PASS "$sdc"
+
+# A pin that the netlist does not have.
+sed '0,/get_pins {u_lane_0\/adc_rst_n}/ s//get_pins {u_lane_0\/adc_reset_n}/' "$sdc" > "$work/unmatched.sdc"
+sdc_check sdc_unmatched_pin FAIL "$work/unmatched.sdc"
+
+# The sign-off helper sourced again.
+{ sed -n '1,/^current_design/p' "$sdc"; echo "source /opt/signoff/sdc.tcl"; sed '1,/^current_design/d' "$sdc"; } \
+  > "$work/outside.sdc"
+sdc_check sdc_outside_file FAIL "$work/outside.sdc"
+
+# The framer outputs of lane 0 without output delays.
+grep -v '^set_output_delay .*get_ports {frm_data_0\[' "$sdc" > "$work/open_outputs.sdc"
+sdc_check sdc_open_outputs FAIL "$work/open_outputs.sdc"
+
+# 2 ps more setup uncertainty on core_clk, and 2 ps more hold uncertainty on
+# every clock.
+sed 's/^set_clock_uncertainty -setup 30.000000 core_clk$/set_clock_uncertainty -setup 32.000000 core_clk/' "$sdc" \
+  > "$work/setup_shift.sdc"
+sdc_check sdc_setup_2ps FAIL "$work/setup_shift.sdc"
+sed 's/^set_clock_uncertainty -hold 10.000000 /set_clock_uncertainty -hold 12.000000 /' "$sdc" > "$work/hold_shift.sdc"
+sdc_check sdc_hold_2ps FAIL "$work/hold_shift.sdc"
+
+# A sign-off report without the figure, a missing SPEF and a missing timer.
+"$PYTHON" - "$figures" "$work/no_figure.json" <<'EOF'
+import json
+import sys
+
+data = json.load(open(sys.argv[1]))
+del data["figures"]["setup_slack_func_SS_ns"]
+json.dump(data, open(sys.argv[2], "w"))
+EOF
+figures_saved=$figures
+figures=$work/no_figure.json
+sdc_check sdc_no_figure ERROR "$sdc"
+figures=$figures_saved
+expect sdc_missing_spef ERROR "$PYTHON" scripts/handoff/check_sdc.py --top mlse_top --mode func --corner SS \
+  --sdc "$sdc" --netlist "$signoff/mlse_top/layout/final.v" --spef "$work/no_such.spef" "${lib_args[@]}" \
+  --figures "$figures" --sta "$STA" --report "$work/sdc_missing_spef.rpt"
+sdc_check sdc_no_timer ERROR "$sdc" --sta "no_such_timer -exit"
+
+# MANIFEST
+# A small hand-off folder: one copied file that sign-off also read, and one
+# check report. The good case passes; a sign-off record of another file, a
+# missing copy and a failed check each fail it.
+manifest_case() {
+  local name=$1 expected_status=$2 input_hash=$3 verdict=$4 copy=$5
+  local folder=$work/$name
+  mkdir -p "$folder/handoff/sdc" "$folder/handoff/check"
+  cp constraints/mlse_top.func.sdc "$folder/source.sdc"
+  if [ "$copy" = yes ]; then
+    cp "$folder/source.sdc" "$folder/handoff/sdc/mlse_top.func.sdc"
+  fi
+  echo "RESULT handoff_sdc.mlse_top.func.SS $verdict selftest" > "$folder/handoff/check/sdc.mlse_top.func.SS.rpt"
+  if [ "$input_hash" = real ]; then
+    input_hash=$(sha256sum "$folder/source.sdc" | cut -d' ' -f1)
+  fi
+  printf '{"inputs": {"%s": "%s"}}\n' "$folder/source.sdc" "$input_hash" > "$folder/report.json"
+  printf 'run,commit,level\nlayout_run,abc1234,top\n' > "$folder/runs.csv"
+  "$PYTHON" scripts/handoff/manifest.py --dir "$folder/handoff" --runs "$folder/runs.csv" --commit selftest \
+    --run top=layout_run --signoff "top=signoff_run=$folder/report.json" \
+    --copied "sdc/mlse_top.func.sdc|$folder/source.sdc|top" > "$work/$name.out" 2>&1
+  local status=$?
+  if [ "$status" -eq "$expected_status" ]; then
+    printf '%-34s status %s as expected\n' "$name" "$status"
+    passed=$((passed + 1))
+  else
+    printf '%-34s status %s, expected %s  MISS\n' "$name" "$status" "$expected_status"
+    missed=$((missed + 1))
+  fi
+}
+manifest_case manifest_good 0 real PASS yes
+manifest_case manifest_signoff_differs 1 0000 PASS yes
+manifest_case manifest_missing_copy 1 real PASS no
+manifest_case manifest_failed_check 1 real FAIL yes
+grep -q "differs from the file that signoff_run read" "$work/manifest_signoff_differs.out" \
+  && passed=$((passed + 1)) || { echo "manifest_signoff_differs: reason not given  MISS"; missed=$((missed + 1)); }
+
+echo "handoff-selftest: $passed passed, $missed failed"
+[ "$missed" -eq 0 ]
