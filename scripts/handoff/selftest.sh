@@ -94,7 +94,7 @@ manifest_case() {
   mkdir -p "$folder/handoff/sdc" "$folder/handoff/check"
   cp constraints/mlse_top.func.sdc "$folder/source.sdc"
   if [ "$copy" = yes ]; then
-    cp "$folder/source.sdc" "$folder/handoff/sdc/mlse_top.func.sdc"
+    cp "$folder/source.sdc" "$folder/handoff/sdc/mlse_top.func.slow.sdc"
   fi
   echo "RESULT handoff_sdc.mlse_top.func.SS $verdict selftest" > "$folder/handoff/check/sdc.mlse_top.func.SS.rpt"
   if [ "$input_hash" = real ]; then
@@ -104,7 +104,7 @@ manifest_case() {
   printf 'run,commit,level\nlayout_run,abc1234,top\n' > "$folder/runs.csv"
   "$PYTHON" scripts/handoff/manifest.py --dir "$folder/handoff" --runs "$folder/runs.csv" --commit selftest \
     --run top=layout_run --signoff "top=signoff_run=$folder/report.json" \
-    --copied "sdc/mlse_top.func.sdc|$folder/source.sdc|top" > "$work/$name.out" 2>&1
+    --copied "sdc/mlse_top.func.slow.sdc|$folder/source.sdc|top" > "$work/$name.out" 2>&1
   local status=$?
   if [ "$status" -eq "$expected_status" ]; then
     printf '%-34s status %s as expected\n' "$name" "$status"
