@@ -1,0 +1,216 @@
+Hand-off views
+==============
+
+``make handoff`` collects what chip integration takes into ``build/handoff``:
+the GDS, LEF, netlists and SPEF of both levels, the lane's Liberty views, the
+SDC of both modes of both levels, the per-lane capture report and a manifest
+(``MANIFEST.tsv``). It ran on the routed lane of ``lane_rebuild`` and the
+routed top of ``top_route_3``, against the sign-off runs ``lane_signoff_2``
+and ``top_signoff_3``. ``HANDOFF_SIGNOFF`` named a copy of those two runs'
+output folders, and ``TOP_ABSTRACT`` a folder outside ``build/top``. Every
+timer session ran on 4 threads. The whole target ends in a failure today, on
+the shift-mode checks and the missing capture report, as listed below.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Files
+     - Source
+   * - ``gds/mlse_lane.gds``, ``gds/mlse_top.gds``
+     - copied from the final folders; the top has the lane's GDS merged and
+       the SRAMs as the kit's black boxes
+   * - ``lef/mlse_lane.lef``
+     - copied from the lane's abstract (pins, obstructions, free M6 bands)
+   * - ``lef/mlse_top.lef``
+     - written by the router from the top's final database
+       (``flow/top/abstract_lef.tcl``): 1,307 pins, VDD and VSS among them on the M9
+       straps, every
+       routing layer from M1 to M9 blocked over the die, the implant layers
+       left out
+   * - ``lib/mlse_lane_{slow,typical,fast}.lib`` and the ``shift`` views
+     - copied from the lane's abstract, one corner a session, from the
+       routed lane and its SPEF
+   * - ``netlist/*.v``, ``netlist/*.pg.v``
+     - copied from the final folders, without and with the physical-only
+       cells
+   * - ``spef/mlse_{lane,top}.{slow,typical,fast}.spef``
+     - the parasitics that sign-off extracted from the final layouts
+   * - ``sdc/mlse_{lane,top}.{func,shift}.{slow,typical,fast}.sdc``
+     - written by the timer from the final netlist and the SPEF of one
+       corner, with propagated clocks (``scripts/handoff/write_sdc.tcl``)
+   * - ``capture/capture_lanes.{slow,fast}.{rpt,tsv}``
+     - copied from ``build/checks/top``; missing in this run
+   * - ``check/sdc.*.rpt``
+     - the SDC check of each level, mode and corner
+
+The manifest gives each file's sha256, the layout run and its commit from
+``runs/runs.csv``, what made the file, and what it is for. Where sign-off
+read the same source file, the manifest compares the hash with the
+sign-off report's ``inputs``. All six such files matched (both GDS and the
+four constraint files). The lane's LEF and Liberty views are inputs of
+``top_signoff_3``, not of the lane's run, so the manifest does not compare
+them. A one-off script found them equal to what ``top_signoff_3`` read. The row ``check/liberty_compare`` stands for the record of
+the lane's Liberty against its routed layout, which another target is to
+write (``HANDOFF_LIB_COMPARE``). It reads ``not run`` here.
+
+The written SDC carries no comment. The reason for each exception stands in
+the source file under ``constraints/``, at the commit in the manifest.
+
+Standing-alone SDC
+------------------
+
+The committed constraints source the sign-off command's helper, which counts
+each port budget from the register whose clock arrival is nearest the mean.
+The writer reads them once, lets the helper pick that register on the routed
+clock tree, and writes the result with ``write_sdc``. The helper's call
+becomes a plain ``-reference_pin``, and a library name in ``get_lib_cells``
+becomes ``*`` so that the file reads with any corner's views. A
+``set_units -time ps -capacitance fF`` line makes a timer with other units
+warn.
+
+The first attempt wrote one SDC per mode from a session with all three
+corners loaded, on the flow's own SPEF. The lane's func check at SS then
+missed sign-off by more than the 1 ps allowed:
+
+.. code-block:: text
+
+   slack      hand-off ps   sign-off ps  difference
+   setup           10.533         9.410       1.123
+   RESULT handoff_sdc.mlse_lane.func.SS FAIL setup 10.533 ps against 9.410 ps at sign-off
+
+The worst path is the table write port ``tbl_wr_level[2]`` into
+``u_table.pending_row[5]``, a port budget. Sign-off picks the reference
+register in a session of each corner, and at SS it picked
+``g_engine[0].u_engine.g_slot[7].stored[23]`` (clock at 268.8 ps). The
+three-corner session picked a register near the mean at all corners, 1.1 ps
+earlier at SS. A one-corner session on the flow's SPEF picked
+``u_table.g_bank[0]...`` and missed by 2.265 ps, because sign-off extracts with
+via resistances that the flow leaves out. The SDC is therefore written for
+each mode and corner, in a one-corner session, on the SPEF that sign-off
+extracted, and that SPEF is handed off with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane, func, SS, setup
+     - Hand-off (ps)
+     - Sign-off (ps)
+   * - One SDC per mode, three corners, flow SPEF
+     - 10.533
+     - 9.410
+   * - One SDC per mode and corner, flow SPEF
+     - 11.675
+     - 9.410
+   * - One SDC per mode and corner, sign-off SPEF
+     - 9.410
+     - 9.410
+
+SDC check
+---------
+
+``make handoff-check`` reads each hand-off SDC alone in a fresh OpenSTA
+session with one corner, on sign-off's ``layout/final.v`` and
+``parasitics/CORNER.spef``. It fails on any warning while the SDC is read
+(an unmatched ``get_*`` among them), on a reference to a file or variable
+outside the hand-off, on an open endpoint, and on a worst setup or hold more
+than 1 ps from the sign-off report's figure. ``check_setup`` also lists two
+kinds of endpoint that are not open, and the check reports them apart: the
+port ``cfg_clk_out``, on which the forwarded clock is defined, and the 16
+lane reset pins of the top, which the lane's view gives no check and which
+``set_max_delay`` bounds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, mode
+     - Setup SS / TT / FF (ps)
+     - Hold SS / TT / FF (ps)
+     - Verdict
+   * - Lane, func
+     - 9.410 / 111.744 / 134.973
+     - 34.873 / 20.318 / 9.688
+     - PASS, equal to ``lane_signoff_2``
+   * - Top, func
+     - 22.791 / 301.592 / 371.753
+     - 35.957 / 22.216 / 15.076
+     - PASS, equal to ``top_signoff_3``
+   * - Lane, shift
+     - 748.216 / 791.914 / 815.278 (sign-off 746.146 / 789.918 / 813.960)
+     - 34.873 / 20.318 / 9.688
+     - FAIL: 11,184 unconstrained endpoints, setup 1.3 to 2.1 ps off
+   * - Top, shift
+     - 679.245 / 748.729 / 788.032
+     - 35.957 / 22.217 / 15.076
+     - FAIL: 840 unconstrained endpoints, slack equal to ``top_signoff_3``
+
+In shift the clock gates are held open by ``scan_mode``, and OpenSTA 3.1.0
+with the kit's Liberty gives the registers behind them no clock, without a
+warning (``tools/README.rst`` notes the same for the constraint checks).
+The lane's ``frm_data`` outputs and the top's AXI outputs are then open, and
+the lane's worst shift setup comes from the capture row alone:
+
+.. code-block:: text
+
+   Warning: There are 11184 unconstrained endpoints.
+     frm_data[0]
+   u_capture.fall_word[0]$_DFF_N_/SI (SDFLx1_ASAP7_75t_R) 5168.56 4420.35  748.22 (MET)
+
+The same session in OpenROAD's timer gave the same 11,184 endpoints. Sign-off
+times these registers, so its shift figures cover them and ours do not. The
+shift SDC is written in the same timer, so its reference register was also
+picked among the registers that the timer clocks: for the lane at SS it is
+``g_engine[12].u_engine.finish_tap_slot[2]``, where sign-off took
+``g_engine[0].u_engine.survivor[3][47]``. The shift SDCs are handed off,
+but their check stays failed until both steps run in a timer that clocks
+the gated registers.
+
+Failing cases
+-------------
+
+``make handoff-selftest`` runs the SDC check on the top's func SDC at SS and
+on copies with one fault each, and the manifest on a small folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Verdict
+   * - The hand-off SDC as written
+     - PASS
+   * - One pin renamed (``u_lane_0/adc_reset_n``)
+     - FAIL, 1 warning while reading
+   * - ``source /opt/signoff/sdc.tcl`` added
+     - FAIL, 1 reference outside the hand-off
+   * - No output delay on ``frm_data_0``
+     - FAIL, 64 unconstrained endpoints
+   * - core_clk setup uncertainty 32 ps
+     - FAIL, setup 20.791 against 22.791 ps
+   * - Hold uncertainty 12 ps
+     - FAIL, hold 33.957 against 35.957 ps
+   * - Sign-off report without the figure, missing SPEF, no timer
+     - ERROR each
+   * - Manifest: sign-off read a file with another hash, a copy missing, a
+       check report that says FAIL
+     - exit 1 each, the good folder exit 0
+
+Not done
+--------
+
+- The capture report of the eight lanes (``build/checks/top``) did not
+  exist, so ``handoff-capture`` and the manifest fail on it.
+- The Liberty comparison was not run.
+- The shift-mode checks fail for the reason above.
+- Neither LEF was read back by a router or checked against the netlists'
+  ports, and the GDS files were checked only by their hashes against
+  sign-off's inputs.
+- The SDC check reads sign-off's netlists. The hand-off netlists hold the
+  same instance names (45,394 in the lane, 13,315 in the top, compared by
+  script), but the SDC was not read on them.
+- In the top's func SDC the ``set_max_delay 470 -to`` the lane reset pins
+  never binds. The 941 ps bound ``-from`` the reset ports takes precedence,
+  and the timer reports the lane reset paths against 941 ps (28.7 ps of
+  delay to ``u_lane_0/adc_rst_n``, so both bounds are met).
