@@ -115,6 +115,26 @@ no-layout-rules:
 	@echo "no layout rules are included for this stage (tools/pnr.mk)"
 	@exit 1
 
+# PICTURES
+# The lane's placed cells coloured by unit, drawn by OpenROAD from the routed
+# DEF. No layout rule runs from here: the DEF must exist.
+OPENROAD ?= openroad
+LANE_UNITS_DEF ?= $(BUILD)/lane/final/mlse_lane.def
+LANE_UNITS_PICTURE ?= $(BUILD)/lane/pictures/mlse_lane_units.png
+LANE_UNITS_WIDTH ?= 600
+
+.PHONY: picture-units-lane
+picture-units-lane: $(LANE_UNITS_PICTURE)
+
+$(LANE_UNITS_PICTURE): $(LANE_UNITS_DEF) flow/lane/picture_units.tcl
+	@mkdir -p $(@D)
+	@rm -f $@
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(LANE_UNITS_DEF) PICTURE_PNG=$@ \
+		PICTURE_WIDTH=$(LANE_UNITS_WIDTH) $(OPENROAD) -no_init -exit flow/lane/picture_units.tcl \
+		> $(basename $@).log 2>&1 || { tail -5 $(basename $@).log; exit 1; }
+	@grep '^picture_units:' $(basename $@).log
+	@test -s $@
+
 # SIGN-OFF
 # Every level from the checkout to GDS, the sign-off command on the lane and
 # then on the top, and the project's own checks on the routed design. Each step
