@@ -1,0 +1,743 @@
+Integration notes for mlse_top
+==============================
+
+``mlse_top`` is the eight-lane MLSE equalizer of the receiver. It sits
+between the eight ADC macros on its south side and the framer on its north
+side. The eight copies of the hardened lane ``mlse_lane`` stand in one row
+along the south edge, each straight above its ADC, and a strip along the
+north edge holds the eight histogram SRAMs, the metric generator, the
+register block and the framer output registers. The block has one supply
+pair and one voltage domain.
+
+These notes give what the chip needs to place, clock, power and test the
+block. Every figure names the run that gave it (see ``runs/``). The
+layouts will be built again with spare cells, so every figure stands in a
+table and will be replaced from the release run. The ports and their
+behaviour are specified in ``doc/interface.rst``, and the budgets are
+derived in ``doc/plan.rst``.
+
+Hand-off views
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - View
+     - File
+     - Made by
+   * - Top layout (lanes merged from their own GDS)
+     - ``build/top/final/mlse_top.gds``, ``mlse_top.def``
+     - ``make layout-top``
+   * - Top netlist, with and without supply pins
+     - ``build/top/final/mlse_top.v``, ``mlse_top.pg.v``
+     - ``make layout-top``
+   * - Top parasitics (one extraction for every corner)
+     - ``build/top/final/mlse_top.spef``
+     - ``make layout-top``
+   * - Constraints, functional and scan shift
+     - ``constraints/mlse_top.func.sdc``, ``constraints/mlse_top.shift.sdc``
+     - committed
+   * - Lane abstract and timing views (SS, TT, FF, both modes)
+     - ``build/lane/abstract/mlse_lane.lef``, ``mlse_lane_*.lib``
+     - ``make views-lane``
+   * - Lane layout, netlist and parasitics
+     - ``build/lane/final/mlse_lane.{gds,def,v,spef}``
+     - ``make layout-lane``
+   * - Framer arrival report
+     - ``build/top/final/framer_arrival.rpt``
+     - ``make framer-arrival-top``
+   * - Capture report of every placed lane
+     - ``build/checks/top/capture.{slow,fast}.rpt``
+     - ``make checks-top CHECK_STAGE=routed``
+   * - Scan chain lists
+     - ``flow/top/scan_chains.tsv``, ``flow/lane/scan_chains.tsv``
+     - ``make chains-top``, ``make chains-lane``
+
+No abstract or timing view of the top itself is written. The chip takes
+the top's blockages from its DEF or GDS and times it flat, from the netlists
+and parasitics of both levels.
+
+Outline and placement
+---------------------
+
+The figures below are those of the routed top ``top_route_3`` and the
+routed lane ``lane_rebuild``. Coordinates are in um from the lower left
+corner of the die.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Item
+     - Figure
+     - Run
+   * - Top die
+     - 727.488 x 193.860
+     - ``top_route_3``
+   * - Lane outline
+     - 86.400 x 167.040
+     - ``lane_rebuild``
+   * - Lane L (``u_lane_L``, L = 0 to 7), lower left corner, orientation N
+     - x = 91.584 L, y = 2.304
+     - ``top_route_3``
+   * - Channel between neighbouring lanes
+     - 5.184
+     - ``top_route_3``
+   * - ADC port buffer band, below the lanes
+     - y = 0 to 2.304
+     - ``top_route_3``
+   * - SRAM of lane L (``g_hist[L].u_hist.u_sram.u_ram``, 16.72 x 21.6)
+     - y = 170.448, FN for lanes 0 to 3 and N for lanes 4 to 7
+     - ``top_route_3``
+
+The ADC of lane L must face the span x = 91.584 L to 91.584 L + 86.4 of the
+south edge, where its 66 pins lie. The framer faces the north edge.
+
+Pins
+~~~~
+
+Every signal pin is on M5. South pins are 0.144 um long and north pins 0.48
+um. Each ADC pin stands straight below the lane pin that it feeds, so the
+south pins of lane L are those of the lane shifted by 91.584 L.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 40 20
+
+   * - Pins
+     - Edge
+     - x of the pin centre
+     - Run
+   * - ``adc_data_L[j]``, j = 0 to 31
+     - south
+     - 91.584 L + 15.564 + 0.864 j
+     - ``top_route_3``
+   * - ``adc_fclk_L``
+     - south
+     - 91.584 L + 43.212
+     - ``top_route_3``
+   * - ``adc_data_L[j]``, j = 32 to 63
+     - south
+     - 91.584 L + 15.564 + 0.864 (j + 1)
+     - ``top_route_3``
+   * - ``adc_rst_n_L``
+     - south
+     - 91.584 L + 12.108
+     - ``top_route_3``
+   * - ``frm_data_L``, ``frm_valid_L`` of lanes 0 to 7
+     - north
+     - 27.036 to 75.228, 118.620 to 166.812, 210.204 to 258.396, 290.700
+       to 327.564, 411.660 to 448.524, 484.956 to 533.148, 576.540 to
+       624.732, 668.124 to 716.316
+     - ``top_route_3``
+   * - ``scan_in``, ``scan_out`` bits 8L to 8L+7 of lanes 0 to 7
+     - north
+     - 17.820 to 26.460, 109.404 to 118.044, 200.988 to 209.628, 281.484
+       to 290.124, 402.444 to 411.084, 475.740 to 484.380, 567.324 to
+       575.964, 658.908 to 667.548
+     - ``top_route_3``
+   * - AXI4-Lite, ``cfg_clk_out``, ``core_clk``, resets, scan controls and
+       ``scan_in``, ``scan_out`` bits 64 to 67
+     - north
+     - 328.140 to 401.868, ``core_clk`` at 365.004
+     - ``top_route_3``
+
+The north edge holds 777 pins at a pitch of at least 0.576 um and the south
+edge 528. The supply pins are the M9 straps (see Power).
+
+Lane floorplan
+~~~~~~~~~~~~~~
+
+.. figure:: pictures/mlse_lane_units.png
+   :width: 60%
+
+   Placed cells of the routed lane ``lane_rebuild``
+   (``build/lane/final/mlse_lane.def``), drawn by ``make
+   picture-units-lane``. Registers take the colour of their unit, as the key
+   on the right gives: capture row pink, FIFO green, distributor orange,
+   engines yellow, table aquamarine and reassembly blue. All other cells are
+   grey, because synthesis keeps the unit in register names only.
+
+The capture row lies along the south pins with the FIFO above it, and the
+reassembly sits below the north pins. The 13 engines are not in the two
+columns of the plan. Fencing them there failed detailed placement
+(``runs/lane_engine_columns.rst``), so the placer spreads each engine over
+most of the lane's height, and the table registers form a ring around the
+central lookup logic. Of the 7,299 unnamed cells in the centre of the lane
+(x 20 to 65 um, y 60 to 110 um), connections to table registers outnumber
+those to engine registers about five to one. That count was made once on the same DEF
+and is not a committed check.
+
+Layers
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 30 28
+
+   * - Layer
+     - Lane
+     - Top
+     - Chip
+   * - M1, M2
+     - rails and signals
+     - rails and signals
+     - none over the block
+   * - M3, M4
+     - signals
+     - signals
+     - none over the block
+   * - M5
+     - signals, pins, supply straps
+     - signals, pins
+     - none over the block
+   * - M6
+     - signals and supply pins, but one track in three kept free
+     - signals and H-trees, over the lanes only in the kept bands
+     - the free kept bands (below)
+   * - M7
+     - none
+     - signals, supply straps dropping onto the lanes
+     - none over the block
+   * - M8, M9
+     - none
+     - supply mesh only, supply pins on M9
+     - the space between the block's straps, and the bumps
+
+The lanes route from M2 to M6 and the top from M2 to M7. Sign-off found no
+net above M6 in the lane and none above M7 in the top (``lane_signoff_2``,
+``top_signoff_3``). Chip wires in the space left on M8 and M9 over the block
+are not in any analysis of the block.
+
+Kept M6 bands
+~~~~~~~~~~~~~
+
+The lane keeps 30 of every 90 M6 tracks free over its whole width, in one
+band between each pair of its M6 straps. The bands carry the top's core_clk
+H-tree and are meant for the ADC calibration buses. The lane abstract shows
+them as gaps in its M6 obstruction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 30 20
+
+   * - Item
+     - Figure
+     - Run
+   * - M6 track pitch, first track
+     - 0.064 um, y = 0.016 in the lane
+     - ``lane_rebuild``
+   * - Band k (k = 0 to 28) in lane coordinates
+     - y = 1.920 + 5.76 k to 3.808 + 5.76 k
+     - ``lane_rebuild``
+   * - Band k in top coordinates, over every lane
+     - y = 4.224 + 5.76 k to 6.112 + 5.76 k
+     - ``top_route_3``
+   * - Tracks kept
+     - 870 of 2,610 (29 bands of 30)
+     - ``lane_rebuild``
+   * - Bands used by top wires over the lanes and channels
+     - bands 27 and 28 only (18 and 26 tracks over the lanes)
+     - ``top_route_3``
+   * - Bands free across the whole row of lanes and channels
+     - bands 0 to 26 (810 tracks), y = 4.224 to 155.872
+     - ``top_route_3``
+
+The use of the bands was read from the top's routed DEF. One top wire on
+M6 ends 0.72 um inside the west edge of ``u_lane_5`` at y = 164.304, outside
+any band but clear of the lane's straps, which begin 0.864 um inside its
+edge. Sign-off found no spacing fault there (``top_signoff_3``).
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 18 24 16
+
+   * - Clock
+     - Source
+     - Frequency
+     - Relation
+     - Uncertainty, setup / hold (ps)
+   * - ``core_clk``
+     - chip PLL, pin ``core_clk``
+     - 1.0625 GHz (941.176 ps)
+     - main clock
+     - 30 / 10
+   * - cfg_clk
+     - clock gate on the core_clk root, forwarded at ``cfg_clk_out``
+     - 531.25 MHz
+     - synchronous, 2:1 to core_clk
+     - 40 / 10
+   * - ``adc_fclk_L``
+     - ADC of lane L, forwarded, both edges used
+     - 322.265625 MHz (3,103.03 ps)
+     - asynchronous to core_clk and to each other
+     - 65 / 10
+   * - ``scan_clk``
+     - tester
+     - 100 MHz
+     - scan shift only
+     - 65 / 10
+
+The uncertainties are what the block assumed at its pins, for jitter and
+for skew outside the block. Timing is signed off at SS (0.63 V, 100 C) for
+setup and at SS and FF (0.77 V, 0 C) for hold, with 5% derating on cells
+and wires.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+Insertion is the late arrival from the block's clock pin to the clock pins
+of its registers, with extracted wires, from the project's clock report
+(``make checks-top CHECK_STAGE=routed``) and the framer arrival report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - From the pin to
+     - SS (ps)
+     - FF (ps)
+     - Run
+   * - Every core_clk register of both levels (95,482)
+     - 456.0 to 503.6
+     - 293.4 to 339.6
+     - ``checks_routed``
+   * - The eight lane core_clk pins
+     - 215.8 to 218.5
+     - 149.3 to 151.9
+     - ``checks_routed``
+   * - The 520 framer output registers (mean)
+     - 457.9 to 492.9 (476.4)
+     - 295.2 to 315.3 (306.7)
+     - ``top_route_3``
+   * - The SRAM clock pins
+     - 472.9 to 497.7
+     - 303.9 to 320.5
+     - ``checks_routed``
+   * - The cfg_clk registers, mean
+     - 467.8
+     - 280.2
+     - ``top_signoff_3``
+   * - The adc_fclk registers of every lane, from ``adc_fclk_L``
+     - 251.0 to 297.8
+     - 151.8 to 164.8
+     - ``checks_routed``
+
+The limits are 595 ps for core_clk and 350 ps for adc_fclk at any register.
+The eight lanes give the same adc_fclk figures to 0.1 ps.
+
+What the chip delivers
+~~~~~~~~~~~~~~~~~~~~~~
+
+- ``core_clk`` goes to one pin at the centre of the north edge. The block
+  balances its own tree from there, so the chip's insertion to the pin is
+  free. The framer's receiving registers must be clocked at the chip's
+  insertion to the ``core_clk`` pin plus the framer output arrival of the
+  table above, at each corner.
+- Jitter at the ``core_clk`` pin, and any skew between that pin and the
+  framer's registers beyond the arrival band above, must fit in the block's
+  30 ps setup and 10 ps hold uncertainty.
+- ``adc_fclk_L`` comes straight from ADC L with no chip tree. Its wire from
+  the ADC must match those of the 64 data bits of the lane, so that the data
+  window of the ADC holds at the block's pins.
+- ``scan_clk`` must be held low in functional mode, and ``core_clk`` and
+  every ``adc_fclk_L`` must be stopped low during scan shift, as the
+  constraints of both modes assume.
+- Every input is timed as driven by a ``BUFx4_ASAP7_75t_L`` and every output
+  with a 10 fF load. A weaker driver or a larger load is outside what was
+  signed off.
+
+Interfaces
+----------
+
+ADC capture
+~~~~~~~~~~~
+
+Each lane takes 64 data bits on both edges of its forwarded clock, centre
+aligned, with a unit interval of 1,552 ps. At the block's pins the data must
+be valid from 600 ps before to 600 ps after every edge of ``adc_fclk_L``.
+The constraints give this as an input delay of 600 ps minimum and 952 ps
+maximum on both edges, counted from the clock at the pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure, every lane, from the lane pins
+     - SS (ps)
+     - FF (ps)
+     - Run
+   * - Spread of clock minus data arrival over 64 bits and both edges
+     - 54.2
+     - 14.2
+     - ``checks_routed``
+   * - Setup slack
+     - 659.5
+     - 617.4
+     - ``checks_routed``
+   * - Hold slack
+     - 317.9
+     - 440.6
+     - ``checks_routed``
+
+The spread limit is 120 ps. The figures count from the lane pins. Between the
+top's pins and the lane pins every bit of a lane passes one ``BUFx4`` port
+buffer and a wire of the same length, so their differences are not in the
+spread.
+
+The ADC clock may stop after a falling edge and start again without losing
+a sample (``doc/interface.rst``). The testbench ran the lanes with the ADC
+clock 100 ppm fast and one lane 1.8% fast. At 2.5% fast a lane presented the
+decisions of wrong blocks (``doc/verification.rst``), so an ADC clock
+further from its nominal frequency than that is not supported.
+
+Framer outputs
+~~~~~~~~~~~~~~
+
+Each lane's 64 decisions and its valid leave through one core_clk register
+in the strip, next to their pins. The framer gets 400 ps of the core_clk
+cycle: the outputs have 400 ps of output delay and 0 ps of minimum delay,
+counted from the mean core_clk arrival at the framer output registers. The
+framer's receiving registers must be clocked at that arrival, within the
+band below. The figures are the late arrivals at the 520 output registers,
+with the top's extracted wires, and will change when the top is built again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Minimum arrival (ps)
+     - Maximum arrival (ps)
+     - Mean arrival (ps)
+     - Run
+   * - SS, 0.63 V, 100 C
+     - 457.9
+     - 492.9
+     - 476.4
+     - ``top_route_3``
+   * - FF, 0.77 V, 0 C
+     - 295.2
+     - 315.3
+     - 306.7
+     - ``top_route_3``
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 30 20
+
+   * - Sign-off slack at the framer outputs
+     - Figure
+     - Run
+   * - Output setup, worst (SS)
+     - +206.8 ps at ``frm_data_4[44]``
+     - ``top_signoff_3``
+
+Register port
+~~~~~~~~~~~~~
+
+The AXI4-Lite slave runs on cfg_clk, and its master is clocked by
+``cfg_clk_out``. Both budgets count from the edge at the ``cfg_clk_out``
+pin: 940 ps for inputs and 940 ps for outputs, each with a minimum of 0 ps,
+in a cfg_clk period of 1,882.353 ps.
+
+- Delay that the chip adds from ``cfg_clk_out`` to the master's registers
+  counts against the master's 940 ps on the inputs of the block.
+- The block's outputs may change as early as the ``cfg_clk_out`` edge at the
+  pin. Output hold has +15.5 ps at FF (``axi_bresp[1]``, ``top_signoff_3``),
+  so a master whose registers are clocked later than that, less their hold
+  time, needs hold delay on the chip's side.
+- ``cfg_clk_out`` rises with core_clk every second cycle. Its phase is set
+  when the core reset releases, which can lengthen one of its periods by one
+  core_clk cycle. It toggles in every reset.
+
+Resets
+~~~~~~
+
+The three resets are active low. Each is asserted asynchronously and
+released through a synchronizer in its own domain, and each may be asserted
+alone while the other domains run. In scan shift every synchronized reset is
+held inactive.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - Effect, and what the chip must observe
+   * - ``core_rst_n``
+     - Resets every core_clk register of both levels and both sides of every
+       FIFO. The tables return to the default and the histograms are swept
+       (128 words, ``STATUS.sweeping``). The register block keeps its values
+       and answers SLVERR to core accesses. The core counts as in reset until
+       four core_clk cycles after the pin rises, and an access in those four
+       cycles may end either way.
+   * - ``cfg_rst_n``
+     - Resets the register block. While it is low the AXI port takes no
+       transfer and drives no response. The core goes on with the default
+       configuration. The first access after the release is served.
+   * - ``adc_rst_n_L``
+     - Resets the capture and FIFO of lane L and, through a synchronized
+       request, its core-side datapath. ``frm_valid_L`` stays low until the
+       lane restarts, and symbol counting starts again. The lane's table,
+       the histograms, the generator and the other lanes go on. The
+       assertion acts with ``adc_fclk_L`` stopped, and the release waits for
+       the clock.
+
+Sequencing:
+
+- The ports are bounded inside the block (941 ps to the top's
+  synchronizers, 470 ps to the lane pins) and have no hold check, so the
+  chip needs no timing on them.
+- ``core_rst_n`` must be released once with ``core_clk`` running before the
+  AXI port is used, because that release sets the phase of cfg_clk.
+- Symbol 0 of a lane is the first sample of the word taken on the third
+  rising edge of ``adc_fclk_L`` at which both ``adc_rst_n_L`` and
+  ``core_rst_n`` are seen high. Where the chip needs that edge defined, both
+  resets must change at least 100 ps away from a rising ``adc_fclk_L`` edge.
+- After an ADC or core reset is asserted, a word of the old stream may still
+  appear on the first three core_clk edges.
+- Taps that arrive during the histogram sweep after a core reset are not
+  counted.
+
+The testbench starts the block with all clocks running and all resets low
+for 16 core_clk cycles, releases ``cfg_rst_n``, then ``core_rst_n`` two
+cycles later and the ADC resets last. No other start-up order was
+simulated. Each reset alone, in traffic, and an access in the first cycle
+after each reset are runs of the testbench (``adc_reset``, ``core_reset``,
+``cfg_reset``), and all passed in ``top_signoff_3``.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``, with pins on its M9
+straps. The lane grid has M1 and M2 rails and M5 and M6 straps, and its
+supply pins are its 28 M6 strap pairs. The top adds M7 straps that drop onto
+the lanes' M6 straps, and an M8 and M9 mesh.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 12 18
+
+   * - Straps
+     - Position (VSS lies 2.8 um beyond VDD on M8 and M9)
+     - Width (um)
+     - Run
+   * - M9, 32 pairs, vertical, full height
+     - VDD at x = 10.048 + 22.896 k, k = 0 to 31
+     - 1.6
+     - ``top_route_3``
+   * - M8, 17 pairs, horizontal, full width
+     - VDD at y = 4.63 + 11.52 k, k = 0 to 16
+     - 1.6
+     - ``top_route_3``
+   * - M7, 8 pairs over each lane and one in each channel
+     - VSS 1.088 um east of VDD
+     - 0.544
+     - ``top_route_3``
+   * - Lane M6, 28 pairs
+     - VDD at y = 6.096 + 5.76 k in the lane, VSS 0.384 um above
+     - 0.288
+     - ``lane_rebuild``
+
+Feed points
+~~~~~~~~~~~
+
+The IR analysis of the top assumed 128 VDD and 128 VSS bumps of 16 um, in 8
+rows of 32 at a pitch of 22.896 um, VDD and VSS alternating like a
+checkerboard. Each bump feeds its own M9 strap at 8 points 2 um apart, 1,024
+points for each net (``signoff/mlse_top.bumps.toml``, written by ``make
+bumps-top`` from the placed top). Row r is centred at y = 11.448 + 22.896 r,
+and column k on the M9 pair k. A chip bump map that differs from this needs
+the analysis run again.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The drops of the two levels add, so the 3% limit is split into 1.0% for the
+lane and 2.0% for the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 25 20
+
+   * - Level
+     - VDD
+     - VSS
+     - Run
+   * - Lane, fed at its 28 M6 pin shapes
+     - 0.74% (5.2 mV)
+     - 0.69% (4.9 mV)
+     - ``lane_signoff_2``
+   * - Top, fed at the bump points above
+     - 1.56% (10.9 mV), at the SRAM of lane 0
+     - 1.44% (10.1 mV), at the SRAM of lane 7
+     - ``top_signoff_3``
+   * - Sum of both levels
+     - 2.30%
+     - 2.13%
+     -
+
+The percentages are those that sign-off gives, which are against 0.7 V (the
+ratio of its mV and % figures). Against 0.63 V the sum is 16.1 mV or 2.6%,
+still under 3%. The two analyses are separate, and no run analysed the
+drop of both levels together.
+
+Power on the workload
+~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off takes the activity of the testbench's ``workload`` run (eight lanes
+at the line rate) and computes power at TT.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 25 20
+
+   * - Part
+     - Power (mW)
+     - Run
+   * - Whole block, as sign-off reports it
+     - 219.7
+     - ``top_signoff_3``
+   * - Eight lanes, 22.37 mW each from the lane's own run
+     - 179.0
+     - ``lane_signoff_2``
+   * - Eight SRAMs, from the kit's Liberty view (3.0 mW each)
+     - 24.0
+     - ``top_signoff_3``
+   * - Eight SRAMs at the specification's 1.5 mW each
+     - 12.0
+     - ``top_signoff_3``
+   * - The top's own cells
+     - 4.7
+     - ``top_signoff_3``
+   * - Whole block with each SRAM counted at 1.5 mW alone
+     - 195.7
+     - derived
+
+The macro share of sign-off's figure, 214.9 mW, is the lanes, the SRAMs'
+Liberty power and a further 12.0 mW, which is eight times the
+specification's 1.5 mW. Sign-off therefore counts each SRAM both ways. The
+last row counts the SRAMs as the specification asks, at 1.5 mW each.
+
+Test
+----
+
+Scan is shift only. In shift mode ``scan_mode`` and ``scan_en`` are high,
+every clock root of both levels takes ``scan_clk``, and every register is in
+a chain except the synchronizer stages and the cfg_clk enable toggle. There
+is no timed capture mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 15 15 28 20
+
+   * - Chains (ports ``scan_in[n]``, ``scan_out[n]``)
+     - Clock in function
+     - Length (flops)
+     - Polarity and edge order
+     - Run
+   * - n = 8L, chain 0 of lane L
+     - ``adc_fclk_L``
+     - 1,161
+     - inverting; the 64 falling-edge capture registers first
+     - ``lane_rebuild``
+   * - n = 8L + c, c = 1 to 7, chain c of lane L
+     - ``core_clk``
+     - 1,667
+     - inverting
+     - ``lane_rebuild``
+   * - n = 64
+     - ``core_clk``
+     - 493
+     - inverting
+     - ``top_route_3``
+   * - n = 65 to 67
+     - ``core_clk``
+     - 494
+     - not inverting
+     - ``top_route_3``
+
+A full load takes 1,667 ``scan_clk`` cycles. In each cycle the rising edge
+shifts the rising-edge registers and the falling edge, half a period later,
+the falling-edge registers at the head of each chain 8L, so every chain moves
+one bit per cycle. Polarity is from ``scan_in`` to ``scan_out``, because the
+ASAP7 scan flip-flops have only an inverting output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Pin
+     - Function
+     - Shift
+     - Timing in shift
+   * - ``scan_mode``
+     - 0
+     - 1, static
+     - held by case analysis
+   * - ``scan_en``
+     - 0
+     - 1
+     - held by case analysis, buffered through a tree
+   * - ``scan_clk``
+     - held low
+     - 100 MHz
+     - 65 / 10 ps uncertainty
+   * - ``scan_in``, ``scan_out``, all other ports
+     -
+     -
+     - 0 to 3,000 ps of the period outside the block, from the ``scan_clk``
+       edge at the pin
+
+Shift timing is signed off at SS and FF: setup +679.2 ps and hold +15.1 ps
+in the top's own timing (``top_signoff_3``), and setup +517.2 ps and hold
++10.4 ps in flat timing through the lanes (``checks_routed``).
+
+The scan shift simulation (``make scan-shift-lane``, ``make
+scan-shift-top``) shifted walking ones, walking zeros, alternating bits and
+two random fills through every chain of the routed netlists, and compared
+``scan_out`` cycle by cycle with the chain lists. It passed all 8 lane chains
+with every flop read back (12,830 flops, ``lane_rebuild`` netlist) and all 68
+top chains with the lane netlist under every lane (104,615 flops,
+``top_route_3`` netlist), the top's own 1,975 flops read back. It did not
+cover:
+
+- delays, since the simulation has none;
+- the capture cycle, or any ATPG pattern;
+- the resets held asserted;
+- reading the lane flops back through the top, which the lane run does on
+  the same netlist.
+
+Estimates
+---------
+
+These figures rest on an abstract, a typical-only model or a sample, and
+are estimates:
+
+- The SRAM ``fakeram7_128x64`` has a typical-only timing view (0.7 V, 25 C),
+  which the constraints derate by 10% at SS and FF. Every path to or from an
+  SRAM, and the SRAM clock pin arrivals, are estimates.
+- The SRAM has no layout in the kit. The top GDS holds it as its LEF view,
+  and DRC and LVS see only its pins. The open M4.S.2 item (418 markers at the
+  SRAM pins, ``top_signoff_3``) comes from that LEF view.
+- The SRAM power is what its Liberty view and the specification state, with
+  no activity of its own.
+- DRC ran on a sample of 10 um windows: 292 of 1,460 at the top and 36 of
+  153 in the lane (``top_signoff_3``, ``lane_signoff_2``).
+- LVS traces metal and vias to the cells' pins. The kit has no LVS deck, so
+  no device was extracted, and the top sees the lane and the SRAM only at
+  their pins.
+- The top's sign-off timing reads each lane from its Liberty view. Only the
+  flat timing of ``checks_routed`` reads the lanes' own netlists and
+  parasitics.
+- The kit has one set of extraction rules, so the SS and FF timing read the
+  same parasitics.
+- Power comes from a simulation without cell delays, so glitch power is left
+  out.
+- The lane's IR drop is fed over all its M6 pin shapes, not only where the
+  top's M7 straps drop onto it, which understates it. The top's IR drop rests
+  on the assumed bump map above.
