@@ -47,14 +47,15 @@ proc draw_units {} {
   set width [expr {double([$die dx]) / $dbu}]
   set height [expr {double([$die dy]) / $dbu}]
   set margin [expr {0.5 * $width}]
+  set key_x [expr {1.08 * $width}]
   set line [expr {0.04 * $height}]
   set y [expr {$height - $line}]
   foreach unit $units {
     lassign $unit pattern group name
-    gui::add_label [expr {$width + 0.08 * $width}] $y $name "left center" [lindex $group_colours $group] 14
+    gui::add_label $key_x $y $name "left center" [lindex $group_colours $group] 14
     set y [expr {$y - $line}]
   }
-  gui::add_label [expr {$width + 0.08 * $width}] $y "other cells" "left center" #a0a0a0 14
+  gui::add_label $key_x $y "other cells" "left center" #a0a0a0 14
 
   save_image -area [list 0 0 [expr {$width + $margin}] $height] -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
 }
