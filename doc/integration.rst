@@ -190,11 +190,12 @@ Layers
      - none over the block
    * - M5
      - signals, pins, supply straps
-     - signals, pins
+     - signals, pins, supply straps over the SRAMs
      - none over the block
    * - M6
      - signals and supply pins, but one track in three kept free
-     - signals and H-trees, over the lanes only in the kept bands
+     - signals, H-trees and supply straps over the SRAMs, over the lanes
+       only in the kept bands
      - the free kept bands (below)
    * - M7
      - none
@@ -392,17 +393,16 @@ spread.
 The ADC clock may stop after a falling edge and start again without losing
 a sample (``doc/interface.rst``). The testbench ran the lanes with the ADC
 clock 100 ppm fast and one lane 1.8% fast. At 2.5% fast a lane presented the
-decisions of wrong blocks (``doc/verification.rst``), so an ADC clock
-further from its nominal frequency than that is not supported.
+decisions of wrong blocks (``doc/verification.rst``). An ADC clock more than
+1.8% fast is therefore outside what was checked.
 
 Framer outputs
 ~~~~~~~~~~~~~~
 
 Each lane's 64 decisions and its valid leave through one core_clk register
-in the strip, next to their pins. The framer gets 400 ps of the core_clk
-cycle: the outputs have 400 ps of output delay and 0 ps of minimum delay,
-counted from the mean core_clk arrival at the framer output registers. The
-framer's receiving registers must be clocked at that arrival, within the
+in the strip, next to their pins. The outputs have 400 ps of output delay and 0 ps of minimum delay,
+counted from the mean core_clk arrival at the framer output registers, and
+the framer's receiving registers must be clocked at that arrival, within the
 band below. The figures are the late arrivals at the 520 output registers,
 with the top's extracted wires, and will change when the top is built again.
 
@@ -440,9 +440,9 @@ Register port
 ~~~~~~~~~~~~~
 
 The AXI4-Lite slave runs on cfg_clk, and its master is clocked by
-``cfg_clk_out``. Both budgets count from the edge at the ``cfg_clk_out``
-pin: 940 ps for inputs and 940 ps for outputs, each with a minimum of 0 ps,
-in a cfg_clk period of 1,882.353 ps.
+``cfg_clk_out``. Inputs and outputs each get 940 ps of the 1,882.353 ps
+cfg_clk period, with a minimum of 0 ps, counted from the edge at the
+``cfg_clk_out`` pin.
 
 - Delay that the chip adds from ``cfg_clk_out`` to the master's registers
   counts against the master's 940 ps on the inputs of the block.
