@@ -506,9 +506,9 @@ Sequencing:
 The testbench starts the block with all clocks running and all resets low
 for 16 core_clk cycles, releases ``cfg_rst_n``, then ``core_rst_n`` two
 cycles later and the ADC resets last. No other start-up order was
-simulated. Each reset alone, in traffic, and an access in the first cycle
-after each reset are runs of the testbench (``adc_reset``, ``core_reset``,
-``cfg_reset``), and all passed in ``top_signoff_3``.
+simulated. Each reset alone in traffic is a run of the testbench
+(``adc_reset``, ``core_reset``, ``cfg_reset``), and all three passed in
+``top_signoff_3``. ``doc/verification.rst`` says what each run checks.
 
 Power
 -----
