@@ -447,12 +447,22 @@ cfg_clk period, with a minimum of 0 ps, counted from the edge at the
 - Delay that the chip adds from ``cfg_clk_out`` to the master's registers
   counts against the master's 940 ps on the inputs of the block.
 - The block's outputs may change as early as the ``cfg_clk_out`` edge at the
-  pin. Output hold has +15.5 ps at FF (``axi_bresp[1]``, ``top_signoff_3``),
-  so a master whose registers are clocked later than that, less their hold
-  time, needs hold delay on the chip's side.
+  pin, less the output hold slack below. A master whose registers are clocked
+  later than that, less their hold time, needs hold delay on the chip's side.
 - ``cfg_clk_out`` rises with core_clk every second cycle. Its phase is set
   when the core reset releases, which can lengthen one of its periods by one
   core_clk cycle. It toggles in every reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 30 20
+
+   * - Sign-off slack at the AXI port
+     - Figure
+     - Run
+   * - Output hold, worst (FF)
+     - +15.5 ps at ``axi_bresp[1]``
+     - ``top_signoff_3``
 
 Resets
 ~~~~~~
@@ -577,12 +587,12 @@ lane and 2.0% for the top.
      - 1.44% (10.1 mV), at the SRAM of lane 7
      - ``top_signoff_3``
    * - Sum of both levels
-     - 2.30%
-     - 2.13%
+     - 2.30% (16.1 mV)
+     - 2.13% (15.0 mV)
      -
 
 The percentages are those that sign-off gives, which are against 0.7 V (the
-ratio of its mV and % figures). Against 0.63 V the sum is 16.1 mV or 2.6%,
+ratio of its mV and % figures). Against 0.63 V the larger sum is 2.6%,
 still under 3%. The two analyses are separate, and no run analysed the
 drop of both levels together.
 
@@ -643,7 +653,7 @@ is no timed capture mode.
    * - n = 8L, chain 0 of lane L
      - ``adc_fclk_L``
      - 1,161
-     - inverting; the 64 falling-edge capture registers first
+     - inverting, with the 64 falling-edge capture registers first
      - ``lane_rebuild``
    * - n = 8L + c, c = 1 to 7, chain c of lane L
      - ``core_clk``
@@ -664,8 +674,9 @@ is no timed capture mode.
 A full load takes 1,667 ``scan_clk`` cycles. In each cycle the rising edge
 shifts the rising-edge registers and the falling edge, half a period later,
 the falling-edge registers at the head of each chain 8L, so every chain moves
-one bit per cycle. Polarity is from ``scan_in`` to ``scan_out``, because the
-ASAP7 scan flip-flops have only an inverting output.
+one bit per cycle. Polarity is counted from ``scan_in`` to ``scan_out``. The
+ASAP7 scan flip-flops have only an inverting output, so a chain of odd length
+inverts.
 
 .. list-table::
    :header-rows: 1
@@ -693,18 +704,54 @@ ASAP7 scan flip-flops have only an inverting output.
      - 0 to 3,000 ps of the period outside the block, from the ``scan_clk``
        edge at the pin
 
-Shift timing is signed off at SS and FF: setup +679.2 ps and hold +15.1 ps
-in the top's own timing (``top_signoff_3``), and setup +517.2 ps and hold
-+10.4 ps in flat timing through the lanes (``checks_routed``).
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Shift timing
+     - Setup, SS (ps)
+     - Hold, FF (ps)
+     - Run
+   * - The top's own timing, lanes by their views
+     - +679.2
+     - +15.1
+     - ``top_signoff_3``
+   * - Flat timing through the lanes
+     - +517.2
+     - +10.4
+     - ``checks_routed``
 
 The scan shift simulation (``make scan-shift-lane``, ``make
 scan-shift-top``) shifted walking ones, walking zeros, alternating bits and
 two random fills through every chain of the routed netlists, and compared
-``scan_out`` cycle by cycle with the chain lists. It passed all 8 lane chains
-with every flop read back (12,830 flops, ``lane_rebuild`` netlist) and all 68
-top chains with the lane netlist under every lane (104,615 flops,
-``top_route_3`` netlist), the top's own 1,975 flops read back. It did not
-cover:
+``scan_out`` cycle by cycle with the chain lists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 15 20 20
+
+   * - Scan shift run
+     - Chains
+     - Flops
+     - Flops read back
+     - Netlists
+   * - ``scan-shift-lane``
+     - 8, all passed
+     - 12,830
+     - all
+     - ``lane_rebuild``
+   * - ``scan-shift-top``, the top's own chains
+     - 4, all passed
+     - 1,975
+     - all
+     - ``top_route_3``
+   * - ``scan-shift-top``, every chain through the lanes
+     - 68, all passed
+     - 104,615
+     - none, judged at ``scan_out``
+     - ``top_route_3``, ``lane_rebuild``
+
+The runs are part of ``checks_routed``. They did not cover:
 
 - delays, since the simulation has none;
 - the capture cycle, or any ATPG pattern;
