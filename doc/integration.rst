@@ -446,9 +446,10 @@ cfg_clk period, with a minimum of 0 ps, counted from the edge at the
 
 - Delay that the chip adds from ``cfg_clk_out`` to the master's registers
   counts against the master's 940 ps on the inputs of the block.
-- The block's outputs may change as early as the ``cfg_clk_out`` edge at the
-  pin, less the output hold slack below. A master whose registers are clocked
-  later than that, less their hold time, needs hold delay on the chip's side.
+- The outputs are held to a minimum delay of 0 ps after the ``cfg_clk_out``
+  edge at the pin, with the hold margin below. A master whose registers are
+  clocked later than the pin by more than that margin less their own hold
+  time needs hold delay on the chip's side.
 - ``cfg_clk_out`` rises with core_clk every second cycle. Its phase is set
   when the core reset releases, which can lengthen one of its periods by one
   core_clk cycle. It toggles in every reset.
