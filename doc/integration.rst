@@ -248,7 +248,9 @@ them as gaps in its M6 obstruction.
 The use of the bands was read from the top's routed DEF. One top wire on
 M6 ends 0.72 um inside the west edge of ``u_lane_5`` at y = 164.304, outside
 any band but clear of the lane's straps, which begin 0.864 um inside its
-edge. Sign-off found no spacing fault there (``top_signoff_3``).
+edge. The router's check against the lane abstract reports no violation in
+the top (``top_signoff_3``). The sampled DRC may not have covered that
+place.
 
 Clocks
 ------
