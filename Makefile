@@ -146,10 +146,39 @@ signoff:
 	$(MAKE) layout-lane views-lane || status=1; \
 	$(SIGNOFF) run signoff/mlse_lane.toml || status=1; \
 	$(MAKE) layout-top || status=1; \
+	$(MAKE) lane-feeds || status=1; \
 	$(SIGNOFF) run signoff/mlse_top.toml || status=1; \
 	$(MAKE) checks CHECK_STAGE=routed || status=1; \
 	$(MAKE) xcheck scan-shift-lane scan-shift-top || status=1; \
 	exit $$status
+
+# LANE FEEDS
+# The lane's IR check is fed only where the top's M7 straps drop onto the
+# lane's M6 pins. Those sites come from the routed top, which is built after
+# the lane's own sign-off run, so lane-feeds fails when the committed file no
+# longer matches the top. The lane's IR check must then run again on the file
+# that lane-feeds-update writes.
+FEEDS_TOP_DEF ?= $(BUILD)/top/final/mlse_top.def
+FEEDS_LANE_LEF ?= $(BUILD)/lane/abstract/mlse_lane.lef
+FEEDS_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(RAM_LEF) $(FEEDS_LANE_LEF)
+FEEDS_OUT ?= $(BUILD)/lane_feeds/mlse_lane.feeds.toml
+LANE_FEEDS := signoff/mlse_lane.feeds.toml
+OPENROAD ?= openroad
+.PHONY: lane-feeds lane-feeds-update
+
+$(FEEDS_OUT): FORCE
+	@mkdir -p $(@D)
+	@$(OPENROAD) -python -no_splash -threads 1 -exit scripts/lane_feeds.py --def $(FEEDS_TOP_DEF) \
+	  $(addprefix --lef ,$(FEEDS_LEFS)) --out $@ > $(@:.toml=.log) 2>&1 || { tail -5 $(@:.toml=.log); exit 1; }
+	@grep '^lane_feeds:' $(@:.toml=.log)
+
+lane-feeds: $(FEEDS_OUT)
+	@diff -u $(LANE_FEEDS) $(FEEDS_OUT) || { echo "lane-feeds: $(LANE_FEEDS) does not match $(FEEDS_TOP_DEF)"; exit 1; }
+	@echo "lane-feeds: $(LANE_FEEDS) matches $(FEEDS_TOP_DEF)"
+
+lane-feeds-update: $(FEEDS_OUT)
+	cp $(FEEDS_OUT) $(LANE_FEEDS)
 
 include ci.mk
 include scripts/checks/checks.mk
