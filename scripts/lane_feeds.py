@@ -14,6 +14,8 @@ def read_layout(lefs, def_file):
         tech.readLef(lef)
     design = Design(tech)
     design.readDef(def_file)
+    if design.getBlock() is None:
+        raise SystemExit(f"lane_feeds: no design was read from {def_file}")
     return tech, design
 
 
