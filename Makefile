@@ -136,21 +136,45 @@ $(LANE_UNITS_PICTURE): $(LANE_UNITS_DEF) flow/lane/picture_units.tcl
 	@test -s $@
 
 # SIGN-OFF
-# Every level from the checkout to GDS, the sign-off command on the lane and
-# then on the top, and the project's own checks on the routed design. Each step
-# runs even when an earlier one fails, and the target fails if any did.
+# Every level from the checkout to GDS, the sign-off command on each level and
+# the project's own checks on the routed design. The lane's run goes side by
+# side with the top's layout and the checks; the top's run waits for it, since
+# it needs the lane's verdict. Each step runs even when an earlier one fails,
+# and the target fails if any did. SIGNOFF_FLAGS=--record writes the figures
+# of both runs to runs/signoff.csv.
 SIGNOFF ?= signoff
+SIGNOFF_FLAGS ?=
+SIGNOFF_LOGS ?= $(BUILD)/signoff-logs
 .PHONY: signoff
 signoff:
-	@status=0; \
-	$(MAKE) layout-lane views-lane || status=1; \
-	$(SIGNOFF) run signoff/mlse_lane.toml || status=1; \
-	$(MAKE) layout-top || status=1; \
+	@mkdir -p $(SIGNOFF_LOGS); status=0; \
+	$(MAKE) -j 4 layout-lane views-lane || status=1; \
+	echo "signoff run signoff/mlse_lane.toml > $(SIGNOFF_LOGS)/mlse_lane.log"; \
+	{ $(SIGNOFF) run signoff/mlse_lane.toml $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/mlse_lane.log 2>&1; } & lane_run=$$!; \
+	$(MAKE) layout-top picture-routed-top || status=1; \
 	$(MAKE) lane-feeds || status=1; \
-	$(SIGNOFF) run signoff/mlse_top.toml || status=1; \
-	$(MAKE) checks CHECK_STAGE=routed || status=1; \
-	$(MAKE) xcheck scan-shift-lane scan-shift-top || status=1; \
+	$(MAKE) -k checks CHECK_STAGE=routed || status=1; \
+	$(MAKE) -k xcheck scan-shift-lane scan-shift-top || status=1; \
+	wait $$lane_run || status=1; \
+	tail -3 $(SIGNOFF_LOGS)/mlse_lane.log; \
+	echo "signoff run signoff/mlse_top.toml > $(SIGNOFF_LOGS)/mlse_top.log"; \
+	$(SIGNOFF) run signoff/mlse_top.toml $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/mlse_top.log 2>&1 || status=1; \
+	tail -3 $(SIGNOFF_LOGS)/mlse_top.log; \
 	exit $$status
+
+# DRC DRAWS
+# The DRC deck runs on a sample of windows. Two more draws of each level, each
+# in a folder of its own, after the final layouts.
+DRC_SEEDS ?= 1 2
+.PHONY: drc-draws
+drc-draws:
+	@mkdir -p $(BUILD)/signoff-drc; status=0; \
+	for level in mlse_lane mlse_top; do for seed in $(DRC_SEEDS); do \
+	  echo "signoff run signoff/$$level.toml --only drc --seed $$seed"; \
+	  $(SIGNOFF) run signoff/$$level.toml --only drc --seed $$seed --out $(BUILD)/signoff-drc/$$level-seed$$seed \
+	    > $(BUILD)/signoff-drc/$$level-seed$$seed.log 2>&1 || status=1; \
+	  tail -2 $(BUILD)/signoff-drc/$$level-seed$$seed.log; \
+	done; done; exit $$status
 
 # LANE FEEDS
 # The lane's IR check is fed only where the top's M7 straps drop onto the
