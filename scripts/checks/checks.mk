@@ -157,7 +157,8 @@ $(CHECKS_DIR)/lane/utilization.rpt: FORCE
 $(CHECKS_DIR)/lane/capture.%.rpt: FORCE $(lane_inputs)
 	@rm -f $@
 	$(call check_run,$(@:.rpt=.log),env $(call lane_session,$*) CHECK_REPORT=$@ \
-	  CHECK_SPREAD_LIMIT=$(CAPTURE_SPREAD_PS) CHECK_CAPTURE_LANES="mlse_lane adc_data adc_fclk" \
+	  CHECK_SPREAD_LIMIT=$(CAPTURE_SPREAD_PS) CHECK_ADC_INSERTION_LIMIT=$(ADC_INSERTION_PS) \
+	  CHECK_CAPTURE_LANES="mlse_lane adc_data adc_fclk" \
 	  $(sta_run) scripts/checks/capture_report.tcl)
 
 $(CHECKS_DIR)/lane/clocks.%.rpt: FORCE $(lane_inputs)
@@ -175,7 +176,7 @@ checks-lane: $(lane_reports)
 # the eight instances, and the mode settings and exceptions inside the lane
 # from its own SDC.
 top_reports := $(CHECKS_DIR)/top/floorplan.rpt $(CHECKS_DIR)/top/vt_mix.rpt $(CHECKS_DIR)/top/utilization.rpt \
-  $(foreach corner,$(CHECK_CORNERS),$(CHECKS_DIR)/top/capture.$(corner).rpt $(CHECKS_DIR)/top/clocks.$(corner).rpt \
+  $(foreach corner,$(CHECK_CORNERS),$(CHECKS_DIR)/top/capture_lanes.$(corner).rpt $(CHECKS_DIR)/top/clocks.$(corner).rpt \
     $(foreach mode,$(CHECK_MODES),$(CHECKS_DIR)/top/flat_timing.$(mode).$(corner).rpt))
 
 top_session = CHECK_TOP=mlse_top CHECK_STAGE=$(CHECK_STAGE) CHECK_MODE=$(2) CHECK_CORNER=$(1) \
@@ -212,12 +213,54 @@ $(CHECKS_DIR)/top/utilization.rpt: FORCE
 	  --block mlse_lane --sram $(CHECK_SRAM) --target $(TOP_UTILIZATION_PCT) \
 	  --open-below "$(TOP_UTILIZATION_OPEN)" --report $@)
 
-$(CHECKS_DIR)/top/capture.%.rpt: FORCE $(top_inputs)
+# CAPTURE FROM THE TOP'S PORTS
+# The hand-off report of every placed lane, timed flat from adc_data_L and
+# adc_fclk_L. Each path must pass exactly one port buffer of the band, which
+# the top's floorplan names adc_port_buffer_*, on extracted wires.
+CHECK_PORT_BUFFERS ?= adc_port_buffer_*
+capture_lanes = $(foreach lane,$(CHECK_LANES),u_lane_$(lane) adc_data_$(lane) adc_fclk_$(lane))
+capture_reports := $(foreach corner,$(CHECK_CORNERS),$(CHECKS_DIR)/top/capture_lanes.$(corner).rpt)
+
+$(CHECKS_DIR)/top/capture_lanes.%.rpt: FORCE $(top_inputs)
 	@rm -f $@
 	$(call check_run,$(@:.rpt=.log),env $(call top_session,$*,func) CHECK_REPORT=$@ \
-	  CHECK_SPREAD_LIMIT=$(CAPTURE_SPREAD_PS) \
-	  CHECK_CAPTURE_LANES="$(foreach lane,$(CHECK_LANES),u_lane_$(lane) adc_data_$(lane) adc_fclk_$(lane))" \
+	  CHECK_SPREAD_LIMIT=$(CAPTURE_SPREAD_PS) CHECK_ADC_INSERTION_LIMIT=$(ADC_INSERTION_PS) \
+	  CHECK_CAPTURE_LANES="$(capture_lanes)" CHECK_PORT_BUFFERS='$(CHECK_PORT_BUFFERS)' \
 	  $(sta_run) scripts/checks/capture_report.tcl)
+
+.PHONY: capture-report capture-report-fault
+capture-report: $(capture_reports)
+	$(PYTHON) scripts/checks/summary.py $^
+
+# CAPTURE ON A BAD INPUT
+# A copy of the top's netlist and SPEF with a chain of band buffers before the
+# port buffer of one bit. The report must fail that lane and pass the others.
+CAPTURE_FAULT_LANE ?= 3
+CAPTURE_FAULT_BIT ?= 17
+CAPTURE_FAULT_BUFFERS ?= 8
+CAPTURE_FAULT_CORNER ?= slow
+capture_fault_dir := $(CHECKS_DIR)/top/capture_fault
+capture_fault_report := $(capture_fault_dir)/capture_lanes.$(CAPTURE_FAULT_CORNER).rpt
+
+capture-report-fault: FORCE $(top_inputs)
+	@rm -rf $(capture_fault_dir)
+	@mkdir -p $(capture_fault_dir)
+	$(PYTHON) scripts/checks/capture_fault.py --netlist $(CHECK_TOP_NETLIST) \
+	  --spef $(call top_spef,$(CAPTURE_FAULT_CORNER)) --lane $(CAPTURE_FAULT_LANE) --bit $(CAPTURE_FAULT_BIT) \
+	  --buffers $(CAPTURE_FAULT_BUFFERS) --out-netlist $(capture_fault_dir)/mlse_top.v \
+	  --out-spef $(capture_fault_dir)/mlse_top.spef
+	$(call check_run,$(capture_fault_report:.rpt=.log),env $(call top_session,$(CAPTURE_FAULT_CORNER),func) \
+	  CHECK_NETLISTS="$(CHECK_LANE_NETLIST) $(capture_fault_dir)/mlse_top.v" CHECK_SPEF=$(capture_fault_dir)/mlse_top.spef \
+	  CHECK_REPORT=$(capture_fault_report) CHECK_SPREAD_LIMIT=$(CAPTURE_SPREAD_PS) \
+	  CHECK_ADC_INSERTION_LIMIT=$(ADC_INSERTION_PS) CHECK_CAPTURE_LANES="$(capture_lanes)" \
+	  CHECK_PORT_BUFFERS='$(CHECK_PORT_BUFFERS)' $(sta_run) scripts/checks/capture_report.tcl)
+	@report=$(capture_fault_report); lane=u_lane_$(CAPTURE_FAULT_LANE); \
+	  grep -q "^RESULT .* FAIL $$lane [^;]*$$" $$report \
+	  && grep -q "^$$lane .* FAIL$$" $$report \
+	  && test "$$(grep -c '^u_lane_[0-9]* .* FAIL$$' $$report)" = 1 \
+	  && test "$$(grep -c '^u_lane_[0-9]* .* PASS$$' $$report)" = $$(( $(words $(CHECK_LANES)) - 1 )) \
+	  && echo "capture-report-fault: $$lane fails and the other lanes pass" \
+	  || { echo "capture-report-fault: the report does not fail $$lane alone (see $$report)"; exit 1; }
 
 $(CHECKS_DIR)/top/clocks.%.rpt: FORCE $(top_inputs)
 	@rm -f $@

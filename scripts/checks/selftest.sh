@@ -205,6 +205,94 @@ top_check flat_timing_top_block_mode_conflict ERROR flat_timing "$design" "$CHEC
 top_check flat_timing_top_block_mode_no_port ERROR flat_timing "$design" "$CHECKS_DIR/mode_no_port.sdc" \
   "MODE,FIFO CROSSINGS"
 top_check flat_timing_top_block_no_mode ERROR flat_timing "$design" $cases/tiny_lane.sdc "MODE,FIFO CROSSINGS"
+lane_check capture_lane_falling_late FAIL capture_report "$CHECKS_DIR/falling_late"
+report_has capture_lane_falling_late_insertion "RESULT .* FAIL mlse_lane .*adc_fclk insertion" \
+  "$CHECKS_DIR/capture_lane_falling_late.rpt"
+
+# PORT BUFFERS
+# The small top with a buffer between every ADC port and its lane pin, and
+# extracted wires on both sides of it, as the band of the real top has them.
+# The capture figures must then count from the ports through the buffers.
+"$PYTHON" - "$design" "$CHECKS_DIR/banded" <<'EOF'
+import re
+import sys
+from pathlib import Path
+
+source = Path(sys.argv[1])
+folder = Path(sys.argv[2])
+folder.mkdir(parents=True, exist_ok=True)
+buffer = "BUFx4_ASAP7_75t_L"
+top = source.joinpath("mlse_top.v").read_text()
+cells = []
+top_nets = []
+for lane in range(8):
+    cells += [f"  wire [63:0] adc_port_data_{lane};", f"  wire adc_port_fclk_{lane};",
+              f"  {buffer} adc_port_buffer_adc_fclk_{lane} (.A(adc_fclk_{lane}), .Y(adc_port_fclk_{lane}));"]
+    top_nets.append((f"adc_fclk_{lane}", f"adc_port_buffer_adc_fclk_{lane}", f"adc_port_fclk_{lane}",
+                     f"u_lane_{lane}:adc_fclk"))
+    for bit in range(64):
+        name = f"adc_port_buffer_adc_data_{lane}_{bit}"
+        cells.append(f"  {buffer} {name} (.A(adc_data_{lane}[{bit}]), .Y(adc_port_data_{lane}[{bit}]));")
+        top_nets.append((f"adc_data_{lane}[{bit}]", name, f"adc_port_data_{lane}[{bit}]",
+                         f"u_lane_{lane}:adc_data[{bit}]"))
+    top = top.replace(f".adc_fclk(adc_fclk_{lane}), .adc_data(adc_data_{lane})",
+                      f".adc_fclk(adc_port_fclk_{lane}), .adc_data(adc_port_data_{lane})")
+top = top.replace("endmodule", "\n".join(cells) + "\nendmodule")
+
+
+def spef(design, nets):
+    lines = ['*SPEF "IEEE 1481-1998"', f'*DESIGN "{design}"', '*DATE "0"', '*VENDOR "none"', '*PROGRAM "selftest"',
+             '*VERSION "1"', '*DESIGN_FLOW "NAME_SCOPE LOCAL"', "*DIVIDER /", "*DELIMITER :", "*BUS_DELIMITER [ ]",
+             "*T_UNIT 1 PS", "*C_UNIT 1 FF", "*R_UNIT 1 KOHM", "*L_UNIT 1 HENRY", ""]
+    for net, driver, loads in nets:
+        lines += [f"*D_NET {net} 0.2", "*CONN", driver, *loads, "*CAP", f"1 {net}:1 0.2", "*RES"]
+        for index, pin in enumerate([driver] + loads):
+            lines.append(f"{index + 1} {pin.split()[1]} {net}:1 0.05")
+        lines += ["*END", ""]
+    return "\n".join(lines)
+
+
+escape = lambda name: re.sub(r"([.\[\]])", r"\\\1", name)
+nets = []
+for port, cell, output, lane_pin in top_nets:
+    nets.append((port, f"*P {port} I", [f"*I {cell}:A I"]))
+    nets.append((output, f"*I {cell}:Y O", [f"*I {lane_pin} I"]))
+lane_nets = [("adc_fclk", "*P adc_fclk I", ["*I u_adc_root:A I", "*I u_adc_invert:A I"])]
+for bit in range(64):
+    lane_nets.append((f"adc_data[{bit}]", f"*P adc_data[{bit}] I",
+                      [f"*I {escape(f'u_capture.{word}[{bit}]')}:D I" for word in ("rise_word", "fall_word")]))
+folder.joinpath("mlse_top.v").write_text(top)
+folder.joinpath("mlse_lane.v").write_text(source.joinpath("mlse_lane.v").read_text())
+folder.joinpath("mlse_top.spef").write_text(spef("mlse_top", nets))
+folder.joinpath("mlse_lane.spef").write_text(spef("mlse_lane", lane_nets))
+EOF
+CHECK_PORT_BUFFERS='adc_port_buffer_*' top_check capture_top_banded PASS capture_report "$CHECKS_DIR/banded"
+report_has capture_top_banded_routes "^u_lane_3 *adc_data_3\[\*\] *64 *0  *adc_fclk_3 *adc_port_buffer_adc_fclk_3 *0$" \
+  "$CHECKS_DIR/capture_top_banded.rpt"
+# Twelve more buffers before the band buffer of one bit: only that lane fails.
+mkdir -p "$CHECKS_DIR/band_chained"
+cp "$CHECKS_DIR/banded/mlse_lane.v" "$CHECKS_DIR/banded/mlse_lane.spef" "$CHECKS_DIR/band_chained/"
+"$PYTHON" scripts/checks/capture_fault.py --netlist "$CHECKS_DIR/banded/mlse_top.v" \
+  --spef "$CHECKS_DIR/banded/mlse_top.spef" --lane 3 --bit 17 --buffers 12 \
+  --out-netlist "$CHECKS_DIR/band_chained/mlse_top.v" --out-spef "$CHECKS_DIR/band_chained/mlse_top.spef" \
+  > "$CHECKS_DIR/band_chained.log" 2>&1
+CHECK_PORT_BUFFERS='adc_port_buffer_*' top_check capture_top_band_chained FAIL capture_report "$CHECKS_DIR/band_chained"
+report_has capture_top_band_chained_lane "^RESULT mlse_top.capture_top_band_chained FAIL u_lane_3 spread [0-9.]* ps$" \
+  "$CHECKS_DIR/capture_top_band_chained.rpt"
+report_has capture_top_band_chained_cells "^u_lane_3 *adc_data_3\[\*\] *64 *12 " \
+  "$CHECKS_DIR/capture_top_band_chained.rpt"
+# A port that reaches its lane with no buffer, and band wires without parasitics.
+CHECK_PORT_BUFFERS='adc_port_buffer_*' top_check capture_top_no_band ERROR capture_report "$design"
+report_has capture_top_no_band_reason "not through exactly one port buffer" "$CHECKS_DIR/capture_top_no_band.log"
+mkdir -p "$CHECKS_DIR/band_unextracted"
+cp "$CHECKS_DIR/banded/mlse_lane.v" "$CHECKS_DIR/banded/mlse_lane.spef" "$CHECKS_DIR/banded/mlse_top.v" \
+  "$CHECKS_DIR/band_unextracted/"
+"$PYTHON" $cases/tiny_design.py --out "$CHECKS_DIR/band_unextracted_base"
+cp "$CHECKS_DIR/band_unextracted_base/mlse_top.spef" "$CHECKS_DIR/band_unextracted/"
+CHECK_PORT_BUFFERS='adc_port_buffer_*' top_check capture_top_band_unextracted ERROR capture_report \
+  "$CHECKS_DIR/band_unextracted"
+report_has capture_top_band_unextracted_reason "has no extracted parasitics" \
+  "$CHECKS_DIR/capture_top_band_unextracted.log"
 STA=no_such_timer lane_check capture_lane_no_timer ERROR capture_report "$design"
 rm "$design/mlse_lane.spef"
 top_check flat_timing_top_missing_spef ERROR flat_timing "$design"
