@@ -261,8 +261,7 @@ puts $report [format "%-10s %8s %16s %16s %8s %8s %8s  %s" lane "clock" "s, setu
 puts $report [join $rows \n]
 puts $report ""
 if {$port_buffers eq ""} {
-  puts $report "Every path of every bit and edge, setup and hold, starts at the port below with no cell of the"
-  puts $report "level before the lane."
+  puts $report "Every path of every bit and edge, setup and hold, starts at the port below."
 } else {
   puts $report "Every path of every bit and edge, setup and hold, starts at the port below and enters the lane"
   puts $report "after one port buffer (${port_buffers}), through wires with extracted parasitics. The columns count"
