@@ -5,12 +5,12 @@
 # Like the project checks, the sessions run on every call and their inputs
 # are not prerequisites, so that no layout or view rule can run from here.
 
-MODEL_CHECK_DIR ?= $(BUILD)/handoff-checks
-MODEL_CHECK_TOP_NETLIST ?= $(BUILD)/top/final/mlse_top.v
-MODEL_CHECK_TOP_SPEF ?= $(BUILD)/top/final/mlse_top.spef
-MODEL_CHECK_LANE_NETLIST ?= $(BUILD)/lane/final/mlse_lane.v
-MODEL_CHECK_LANE_SPEF ?= $(BUILD)/lane/final/mlse_lane.spef
-MODEL_CHECK_VIEWS ?= $(BUILD)/lane/abstract
+MODEL_CHECK_DIR ?= $(or $(BUILD),build)/handoff-checks
+MODEL_CHECK_TOP_NETLIST ?= $(or $(BUILD),build)/top/final/mlse_top.v
+MODEL_CHECK_TOP_SPEF ?= $(or $(BUILD),build)/top/final/mlse_top.spef
+MODEL_CHECK_LANE_NETLIST ?= $(or $(BUILD),build)/lane/final/mlse_lane.v
+MODEL_CHECK_LANE_SPEF ?= $(or $(BUILD),build)/lane/final/mlse_lane.spef
+MODEL_CHECK_VIEWS ?= $(or $(BUILD),build)/lane/abstract
 MODEL_CHECK_MODES := func shift
 MODEL_CHECK_CORNERS := slow fast
 MODEL_CHECK_LANES := u_lane_0 u_lane_1 u_lane_2 u_lane_3 u_lane_4 u_lane_5 u_lane_6 u_lane_7
@@ -53,7 +53,7 @@ $(model_check_work)/flat.$(1).%.tsv: FORCE
 
 $(MODEL_CHECK_DIR)/model_vs_flat.$(1).%.rpt: $(model_check_work)/model.$(1).%.tsv $(model_check_work)/flat.$(1).%.tsv
 	@rm -f $$@
-	$$(call check_run,$$(@:.rpt=.log),$(PYTHON) scripts/handoff/model_check.py compare --model $$(word 1,$$^) \
+	$$(call check_run,$$(@:.rpt=.log),$$(PYTHON) scripts/handoff/model_check.py compare --model $$(word 1,$$^) \
 	  --flat $$(word 2,$$^) --mode $(1) --corner $$* --tolerance $(MODEL_CHECK_TOLERANCE_PS) \
 	  --view $$(call model_check_view,$(1),$$*) --report $$@)
 endef
@@ -68,28 +68,33 @@ model-check-lane: $(model_check_reports)
 	$(PYTHON) scripts/checks/summary.py $^
 
 # BAD VIEW
+# The recipe runs under -e, so every expected failure is caught in the line.
 # The comparison must fail on a copy of the slow view whose clock-to-output
 # tables of frm_data[0] are scaled down by 5%, against the flat slacks that
-# model-check-lane left. It must also stop on a cut slack file and a missing one.
+# model-check-lane left, and name that pin in all eight lanes, where the good
+# view names it in none. It must also stop on a cut slack file and a missing one.
 MODEL_CHECK_BAD_PIN := frm_data[0]
 MODEL_CHECK_BAD_FACTOR := 0.95
 model_check_bad = $(MODEL_CHECK_DIR)/selftest
 
 model-check-lane-selftest:
 	@test -s $(model_check_work)/flat.func.slow.tsv || { echo "no flat slacks: run make model-check-lane first"; exit 1; }
+	@test -s $(model_check_work)/model.func.slow.tsv || { echo "no model slacks: run make model-check-lane first"; exit 1; }
 	@rm -rf $(model_check_bad) && mkdir -p $(model_check_bad)
 	$(PYTHON) scripts/handoff/model_check.py scale --lib $(call model_check_view,func,slow) --pin '$(MODEL_CHECK_BAD_PIN)' \
 	  --factor $(MODEL_CHECK_BAD_FACTOR) --out $(model_check_bad)/mlse_lane_slow.scaled.lib
-	timeout $(CHECK_TIMEOUT) env $(call model_check_session,model,func,slow,$(model_check_bad)/mlse_lane_slow.scaled.lib,\
-	  $(model_check_bad)/model.func.slow.tsv) $(sta_run) scripts/handoff/model_check.tcl > $(model_check_bad)/model.func.slow.log 2>&1
+	timeout $(CHECK_TIMEOUT) env $(call model_check_session,model,func,slow,$(model_check_bad)/mlse_lane_slow.scaled.lib,$(model_check_bad)/model.func.slow.tsv) \
+	  $(sta_run) scripts/handoff/model_check.tcl > $(model_check_bad)/model.func.slow.log 2>&1
 	@status=0; \
-	compare() { $(PYTHON) scripts/handoff/model_check.py compare --mode func --corner slow \
-	  --tolerance $(MODEL_CHECK_TOLERANCE_PS) --report $(model_check_bad)/$$1.rpt --model $$2 --flat $$3 > /dev/null; \
-	  verdict=$$(grep -o '^RESULT [^ ]* [A-Z]*' $(model_check_bad)/$$1.rpt | cut -d' ' -f3); \
-	  if [ "$$verdict" = "$$4" ]; then echo "$$1: $$verdict as expected"; else echo "$$1: $$verdict, expected $$4"; status=1; fi; }; \
+	compare() { $(PYTHON) scripts/handoff/model_check.py compare --mode func --corner slow --listed 100000 \
+	  --tolerance $(MODEL_CHECK_TOLERANCE_PS) --report $(model_check_bad)/$$1.rpt --model $$2 --flat $$3 > /dev/null || true; \
+	  verdict=$$(grep -o '^RESULT [^ ]* [A-Z]*' $(model_check_bad)/$$1.rpt | cut -d' ' -f3 || true); \
+	  named=$$(grep -c 'u_lane_[0-7]/$(subst [,\[,$(subst ],\],$(MODEL_CHECK_BAD_PIN))): model' $(model_check_bad)/$$1.rpt || true); \
+	  if { [ "$$4" = any ] || [ "$$verdict" = "$$4" ]; } && [ "$$named" = "$$5" ]; then echo "$$1: $$verdict, $$named misses on $(MODEL_CHECK_BAD_PIN), as expected"; \
+	  else echo "$$1: $$verdict and $$named misses on $(MODEL_CHECK_BAD_PIN), expected $$4 and $$5"; status=1; fi; }; \
 	head -n -30 $(model_check_work)/flat.func.slow.tsv > $(model_check_bad)/flat.cut.tsv; \
-	compare scaled_view $(model_check_bad)/model.func.slow.tsv $(model_check_work)/flat.func.slow.tsv FAIL; \
-	compare cut_flat $(model_check_work)/model.func.slow.tsv $(model_check_bad)/flat.cut.tsv ERROR; \
-	compare missing_model $(model_check_bad)/no_such.tsv $(model_check_work)/flat.func.slow.tsv ERROR; \
-	grep -q 'frm_data\[0\]: model' $(model_check_bad)/scaled_view.rpt || { echo "scaled_view: frm_data[0] is not among the misses"; status=1; }; \
+	compare good_view $(model_check_work)/model.func.slow.tsv $(model_check_work)/flat.func.slow.tsv any 0; \
+	compare scaled_view $(model_check_bad)/model.func.slow.tsv $(model_check_work)/flat.func.slow.tsv FAIL 8; \
+	compare cut_flat $(model_check_work)/model.func.slow.tsv $(model_check_bad)/flat.cut.tsv ERROR 0; \
+	compare missing_model $(model_check_bad)/no_such.tsv $(model_check_work)/flat.func.slow.tsv ERROR 0; \
 	exit $$status
