@@ -207,3 +207,4 @@ lane-feeds-update: $(FEEDS_OUT)
 include ci.mk
 include scripts/checks/checks.mk
 include scripts/handoff/handoff.mk
+include scripts/handoff/model_check.mk

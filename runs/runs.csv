@@ -80,3 +80,24 @@ top_route_2,ea951c1,top,final,97.5,0.0,7.1,,0,2153.2,14117,"lane pins 219.4 to 2
 top_signoff_2,f5ad32a,top,signoff,109.9,0.0,15.3,,22594,1839.0,14117,"FAIL on drc alone (V6 cut pitch in the rail stacks, M4 spacing to the SRAM view's obstruction); 28 passed, IR 1.56% (top_signoff_2.rst)"
 top_route_3,bc7100c+e408af8,top,final,8.9,0.0,13.2,,0,2153.2,14117,"78 nm rail stack cut pitch; scan H-tree balanced to the core_clk pins (238.2 and 237.1 ps at SS); largest insertion 505.5 ps"
 top_signoff_3,245ebf8,top,signoff,22.8,0.0,15.1,,418,1770.7,13299,"FAIL on drc alone: M4.S.2 at SRAM pins 24 nm from the SRAM LEF's own rail ends; 28 passed (top_signoff_3.rst)"
+top_margin_try1,a7687bc,top,cts,8.7,0.0,15.4,,,2090.9,13270,"trial of the 40 ps repair margin on global routes, on the lane_rebuild views (top_margin.rst)"
+top_margin_try1,a7687bc,top,global_route,66.5,0.0,10.0,0,,2092.4,13272,
+top_margin_try1,a7687bc,top,route,48.7,0.0,-6.1,,0,2092.4,13272,
+top_margin_try1,a7687bc,top,eco,74.8,0.0,10.2,,0,2095.0,13308,
+top_margin_try1,a7687bc,top,final,74.7,0.0,13.2,,0,2095.0,13308,"sign-off --only slack +86.1 / +14.6 ps"
+lane_route_8,d6fe8df,lane,cts,-7.0,-78.9,10.1,,,8733.8,45409,"36 spare cell groups; worst tbl_wr_level to u_table.pending_row (spare_cells.rst)"
+lane_route_8,d6fe8df,lane,global_route,-6.6,-50.6,9.1,,,8746.8,45567,
+lane_route_8,d6fe8df,lane,route,-2.6,-9.0,8.3,,0,8746.8,45567,
+lane_route_8,d6fe8df,lane,final,-1.1,-2.5,10.3,,0,8747.1,45574,"not carried on"
+top_route_4,d6fe8df,top,cts,0.5,0.0,15.3,,,2095.6,13420,"8 spare groups, SRAMs streamed empty; on the lane_route_8 views"
+top_route_4,d6fe8df,top,global_route,45.6,0.0,15.3,,,2113.8,13498,
+top_route_4,d6fe8df,top,route,21.3,0.0,6.3,,0,2113.8,13498,
+top_route_4,d6fe8df,top,final,50.4,0.0,15.7,,0,2113.6,13497,"sign-off --only drc,lvs: lvs passed, drc stopped at 75 of 292 windows"
+lane_route_9,3d5ca52,lane,cts,4.9,0.0,10.2,,,8727.2,45463,"late clock on 40 pending_row registers (spare_cells.rst)"
+lane_route_9,3d5ca52,lane,global_route,1.5,0.0,7.7,,,8773.5,45791,
+lane_route_9,3d5ca52,lane,route,5.2,0.0,8.9,,0,8773.5,45791,
+lane_route_9,3d5ca52,lane,final,5.2,0.0,10.3,,0,8774.1,45800,"same databases as a rebuild from a copy of lane_route_8's clock tree"
+top_route_5,eaf7d1d,top,cts,31.7,0.0,15.2,,,2132.3,14201,"40 ps repair margin on global routes; on the lane_route_9 views"
+top_route_5,eaf7d1d,top,global_route,30.1,0.0,15.6,,,2140.1,14216,
+top_route_5,eaf7d1d,top,route,19.5,0.0,2.2,,0,2140.1,14216,
+top_route_5,eaf7d1d,top,final,46.2,0.0,15.4,,0,2151.9,14367,
