@@ -176,6 +176,19 @@ drc-draws:
 	  tail -2 $(BUILD)/signoff-drc/$$level-seed$$seed.log; \
 	done; done; exit $$status
 
+# RELEASE
+# The release bars on both levels, on the layouts and the record of the last
+# make signoff. Every open item fails here.
+.PHONY: release
+release:
+	@mkdir -p $(SIGNOFF_LOGS); status=0; \
+	for level in mlse_lane mlse_top; do \
+	  echo "signoff run signoff/$$level.toml --release > $(SIGNOFF_LOGS)/$$level.release.log"; \
+	  $(SIGNOFF) run signoff/$$level.toml --release --out $(BUILD)/signoff-release/$$level \
+	    > $(SIGNOFF_LOGS)/$$level.release.log 2>&1 || status=1; \
+	  tail -3 $(SIGNOFF_LOGS)/$$level.release.log; \
+	done; exit $$status
+
 # LANE FEEDS
 # The lane's IR check is fed only where the top's M7 straps drop onto the
 # lane's M6 pins. Those sites come from the routed top, which is built after
