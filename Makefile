@@ -138,10 +138,10 @@ $(LANE_UNITS_PICTURE): $(LANE_UNITS_DEF) flow/lane/picture_units.tcl
 # SIGN-OFF
 # Every level from the checkout to GDS, the sign-off command on each level and
 # the project's own checks on the routed design. The lane's run goes side by
-# side with the top's layout and the checks; the top's run waits for it, since
-# it needs the lane's verdict. Each step runs even when an earlier one fails,
-# and the target fails if any did. SIGNOFF_FLAGS=--record writes the figures
-# of both runs to runs/signoff.csv.
+# side with the top's layout, and the checks side by side with both runs. The
+# top's run waits for the lane's, whose verdict it needs. Each step runs even
+# when an earlier one fails, and the target fails if any did.
+# SIGNOFF_FLAGS=--record writes the figures of both runs to runs/signoff.csv.
 SIGNOFF ?= signoff
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOGS ?= $(BUILD)/signoff-logs
@@ -153,13 +153,17 @@ signoff:
 	{ $(SIGNOFF) run signoff/mlse_lane.toml $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/mlse_lane.log 2>&1; } & lane_run=$$!; \
 	$(MAKE) layout-top picture-routed-top || status=1; \
 	$(MAKE) lane-feeds || status=1; \
-	$(MAKE) -k checks CHECK_STAGE=routed || status=1; \
-	$(MAKE) -k xcheck scan-shift-lane scan-shift-top || status=1; \
+	echo "checks > $(SIGNOFF_LOGS)/checks.log"; \
+	{ status=0; $(MAKE) -k -j 2 checks CHECK_STAGE=routed || status=1; \
+	  $(MAKE) -k xcheck scan-shift-lane scan-shift-top || status=1; exit $$status; } \
+	  > $(SIGNOFF_LOGS)/checks.log 2>&1 & checks_run=$$!; \
 	wait $$lane_run || status=1; \
 	tail -3 $(SIGNOFF_LOGS)/mlse_lane.log; \
 	echo "signoff run signoff/mlse_top.toml > $(SIGNOFF_LOGS)/mlse_top.log"; \
 	$(SIGNOFF) run signoff/mlse_top.toml $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/mlse_top.log 2>&1 || status=1; \
 	tail -3 $(SIGNOFF_LOGS)/mlse_top.log; \
+	wait $$checks_run || status=1; \
+	tail -40 $(SIGNOFF_LOGS)/checks.log; \
 	exit $$status
 
 # DRC DRAWS
