@@ -85,10 +85,12 @@ lane's own mode settings and, in func, its FIFO exceptions. The lane took
      -
      - PASS
 
-The capture figures of the top count from the lane pins. The ADC port
-buffers in the band are one cell and one wire length for every bit of a
-lane, and their differences are not in the figure. The eight lanes give the
-same capture and adc_fclk figures to 0.1 ps. The summary counts OPEN as a
+The capture figures of the top count from the top's ports ``adc_data_L``
+and ``adc_fclk_L``, so the ADC port buffers in the band and the top's wires
+are in them. A path report of the flat top shows the data path starting at
+the port and passing its port buffer before the lane, and the clock path
+starting at ``adc_fclk_L`` (``runs/capture_ports.rst``). The eight lanes give
+the same capture and adc_fclk figures to 0.1 ps. The summary counts OPEN as a
 miss, so ``checks-top`` ends with 10 passed and 1 failed. Some report lines:
 
 .. code-block:: text
