@@ -10,9 +10,9 @@ SCAN_THREADS ?= 4
 SCAN_TIMEOUT ?= 3600
 
 SCAN_TOP_NETLIST ?= $(BUILD)/top/final/mlse_top.v
-SCAN_TOP_CHAINS ?= flow/top/scan_chains.tsv
+SCAN_TOP_CHAINS ?= $(BUILD)/top/final/mlse_top.chains.tsv
 SCAN_LANE_NETLIST ?= $(BUILD)/lane/final/mlse_lane.v
-SCAN_LANE_CHAINS ?= flow/lane/scan_chains.tsv
+SCAN_LANE_CHAINS ?= $(BUILD)/lane/final/mlse_lane.chains.tsv
 
 SCAN_MODELS := $(sort $(wildcard rtl/models/*.sv))
 SCAN_CLOCK_GATE_MODEL := rtl/models/ICGx2_ASAP7_75t_L.sv
