@@ -71,7 +71,7 @@ set SPARE_TIE TIELOx1_ASAP7_75t_R
 set SPARE_COLUMNS 8                 ;# one group in the strip above each lane
 set SPARE_ROWS 1
 set SPARE_CLOCK_PORT core_clk
-set SPARE_MACRO_HALO [list $SRAM_HALO_X $SRAM_HALO_Y]
+set SPARE_MACRO_HALO {2.16 0.54}    ;# SRAM_HALO_X and SRAM_HALO_Y
 
 # SCAN
 set SCAN_ENABLE_PORT scan_en
