@@ -263,3 +263,56 @@ Not run or open
   as above.
 - A run of ``make model-check-lane`` takes about an hour: each flat session
   took 10 to 18 minutes and 6.7 GB, each model session half a minute.
+
+On the final layouts
+--------------------
+
+``make model-check-lane`` ran again on ``lane_route_9`` and ``top_route_5``,
+the layouts of the release run, in a second checkout with byte-identical
+databases. All four reports fail again. The reset pins are the same fault as
+above; in shift at FF the tap group now fails too, by 10.7 ps at
+``u_lane_5/tap_level[2]`` (hold), where the first run had 0.9 ps. Every other
+group stays within the tolerance or is pessimistic.
+
+.. list-table:: Largest model-minus-flat difference on the final layouts (ps)
+   :header-rows: 1
+
+   * - Group, check
+     - func SS
+     - func FF
+     - shift SS
+     - shift FF
+   * - reset, setup
+     - +225.82
+     - +151.29
+     - +178.91
+     - +107.35
+   * - tap, hold
+     - -0.06
+     - +0.04
+     - +0.41
+     - +10.71
+   * - table, setup and hold
+     - +0.22
+     - +0.11
+     - +0.41
+     - +0.25
+   * - framer, setup and hold
+     - -0.02
+     - +0.30
+     - +0.29
+     - +0.42
+   * - scan, hold
+     - +1.91
+     - +1.45
+     - +0.75
+     - +0.30
+
+::
+
+   mlse_top.model_vs_flat.shift.fast  FAIL  17 pin checks where the model hides flat timing (groups: reset, tap)
+   checks: 0 passed, 4 failed
+
+No flat path fails in either run: the worst flat reset slack is +408.1 ps
+(func SS) and the worst flat tap hold +59.5 ps (shift FF). The views are not
+changed in this release, and both faults stand in ``signoff/pending``.
