@@ -10,10 +10,14 @@ register block and the framer output registers. The block has one supply
 pair and one voltage domain.
 
 These notes give what the chip needs to place, clock, power and test the
-block. Every figure names the run that gave it (see ``runs/``). The
-layouts will be built again with spare cells, so every figure stands in a
-table and will be replaced from the release run. The ports and their
-behaviour are specified in ``doc/interface.rst``, and the budgets are
+block. Every figure names the run that gave it (see ``runs/``). The figures
+come from the release run, one ``make signoff`` on a clean checkout of commit
+d961e1a. It built the lane ``lane_route_9`` and the top ``top_route_5``, both
+with spare cells, signed them off as ``lane_signoff_3`` and
+``top_signoff_4``, and ran the project's checks as ``checks_release``. Where
+the release run gave no figure yet, the figure of an earlier run stands with
+that run's name, marked where the release run will replace it. The ports and
+their behaviour are specified in ``doc/interface.rst``, and the budgets are
 derived in ``doc/plan.rst``.
 
 Hand-off views
@@ -47,8 +51,8 @@ Hand-off views
    * - Framer arrival report
      - ``build/top/final/framer_arrival.rpt``
      - ``make framer-arrival-top``
-   * - Capture report of every placed lane
-     - ``build/checks/top/capture.{slow,fast}.rpt``
+   * - Capture report of every placed lane, from the top's ports
+     - ``build/checks/top/capture_lanes.{slow,fast}.rpt``
      - ``make checks-top CHECK_STAGE=routed``
    * - Scan chain lists
      - ``flow/top/scan_chains.tsv``, ``flow/lane/scan_chains.tsv``
@@ -61,8 +65,8 @@ and parasitics of both levels.
 Outline and placement
 ---------------------
 
-The figures below are those of the routed top ``top_route_3`` and the
-routed lane ``lane_rebuild``. Coordinates are in um from the lower left
+The figures below are those of the routed top ``top_route_5`` and the
+routed lane ``lane_route_9``. Coordinates are in um from the lower left
 corner of the die.
 
 .. list-table::
@@ -74,25 +78,27 @@ corner of the die.
      - Run
    * - Top die
      - 727.488 x 193.860
-     - ``top_route_3``
+     - ``top_route_5``
    * - Lane outline
      - 86.400 x 167.040
-     - ``lane_rebuild``
+     - ``lane_route_9``
    * - Lane L (``u_lane_L``, L = 0 to 7), lower left corner, orientation N
      - x = 91.584 L, y = 2.304
-     - ``top_route_3``
+     - ``top_route_5``
    * - Channel between neighbouring lanes
      - 5.184
-     - ``top_route_3``
+     - ``top_route_5``
    * - ADC port buffer band, below the lanes
      - y = 0 to 2.304
-     - ``top_route_3``
+     - ``top_route_5``
    * - SRAM of lane L (``g_hist[L].u_hist.u_sram.u_ram``, 16.72 x 21.6)
      - y = 170.448, FN for lanes 0 to 3 and N for lanes 4 to 7
-     - ``top_route_3``
+     - ``top_route_5``
 
 The ADC of lane L must face the span x = 91.584 L to 91.584 L + 86.4 of the
-south edge, where its 66 pins lie. The framer faces the north edge.
+south edge, where its 66 pins lie. The framer faces the north edge. The
+outline, the lane and SRAM positions and every pin below are the same as in
+the layouts before the spare cells, which were added at placement.
 
 Pins
 ~~~~
@@ -112,36 +118,36 @@ south pins of lane L are those of the lane shifted by 91.584 L.
    * - ``adc_data_L[j]``, j = 0 to 31
      - south
      - 91.584 L + 15.564 + 0.864 j
-     - ``top_route_3``
+     - ``top_route_5``
    * - ``adc_fclk_L``
      - south
      - 91.584 L + 43.212
-     - ``top_route_3``
+     - ``top_route_5``
    * - ``adc_data_L[j]``, j = 32 to 63
      - south
      - 91.584 L + 15.564 + 0.864 (j + 1)
-     - ``top_route_3``
+     - ``top_route_5``
    * - ``adc_rst_n_L``
      - south
      - 91.584 L + 12.108
-     - ``top_route_3``
+     - ``top_route_5``
    * - ``frm_data_L``, ``frm_valid_L`` of lanes 0 to 7
      - north
      - 27.036 to 75.228, 118.620 to 166.812, 210.204 to 258.396, 290.700
        to 327.564, 411.660 to 448.524, 484.956 to 533.148, 576.540 to
        624.732, 668.124 to 716.316
-     - ``top_route_3``
+     - ``top_route_5``
    * - ``scan_in``, ``scan_out`` bits 8L to 8L+7 of lanes 0 to 7
      - north
      - 17.820 to 26.460, 109.404 to 118.044, 200.988 to 209.628, 281.484
        to 290.124, 402.444 to 411.084, 475.740 to 484.380, 567.324 to
        575.964, 658.908 to 667.548
-     - ``top_route_3``
+     - ``top_route_5``
    * - AXI4-Lite, ``cfg_clk_out``, ``core_clk``, resets, scan controls and
        ``scan_in``, ``scan_out`` bits 64 to 67
      - north
      - 328.140 to 401.868, ``core_clk`` at 365.004
-     - ``top_route_3``
+     - ``top_route_5``
 
 The north edge holds 777 pins at a pitch of at least 0.576 um and the south
 edge 528. The supply pins are the M9 straps (see Power).
@@ -167,7 +173,31 @@ most of the lane's height, and the table registers form a ring around the
 central lookup logic. Of the 7,299 unnamed cells in the centre of the lane
 (x 20 to 65 um, y 60 to 110 um), connections to table registers outnumber
 those to engine registers about five to one. That count was made once on the same DEF
-and is not a committed check.
+and is not a committed check. The picture and the count were not made again
+on ``lane_route_9``.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry groups of spare cells for a fix in metal alone, as
+``doc/plan.rst`` gives (Spare cells). Each group holds two inverters, a NAND2,
+a NOR2, an AOI22, a buffer, two scan flops and a tie cell, with every input
+tied low and every output open. The flops take core_clk at its root and are
+in no scan chain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Level
+     - Groups (cells)
+     - Run
+   * - Lane, over the core above the capture rows
+     - 36 (324), named ``spare_C_R_N``
+     - ``lane_route_9``
+   * - Top, in the strip between the SRAM halos
+     - 8 (72), named ``spare_C_R_N``
+     - ``top_route_5``
 
 Layers
 ------
@@ -207,9 +237,9 @@ Layers
      - the space between the block's straps, and the bumps
 
 The lanes route from M2 to M6 and the top from M2 to M7. Sign-off found no
-net above M6 in the lane and none above M7 in the top (``lane_signoff_2``,
-``top_signoff_3``). Chip wires in the space left on M8 and M9 over the block
-are not in any analysis of the block.
+net above M6 in the lane (``lane_signoff_3``) and none above M7 in the top
+(``top_signoff_3``, to be replaced from ``top_signoff_4``). Chip wires in the
+space left on M8 and M9 over the block are not in any analysis of the block.
 
 Kept M6 bands
 ~~~~~~~~~~~~~
@@ -228,29 +258,29 @@ them as gaps in its M6 obstruction.
      - Run
    * - M6 track pitch, first track
      - 0.064 um, y = 0.016 in the lane
-     - ``lane_rebuild``
+     - ``lane_route_9``
    * - Band k (k = 0 to 28) in lane coordinates
      - y = 1.920 + 5.76 k to 3.808 + 5.76 k
-     - ``lane_rebuild``
+     - ``lane_route_9``
    * - Band k in top coordinates, over every lane
      - y = 4.224 + 5.76 k to 6.112 + 5.76 k
-     - ``top_route_3``
+     - ``top_route_5``
    * - Tracks kept
      - 870 of 2,610 (29 bands of 30)
-     - ``lane_rebuild``
+     - ``lane_route_9``
    * - Bands used by top wires over the lanes and channels
-     - bands 27 and 28 only (18 and 26 tracks over the lanes)
-     - ``top_route_3``
+     - bands 27 and 28 only (3 and 21 tracks over the lanes)
+     - ``top_route_5``
    * - Bands free across the whole row of lanes and channels
      - bands 0 to 26 (810 tracks), y = 4.224 to 155.872
-     - ``top_route_3``
+     - ``top_route_5``
 
-The use of the bands was read from the top's routed DEF. One top wire on
-M6 ends 0.72 um inside the west edge of ``u_lane_5`` at y = 164.304, outside
-any band but clear of the lane's straps, which begin 0.864 um inside its
-edge. The router's check against the lane abstract reports no violation in
-the top (``top_signoff_3``). The sampled DRC may not have covered that
-place.
+The use of the bands was read once from the top's routed DEF and is not a
+committed check. In ``top_route_5`` no top wire on M6 lies over a lane
+outside the bands. The wire that ``top_route_3`` ended 0.72 um inside the
+west edge of ``u_lane_5`` is gone. The router's check against the lane
+abstract reported no violation in the top in ``top_signoff_3``, and
+``top_signoff_4`` will give it for ``top_route_5``.
 
 Clocks
 ------
@@ -305,33 +335,52 @@ of its registers, with extracted wires, from the project's clock report
      - SS (ps)
      - FF (ps)
      - Run
-   * - Every core_clk register of both levels (95,482)
-     - 456.0 to 503.6
+   * - Every core_clk register of both levels (96,074 with the spare flops,
+       95,482 before them)
+     - 473.7 to 528.3
      - 293.4 to 339.6
-     - ``checks_routed``
+     - SS ``checks_release``, FF ``checks_routed``
    * - The eight lane core_clk pins
-     - 215.8 to 218.5
+     - 215.9 to 217.6
      - 149.3 to 151.9
-     - ``checks_routed``
+     - SS ``checks_release``, FF ``checks_routed``
    * - The 520 framer output registers (mean)
      - 457.9 to 492.9 (476.4)
      - 295.2 to 315.3 (306.7)
      - ``top_route_3``
    * - The SRAM clock pins
-     - 472.9 to 497.7
+     - 507.1 to 524.7
      - 303.9 to 320.5
-     - ``checks_routed``
+     - SS ``checks_release``, FF ``checks_routed``
    * - The cfg_clk registers, mean
      - 467.8
      - 280.2
-     - ``top_signoff_3``
+     - ``top_signoff_3``, to be replaced from ``top_signoff_4``
    * - The adc_fclk registers of every lane, from ``adc_fclk_L``
-     - 251.0 to 297.8
+     - 249.9 to 297.7
      - 151.8 to 164.8
-     - ``checks_routed``
+     - SS ``checks_release``, FF ``checks_routed``
 
 The limits are 595 ps for core_clk and 350 ps for adc_fclk at any register.
-The eight lanes give the same adc_fclk figures to 0.1 ps.
+The eight lanes give the same adc_fclk figures to 0.1 ps. The FF column
+still comes from the layouts before the spare cells, because the fast corner
+reports of ``checks_release`` had not ended. The framer output registers are
+dealt with under Framer outputs.
+
+The lane's own sign-off (``lane_signoff_3``, func, SS) gives a mean core_clk
+arrival of 251.4 ps from the lane pin, a clock skew of 46.6 ps and a port
+skew of 36.4 ps at the adc_fclk port registers.
+
+In the lane, the 40 ``u_table.pending_row`` registers of the table port take
+core_clk later than their neighbours, through one SLVT ``BUFx2`` on each of
+their 10 leaf nets. The input budget of ``tbl_wr_level`` counts from the mean
+register arrival, and without the buffer these registers fell at the early
+end of the tree and missed setup (``runs/spare_cells.rst``). The latest of
+them, ``pending_row[29]``, is clocked at 283.3 ps against the mean of
+251.4 ps at SS, a port skew of 31.8 ps within the limit of 47.1 ps, and the
+lane's worst setup path, +15.3 ps at SS, runs from this port into them
+(``lane_signoff_3``). The table port is driven by the metric generator inside
+the block, so the chip sees none of this.
 
 What the chip delivers
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -370,27 +419,35 @@ maximum on both edges, counted from the clock at the pin.
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Figure, every lane, from the lane pins
+   * - Figure, every lane, from the top's ports
      - SS (ps)
      - FF (ps)
      - Run
    * - Spread of clock minus data arrival over 64 bits and both edges
-     - 54.2
+     - 55.7
      - 14.2
-     - ``checks_routed``
+     - SS ``checks_release``, FF ``checks_routed``
    * - Setup slack
-     - 659.5
+     - 658.4
      - 617.4
-     - ``checks_routed``
+     - SS ``checks_release``, FF ``checks_routed``
    * - Hold slack
-     - 317.9
+     - 318.0
      - 440.6
-     - ``checks_routed``
+     - SS ``checks_release``, FF ``checks_routed``
 
-The spread limit is 120 ps. The figures count from the lane pins. Between the
-top's pins and the lane pins every bit of a lane passes one ``BUFx4`` port
-buffer and a wire of the same length, so their differences are not in the
-spread.
+The spread limit is 120 ps. The figures come from the capture report of the
+top (``capture_lanes.{slow,fast}.rpt``), which times all eight placed lanes
+flat, with each lane's own netlist and parasitics, from the top's ports
+``adc_data_L`` and ``adc_fclk_L``. The ``BUFx4`` port buffer of the band and
+the top's wires are therefore inside them. The report fails a lane unless
+every data path of every bit and edge starts at its port and passes exactly
+one port buffer before the lane, and every clock path starts at
+``adc_fclk_L``. Timed alone from its own pins, the lane gives a spread of
+46.7 ps at SS (``checks_release``), so the band and the top's wires add
+9.0 ps. The FF figures were made in ``checks_routed`` on the layouts before
+the spare cells, because the fast report of ``checks_release`` had not
+ended.
 
 The ADC clock may stop after a falling edge and start again without losing
 a sample (``doc/interface.rst``). The testbench ran the lanes with the ADC
@@ -406,7 +463,9 @@ in the strip, next to their pins. The outputs have 400 ps of output delay and 0 
 counted from the mean core_clk arrival at the framer output registers, and
 the framer's receiving registers must be clocked at that arrival, within the
 band below. The figures are the late arrivals at the 520 output registers,
-with the top's extracted wires, and will change when the top is built again.
+with the top's extracted wires. They were made on ``top_route_3``. The
+framer arrival report is not part of ``make signoff`` and was not made on
+``top_route_5``, so these figures stand until it is.
 
 .. list-table::
    :header-rows: 1
@@ -436,7 +495,7 @@ with the top's extracted wires, and will change when the top is built again.
      - Run
    * - Output setup, worst (SS)
      - +206.8 ps at ``frm_data_4[44]``
-     - ``top_signoff_3``
+     - ``top_signoff_3``, to be replaced from ``top_signoff_4``
 
 Register port
 ~~~~~~~~~~~~~
@@ -465,7 +524,7 @@ cfg_clk period, with a minimum of 0 ps, counted from the edge at the
      - Run
    * - Output hold, worst (FF)
      - +15.5 ps at ``axi_bresp[1]``
-     - ``top_signoff_3``
+     - ``top_signoff_3``, to be replaced from ``top_signoff_4``
 
 Resets
 ~~~~~~
@@ -520,8 +579,10 @@ The testbench starts the block with all clocks running and all resets low
 for 16 core_clk cycles, releases ``cfg_rst_n``, then ``core_rst_n`` two
 cycles later and the ADC resets last. No other start-up order was
 simulated. Each reset alone in traffic is a run of the testbench
-(``adc_reset``, ``core_reset``, ``cfg_reset``), and all three passed in
-``top_signoff_3``. ``doc/verification.rst`` says what each run checks.
+(``adc_reset``, ``core_reset``, ``cfg_reset``). All three passed in
+``lane_signoff_3``, on the RTL and with the lane's synthesized and routed
+netlists in the top, and in ``top_signoff_3`` on the top's own netlists.
+``doc/verification.rst`` says what each run checks.
 
 Power
 -----
@@ -542,19 +603,19 @@ the lanes' M6 straps, and an M8 and M9 mesh.
    * - M9, 32 pairs, vertical, full height
      - VDD at x = 10.048 + 22.896 k, k = 0 to 31
      - 1.6
-     - ``top_route_3``
+     - ``top_route_5``
    * - M8, 17 pairs, horizontal, full width
      - VDD at y = 4.63 + 11.52 k, k = 0 to 16
      - 1.6
-     - ``top_route_3``
+     - ``top_route_5``
    * - M7, 8 pairs over each lane and one in each channel
      - VSS 1.088 um east of VDD
      - 0.544
-     - ``top_route_3``
+     - ``top_route_5``
    * - Lane M6, 28 pairs
      - VDD at y = 6.096 + 5.76 k in the lane, VSS 0.384 um above
      - 0.288
-     - ``lane_rebuild``
+     - ``lane_route_9``
 
 Feed points
 ~~~~~~~~~~~
@@ -566,6 +627,13 @@ points for each net (``signoff/mlse_top.bumps.toml``, written by ``make
 bumps-top`` from the placed top). Row r is centred at y = 11.448 + 22.896 r,
 and column k on the M9 pair k. A chip bump map that differs from this needs
 the analysis run again.
+
+The lane's analysis is fed where the top's M7 straps drop onto the lane:
+at the sites of the top's M6 to M7 vias on the lane's M6 supply pins, 224
+for VDD and 224 for VSS on its 28 strap pairs, 10.75 to 10.82 um apart along
+a strap. The eight lanes have the same sites. They stand in
+``signoff/mlse_lane.feeds.toml``, which ``make lane-feeds`` compares with
+the routed top and which matches ``top_route_5``.
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -581,21 +649,21 @@ lane and 2.0% for the top.
      - VDD
      - VSS
      - Run
-   * - Lane, fed at its 28 M6 pin shapes
-     - 0.74% (5.2 mV)
-     - 0.69% (4.9 mV)
-     - ``lane_signoff_2``
+   * - Lane, fed at the 224 via sites of each net
+     - 0.836% (5.85 mV)
+     - 0.724% (5.07 mV)
+     - ``lane_signoff_3``
    * - Top, fed at the bump points above
      - 1.56% (10.9 mV), at the SRAM of lane 0
      - 1.44% (10.1 mV), at the SRAM of lane 7
-     - ``top_signoff_3``
+     - ``top_signoff_3``, to be replaced from ``top_signoff_4``
    * - Sum of both levels
-     - 2.30% (16.1 mV)
-     - 2.13% (15.0 mV)
-     -
+     - 2.40% (16.8 mV)
+     - 2.16% (15.2 mV)
+     - ``lane_signoff_3`` and ``top_signoff_3``
 
 The percentages are those that sign-off gives, which are against 0.7 V (the
-ratio of its mV and % figures). Against 0.63 V the larger sum is 2.6%,
+ratio of its mV and % figures). Against 0.63 V the larger sum is 2.7%,
 still under 3%. The two analyses are separate, and no run analysed the
 drop of both levels together.
 
@@ -614,10 +682,10 @@ at the line rate) and computes power at TT.
      - Run
    * - Whole block, as sign-off reports it
      - 219.7
-     - ``top_signoff_3``
-   * - Eight lanes, 22.37 mW each from the lane's own run
-     - 179.0
-     - ``lane_signoff_2``
+     - ``top_signoff_3``, to be replaced from ``top_signoff_4``
+   * - Eight lanes, 22.74 mW each from the lane's own run
+     - 181.9
+     - ``lane_signoff_3``
    * - Eight SRAMs, from the kit's Liberty view (3.0 mW each)
      - 24.0
      - ``top_signoff_3``
@@ -626,15 +694,16 @@ at the line rate) and computes power at TT.
      - ``top_signoff_3``
    * - The top's own cells
      - 4.7
-     - ``top_signoff_3``
+     - ``top_signoff_3``, to be replaced from ``top_signoff_4``
    * - Whole block with each SRAM counted at 1.5 mW alone
-     - 195.7
-     - derived
+     - 198.6
+     - derived from ``lane_signoff_3`` and ``top_signoff_3``
 
-The macro share of sign-off's figure, 214.9 mW, is the lanes, the SRAMs'
-Liberty power and a further 12.0 mW, which is eight times the
-specification's 1.5 mW. Sign-off therefore counts each SRAM both ways. The
-last row counts the SRAMs as the specification asks, at 1.5 mW each.
+In ``top_signoff_3`` the macro share of sign-off's figure, 214.9 mW, is the
+lanes (then 22.37 mW each), the SRAMs' Liberty power and a further 12.0 mW,
+which is eight times the specification's 1.5 mW. Sign-off therefore counts
+each SRAM both ways. The last row counts the SRAMs as the specification
+asks, at 1.5 mW each.
 
 Test
 ----
@@ -657,29 +726,30 @@ is no timed capture mode.
      - ``adc_fclk_L``
      - 1,161
      - inverting, with the 64 falling-edge capture registers first
-     - ``lane_rebuild``
+     - ``lane_route_9``
    * - n = 8L + c, c = 1 to 7, chain c of lane L
      - ``core_clk``
      - 1,667
      - inverting
-     - ``lane_rebuild``
+     - ``lane_route_9``
    * - n = 64
      - ``core_clk``
      - 493
      - inverting
-     - ``top_route_3``
+     - ``top_route_5``
    * - n = 65 to 67
      - ``core_clk``
      - 494
      - not inverting
-     - ``top_route_3``
+     - ``top_route_5``
 
 A full load takes 1,667 ``scan_clk`` cycles. In each cycle the rising edge
 shifts the rising-edge registers and the falling edge, half a period later,
 the falling-edge registers at the head of each chain 8L, so every chain moves
 one bit per cycle. Polarity is counted from ``scan_in`` to ``scan_out``. The
 ASAP7 scan flip-flops have only an inverting output, so a chain of odd length
-inverts.
+inverts. The spare flops are in no chain, so the chains are those of the
+layouts before the spare cells.
 
 .. list-table::
    :header-rows: 1
@@ -718,11 +788,11 @@ inverts.
    * - The top's own timing, lanes by their views
      - +679.2
      - +15.1
-     - ``top_signoff_3``
+     - ``top_signoff_3``, to be replaced from ``top_signoff_4``
    * - Flat timing through the lanes
-     - +517.2
+     - +473.3
      - +10.4
-     - ``checks_routed``
+     - SS ``checks_release``, FF ``checks_routed``
 
 The scan shift simulation (``make scan-shift-lane``, ``make
 scan-shift-top``) shifted walking ones, walking zeros, alternating bits and
@@ -754,7 +824,9 @@ two random fills through every chain of the routed netlists, and compared
      - none, judged at ``scan_out``
      - ``top_route_3``, ``lane_rebuild``
 
-The runs are part of ``checks_routed``. They did not cover:
+These runs are part of ``checks_routed``, on the netlists before the spare
+cells. The release run shifts the chains again after its checks, and those
+runs had not ended. The runs did not cover:
 
 - delays, since the simulation has none;
 - the capture cycle, or any ATPG pattern;
@@ -771,23 +843,28 @@ are estimates:
 - The SRAM ``fakeram7_128x64`` has a typical-only timing view (0.7 V, 25 C),
   which the constraints derate by 10% at SS and FF. Every path to or from an
   SRAM, and the SRAM clock pin arrivals, are estimates.
-- The SRAM has no layout in the kit. The top GDS holds it as its LEF view,
-  and DRC and LVS see only its pins. The open M4.S.2 item (418 markers at the
-  SRAM pins, ``top_signoff_3``) comes from that LEF view.
+- The SRAM has no layout in the kit. The top's GDS streams each SRAM as an
+  empty cell, as a stock block streams the kit's memories, and sign-off takes
+  it as a black box drawn from its LEF pins and supply rails. DRC and LVS see
+  only its pins, and sign-off counts no marker that lies inside a black box's
+  pin on the marker's layer. The 418 M4.S.2 markers of ``top_signoff_3`` at
+  the SRAM pins lie there, and ``top_signoff_4`` is the first whole top run
+  on this GDS.
 - The SRAM power is what its Liberty view and the specification state, with
   no activity of its own.
-- DRC ran on a sample of 10 um windows: 292 of 1,460 at the top and 36 of
-  153 in the lane (``top_signoff_3``, ``lane_signoff_2``).
+- DRC ran on a sample of 10 um windows: 36 of 153 in the lane
+  (``lane_signoff_3``) and 292 of 1,460 at the top (``top_signoff_3``, to be
+  replaced from ``top_signoff_4``).
 - LVS traces metal and vias to the cells' pins. The kit has no LVS deck, so
   no device was extracted, and the top sees the lane and the SRAM only at
   their pins.
 - The top's sign-off timing reads each lane from its Liberty view. Only the
-  flat timing of ``checks_routed`` reads the lanes' own netlists and
-  parasitics.
+  flat timing and the capture report of ``checks_release`` read the lanes'
+  own netlists and parasitics.
 - The kit has one set of extraction rules, so the SS and FF timing read the
   same parasitics.
 - Power comes from a simulation without cell delays, so glitch power is left
   out.
-- The lane's IR drop is fed over all its M6 pin shapes, not only where the
-  top's M7 straps drop onto it, which understates it. The top's IR drop rests
-  on the assumed bump map above.
+- The lane's IR drop is fed at the top's via sites as ideal sources, so the
+  drop in the top's grid above them is not in it. The two analyses are
+  separate, and the top's IR drop rests on the assumed bump map above.
