@@ -1,12 +1,13 @@
-Release 1.0 of the MLSE equalizer (draft)
-=========================================
+Release 1.0 of the MLSE equalizer
+=================================
 
 Release 1.0 hands ``mlse_top``, the eight-lane MLSE equalizer in ASAP7, to
-chip integration. It is built from one ``make signoff`` run on a clean
-checkout, the release run, which rebuilds both levels with their spare
-cells and the changed SRAM view in the GDS. This draft is written before that run. The state of
-the current runs is given for reference, and the figures of the release
-run stand in a marked table to be filled from its reports.
+chip integration. It is built from one ``make signoff SIGNOFF_FLAGS=--record``
+on a clean checkout of commit d961e1a, the release run. The run rebuilt both
+levels with their spare cells, the lane as ``lane_route_9`` and the top as
+``top_route_5``, with the SRAMs streamed as empty black boxes in the top's
+GDS. It signed them off as ``lane_signoff_3`` and ``top_signoff_4`` and ran
+the project's checks as ``checks_release``.
 
 Contents
 --------
@@ -41,109 +42,110 @@ there, from the sources of the release commit.
    * - ``signoff/pending``
      - Open items with their figures
 
-Verdicts of the current runs
-----------------------------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 48 30
-
-   * - Check
-     - Verdict
-     - Run
-   * - Sign-off, ``mlse_lane``
-     - SIGNOFF PASS, 27 checks passed
-     - ``lane_signoff_2``
-   * - Sign-off, ``mlse_top``
-     - SIGNOFF FAIL, 28 checks passed, failed on ``drc`` (418 M4.S.2
-       markers)
-     - ``top_signoff_3``
-   * - Project checks, lane
-     - every check passed
-     - ``checks_routed``
-   * - Project checks, top
-     - 10 passed, 1 open (utilization)
-     - ``checks_routed``
-   * - Scan shift simulation
-     - 8 lane chains and 68 top chains passed
-     - ``checks_routed``
-   * - Four-state run after reset
-     - no control output unknown
-     - ``checks_routed``
-
-With these runs the top is not signed off. The lane is.
-
 Verdicts of the release run
 ---------------------------
 
 .. note::
 
-   TO BE FILLED FROM THE RELEASE RUN. Every cell below that reads "from
-   the release run" is replaced by the line or figure that the named report
-   gives. Until then none of them is known, and the current runs above
-   stand.
+   The lane's sign-off and the project's slow corner checks had ended when
+   this note was written. The top's sign-off ``top_signoff_4``, and the fast
+   corner reports, the scan shift runs and the four-state run of
+   ``checks_release``, had not, and the table says so where they stand. The
+   release bars (``make release``, sign-off with ``--release`` on both
+   levels) were not run yet, and the release tag is not set.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 36 30
+   :widths: 26 30 44
 
    * - Line or figure
      - Source
      - Release run
    * - Commit of the release run
      - ``git rev-parse HEAD``
-     - from the release run
+     - d961e1a
    * - Sign-off verdict, ``mlse_lane``
      - last line of ``signoff run signoff/mlse_lane.toml``
-     - from the release run
+     - SIGNOFF PASS, 27 checks passed. Not applicable: frozen, macros,
+       antenna, rebuilt, levels, faults, record (``lane_signoff_3``)
    * - Sign-off verdict, ``mlse_top``
      - last line of ``signoff run signoff/mlse_top.toml``
-     - from the release run
+     - not ended (``top_signoff_4``)
    * - Checks that failed, each level
      - ``FAIL`` lines of both sign-off runs
-     - from the release run
+     - none in the lane (``lane_signoff_3``). Top not ended
+       (``top_signoff_4``)
    * - Setup and hold slack, lane and top
      - ``build/signoff/NAME/report.json``, figures ``setup_slack_ns`` and
        ``hold_slack_ns``
-     - from the release run
+     - lane: setup +15.3 ps (func, SS), hold +8.2 ps (func, FF)
+       (``lane_signoff_3``). Top not ended (``top_signoff_4``)
    * - Static IR drop, lane and top
      - the same files, figures ``ir_drop_pct`` and ``ir_drop_mv``
-     - from the release run
+     - lane: 0.836% (5.85 mV) on VDD, fed at the top's 224 via sites per net
+       (``lane_signoff_3``). Top not ended (``top_signoff_4``)
    * - Power on the workload
      - ``build/signoff/mlse_top/report.json``, figure ``power_mw``
-     - from the release run
+     - not ended (``top_signoff_4``). The lane alone takes 22.74 mW
+       (``lane_signoff_3``)
    * - DRC markers judged, windows checked
      - ``drc`` lines of both sign-off runs
-     - from the release run
-   * - Project checks, lane and top
+     - lane: 0 markers judged on 36 of 153 windows, and 17,442 markers in 13
+       rules that stock blocks break too, not judged (``lane_signoff_3``).
+       Top not ended (``top_signoff_4``)
+   * - Project checks, lane
      - summary lines of ``make checks CHECK_STAGE=routed``
-     - from the release run
+     - capture and clocks at SS and FF, Vt mix and utilization passed. The
+       floorplan check ended in ERROR, because it cannot read the
+       ``SPARE_GROUP`` line of ``flow/lane/settings.tcl``
+       (``checks_release``)
+   * - Project checks, top
+     - the same
+     - capture, clocks and flat timing of both modes at SS, and Vt mix,
+       passed. Utilization is OPEN (below). The floorplan check ended in
+       ERROR on the ``SPARE_GROUP`` line of ``flow/top/settings.tcl``. The
+       FF reports had not ended (``checks_release``)
    * - Capture spread and slacks, SS and FF
-     - ``build/checks/top/capture.{slow,fast}.rpt``
-     - from the release run
+     - ``build/checks/top/capture_lanes.{slow,fast}.rpt``
+     - SS, every lane from the top's ports: spread 55.7 ps, setup 658.4 ps,
+       hold 318.0 ps, adc_fclk insertion 297.7 ps. FF not ended
+       (``checks_release``)
    * - core_clk and adc_fclk insertion and skew, SS and FF
      - ``build/checks/top/clocks.{slow,fast}.rpt``
-     - from the release run
+     - SS: core_clk 473.7 to 528.3 ps over 96,074 registers, skew 54.6 ps
+       across both levels and 1.7 ps among the lane pins, adc_fclk 249.9 to
+       297.7 ps. FF not ended (``checks_release``)
    * - Framer output arrival, minimum, maximum and mean, SS and FF
      - ``build/top/final/framer_arrival.rpt``
-     - from the release run
+     - not made, because ``make framer-arrival-top`` is not part of ``make
+       signoff``. The figures of ``top_route_3`` stand in
+       ``doc/integration.rst``
    * - Scan shift simulation, lane and top
      - last lines of each ``verdict.txt`` under ``build/scan``
-     - from the release run
+     - not ended (``checks_release``)
    * - Four-state run after reset
      - last line of ``make xcheck``
-     - from the release run
+     - not ended (``checks_release``)
    * - Utilization of the top, at the start and routed
      - ``build/checks/top/utilization.rpt``
-     - from the release run
+     - 17.56% at the start and 19.71% routed, OPEN against 54%
+       (``checks_release``)
 
-Every figure of ``doc/integration.rst`` is replaced from the same reports,
-and each table there then names the release run.
+``doc/integration.rst`` takes its figures from the same reports, and names
+the earlier run wherever the release run has not given a figure yet.
+
+Before the release run, the lane passed sign-off (``lane_signoff_2``) and the
+top failed on ``drc`` alone, with 418 M4.S.2 markers at the SRAM pins
+(``top_signoff_3``). In the 75 windows that a stopped DRC run checked on
+``top_route_4``, such markers lay inside the SRAM's M4 pins, which sign-off
+does not judge now that the SRAMs are streamed as black boxes
+(``runs/spare_cells.rst``). ``top_signoff_4`` is the first whole top run to
+show whether that holds.
 
 Open items
 ----------
 
-These stand in ``signoff/pending`` with the current runs' figures:
+These stand in ``signoff/pending``:
 
 .. list-table::
    :header-rows: 1
@@ -152,19 +154,32 @@ These stand in ``signoff/pending`` with the current runs' figures:
    * - Item
      - Figure and cause
      - Run
-   * - ``mlse_top:drc:rule/M4.S.2``
-     - 418 markers, each where a top wire lands on an SRAM signal pin. The
-       kit's SRAM LEF ends its own M4 supply rail 24 nm short of the pin, so
-       no wire on the pin keeps 40 nm from it.
-     - ``top_signoff_3``
    * - ``mlse_top.utilization``
-     - 17.56% at the start and 19.45% routed, against 54%. The required
+     - 17.56% at the start and 19.71% routed, against 54%. The required
        floorplan cannot reach it (``doc/plan.rst``, review R6).
-     - ``checks_routed``
+     - ``checks_release``
+   * - ``mlse_lane.model_reset_pins``
+     - The lane's Liberty view times ``core_rst_n`` and ``adc_rst_n`` up to
+       221 ps better than flat timing at SS, because a ``set_max_delay``
+       bound becomes a setup arc that credits the lane's clock delay. The
+       flat reset slack is +443.9 ps (``runs/lane_model_check.rst``).
+     - ``lane_rebuild``, ``top_route_3``
+   * - ``handoff.shift_sdc``
+     - The shift SDC check in OpenSTA 3.1.0 finds 11,184 lane and 840 top
+       endpoints without a clock, behind clock gates whose test enable is
+       held at 1, through which that timer passes no edge. The func SDC of
+       both levels equals sign-off's (``runs/handoff.rst``).
+     - ``lane_rebuild``, ``top_route_3``
+
+The M4.S.2 item at the SRAM pins was dropped from the list when the SRAMs
+were streamed as black boxes, and ``top_signoff_4`` decides it. The
+floorplan checks of both levels, which ended in ERROR in ``checks_release``,
+are not in the list.
 
 The release is signed off only if the release run gives SIGNOFF PASS at
 both levels and the project's checks pass. Otherwise this note and the
-README say that it is not.
+README say that it is not. With the top's run not ended and the floorplan
+checks in ERROR, the release is not signed off yet.
 
 Limits of the release
 ---------------------
@@ -172,22 +187,26 @@ Limits of the release
 - Paths to and from the SRAMs rest on a typical-only timing view, derated by
   10%, and the SRAM has no layout of its own in the kit. Those figures are
   estimates (``doc/integration.rst``, Estimates).
-- DRC covers a sample of windows: 292 of 1,460 at the top
-  (``top_signoff_3``) and 36 of 153 in the lane (``lane_signoff_2``).
-- The lane's IR drop was fed over all its M6 pins. The plan's sharper case,
-  fed only where the top's M7 straps drop onto the lane, was not run.
+- DRC covers a sample of windows: 36 of 153 in the lane
+  (``lane_signoff_3``) and 292 of 1,460 at the top (``top_signoff_3``, to be
+  replaced from ``top_signoff_4``).
+- The lane's IR drop is fed only where the top's M7 straps drop onto it, at
+  224 via sites per net, as ideal sources. The two levels were analysed
+  separately and their drops added.
 - Sign-off's power figure counts each SRAM from its Liberty view and again
-  at 1.5 mW (219.7 mW, ``top_signoff_3``). Counted at 1.5 mW alone the block
-  takes 195.7 mW.
+  at 1.5 mW (219.7 mW, ``top_signoff_3``). Counted at 1.5 mW alone, with the
+  lanes of ``lane_signoff_3``, the block takes 198.6 mW.
 - The testbench checks a lane up to 1.8% above the line rate. At 2.5% a lane
   presented wrong blocks (``doc/verification.rst``).
 - Scan is shift only. No capture cycle is timed or simulated, and no ATPG
   pattern comes with the release.
-- Three mutants survive, two at the top and one in the lane. The reason for
-  each is given in ``doc/verification.rst``.
-- In flat timing the top's SPEF names pins of other nets in four coupling
-  capacitances of ``clk_cfg_out_3_net``, which the timer drops, and the
-  top's 470 ps bounds to the lane reset pins are not endpoints
-  (``runs/checks_routed.rst``).
+- Mutants survive, one in the lane (``lane_signoff_3``) and two at the top
+  (``top_signoff_3``). The reason for each is given in
+  ``doc/verification.rst``.
+- In flat timing the top's 470 ps bounds to the lane reset pins are not
+  endpoints (warning 1551, 32 times in each SS log of ``checks_release``).
+  The four coupling capacitances of ``clk_cfg_out_3_net`` that the timer
+  dropped in ``checks_routed`` (warning 1651, ``runs/checks_routed.rst``)
+  are not reported in those logs.
 - No abstract or timing view of the top is written. The chip times the
   block flat from both levels' netlists and parasitics.
