@@ -847,9 +847,11 @@ are estimates:
   empty cell, as a stock block streams the kit's memories, and sign-off takes
   it as a black box drawn from its LEF pins and supply rails. DRC and LVS see
   only its pins, and sign-off counts no marker that lies inside a black box's
-  pin on the marker's layer. The 418 M4.S.2 markers of ``top_signoff_3`` at
-  the SRAM pins lie there, and ``top_signoff_4`` is the first whole top run
-  on this GDS.
+  pin on the marker's layer. ``top_signoff_3`` failed on 418 M4.S.2 markers
+  at the SRAM pins. In the 75 windows that a stopped DRC run checked on
+  ``top_route_4``, such markers lay inside the SRAM's M4 pins
+  (``runs/spare_cells.rst``), and ``top_signoff_4`` is the first whole top
+  run on this GDS.
 - The SRAM power is what its Liberty view and the specification state, with
   no activity of its own.
 - DRC ran on a sample of 10 um windows: 36 of 153 in the lane
