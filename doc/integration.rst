@@ -338,34 +338,32 @@ of its registers, with extracted wires, from the project's clock report
    * - Every core_clk register of both levels (96,074 with the spare flops,
        95,482 before them)
      - 473.7 to 528.3
-     - 293.4 to 339.6
-     - SS ``checks_release``, FF ``checks_routed``
+     - 300.7 to 353.6
+     - ``checks_release``
    * - The eight lane core_clk pins
      - 215.9 to 217.6
-     - 149.3 to 151.9
-     - SS ``checks_release``, FF ``checks_routed``
+     - 149.7 to 151.2
+     - ``checks_release``
    * - The 520 framer output registers (mean)
      - 457.9 to 492.9 (476.4)
      - 295.2 to 315.3 (306.7)
      - ``top_route_3``
    * - The SRAM clock pins
      - 507.1 to 524.7
-     - 303.9 to 320.5
-     - SS ``checks_release``, FF ``checks_routed``
+     - 325.2 to 334.6
+     - ``checks_release``
    * - The cfg_clk registers, mean
      - 467.8
      - 280.2
      - ``top_signoff_3``, to be replaced from ``top_signoff_4``
    * - The adc_fclk registers of every lane, from ``adc_fclk_L``
      - 249.9 to 297.7
-     - 151.8 to 164.8
-     - SS ``checks_release``, FF ``checks_routed``
+     - 149.7 to 164.5
+     - ``checks_release``
 
 The limits are 595 ps for core_clk and 350 ps for adc_fclk at any register.
-The eight lanes give the same adc_fclk figures to 0.1 ps. The FF column
-still comes from the layouts before the spare cells, because the fast corner
-reports of ``checks_release`` had not ended. The framer output registers are
-dealt with under Framer outputs.
+The eight lanes give the same adc_fclk figures to 0.1 ps. The framer output
+registers are dealt with under Framer outputs.
 
 The lane's own sign-off (``lane_signoff_3``, func, SS) gives a mean core_clk
 arrival of 251.4 ps from the lane pin, a clock skew of 46.6 ps and a port
@@ -425,16 +423,16 @@ maximum on both edges, counted from the clock at the pin.
      - Run
    * - Spread of clock minus data arrival over 64 bits and both edges
      - 55.7
-     - 14.2
-     - SS ``checks_release``, FF ``checks_routed``
+     - 16.0
+     - ``checks_release``
    * - Setup slack
      - 658.4
-     - 617.4
-     - SS ``checks_release``, FF ``checks_routed``
+     - 615.9
+     - ``checks_release``
    * - Hold slack
      - 318.0
-     - 440.6
-     - SS ``checks_release``, FF ``checks_routed``
+     - 440.8
+     - ``checks_release``
 
 The spread limit is 120 ps. The figures come from the capture report of the
 top (``capture_lanes.{slow,fast}.rpt``), which times all eight placed lanes
@@ -444,10 +442,8 @@ the top's wires are therefore inside them. The report fails a lane unless
 every data path of every bit and edge starts at its port and passes exactly
 one port buffer before the lane, and every clock path starts at
 ``adc_fclk_L``. Timed alone from its own pins, the lane gives a spread of
-46.7 ps at SS (``checks_release``), so the band and the top's wires add
-9.0 ps. The FF figures were made in ``checks_routed`` on the layouts before
-the spare cells, because the fast report of ``checks_release`` had not
-ended.
+46.7 ps at SS and 14.9 ps at FF (``checks_release``), so the band and the
+top's wires add 9.0 ps and 1.1 ps.
 
 The ADC clock may stop after a falling edge and start again without losing
 a sample (``doc/interface.rst``). The testbench ran the lanes with the ADC

@@ -47,9 +47,9 @@ Verdicts of the release run
 
 .. note::
 
-   The lane's sign-off and the project's slow corner checks had ended when
-   this note was written. The top's sign-off ``top_signoff_4``, and the fast
-   corner reports, the scan shift runs and the four-state run of
+   The lane's sign-off and most of the project's checks had ended when
+   this note was written. The top's sign-off ``top_signoff_4``, and the flat
+   timing at FF, the scan shift runs and the four-state run of
    ``checks_release``, had not, and the table says so where they stand. The
    release bars (``make release``, sign-off with ``--release`` on both
    levels) were not run yet, and the release tag is not set.
@@ -101,20 +101,22 @@ Verdicts of the release run
        (``checks_release``)
    * - Project checks, top
      - the same
-     - capture, clocks and flat timing of both modes at SS, and Vt mix,
-       passed. Utilization is OPEN (below). The floorplan check ended in
-       ERROR on the ``SPARE_GROUP`` line of ``flow/top/settings.tcl``. The
-       FF reports had not ended (``checks_release``)
+     - capture and clocks at SS and FF, flat timing of both modes at SS,
+       and Vt mix, passed. Utilization is OPEN (below). The floorplan check
+       ended in ERROR on the ``SPARE_GROUP`` line of
+       ``flow/top/settings.tcl``. The flat timing at FF had not ended
+       (``checks_release``)
    * - Capture spread and slacks, SS and FF
      - ``build/checks/top/capture_lanes.{slow,fast}.rpt``
-     - SS, every lane from the top's ports: spread 55.7 ps, setup 658.4 ps,
-       hold 318.0 ps, adc_fclk insertion 297.7 ps. FF not ended
-       (``checks_release``)
+     - every lane from the top's ports, SS / FF: spread 55.7 / 16.0 ps,
+       setup 658.4 / 615.9 ps, hold 318.0 / 440.8 ps, adc_fclk insertion
+       297.7 / 164.5 ps (``checks_release``)
    * - core_clk and adc_fclk insertion and skew, SS and FF
      - ``build/checks/top/clocks.{slow,fast}.rpt``
-     - SS: core_clk 473.7 to 528.3 ps over 96,074 registers, skew 54.6 ps
-       across both levels and 1.7 ps among the lane pins, adc_fclk 249.9 to
-       297.7 ps. FF not ended (``checks_release``)
+     - SS / FF: core_clk 473.7 to 528.3 / 300.7 to 353.6 ps over 96,074
+       registers, skew 54.6 / 52.9 ps across both levels and 1.7 / 1.5 ps
+       among the lane pins, adc_fclk 249.9 to 297.7 / 149.7 to 164.5 ps
+       (``checks_release``)
    * - Framer output arrival, minimum, maximum and mean, SS and FF
      - ``build/top/final/framer_arrival.rpt``
      - not made, because ``make framer-arrival-top`` is not part of ``make
