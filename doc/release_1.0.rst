@@ -49,7 +49,7 @@ Verdicts of the release run
 
    The lane's sign-off and most of the project's checks had ended when
    this note was written. The top's sign-off ``top_signoff_4``, and the flat
-   timing at FF, the scan shift runs and the four-state run of
+   timing of shift at FF, the scan shift runs and the four-state run of
    ``checks_release``, had not, and the table says so where they stand. The
    release bars (``make release``, sign-off with ``--release`` on both
    levels) were not run yet, and the release tag is not set.
@@ -95,17 +95,17 @@ Verdicts of the release run
        Top not ended (``top_signoff_4``)
    * - Project checks, lane
      - summary lines of ``make checks CHECK_STAGE=routed``
-     - capture and clocks at SS and FF, Vt mix and utilization passed. The
-       floorplan check ended in ERROR, because it cannot read the
-       ``SPARE_GROUP`` line of ``flow/lane/settings.tcl``
+     - 6 passed, 1 failed: capture and clocks at SS and FF, Vt mix and
+       utilization passed. The floorplan check ended in ERROR, because it
+       cannot read the ``SPARE_GROUP`` line of ``flow/lane/settings.tcl``
        (``checks_release``)
    * - Project checks, top
      - the same
-     - capture and clocks at SS and FF, flat timing of both modes at SS,
-       and Vt mix, passed. Utilization is OPEN (below). The floorplan check
-       ended in ERROR on the ``SPARE_GROUP`` line of
-       ``flow/top/settings.tcl``. The flat timing at FF had not ended
-       (``checks_release``)
+     - capture and clocks at SS and FF, flat timing of func at SS and FF
+       (hold +10.3 ps at FF) and of shift at SS, and Vt mix, passed.
+       Utilization is OPEN (below). The floorplan check ended in ERROR on
+       the ``SPARE_GROUP`` line of ``flow/top/settings.tcl``. The flat timing
+       of shift at FF had not ended (``checks_release``)
    * - Capture spread and slacks, SS and FF
      - ``build/checks/top/capture_lanes.{slow,fast}.rpt``
      - every lane from the top's ports, SS / FF: spread 55.7 / 16.0 ps,
