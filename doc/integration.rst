@@ -787,8 +787,8 @@ layouts before the spare cells.
      - ``top_signoff_3``, to be replaced from ``top_signoff_4``
    * - Flat timing through the lanes
      - +473.3
-     - +10.4
-     - SS ``checks_release``, FF ``checks_routed``
+     - +10.8
+     - ``checks_release``
 
 The scan shift simulation (``make scan-shift-lane``, ``make
 scan-shift-top``) shifted walking ones, walking zeros, alternating bits and
@@ -821,8 +821,15 @@ two random fills through every chain of the routed netlists, and compared
      - ``top_route_3``, ``lane_rebuild``
 
 These runs are part of ``checks_routed``, on the netlists before the spare
-cells. The release run shifts the chains again after its checks, and those
-runs had not ended. The runs did not cover:
+cells. In the release run (``checks_release``) both shift runs failed every
+chain they ran: 0 of 8 lane chains and 0 of 4 of the top's own chains
+passed, each at the check of the chain list against the netlist. The
+committed lists ``flow/lane/scan_chains.tsv`` and ``flow/top/scan_chains.tsv``
+name a different scan input order from the netlists of ``lane_route_9`` and
+``top_route_5`` (chain 0 of the lane first differs at position 119). The
+chains through the lanes were not shifted. Until the lists and the netlists
+agree, the chain lists of the hand-off do not describe the release layouts.
+The runs did not cover:
 
 - delays, since the simulation has none;
 - the capture cycle, or any ATPG pattern;

@@ -47,12 +47,11 @@ Verdicts of the release run
 
 .. note::
 
-   The lane's sign-off and most of the project's checks had ended when
-   this note was written. The top's sign-off ``top_signoff_4``, and the flat
-   timing of shift at FF, the scan shift runs and the four-state run of
-   ``checks_release``, had not, and the table says so where they stand. The
-   release bars (``make release``, sign-off with ``--release`` on both
-   levels) were not run yet, and the release tag is not set.
+   The lane's sign-off and the project's checks had ended when this note
+   was written. The top's sign-off ``top_signoff_4`` had not, and the table
+   says so where it stands. The release bars (``make release``, sign-off
+   with ``--release`` on both levels) were not run yet, and the release tag
+   is not set.
 
 .. list-table::
    :header-rows: 1
@@ -101,11 +100,11 @@ Verdicts of the release run
        (``checks_release``)
    * - Project checks, top
      - the same
-     - capture and clocks at SS and FF, flat timing of func at SS and FF
-       (hold +10.3 ps at FF) and of shift at SS, and Vt mix, passed.
-       Utilization is OPEN (below). The floorplan check ended in ERROR on
-       the ``SPARE_GROUP`` line of ``flow/top/settings.tcl``. The flat timing
-       of shift at FF had not ended (``checks_release``)
+     - 9 passed, 2 failed: capture, clocks and flat timing of both modes
+       at SS and FF (flat hold +10.3 ps in func, +10.8 ps in shift, at FF)
+       and Vt mix passed. Utilization is OPEN (below). The floorplan check
+       ended in ERROR on the ``SPARE_GROUP`` line of
+       ``flow/top/settings.tcl`` (``checks_release``)
    * - Capture spread and slacks, SS and FF
      - ``build/checks/top/capture_lanes.{slow,fast}.rpt``
      - every lane from the top's ports, SS / FF: spread 55.7 / 16.0 ps,
@@ -124,10 +123,12 @@ Verdicts of the release run
        ``doc/integration.rst``
    * - Scan shift simulation, lane and top
      - last lines of each ``verdict.txt`` under ``build/scan``
-     - not ended (``checks_release``)
+     - SCAN FAIL at both levels: 0 of 8 lane chains and 0 of 4 top chains
+       passed, each where the committed chain list differs from the netlist.
+       The chains through the lanes were not run (``checks_release``)
    * - Four-state run after reset
      - last line of ``make xcheck``
-     - not ended (``checks_release``)
+     - BENCH PASS, exit 0 (``checks_release``)
    * - Utilization of the top, at the start and routed
      - ``build/checks/top/utilization.rpt``
      - 17.56% at the start and 19.71% routed, OPEN against 54%
@@ -176,12 +177,13 @@ These stand in ``signoff/pending``:
 The M4.S.2 item at the SRAM pins was dropped from the list when the SRAMs
 were streamed as black boxes, and ``top_signoff_4`` decides it. The
 floorplan checks of both levels, which ended in ERROR in ``checks_release``,
-are not in the list.
+and the scan shift runs, which failed there, are not in the list.
 
 The release is signed off only if the release run gives SIGNOFF PASS at
 both levels and the project's checks pass. Otherwise this note and the
-README say that it is not. With the top's run not ended and the floorplan
-checks in ERROR, the release is not signed off yet.
+README say that it is not. With the top's run not ended, the floorplan
+checks in ERROR and the scan shift runs failed, the release is not signed
+off.
 
 Limits of the release
 ---------------------
