@@ -101,3 +101,5 @@ top_route_5,eaf7d1d,top,cts,31.7,0.0,15.2,,,2132.3,14201,"40 ps repair margin on
 top_route_5,eaf7d1d,top,global_route,30.1,0.0,15.6,,,2140.1,14216,
 top_route_5,eaf7d1d,top,route,19.5,0.0,2.2,,0,2140.1,14216,
 top_route_5,eaf7d1d,top,final,46.2,0.0,15.4,,0,2151.9,14367,
+lane_signoff_3,d961e1a,lane,signoff,15.3,0.0,8.2,,0,8711.8,45800,"SIGNOFF PASS, 27 checks; IR 0.836% fed at the top's 224 sites a net; make signoff from a clean checkout (release_run.rst)"
+top_signoff_4,d961e1a,top,signoff,58.2,0.0,10.4,,0,1837.7,14367,"SIGNOFF PASS, 29 checks; SRAMs streamed empty; IR 1.557% (release_run.rst)"

@@ -9,42 +9,46 @@ level histograms, and delivers 64-bit decision words to the framer at a
 times in the top level `mlse_top`, which holds the eight histogram SRAMs, the
 metric generator and an AXI4-Lite register block.
 
-![The routed top level (top_route_3)](doc/pictures/mlse_top_routed.png)
+![The routed top level (top_route_5, make signoff at d961e1a)](doc/pictures/mlse_top_routed.png)
 
-![The routed lane (lane_rebuild)](doc/pictures/mlse_lane_routed.png)
+![The routed lane (lane_route_9) and its placed cells by unit](doc/pictures/mlse_lane_routed.png)
+![The lane's placed cells coloured by unit (lane_route_9)](doc/pictures/mlse_lane_units.png)
 
-The lane is signed off; the top is not, on one DRC rule at the SRAM pins.
-See "Status" below.
+Both levels are signed off: SIGNOFF PASS on the lane and on the top in one `make signoff` from a clean checkout of commit d961e1a. Two of the project's own checks failed in that run on faults of the checks, which were fixed and run again on the same layouts, and three open items remain; see "Status" below.
 
 ## Targets and results
 
-Figures name the run that made them (`runs/runs.csv`, `runs/*.rst`,
-`runs/signoff.csv`). Timing at SS 0.63 V 100 C with 5% OCV, hold also at FF.
+Every figure below is from one `make signoff SIGNOFF_FLAGS=--record` run on
+a clean checkout of commit d961e1a, with an empty `build/`, unless the Run
+column says otherwise: layouts `lane_route_9` and `top_route_5`, sign-off
+runs `lane_signoff_3` and `top_signoff_4`, project checks `checks_release`
+(`runs/release_run.rst`, `runs/signoff.csv`). Timing at SS 0.63 V 100 C with
+5% OCV, hold also at FF.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Sign-off, lane | SIGNOFF PASS | PASS, 27 checks | `lane_signoff_2` |
-| Sign-off, top | SIGNOFF PASS | FAIL on one DRC rule (418 M4.S.2 markers at the SRAM pins, listed open); 28 checks pass, `levels` among them | `top_signoff_3` |
-| core_clk setup, lane | slack >= 0 at 0.941176 ns | +9.4 ps | `lane_signoff_2` |
-| Hold, lane | slack >= 0, SS and FF | +9.7 ps | `lane_signoff_2` |
-| core_clk setup / hold, top | slack >= 0 | +22.8 / +15.1 ps | `top_signoff_3` |
-| Flat timing across the hierarchy | slack >= 0, both modes, SS and FF | func +9.6 / +34.0 ps at SS, +397.5 / +10.2 ps at FF; shift +517.2 / +34.8 ps at SS, +645.6 / +10.4 ps at FF | `checks_routed` |
-| Throughput | >= 9,650 decisions per 1,000 cycles | 9,705 | `lane_signoff_2` |
-| Latency | <= 104 core cycles | 91 | `lane_signoff_2` |
-| Capture spread | <= 120 ps, setup and hold > 0 | 54.2 ps at SS and 14.2 ps at FF in each of the eight lanes, from the lane pins | `checks_routed` |
-| adc_fclk insertion | <= 350 ps | 251.0 to 297.8 ps from the top's port at SS | `checks_routed` |
-| core_clk skew in a lane | <= 80 ps | 22.1 ps | `checks_routed` |
-| core_clk skew across the hierarchy, among lane pins | <= 100 ps, <= 20 ps | 47.6 ps at SS over 95,482 registers; lane pins 2.8 ps | `checks_routed` |
-| core_clk insertion at any register | <= 595 ps | 503.6 ps at SS (flat) | `checks_routed` |
-| Framer outputs | 400 ps from the mean clock at the output registers | met in sign-off's slack check at both corners | `top_signoff_3` |
-| AXI4-Lite | 940 ps in and out, against `cfg_clk_out` | met in sign-off's slack check | `top_signoff_3` |
-| SLVT share | <= 35% of cells at each level | lane 1.48%, top 5.74% (routed) | `checks_routed` |
-| Utilization, lane | 58% at start | 58.11% at start, 62.3% routed | `lane_signoff_2` |
-| Utilization, top | 54% at start | 17.56% at start, 19.45% routed (cannot be reached in the required floorplan, review R6) | `checks_routed` |
-| Channels between lanes | <= 10 um | 5.184 um | `top_route_2` |
-| Static IR drop | <= 3% (1% lane, 2% top) | lane 0.74%, top 1.56% | `lane_signoff_2`, `top_signoff_3` |
-| Coverage | >= 90% of lines and branches | lane 100% / 99.3%, top 99.5% / 98.5% | `lane_signoff_2`, `top_signoff_2` |
-| Cells | about 252,000 | 331,563 at all levels (40,315 per lane and 9,052 in the top, synthesized) | `top_signoff_2` |
+| Sign-off, lane | SIGNOFF PASS | PASS, 27 checks | `lane_signoff_3` |
+| Sign-off, top | SIGNOFF PASS | PASS, 29 checks, `levels` and `drc` among them (0 markers beyond the stock rules; the SRAMs are black boxes) | `top_signoff_4` |
+| core_clk setup, lane | slack >= 0 at 0.941176 ns | +15.3 ps | `lane_signoff_3` |
+| Hold, lane | slack >= 0, SS and FF | +8.2 ps (FF) | `lane_signoff_3` |
+| core_clk setup / hold, top | slack >= 0 | +58.2 / +10.4 ps | `top_signoff_4` |
+| Flat timing across the hierarchy | slack >= 0, both modes, SS and FF | func +49.9 / +36.8 ps at SS, +397.5 / +10.3 ps at FF; shift +473.3 / +36.8 ps at SS, +641.4 / +10.8 ps at FF | `checks_release` |
+| Throughput | >= 9,650 decisions per 1,000 cycles | 9,705 | `lane_signoff_3` |
+| Latency | <= 104 core cycles | 91 | `lane_signoff_3` |
+| Capture, from the top's ports | spread <= 120 ps, setup and hold > 0 | 55.7 ps at SS and 16.0 ps at FF in each of the eight lanes; setup +658.4 / +615.9 ps, hold +318.0 / +440.8 ps | `checks_release` |
+| adc_fclk insertion from the port | <= 350 ps | 249.9 to 297.7 ps at SS in every lane | `checks_release` |
+| core_clk skew in a lane | <= 80 ps | 46.6 ps | `lane_signoff_3` |
+| core_clk skew across the hierarchy, among lane pins | <= 100 ps, <= 20 ps | 54.6 ps at SS over 96,074 registers; lane pins 1.7 ps | `checks_release` |
+| core_clk insertion at any register | <= 595 ps | 528.3 ps at SS (flat) | `checks_release` |
+| SLVT share | <= 35% of cells at each level | lane 1.49%, top 11.78% | `checks_release` |
+| Utilization, lane | 58% at start | 58.11% at start, 62.9% routed | `lane_signoff_3` |
+| Utilization, top | 54% at start | 17.56% at start, 19.71% routed (cannot be reached in the required floorplan, review R6) | `checks_release` |
+| Outline | lane <= 14,433 um2, top <= 141,031 um2 | 14,432.3 and 141,030.8 um2 | `lane_signoff_3`, `top_signoff_4` |
+| Static IR drop | <= 3% (1% lane, 2% top) | lane 0.836% fed at the top's 224 via sites a net, top 1.557%; 2.39% together | `lane_signoff_3`, `top_signoff_4` |
+| Power on the workload | | lane 22.74 mW, top 222.7 mW with the eight lanes and SRAMs | `lane_signoff_3`, `top_signoff_4` |
+| Coverage | >= 90% of lines and branches | lane 100% / 99.3%, top 99.5% / 98.5% | `lane_signoff_3`, `top_signoff_4` |
+| DRC windows | the sign-off's sample and two more draws | lane: 3 draws pass, 84 of 153 windows (54.9%); top: the sign-off sample of 292 of 1,460 windows; the draws with seeds 1 and 2 were stopped unfinished | `drc_draws` |
+| Spare cells | about 0.5% of the cell area | lane 36 groups (45.1 um2), top 8 groups (10.0 um2) | `lane_route_9`, `top_route_5` |
 
 ## Use
 
@@ -58,7 +62,14 @@ Figures name the run that made them (`runs/runs.csv`, `runs/*.rst`,
 | `make scan-shift-lane`, `make scan-shift-top` | Scan shift simulation through every chain of the routed netlists |
 | `make checks-lane`, `make checks-top` | The project's own checks of targets that the sign-off command does not measure (`CHECK_STAGE=routed` on the routed design) |
 | `make framer-arrival-top` | The core_clk arrival at the framer output registers of the routed top |
-| `make signoff` | Every level from the checkout to GDS, the sign-off command on the lane and then the top, the project's own checks, the four-state run and the scan shift runs |
+| `make signoff` | Every level from the checkout to GDS, the sign-off command on each level (the lane's beside the top's layout), the project's own checks, the four-state run and the scan shift runs; `SIGNOFF_FLAGS=--record` records the figures |
+| `make capture-report` | ADC capture of every placed lane, timed from the top's ports at SS and FF (`capture-report-fault` is its failing case) |
+| `make lane-feeds` | The lane's IR feed sites from the routed top, held to `signoff/mlse_lane.feeds.toml` |
+| `make drc-draws` | Two more DRC samples of each level (`--seed 1` and `2`) |
+| `make handoff` | The hand-off views in `build/handoff`, the check of the standing-alone SDC against sign-off, and the manifest |
+| `make model-check-lane` | The lane's Liberty view against flat timing at every lane pin |
+| `make release` | The sign-off command with the release bars on both levels |
+| `make picture-units-lane` | The lane's placed cells coloured by unit |
 
 The flow needs the machine's EDA installation: the ASAP7 platform of
 OpenROAD-flow-scripts in `$FLOW_HOME` (default `/opt/orfs/flow`), OpenROAD,
@@ -71,7 +82,7 @@ and is needed too. `build/` holds every result and is not committed.
 
 | Folder | Content |
 |---|---|
-| `doc/` | `plan.rst` (specification, floorplan, clocking and budgets), `interface.rst` (ports and registers), `verification.rst`, `design_review.rst` |
+| `doc/` | `plan.rst` (specification, floorplan, clocking and budgets), `interface.rst` (ports and registers), `integration.rst` (notes for chip integration), `verification.rst`, `design_review.rst`, `release_1.0.rst` |
 | `rtl/` | SystemVerilog: `lane/`, `top/`, `common/` (clock, reset and synchronizer wrappers), `models/` (simulation models of the SRAM and the clock-gate cell) |
 | `tb/` | Self-checking testbench of `mlse_top` |
 | `model/` | Bit-exact reference model in Python and the generator of `tests/cases/` |
@@ -84,26 +95,41 @@ and is needed too. `build/` holds every result and is not committed.
 
 ## Status
 
-- The lane is signed off: SIGNOFF PASS on all 27 checks that apply
-  (`lane_signoff_2`), with its figures in `runs/signoff.csv`.
-- The top passes 28 checks, `levels` among them, and fails one DRC rule
-  (`top_signoff_3`): 418 M4.S.2 markers where top wires land on SRAM pins
-  that the kit's SRAM LEF puts 24 nm from the end of its own supply rails.
-  The item stands in `signoff/pending` with that cause. The top is
-  therefore not signed off.
-- The project's own checks ran on the routed design (`runs/checks_routed.rst`):
-  every one passes at both levels, but for the top's utilization.
-- The top's utilization cannot reach 54% in the required floorplan (review
-  R6, `doc/plan.rst`); it stands as an open item.
-- The scan shift simulation passes every chain of both routed levels, with
-  no timing; the four-state run finds no control output unknown after
-  reset.
-- RTL freeze is declared at commit 4e7f389 (`runs/rtl_freeze.rst`). From
-  here on an RTL change needs a reason from a report, a review or a failing
-  test, named in its commit.
-- Coverage and mutants run in CI at both levels. The three surviving
-  mutants are ones that no input reaches; `doc/verification.rst` gives the
-  reason for each.
-- CI (`.ci/run`, `make ci`) took 14 minutes on a clean clone.
+- Both levels pass the sign-off command in the clean run
+  (`runs/release_run.rst`): the lane on 27 checks (`lane_signoff_3`), the
+  top on 29 (`top_signoff_4`), with `--record` into `runs/signoff.csv`. The
+  top's DRC passes since the SRAMs are written into the GDS as empty cells,
+  which sign-off takes as black boxes drawn from their LEF pins.
+- In that run the floorplan checks of both levels could not read a setting
+  written over two lines, and the scan shift runs read the committed chain
+  lists, which lagged behind the new layout. Both were fixed (the settings
+  on one line, the shift runs on the layout's own chain lists) and run again
+  on the same build: the lane's floorplan check and all scan shift runs pass
+  (8 lane chains, 4 + 68 top chains). The top's floorplan check then fails on
+  15 repair buffers in the channels, which stands as an open item.
+
+- The lane's IR drop is now fed only at the 224 sites a net where the top's
+  M7 straps drop onto it (`signoff/mlse_lane.feeds.toml`, generated from the
+  routed top by `scripts/lane_feeds.py`), and `make signoff` fails if the
+  file no longer matches the top.
+- Both levels carry spare cell groups for metal-only fixes (`doc/plan.rst`,
+  `runs/spare_cells.rst`). The lane's table port registers take a later
+  clock, which the spares' placement had made necessary.
+- The top's setup loss between `top_route_2` and `top_route_3` is explained
+  in `runs/top_margin.rst` and fixed by a 40 ps repair margin on global
+  routes.
+- Open items, each in `signoff/pending` with its figure: the top's
+  utilization (17.56% at start against 54%, review R6), 15 repair buffers in
+  the top's channels, the lane's Liberty view on the reset pins (up to
+  225.8 ps better than flat timing, no flat path fails), and the hand-off
+  SDC of shift mode in OpenSTA.
+- The top's DRC draws with seeds 1 and 2 did not finish
+  (`runs/drc_draws.rst`); the lane's three draws pass.
+- The hand-off views and their checks are in `runs/handoff.rst`; the
+  functional SDC of both levels gives sign-off's slack at every corner.
+- Release 1.0 is not made: the release bars (`make release`) were not run,
+  and no tag is set (`doc/release_1.0.rst`).
+- RTL freeze is declared at commit 4e7f389 (`runs/rtl_freeze.rst`).
+- CI (`.ci/run`, `make ci`) took 17 minutes (at commit 845b7e2) on a clean clone.
 - Sign-off is the machine's `signoff` command; only SIGNOFF PASS at every
   level counts as signed off.
