@@ -15,8 +15,8 @@ come from the release run, one ``make signoff`` on a clean checkout of commit
 d961e1a. It built the lane ``lane_route_9`` and the top ``top_route_5``, both
 with spare cells, signed them off as ``lane_signoff_3`` and
 ``top_signoff_4``, and ran the project's checks as ``checks_release``. Where
-the release run gave no figure yet, the figure of an earlier run stands with
-that run's name, marked where the release run will replace it. The ports and
+the release run gave no figure, the figure of an earlier run stands with
+that run's name. The ports and
 their behaviour are specified in ``doc/interface.rst``, and the budgets are
 derived in ``doc/plan.rst``.
 
@@ -55,8 +55,9 @@ Hand-off views
      - ``build/checks/top/capture_lanes.{slow,fast}.rpt``
      - ``make checks-top CHECK_STAGE=routed``
    * - Scan chain lists
-     - ``flow/top/scan_chains.tsv``, ``flow/lane/scan_chains.tsv``
-     - ``make chains-top``, ``make chains-lane``
+     - ``build/top/final/mlse_top.chains.tsv``,
+       ``build/lane/final/mlse_lane.chains.tsv``
+     - ``make layout-top``, ``make layout-lane``
 
 No abstract or timing view of the top itself is written. The chip takes
 the top's blockages from its DEF or GDS and times it flat, from the netlists
@@ -238,7 +239,7 @@ Layers
 
 The lanes route from M2 to M6 and the top from M2 to M7. Sign-off found no
 net above M6 in the lane (``lane_signoff_3``) and none above M7 in the top
-(``top_signoff_3``, to be replaced from ``top_signoff_4``). Chip wires in the
+(``top_signoff_4``). Chip wires in the
 space left on M8 and M9 over the block are not in any analysis of the block.
 
 Kept M6 bands
@@ -279,8 +280,7 @@ The use of the bands was read once from the top's routed DEF and is not a
 committed check. In ``top_route_5`` no top wire on M6 lies over a lane
 outside the bands. The wire that ``top_route_3`` ended 0.72 um inside the
 west edge of ``u_lane_5`` is gone. The router's check against the lane
-abstract reported no violation in the top in ``top_signoff_3``, and
-``top_signoff_4`` will give it for ``top_route_5``.
+abstract reported no violation in the top in ``top_signoff_4``.
 
 Clocks
 ------
@@ -345,17 +345,17 @@ of its registers, with extracted wires, from the project's clock report
      - 149.7 to 151.2
      - ``checks_release``
    * - The 520 framer output registers (mean)
-     - 457.9 to 492.9 (476.4)
-     - 295.2 to 315.3 (306.7)
-     - ``top_route_3``
+     - 484.2 to 520.6 (502.9)
+     - 309.2 to 331.3 (322.4)
+     - ``top_route_5``
    * - The SRAM clock pins
      - 507.1 to 524.7
      - 325.2 to 334.6
      - ``checks_release``
    * - The cfg_clk registers, mean
-     - 467.8
-     - 280.2
-     - ``top_signoff_3``, to be replaced from ``top_signoff_4``
+     - 471.7
+     - 282.5
+     - ``top_signoff_4``
    * - The adc_fclk registers of every lane, from ``adc_fclk_L``
      - 249.9 to 297.7
      - 149.7 to 164.5
@@ -459,9 +459,8 @@ in the strip, next to their pins. The outputs have 400 ps of output delay and 0 
 counted from the mean core_clk arrival at the framer output registers, and
 the framer's receiving registers must be clocked at that arrival, within the
 band below. The figures are the late arrivals at the 520 output registers,
-with the top's extracted wires. They were made on ``top_route_3``. The
-framer arrival report is not part of ``make signoff`` and was not made on
-``top_route_5``, so these figures stand until it is.
+with the top's extracted wires. They were made on ``top_route_5`` by ``make
+framer-arrival-top``, which is not part of ``make signoff``.
 
 .. list-table::
    :header-rows: 1
@@ -472,15 +471,15 @@ framer arrival report is not part of ``make signoff`` and was not made on
      - Mean arrival (ps)
      - Run
    * - SS, 0.63 V, 100 C
-     - 457.9
-     - 492.9
-     - 476.4
-     - ``top_route_3``
+     - 484.2
+     - 520.6
+     - 502.9
+     - ``top_route_5``
    * - FF, 0.77 V, 0 C
-     - 295.2
-     - 315.3
-     - 306.7
-     - ``top_route_3``
+     - 309.2
+     - 331.3
+     - 322.4
+     - ``top_route_5``
 
 .. list-table::
    :header-rows: 1
@@ -490,8 +489,8 @@ framer arrival report is not part of ``make signoff`` and was not made on
      - Figure
      - Run
    * - Output setup, worst (SS)
-     - +206.8 ps at ``frm_data_4[44]``
-     - ``top_signoff_3``, to be replaced from ``top_signoff_4``
+     - +236.1 ps at ``frm_data_4[52]``
+     - ``top_signoff_4``
 
 Register port
 ~~~~~~~~~~~~~
@@ -519,8 +518,8 @@ cfg_clk period, with a minimum of 0 ps, counted from the edge at the
      - Figure
      - Run
    * - Output hold, worst (FF)
-     - +15.5 ps at ``axi_bresp[1]``
-     - ``top_signoff_3``, to be replaced from ``top_signoff_4``
+     - +11.2 ps at ``axi_rresp[1]``
+     - ``top_signoff_4``
 
 Resets
 ~~~~~~
@@ -577,7 +576,7 @@ cycles later and the ADC resets last. No other start-up order was
 simulated. Each reset alone in traffic is a run of the testbench
 (``adc_reset``, ``core_reset``, ``cfg_reset``). All three passed in
 ``lane_signoff_3``, on the RTL and with the lane's synthesized and routed
-netlists in the top, and in ``top_signoff_3`` on the top's own netlists.
+netlists in the top, and in ``top_signoff_4`` on the top's own netlists.
 ``doc/verification.rst`` says what each run checks.
 
 Power
@@ -650,13 +649,13 @@ lane and 2.0% for the top.
      - 0.724% (5.07 mV)
      - ``lane_signoff_3``
    * - Top, fed at the bump points above
-     - 1.56% (10.9 mV), at the SRAM of lane 0
-     - 1.44% (10.1 mV), at the SRAM of lane 7
-     - ``top_signoff_3``, to be replaced from ``top_signoff_4``
+     - 1.557% (10.9 mV), at the SRAM of lane 0
+     - 1.437% (10.1 mV), at the SRAM of lane 7
+     - ``top_signoff_4``
    * - Sum of both levels
-     - 2.40% (16.8 mV)
+     - 2.39% (16.8 mV)
      - 2.16% (15.2 mV)
-     - ``lane_signoff_3`` and ``top_signoff_3``
+     - ``lane_signoff_3`` and ``top_signoff_4``
 
 The percentages are those that sign-off gives, which are against 0.7 V (the
 ratio of its mV and % figures). Against 0.63 V the larger sum is 2.7%,
@@ -677,26 +676,26 @@ at the line rate) and computes power at TT.
      - Power (mW)
      - Run
    * - Whole block, as sign-off reports it
-     - 219.7
-     - ``top_signoff_3``, to be replaced from ``top_signoff_4``
+     - 222.7
+     - ``top_signoff_4``
    * - Eight lanes, 22.74 mW each from the lane's own run
      - 181.9
      - ``lane_signoff_3``
    * - Eight SRAMs, from the kit's Liberty view (3.0 mW each)
      - 24.0
-     - ``top_signoff_3``
+     - ``top_signoff_4``
    * - Eight SRAMs at the specification's 1.5 mW each
      - 12.0
-     - ``top_signoff_3``
+     - ``top_signoff_4``
    * - The top's own cells
-     - 4.7
-     - ``top_signoff_3``, to be replaced from ``top_signoff_4``
+     - 4.8
+     - ``top_signoff_4``
    * - Whole block with each SRAM counted at 1.5 mW alone
-     - 198.6
-     - derived from ``lane_signoff_3`` and ``top_signoff_3``
+     - 198.8
+     - derived from ``lane_signoff_3`` and ``top_signoff_4``
 
-In ``top_signoff_3`` the macro share of sign-off's figure, 214.9 mW, is the
-lanes (then 22.37 mW each), the SRAMs' Liberty power and a further 12.0 mW,
+In ``top_signoff_4`` the macro share of sign-off's figure, 217.9 mW, is the
+lanes (22.74 mW each), the SRAMs' Liberty power and a further 12.0 mW,
 which is eight times the specification's 1.5 mW. Sign-off therefore counts
 each SRAM both ways. The last row counts the SRAMs as the specification
 asks, at 1.5 mW each.
@@ -782,9 +781,9 @@ layouts before the spare cells.
      - Hold, FF (ps)
      - Run
    * - The top's own timing, lanes by their views
-     - +679.2
-     - +15.1
-     - ``top_signoff_3``, to be replaced from ``top_signoff_4``
+     - +639.7
+     - +10.4
+     - ``top_signoff_4``
    * - Flat timing through the lanes
      - +473.3
      - +10.8
@@ -808,28 +807,27 @@ two random fills through every chain of the routed netlists, and compared
      - 8, all passed
      - 12,830
      - all
-     - ``lane_rebuild``
+     - ``lane_route_9``
    * - ``scan-shift-top``, the top's own chains
      - 4, all passed
      - 1,975
      - all
-     - ``top_route_3``
+     - ``top_route_5``
    * - ``scan-shift-top``, every chain through the lanes
      - 68, all passed
      - 104,615
      - none, judged at ``scan_out``
-     - ``top_route_3``, ``lane_rebuild``
+     - ``top_route_5``, ``lane_route_9``
 
-These runs are part of ``checks_routed``, on the netlists before the spare
-cells. In the release run (``checks_release``) both shift runs failed every
-chain they ran: 0 of 8 lane chains and 0 of 4 of the top's own chains
-passed, each at the check of the chain list against the netlist. The
-committed lists ``flow/lane/scan_chains.tsv`` and ``flow/top/scan_chains.tsv``
-name a different scan input order from the netlists of ``lane_route_9`` and
-``top_route_5`` (chain 0 of the lane first differs at position 119). The
-chains through the lanes were not shifted. Until the lists and the netlists
-agree, the chain lists of the hand-off do not describe the release layouts.
-The runs did not cover:
+In the release run both shift runs failed every chain they ran, at the
+check of the chain list against the netlist, because they read the committed
+lists ``flow/lane/scan_chains.tsv`` and ``flow/top/scan_chains.tsv``, which
+lagged behind the new layouts. The targets now read the chain lists that the
+layout writes (``build/lane/final/mlse_lane.chains.tsv``,
+``build/top/final/mlse_top.chains.tsv``), the committed lists were brought
+up to date, and the runs were repeated on the same build. The table gives
+that repeat (``checks_release``, rerun on the same build). The runs did not
+cover:
 
 - delays, since the simulation has none;
 - the capture cycle, or any ATPG pattern;
@@ -853,13 +851,12 @@ are estimates:
   pin on the marker's layer. ``top_signoff_3`` failed on 418 M4.S.2 markers
   at the SRAM pins. In the 75 windows that a stopped DRC run checked on
   ``top_route_4``, such markers lay inside the SRAM's M4 pins
-  (``runs/spare_cells.rst``), and ``top_signoff_4`` is the first whole top
-  run on this GDS.
+  (``runs/spare_cells.rst``). ``top_signoff_4``, the first whole top run on
+  this GDS, found no marker beyond the stock rules.
 - The SRAM power is what its Liberty view and the specification state, with
   no activity of its own.
 - DRC ran on a sample of 10 um windows: 36 of 153 in the lane
-  (``lane_signoff_3``) and 292 of 1,460 at the top (``top_signoff_3``, to be
-  replaced from ``top_signoff_4``).
+  (``lane_signoff_3``) and 292 of 1,460 at the top (``top_signoff_4``).
 - LVS traces metal and vias to the cells' pins. The kit has no LVS deck, so
   no device was extracted, and the top sees the lane and the SRAM only at
   their pins.
