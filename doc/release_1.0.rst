@@ -47,11 +47,10 @@ Verdicts of the release run
 
 .. note::
 
-   The lane's sign-off and the project's checks had ended when this note
-   was written. The top's sign-off ``top_signoff_4`` had not, and the table
-   says so where it stands. The release bars (``make release``, sign-off
-   with ``--release`` on both levels) were not run yet, and the release tag
-   is not set.
+   The scan shift runs and the floorplan checks were repeated on the same
+   build after the fixes given in their rows. The release bars (``make
+   release``, sign-off with ``--release`` on both levels) were not run, and
+   the release tag is not set.
 
 .. list-table::
    :header-rows: 1
@@ -69,42 +68,53 @@ Verdicts of the release run
        antenna, rebuilt, levels, faults, record (``lane_signoff_3``)
    * - Sign-off verdict, ``mlse_top``
      - last line of ``signoff run signoff/mlse_top.toml``
-     - not ended (``top_signoff_4``)
+     - SIGNOFF PASS, 29 checks passed. Not applicable: frozen, antenna,
+       rebuilt, faults, record (``top_signoff_4``)
    * - Checks that failed, each level
      - ``FAIL`` lines of both sign-off runs
-     - none in the lane (``lane_signoff_3``). Top not ended
+     - none in the lane (``lane_signoff_3``) and none in the top
        (``top_signoff_4``)
    * - Setup and hold slack, lane and top
      - ``build/signoff/NAME/report.json``, figures ``setup_slack_ns`` and
        ``hold_slack_ns``
      - lane: setup +15.3 ps (func, SS), hold +8.2 ps (func, FF)
-       (``lane_signoff_3``). Top not ended (``top_signoff_4``)
+       (``lane_signoff_3``). Top: setup +58.2 ps (func, SS), hold +10.4 ps
+       (func and shift, FF) (``top_signoff_4``)
    * - Static IR drop, lane and top
      - the same files, figures ``ir_drop_pct`` and ``ir_drop_mv``
      - lane: 0.836% (5.85 mV) on VDD, fed at the top's 224 via sites per net
-       (``lane_signoff_3``). Top not ended (``top_signoff_4``)
+       (``lane_signoff_3``). Top: 1.557% (10.9 mV) on VDD, fed at the
+       assumed bump points (``top_signoff_4``). Both levels add to 2.39%
+       against 3%
    * - Power on the workload
      - ``build/signoff/mlse_top/report.json``, figure ``power_mw``
-     - not ended (``top_signoff_4``). The lane alone takes 22.74 mW
+     - 222.7 mW, of which 217.9 mW in the eight lanes and eight SRAMs
+       (``top_signoff_4``). The lane alone takes 22.74 mW
        (``lane_signoff_3``)
    * - DRC markers judged, windows checked
      - ``drc`` lines of both sign-off runs
      - lane: 0 markers judged on 36 of 153 windows, and 17,442 markers in 13
        rules that stock blocks break too, not judged (``lane_signoff_3``).
-       Top not ended (``top_signoff_4``)
+       Top: 0 markers judged on 292 of 1,460 windows, with the SRAMs taken
+       as black boxes from their LEF pins, and 255,206 markers in 17 stock
+       rules, not judged (``top_signoff_4``)
    * - Project checks, lane
      - summary lines of ``make checks CHECK_STAGE=routed``
      - 6 passed, 1 failed: capture and clocks at SS and FF, Vt mix and
-       utilization passed. The floorplan check ended in ERROR, because it
-       cannot read the ``SPARE_GROUP`` line of ``flow/lane/settings.tcl``
-       (``checks_release``)
+       utilization passed. The floorplan check ended in ERROR, because its
+       settings reader stopped at the ``SPARE_GROUP`` setting of
+       ``flow/lane/settings.tcl``, written over two lines. With the setting
+       on one line it passes 24 of 24 on the same build (``checks_release``)
    * - Project checks, top
      - the same
      - 9 passed, 2 failed: capture, clocks and flat timing of both modes
        at SS and FF (flat hold +10.3 ps in func, +10.8 ps in shift, at FF)
        and Vt mix passed. Utilization is OPEN (below). The floorplan check
-       ended in ERROR on the ``SPARE_GROUP`` line of
-       ``flow/top/settings.tcl`` (``checks_release``)
+       ended in ERROR on the two-line ``SPARE_GROUP`` setting of
+       ``flow/top/settings.tcl``. With the setting on one line it fails on
+       ``top/channel_keepouts``, where 15 repair buffers stand at the north
+       ends of the channels, which is an open item below
+       (``checks_release``)
    * - Capture spread and slacks, SS and FF
      - ``build/checks/top/capture_lanes.{slow,fast}.rpt``
      - every lane from the top's ports, SS / FF: spread 55.7 / 16.0 ps,
@@ -118,14 +128,17 @@ Verdicts of the release run
        (``checks_release``)
    * - Framer output arrival, minimum, maximum and mean, SS and FF
      - ``build/top/final/framer_arrival.rpt``
-     - not made, because ``make framer-arrival-top`` is not part of ``make
-       signoff``. The figures of ``top_route_3`` stand in
-       ``doc/integration.rst``
+     - SS / FF: 484.2 to 520.6 / 309.2 to 331.3 ps, mean 502.9 / 322.4 ps,
+       over 520 registers (``top_route_5``, by ``make framer-arrival-top``,
+       which is not part of ``make signoff``)
    * - Scan shift simulation, lane and top
      - last lines of each ``verdict.txt`` under ``build/scan``
-     - SCAN FAIL at both levels: 0 of 8 lane chains and 0 of 4 top chains
-       passed, each where the committed chain list differs from the netlist.
-       The chains through the lanes were not run (``checks_release``)
+     - SCAN FAIL at both levels in the run, because the runs read the
+       committed chain lists, which lagged behind the new layouts. Now read
+       from the layout's own lists (``build/*/final/*.chains.tsv``), SCAN PASS
+       on 8 lane chains (12,830 flops), the top's 4 own chains (1,975 flops)
+       and all 68 chains through the lanes (104,615 flops)
+       (``checks_release``, rerun on the same build)
    * - Four-state run after reset
      - last line of ``make xcheck``
      - BENCH PASS, exit 0 (``checks_release``)
@@ -135,15 +148,16 @@ Verdicts of the release run
        (``checks_release``)
 
 ``doc/integration.rst`` takes its figures from the same reports, and names
-the earlier run wherever the release run has not given a figure yet.
+the earlier run wherever the release run has not given a figure.
 
 Before the release run, the lane passed sign-off (``lane_signoff_2``) and the
 top failed on ``drc`` alone, with 418 M4.S.2 markers at the SRAM pins
 (``top_signoff_3``). In the 75 windows that a stopped DRC run checked on
 ``top_route_4``, such markers lay inside the SRAM's M4 pins, which sign-off
 does not judge now that the SRAMs are streamed as black boxes
-(``runs/spare_cells.rst``). ``top_signoff_4`` is the first whole top run to
-show whether that holds.
+(``runs/spare_cells.rst``). ``top_signoff_4``, the first whole top run on
+that GDS, found no marker beyond the stock rules and passed LVS on 7 of 7
+items.
 
 Open items
 ----------
@@ -173,17 +187,23 @@ These stand in ``signoff/pending``:
        held at 1, through which that timer passes no edge. The func SDC of
        both levels equals sign-off's (``runs/handoff.rst``).
      - ``lane_rebuild``, ``top_route_3``
+   * - ``mlse_top.channel_keepouts``
+     - 15 repair buffers stand at the north ends of the channels between
+       the lanes, beside 14 H-tree buffers. The repairs after the clock tree
+       placed them there once the tree stage had taken the channel
+       blockages off.
+     - ``checks_release``, rerun on the same build
 
 The M4.S.2 item at the SRAM pins was dropped from the list when the SRAMs
-were streamed as black boxes, and ``top_signoff_4`` decides it. The
-floorplan checks of both levels, which ended in ERROR in ``checks_release``,
-and the scan shift runs, which failed there, are not in the list.
+were streamed as black boxes, and ``top_signoff_4`` found no such marker.
+The scan shift runs, which failed in the run, pass on the layout's own chain
+lists and are not in the list.
 
 The release is signed off only if the release run gives SIGNOFF PASS at
 both levels and the project's checks pass. Otherwise this note and the
-README say that it is not. With the top's run not ended, the floorplan
-checks in ERROR and the scan shift runs failed, the release is not signed
-off.
+README say that it is not. Both levels give SIGNOFF PASS, but the top's
+floorplan check fails on ``top/channel_keepouts`` and the release bars were
+not run, so the release is not signed off.
 
 Limits of the release
 ---------------------
@@ -192,20 +212,21 @@ Limits of the release
   10%, and the SRAM has no layout of its own in the kit. Those figures are
   estimates (``doc/integration.rst``, Estimates).
 - DRC covers a sample of windows: 36 of 153 in the lane
-  (``lane_signoff_3``) and 292 of 1,460 at the top (``top_signoff_3``, to be
-  replaced from ``top_signoff_4``).
+  (``lane_signoff_3``) and 292 of 1,460 at the top (``top_signoff_4``).
+  The lane's three draws pass and cover 84 of 153 windows together. The
+  top's draws with seeds 1 and 2 did not finish (``runs/drc_draws.rst``).
 - The lane's IR drop is fed only where the top's M7 straps drop onto it, at
   224 via sites per net, as ideal sources. The two levels were analysed
   separately and their drops added.
 - Sign-off's power figure counts each SRAM from its Liberty view and again
-  at 1.5 mW (219.7 mW, ``top_signoff_3``). Counted at 1.5 mW alone, with the
-  lanes of ``lane_signoff_3``, the block takes 198.6 mW.
+  at 1.5 mW (222.7 mW, ``top_signoff_4``). Counted at 1.5 mW alone, with the
+  lanes of ``lane_signoff_3``, the block takes 198.8 mW.
 - The testbench checks a lane up to 1.8% above the line rate. At 2.5% a lane
   presented wrong blocks (``doc/verification.rst``).
 - Scan is shift only. No capture cycle is timed or simulated, and no ATPG
   pattern comes with the release.
 - Mutants survive, one in the lane (``lane_signoff_3``) and two at the top
-  (``top_signoff_3``). The reason for each is given in
+  (``top_signoff_4``). The reason for each is given in
   ``doc/verification.rst``.
 - In flat timing the top's 470 ps bounds to the lane reset pins are not
   endpoints (warning 1551, 32 times in each SS log of ``checks_release``).
