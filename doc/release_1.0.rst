@@ -175,12 +175,13 @@ These stand in ``signoff/pending``:
      - 17.56% at the start and 19.71% routed, against 54%. The required
        floorplan cannot reach it (``doc/plan.rst``, review R6).
      - ``checks_release``
-   * - ``mlse_lane.model_reset_pins``
+   * - ``mlse_lane.model_view``
      - The lane's Liberty view times ``core_rst_n`` and ``adc_rst_n`` up to
-       221 ps better than flat timing at SS, because a ``set_max_delay``
-       bound becomes a setup arc that credits the lane's clock delay. The
-       flat reset slack is +443.9 ps (``runs/lane_model_check.rst``).
-     - ``lane_rebuild``, ``top_route_3``
+       225.8 ps better than flat timing at SS, because a ``set_max_delay``
+       bound becomes a setup arc that credits the lane's clock delay, and
+       ``tap_level[2]`` 10.7 ps better in hold in shift at FF. No flat path
+       fails; the flat reset slack is +408.1 ps (``runs/lane_model_check.rst``).
+     - ``lane_route_9``, ``top_route_5``
    * - ``handoff.shift_sdc``
      - The shift SDC check in OpenSTA 3.1.0 finds 11,184 lane and 840 top
        endpoints without a clock, behind clock gates whose test enable is
