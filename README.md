@@ -11,10 +11,15 @@ metric generator and an AXI4-Lite register block.
 
 ![The routed top level (top_route_5, make signoff at d961e1a)](doc/pictures/mlse_top_routed.png)
 
-![The routed lane (lane_route_9) and its placed cells by unit](doc/pictures/mlse_lane_routed.png)
+![The routed lane (lane_route_9)](doc/pictures/mlse_lane_routed.png)
 ![The lane's placed cells coloured by unit (lane_route_9)](doc/pictures/mlse_lane_units.png)
 
-Both levels are signed off: SIGNOFF PASS on the lane and on the top in one `make signoff` from a clean checkout of commit d961e1a. Two of the project's own checks failed in that run on faults of the checks, which were fixed and run again on the same layouts, and three open items remain; see "Status" below.
+Both levels pass the sign-off command, SIGNOFF PASS, in one `make signoff`
+from a clean checkout of commit d961e1a. The design is not yet signed off:
+in that run two of the project's own checks failed on faults of the checks,
+which were fixed and run again on the same build, and the top's floorplan
+check then fails on 15 repair buffers in the channels. Four open items stand
+in `signoff/pending`; see "Status" below.
 
 ## Targets and results
 
