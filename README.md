@@ -135,6 +135,6 @@ and is needed too. `build/` holds every result and is not committed.
 - Release 1.0 is not made: the release bars (`make release`) were not run,
   and no tag is set (`doc/release_1.0.rst`).
 - RTL freeze is declared at commit 4e7f389 (`runs/rtl_freeze.rst`).
-- CI (`.ci/run`, `make ci`) took 17 minutes (at commit 845b7e2) on a clean clone.
+- CI (`.ci/run`, `make ci`) took 8 minutes on a clean clone at commit e2caac8.
 - Sign-off is the machine's `signoff` command; only SIGNOFF PASS at every
   level counts as signed off.
