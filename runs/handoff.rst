@@ -214,3 +214,32 @@ Not done
   never binds. The 941 ps bound ``-from`` the reset ports takes precedence,
   and the timer reports the lane reset paths against 941 ps (28.7 ps of
   delay to ``u_lane_0/adc_rst_n``, so both bounds are met).
+
+On the release layouts
+----------------------
+
+``make handoff`` ran again in the checkout of the release run, on
+``lane_route_9`` and ``top_route_5`` and on the sign-off folders of
+``lane_signoff_3`` and ``top_signoff_4``. The functional SDC of both levels
+gives sign-off's worst setup and hold at every corner within 1 ps. The shift
+SDC fails as before, on the endpoints that OpenSTA leaves without a clock
+behind the clock gates held open in shift (``handoff.shift_sdc`` in
+``signoff/pending``)::
+
+   RESULT handoff_sdc.mlse_lane.func.SS PASS setup 15.320 ps, hold 35.738 ps, within 1 ps of sign-off
+   RESULT handoff_sdc.mlse_lane.func.FF PASS setup 148.882 ps, hold 8.172 ps, within 1 ps of sign-off
+   RESULT handoff_sdc.mlse_top.func.SS PASS setup 58.157 ps, hold 39.653 ps, within 1 ps of sign-off
+   RESULT handoff_sdc.mlse_top.func.FF PASS setup 389.374 ps, hold 10.356 ps, within 1 ps of sign-off
+   RESULT handoff_sdc.mlse_lane.shift.SS FAIL 11184 unconstrained endpoints such as frm_data[0]; setup 783.306 ps against 780.773 ps at sign-off
+   RESULT handoff_sdc.mlse_top.shift.SS FAIL 840 unconstrained endpoints such as axi_arready
+
+The manifest of that run (49 rows, with the per-lane capture reports)
+still named the earlier runs, because the run names are make variables whose
+defaults had not followed the layouts. The defaults now name the release
+runs.
+
+One more observation, not yet carried into the scripts: the same shift check
+with laypnr as the timer (``STA=laypnr``, on the lane at SS) reported no
+unconstrained endpoint, but its setup differed from sign-off's by 30.8 ps,
+because its budget reference register then differs. A hand-off check in that
+timer would need its rule in ``tools/``.
