@@ -239,7 +239,7 @@ defaults had not followed the layouts. The defaults now name the release
 runs.
 
 One more observation, not yet carried into the scripts: the same shift check
-with laypnr as the timer (``STA=laypnr``, on the lane at SS) reported no
-unconstrained endpoint, but its setup differed from sign-off's by 30.8 ps,
-because its budget reference register then differs. A hand-off check in that
-timer would need its rule in ``tools/``.
+run in the router's own timer (on the lane at SS) reported no unconstrained
+endpoint, but its setup differed from sign-off's by 30.8 ps, because its
+budget reference register then differs. A hand-off check in that timer would
+need its rule in ``tools/``.
