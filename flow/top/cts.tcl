@@ -263,6 +263,62 @@ foreach name [concat $htree_buffers $strip_htree] {
   [$block findInst $name] setPlacementStatus FIRM
 }
 
+# CHANNEL KEEP-OUTS
+# From here on the channels hold the H-tree buffers alone. The repairs of this
+# stage and of the later ones legalize their new cells into free sites, and the
+# free rows beside the branch buffers lie closest to the trunks. Each channel is
+# therefore closed again by hard blockages over everything but the FIRM branch
+# buffers: slabs between the buffer rows and pieces beside each buffer. The
+# final stage takes them off before the fill.
+proc close_channels {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set tap_width [[[ord::get_db] findMaster $::TAP_CELL_NAME] getWidth]
+  set row_halo [expr {round($::ROW_HALO_X * $dbu)}]
+  set buffers {}
+  foreach name [concat $::htree_buffers $::strip_htree] {
+    set box [[$block findInst $name] getBBox]
+    lappend buffers [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set count 0
+  for {set index 0} {$index < $::LANE_COUNT - 1} {incr index} {
+    set west [[$block findInst [format $::LANE_INSTANCE_FORMAT $index]] getBBox]
+    set east [[$block findInst [format $::LANE_INSTANCE_FORMAT [expr {$index + 1}]]] getBBox]
+    set x0 [expr {[$west xMax] + $row_halo + $tap_width}]
+    set x1 [expr {[$east xMin] - $row_halo - $tap_width}]
+    set y [expr {max([$west yMin], [$east yMin])}]
+    set top [expr {min([$west yMax], [$east yMax])}]
+    set inside {}
+    foreach box $buffers {
+      lassign $box bx0 by0 bx1 by1
+      if {$bx1 > $x0 && $bx0 < $x1 && $by1 > $y && $by0 < $top} {
+        lappend inside $box
+      }
+    }
+    if {[llength $inside] == 0} {
+      error "cts: no branch buffer in the channel east of [format $::LANE_INSTANCE_FORMAT $index]"
+    }
+    set pieces {}
+    foreach box [lsort -integer -index 1 $inside] {
+      lassign $box bx0 by0 bx1 by1
+      if {$by0 < $y} {
+        error "cts: branch buffers overlap in the channel east of [format $::LANE_INSTANCE_FORMAT $index]"
+      }
+      if {$by0 > $y} { lappend pieces [list $x0 $y $x1 $by0] }
+      if {$bx0 > $x0} { lappend pieces [list $x0 $by0 $bx0 $by1] }
+      if {$bx1 < $x1} { lappend pieces [list $bx1 $by0 $x1 $by1] }
+      set y $by1
+    }
+    if {$y < $top} { lappend pieces [list $x0 $y $x1 $top] }
+    foreach piece $pieces {
+      odb::dbBlockage_create $block {*}$piece
+      incr count
+    }
+  }
+  return $count
+}
+puts "cts: [close_channels] blockages close the channels around their branch buffers"
+
 # CLOCK TREE
 # A hook may add options of the tree builder, as a list in cts_options.
 estimate_parasitics -placement

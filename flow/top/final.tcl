@@ -15,6 +15,24 @@ read_db $results/5_3_eco.odb
 set ::clock_tree_built 1
 read_modes
 
+# CHANNEL KEEP-OUTS
+# The tree stage closed the channels around their branch buffers for the
+# repairs. No cell is placed after this stage but the fill, which must close the
+# channel rows too, so those blockages come off here.
+set block [ord::get_db_block]
+set lane_top [[[$block findInst [format $LANE_INSTANCE_FORMAT 0]] getBBox] yMax]
+set removed 0
+foreach blockage [$block getBlockages] {
+  if {[[$blockage getBBox] yMax] <= $lane_top} {
+    odb::dbBlockage_destroy $blockage
+    incr removed
+  }
+}
+if {$removed < $LANE_COUNT - 1} {
+  error "final: $removed channel blockages found for [expr {$LANE_COUNT - 1}] channels"
+}
+puts "final: $removed channel blockages taken off before the fill"
+
 # FILL
 # Filler and decap cells close the rows. They carry only the supply rails, so
 # the signal wires stay as routed.
