@@ -44,3 +44,15 @@ if {[info exists ::env(ABSTRACT_SPEF)]} {
 }
 
 write_timing_model -library_name $view -cell_name mlse_lane $abstract_dir/$view.lib
+
+# RESET PINS
+# The reset pins carry a datapath-only bound (set_max_delay -ignore_clock_latency),
+# which a Liberty arc cannot say. The arc just written is the pin's delay to its
+# synchronizer plus the recovery time, less the clock's insertion there, so a top
+# that bounds the path from its own port would gain the insertion as credit. A
+# second view with ideal clocks gives the arc without it, and its reset pins
+# replace those of the view.
+unset_propagated_clock [all_clocks]
+write_timing_model -library_name $view -cell_name mlse_lane $abstract_dir/$view.ideal.lib
+puts [exec python3 [file join [file dirname [info script]] reset_arcs.py] --view $abstract_dir/$view.lib \
+  --ideal $abstract_dir/$view.ideal.lib --pins core_rst_n adc_rst_n]
