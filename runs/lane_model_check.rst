@@ -316,3 +316,76 @@ group stays within the tolerance or is pessimistic.
 No flat path fails in either run: the worst flat reset slack is +408.1 ps
 (func SS) and the worst flat tap hold +59.5 ps (shift FF). The views are not
 changed in this release, and both faults stand in ``signoff/pending``.
+
+Reset arcs from an ideal-clock view
+-----------------------------------
+
+Each view session now writes a second view with ideal clocks, and
+``flow/lane/reset_arcs.py`` puts its ``core_rst_n`` and ``adc_rst_n`` pin
+groups, with their table templates, in place of those of the view. The arc
+is then the delay to the synchronizer plus its recovery time, with no clock
+insertion to take off, which is what the datapath-only bound of these pins
+means. At SS the arc of ``core_rst_n`` against ``core_clk`` went from 3.97 ps
+to 233.82 ps at the first table point. The lane's layout is unchanged.
+
+``make model-check-lane`` ran on ``lane_route_9`` and the top of the second
+release run (``top_route_6``), in a second checkout whose top database is
+byte-identical to that run's (same md5sum of ``6_final.odb``), from 01:06 to
+02:07 UTC.
+
+.. list-table:: Largest model-minus-flat difference with the new views (ps)
+   :header-rows: 1
+
+   * - Group, check
+     - func SS
+     - func FF
+     - shift SS
+     - shift FF
+   * - reset, setup
+     - -9.49
+     - -6.83
+     - **+183.06**
+     - **+111.14**
+   * - tap, hold
+     - -0.17
+     - +0.06
+     - +0.17
+     - +0.32
+   * - table, setup / hold
+     - +0.22 / -3.18
+     - see report
+     - +0.41 / -10.56
+     - +0.25 / -5.04
+   * - framer, setup / hold
+     - -3.00 / -0.02
+     - -2.13 / +0.24
+     - -10.68 / +0.31
+     - -5.37 / +0.34
+   * - Verdict
+     - PASS
+     - PASS
+     - FAIL (16 reset)
+     - FAIL (16 reset)
+
+::
+
+   RESULT mlse_top.model_vs_flat.func.slow PASS 3408 pin checks within 5.0 ps of flat or below it
+   RESULT mlse_top.model_vs_flat.func.fast PASS 3408 pin checks within 5.0 ps of flat or below it
+   RESULT mlse_top.model_vs_flat.shift.slow FAIL 16 pin checks where the model hides flat timing (groups: reset)
+   RESULT mlse_top.model_vs_flat.shift.fast FAIL 16 pin checks where the model hides flat timing (groups: reset)
+
+In func the reset pins are now 6.8 to 9.6 ps pessimistic, because the ideal
+view takes the recovery time at an ideal clock slew. The tap hold miss of
+the first run on the final layouts (+10.7 ps at shift FF) is gone: the top
+around the lanes changed, and the largest tap difference is +0.32 ps.
+
+The shift views still fail on the reset pins. The lane's shift constraints
+put no bound on ``core_rst_n`` and ``adc_rst_n``, so the shift views have no
+arc at these pins (``reset_arcs.py`` keeps them as they are), and the top's
+bound ``-to`` the lane pins is dropped in the model session (``'u_lane_0/core_rst_n'
+is not a valid endpoint``). The model's figure at the pin, +681.0 ps at SS,
+is then no check of the path inside the lane, where flat timing gives
++497.9 ps. The fix is the func reset bound in the lane's shift constraints,
+which changes the lane's shift-mode sign-off, so it waits for the next
+release. The row ``mlse_lane.model_view`` in ``signoff/pending`` stays open
+with these figures. No flat path fails.
