@@ -353,7 +353,7 @@ byte-identical to that run's (same md5sum of ``6_final.odb``), from 01:06 to
      - +0.32
    * - table, setup / hold
      - +0.22 / -3.18
-     - see report
+     - +0.12 / -2.08
      - +0.41 / -10.56
      - +0.25 / -5.04
    * - framer, setup / hold
