@@ -11,14 +11,14 @@ pair and one voltage domain.
 
 These notes give what the chip needs to place, clock, power and test the
 block. Every figure names the run that gave it (see ``runs/``). The figures
-come from the release run, one ``make signoff`` on a clean checkout of commit
-d961e1a. It built the lane ``lane_route_9`` and the top ``top_route_5``, both
-with spare cells, signed them off as ``lane_signoff_3`` and
-``top_signoff_4``, and ran the project's checks as ``checks_release``. Where
-the release run gave no figure, the figure of an earlier run stands with
-that run's name. The ports and
-their behaviour are specified in ``doc/interface.rst``, and the budgets are
-derived in ``doc/plan.rst``.
+come from the release run ``release_run_2``, one ``make signoff`` on a clean
+checkout of commit 15ca814. It built the lane ``lane_route_9``, byte for byte
+the lane of the first release run, and the top ``top_route_6``, both with
+spare cells, signed them off as ``lane_signoff_4`` and ``top_signoff_5``, and
+ran the project's checks as ``checks_release_2``. Where the release run gave
+no figure, the figure of an earlier run stands with that run's name. The
+ports and their behaviour are specified in ``doc/interface.rst``, and the
+budgets are derived in ``doc/plan.rst``.
 
 Hand-off views
 --------------
@@ -66,7 +66,7 @@ and parasitics of both levels.
 Outline and placement
 ---------------------
 
-The figures below are those of the routed top ``top_route_5`` and the
+The figures below are those of the routed top ``top_route_6`` and the
 routed lane ``lane_route_9``. Coordinates are in um from the lower left
 corner of the die.
 
@@ -79,27 +79,28 @@ corner of the die.
      - Run
    * - Top die
      - 727.488 x 193.860
-     - ``top_route_5``
+     - ``top_route_6``
    * - Lane outline
      - 86.400 x 167.040
      - ``lane_route_9``
    * - Lane L (``u_lane_L``, L = 0 to 7), lower left corner, orientation N
      - x = 91.584 L, y = 2.304
-     - ``top_route_5``
+     - ``top_route_6``
    * - Channel between neighbouring lanes
      - 5.184
-     - ``top_route_5``
+     - ``top_route_6``
    * - ADC port buffer band, below the lanes
      - y = 0 to 2.304
-     - ``top_route_5``
+     - ``top_route_6``
    * - SRAM of lane L (``g_hist[L].u_hist.u_sram.u_ram``, 16.72 x 21.6)
      - y = 170.448, FN for lanes 0 to 3 and N for lanes 4 to 7
-     - ``top_route_5``
+     - ``top_route_6``
 
 The ADC of lane L must face the span x = 91.584 L to 91.584 L + 86.4 of the
 south edge, where its 66 pins lie. The framer faces the north edge. The
-outline, the lane and SRAM positions and every pin below are the same as in
-the layouts before the spare cells, which were added at placement.
+outline, the lane and SRAM positions, every pin below and the supply straps
+are the same as in ``top_route_5`` and in the layouts before the spare
+cells, which were added at placement.
 
 Pins
 ~~~~
@@ -119,36 +120,36 @@ south pins of lane L are those of the lane shifted by 91.584 L.
    * - ``adc_data_L[j]``, j = 0 to 31
      - south
      - 91.584 L + 15.564 + 0.864 j
-     - ``top_route_5``
+     - ``top_route_6``
    * - ``adc_fclk_L``
      - south
      - 91.584 L + 43.212
-     - ``top_route_5``
+     - ``top_route_6``
    * - ``adc_data_L[j]``, j = 32 to 63
      - south
      - 91.584 L + 15.564 + 0.864 (j + 1)
-     - ``top_route_5``
+     - ``top_route_6``
    * - ``adc_rst_n_L``
      - south
      - 91.584 L + 12.108
-     - ``top_route_5``
+     - ``top_route_6``
    * - ``frm_data_L``, ``frm_valid_L`` of lanes 0 to 7
      - north
      - 27.036 to 75.228, 118.620 to 166.812, 210.204 to 258.396, 290.700
        to 327.564, 411.660 to 448.524, 484.956 to 533.148, 576.540 to
        624.732, 668.124 to 716.316
-     - ``top_route_5``
+     - ``top_route_6``
    * - ``scan_in``, ``scan_out`` bits 8L to 8L+7 of lanes 0 to 7
      - north
      - 17.820 to 26.460, 109.404 to 118.044, 200.988 to 209.628, 281.484
        to 290.124, 402.444 to 411.084, 475.740 to 484.380, 567.324 to
        575.964, 658.908 to 667.548
-     - ``top_route_5``
+     - ``top_route_6``
    * - AXI4-Lite, ``cfg_clk_out``, ``core_clk``, resets, scan controls and
        ``scan_in``, ``scan_out`` bits 64 to 67
      - north
      - 328.140 to 401.868, ``core_clk`` at 365.004
-     - ``top_route_5``
+     - ``top_route_6``
 
 The north edge holds 777 pins at a pitch of at least 0.576 um and the south
 edge 528. The supply pins are the M9 straps (see Power).
@@ -198,7 +199,7 @@ in no scan chain.
      - ``lane_route_9``
    * - Top, in the strip between the SRAM halos
      - 8 (72), named ``spare_C_R_N``
-     - ``top_route_5``
+     - ``top_route_6``
 
 Layers
 ------
@@ -265,20 +266,20 @@ them as gaps in its M6 obstruction.
      - ``lane_route_9``
    * - Band k in top coordinates, over every lane
      - y = 4.224 + 5.76 k to 6.112 + 5.76 k
-     - ``top_route_5``
+     - ``top_route_6``
    * - Tracks kept
      - 870 of 2,610 (29 bands of 30)
      - ``lane_route_9``
    * - Bands used by top wires over the lanes and channels
-     - bands 27 and 28 only (3 and 21 tracks over the lanes)
-     - ``top_route_5``
+     - bands 27 and 28 only (3 and 22 tracks over the lanes)
+     - ``top_route_6``
    * - Bands free across the whole row of lanes and channels
      - bands 0 to 26 (810 tracks), y = 4.224 to 155.872
-     - ``top_route_5``
+     - ``top_route_6``
 
-The use of the bands was read once from the top's routed DEF and is not a
-committed check. In ``top_route_5`` no top wire on M6 lies over a lane
-outside the bands. The wire that ``top_route_3`` ended 0.72 um inside the
+The use of the bands was read once from the routed DEF of ``top_route_6``
+and is not a committed check. In ``top_route_6`` no top wire on M6 lies over
+a lane outside the bands. The wire that ``top_route_3`` ended 0.72 um inside the
 west edge of ``u_lane_5`` is gone. The router's check against the lane
 abstract reported no violation in the top in ``top_signoff_4``.
 
@@ -345,9 +346,9 @@ of its registers, with extracted wires, from the project's clock report
      - 149.7 to 151.2
      - ``checks_release``
    * - The 520 framer output registers (mean)
-     - 484.2 to 520.6 (502.9)
-     - 309.2 to 331.3 (322.4)
-     - ``top_route_5``
+     - 487.3 to 520.2 (505.3)
+     - 310.9 to 333.7 (324.0)
+     - ``top_route_6``
    * - The SRAM clock pins
      - 507.1 to 524.7
      - 325.2 to 334.6
@@ -459,7 +460,7 @@ in the strip, next to their pins. The outputs have 400 ps of output delay and 0 
 counted from the mean core_clk arrival at the framer output registers, and
 the framer's receiving registers must be clocked at that arrival, within the
 band below. The figures are the late arrivals at the 520 output registers,
-with the top's extracted wires. They were made on ``top_route_5`` by ``make
+with the top's extracted wires. They were made on ``top_route_6`` by ``make
 framer-arrival-top``, which is not part of ``make signoff``.
 
 .. list-table::
@@ -471,15 +472,15 @@ framer-arrival-top``, which is not part of ``make signoff``.
      - Mean arrival (ps)
      - Run
    * - SS, 0.63 V, 100 C
-     - 484.2
-     - 520.6
-     - 502.9
-     - ``top_route_5``
+     - 487.3
+     - 520.2
+     - 505.3
+     - ``top_route_6``
    * - FF, 0.77 V, 0 C
-     - 309.2
-     - 331.3
-     - 322.4
-     - ``top_route_5``
+     - 310.9
+     - 333.7
+     - 324.0
+     - ``top_route_6``
 
 .. list-table::
    :header-rows: 1
@@ -598,15 +599,15 @@ the lanes' M6 straps, and an M8 and M9 mesh.
    * - M9, 32 pairs, vertical, full height
      - VDD at x = 10.048 + 22.896 k, k = 0 to 31
      - 1.6
-     - ``top_route_5``
+     - ``top_route_6``
    * - M8, 17 pairs, horizontal, full width
      - VDD at y = 4.63 + 11.52 k, k = 0 to 16
      - 1.6
-     - ``top_route_5``
+     - ``top_route_6``
    * - M7, 8 pairs over each lane and one in each channel
      - VSS 1.088 um east of VDD
      - 0.544
-     - ``top_route_5``
+     - ``top_route_6``
    * - Lane M6, 28 pairs
      - VDD at y = 6.096 + 5.76 k in the lane, VSS 0.384 um above
      - 0.288
@@ -628,7 +629,7 @@ at the sites of the top's M6 to M7 vias on the lane's M6 supply pins, 224
 for VDD and 224 for VSS on its 28 strap pairs, 10.75 to 10.82 um apart along
 a strap. The eight lanes have the same sites. They stand in
 ``signoff/mlse_lane.feeds.toml``, which ``make lane-feeds`` compares with
-the routed top and which matches ``top_route_5``.
+the routed top and which matches ``top_route_6``.
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -731,12 +732,12 @@ is no timed capture mode.
      - ``core_clk``
      - 493
      - inverting
-     - ``top_route_5``
+     - ``top_route_6``
    * - n = 65 to 67
      - ``core_clk``
      - 494
      - not inverting
-     - ``top_route_5``
+     - ``top_route_6``
 
 A full load takes 1,667 ``scan_clk`` cycles. In each cycle the rising edge
 shifts the rising-edge registers and the falling edge, half a period later,
@@ -812,7 +813,7 @@ two random fills through every chain of the routed netlists, and compared
      - 4, all passed
      - 1,975
      - all
-     - ``top_route_5``
+     - ``top_route_6``
    * - ``scan-shift-top``, every chain through the lanes
      - 68, all passed
      - 104,615
