@@ -3,11 +3,19 @@ Release 1.0 of the MLSE equalizer
 
 Release 1.0 hands ``mlse_top``, the eight-lane MLSE equalizer in ASAP7, to
 chip integration. It is built from one ``make signoff SIGNOFF_FLAGS=--record``
-on a clean checkout of commit d961e1a, the release run. The run rebuilt both
-levels with their spare cells, the lane as ``lane_route_9`` and the top as
-``top_route_5``, with the SRAMs streamed as empty black boxes in the top's
-GDS. It signed them off as ``lane_signoff_3`` and ``top_signoff_4`` and ran
-the project's checks as ``checks_release``.
+on a clean checkout of commit 15ca814, the release run ``release_run_2``. The
+run rebuilt both levels with their spare cells, the lane as ``lane_route_9``
+(byte for byte the lane of the first release run on d961e1a) and the top as
+``top_route_6``, with the SRAMs streamed as empty black boxes in the top's
+GDS. It signed them off as ``lane_signoff_4`` and ``top_signoff_5`` and ran
+the project's checks as ``checks_release_2``.
+
+Two changes separate it from the first release run. The top's tree stage
+closes the channels between the lanes with hard blockages around the H-tree
+branch buffers, so that the repairs after the tree cannot place cells there,
+and the final stage takes the blockages off before the fill. The lane's
+Liberty views take the arcs of the reset pins from a view written with ideal
+clocks, because those pins carry a datapath-only bound.
 
 Contents
 --------
@@ -61,7 +69,7 @@ Verdicts of the release run
      - Release run
    * - Commit of the release run
      - ``git rev-parse HEAD``
-     - d961e1a
+     - 15ca814
    * - Sign-off verdict, ``mlse_lane``
      - last line of ``signoff run signoff/mlse_lane.toml``
      - SIGNOFF PASS, 27 checks passed. Not applicable: frozen, macros,
@@ -128,8 +136,8 @@ Verdicts of the release run
        (``checks_release``)
    * - Framer output arrival, minimum, maximum and mean, SS and FF
      - ``build/top/final/framer_arrival.rpt``
-     - SS / FF: 484.2 to 520.6 / 309.2 to 331.3 ps, mean 502.9 / 322.4 ps,
-       over 520 registers (``top_route_5``, by ``make framer-arrival-top``,
+     - SS / FF: 487.3 to 520.2 / 310.9 to 333.7 ps, mean 505.3 / 324.0 ps,
+       over 520 registers (``top_route_6``, by ``make framer-arrival-top``,
        which is not part of ``make signoff``)
    * - Scan shift simulation, lane and top
      - last lines of each ``verdict.txt`` under ``build/scan``
