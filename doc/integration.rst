@@ -102,6 +102,14 @@ outline, the lane and SRAM positions, every pin below and the supply straps
 are the same as in ``top_route_5`` and in the layouts before the spare
 cells, which were added at placement.
 
+The seven channels hold the 14 branch buffers of the core_clk H-tree and no
+other logic cell, besides tap and fill cells (floorplan check of
+``checks_release_2``). From the tree stage on, 49 hard placement blockages
+close every part of a channel but its branch buffers, so that the repairs
+after the tree cannot place cells there. The final stage takes them off
+before the fill, so the final DEF holds no placement blockage
+(``top_route_6``).
+
 Pins
 ~~~~
 
