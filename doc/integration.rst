@@ -247,7 +247,7 @@ Layers
      - the space between the block's straps, and the bumps
 
 The lanes route from M2 to M6 and the top from M2 to M7. Sign-off found no
-net above M6 in the lane (``lane_signoff_3``) and none above M7 in the top
+net above M6 in the lane (``lane_signoff_4``) and none above M7 in the top
 (``top_signoff_4``). Chip wires in the
 space left on M8 and M9 over the block are not in any analysis of the block.
 
@@ -374,7 +374,7 @@ The limits are 595 ps for core_clk and 350 ps for adc_fclk at any register.
 The eight lanes give the same adc_fclk figures to 0.1 ps. The framer output
 registers are dealt with under Framer outputs.
 
-The lane's own sign-off (``lane_signoff_3``, func, SS) gives a mean core_clk
+The lane's own sign-off (``lane_signoff_4``, func, SS) gives a mean core_clk
 arrival of 251.4 ps from the lane pin, a clock skew of 46.6 ps and a port
 skew of 36.4 ps at the adc_fclk port registers.
 
@@ -386,7 +386,7 @@ end of the tree and missed setup (``runs/spare_cells.rst``). The latest of
 them, ``pending_row[29]``, is clocked at 283.3 ps against the mean of
 251.4 ps at SS, a port skew of 31.8 ps within the limit of 47.1 ps, and the
 lane's worst setup path, +15.3 ps at SS, runs from this port into them
-(``lane_signoff_3``). The table port is driven by the metric generator inside
+(``lane_signoff_4``). The table port is driven by the metric generator inside
 the block, so the chip sees none of this.
 
 What the chip delivers
@@ -584,7 +584,7 @@ for 16 core_clk cycles, releases ``cfg_rst_n``, then ``core_rst_n`` two
 cycles later and the ADC resets last. No other start-up order was
 simulated. Each reset alone in traffic is a run of the testbench
 (``adc_reset``, ``core_reset``, ``cfg_reset``). All three passed in
-``lane_signoff_3``, on the RTL and with the lane's synthesized and routed
+``lane_signoff_4``, on the RTL and with the lane's synthesized and routed
 netlists in the top, and in ``top_signoff_4`` on the top's own netlists.
 ``doc/verification.rst`` says what each run checks.
 
@@ -656,7 +656,7 @@ lane and 2.0% for the top.
    * - Lane, fed at the 224 via sites of each net
      - 0.836% (5.85 mV)
      - 0.724% (5.07 mV)
-     - ``lane_signoff_3``
+     - ``lane_signoff_4``
    * - Top, fed at the bump points above
      - 1.557% (10.9 mV), at the SRAM of lane 0
      - 1.437% (10.1 mV), at the SRAM of lane 7
@@ -664,7 +664,7 @@ lane and 2.0% for the top.
    * - Sum of both levels
      - 2.39% (16.8 mV)
      - 2.16% (15.2 mV)
-     - ``lane_signoff_3`` and ``top_signoff_4``
+     - ``lane_signoff_4`` and ``top_signoff_4``
 
 The percentages are those that sign-off gives, which are against 0.7 V (the
 ratio of its mV and % figures). Against 0.63 V the larger sum is 2.7%,
@@ -689,7 +689,7 @@ at the line rate) and computes power at TT.
      - ``top_signoff_4``
    * - Eight lanes, 22.74 mW each from the lane's own run
      - 181.9
-     - ``lane_signoff_3``
+     - ``lane_signoff_4``
    * - Eight SRAMs, from the kit's Liberty view (3.0 mW each)
      - 24.0
      - ``top_signoff_4``
@@ -701,7 +701,7 @@ at the line rate) and computes power at TT.
      - ``top_signoff_4``
    * - Whole block with each SRAM counted at 1.5 mW alone
      - 198.8
-     - derived from ``lane_signoff_3`` and ``top_signoff_4``
+     - derived from ``lane_signoff_4`` and ``top_signoff_4``
 
 In ``top_signoff_4`` the macro share of sign-off's figure, 217.9 mW, is the
 lanes (22.74 mW each), the SRAMs' Liberty power and a further 12.0 mW,
@@ -865,7 +865,7 @@ are estimates:
 - The SRAM power is what its Liberty view and the specification state, with
   no activity of its own.
 - DRC ran on a sample of 10 um windows: 36 of 153 in the lane
-  (``lane_signoff_3``) and 292 of 1,460 at the top (``top_signoff_4``).
+  (``lane_signoff_4``) and 292 of 1,460 at the top (``top_signoff_4``).
 - LVS traces metal and vias to the cells' pins. The kit has no LVS deck, so
   no device was extracted, and the top sees the lane and the SRAM only at
   their pins.
