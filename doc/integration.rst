@@ -346,21 +346,21 @@ of its registers, with extracted wires, from the project's clock report
      - Run
    * - Every core_clk register of both levels (96,074 with the spare flops,
        95,482 before them)
-     - 473.7 to 528.3
-     - 300.7 to 353.6
-     - ``checks_release``
+     - 473.1 to 532.0
+     - 309.0 to 352.4
+     - ``checks_release_2``
    * - The eight lane core_clk pins
-     - 215.9 to 217.6
-     - 149.7 to 151.2
-     - ``checks_release``
+     - 214.4 to 217.3
+     - 147.2 to 149.9
+     - ``checks_release_2``
    * - The 520 framer output registers (mean)
      - 487.3 to 520.2 (505.3)
      - 310.9 to 333.7 (324.0)
      - ``top_route_6``
    * - The SRAM clock pins
-     - 507.1 to 524.7
-     - 325.2 to 334.6
-     - ``checks_release``
+     - 509.1 to 528.8
+     - 326.7 to 339.6
+     - ``checks_release_2``
    * - The cfg_clk registers, mean
      - 471.7
      - 282.5
@@ -368,7 +368,7 @@ of its registers, with extracted wires, from the project's clock report
    * - The adc_fclk registers of every lane, from ``adc_fclk_L``
      - 249.9 to 297.7
      - 149.7 to 164.5
-     - ``checks_release``
+     - ``checks_release_2``
 
 The limits are 595 ps for core_clk and 350 ps for adc_fclk at any register.
 The eight lanes give the same adc_fclk figures to 0.1 ps. The framer output
