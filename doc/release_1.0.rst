@@ -180,28 +180,35 @@ These stand in ``signoff/pending``:
      - Figure and cause
      - Run
    * - ``mlse_top.utilization``
-     - 17.56% at the start and 19.71% routed, against 54%. The required
+     - 17.56% at the start and 19.70% routed, against 54%. The required
        floorplan cannot reach it (``doc/plan.rst``, review R6).
-     - ``checks_release``
+     - ``checks_release_2``
    * - ``mlse_lane.model_view``
-     - The lane's Liberty view times ``core_rst_n`` and ``adc_rst_n`` up to
-       225.8 ps better than flat timing at SS, because a ``set_max_delay``
-       bound becomes a setup arc that credits the lane's clock delay, and
-       ``tap_level[2]`` 10.7 ps better in hold in shift at FF. No flat path
-       fails; the flat reset slack is +408.1 ps (``runs/lane_model_check.rst``).
-     - ``lane_route_9``, ``top_route_5``
+     - The lane's shift views time ``core_rst_n`` and ``adc_rst_n`` up to
+       183.1 ps better than flat timing at SS and 111.1 ps at FF. The shift
+       views carry no arcs on the reset pins, and the cause of the
+       difference in shift was not analysed further. The func views now
+       take the reset pins' arcs from a view written with ideal clocks, and
+       the comparison passes at SS and FF, 3,408 pin checks within 5 ps.
+       The hold fault of ``tap_level[2]`` in shift at FF (10.7 ps on
+       ``top_route_5``) is gone (+0.3 ps). No flat path fails. The worst
+       flat reset slack is +440.8 ps in func and +498.0 ps in shift, at SS.
+       The method is in ``runs/lane_model_check.rst``.
+     - ``lane_route_9``, ``top_route_6``, by ``make model-check-lane`` in a
+       second checkout with the same layouts and views
    * - ``handoff.shift_sdc``
      - The shift SDC check in OpenSTA 3.1.0 finds 11,184 lane and 840 top
        endpoints without a clock, behind clock gates whose test enable is
        held at 1, through which that timer passes no edge. The func SDC of
        both levels equals sign-off's (``runs/handoff.rst``).
      - ``lane_rebuild``, ``top_route_3``
-   * - ``mlse_top.channel_keepouts``
-     - 15 repair buffers stand at the north ends of the channels between
-       the lanes, beside 14 H-tree buffers. The repairs after the clock tree
-       placed them there once the tree stage had taken the channel
-       blockages off.
-     - ``checks_release``, rerun on the same build
+
+The channel item of the first release run (15 repair buffers in the
+channels between the lanes, ``top_route_5``) was taken off the list. The
+top's tree stage now closes the channels with hard blockages around the
+H-tree branch buffers, and in ``checks_release_2`` the routed floorplan check
+of the top passes 12 of 12, with 14 H-tree buffers and no other logic cell in
+the seven channels.
 
 The M4.S.2 item at the SRAM pins was dropped from the list when the SRAMs
 were streamed as black boxes, and ``top_signoff_4`` found no such marker.
