@@ -433,15 +433,15 @@ maximum on both edges, counted from the clock at the pin.
    * - Spread of clock minus data arrival over 64 bits and both edges
      - 55.7
      - 16.0
-     - ``checks_release``
+     - ``checks_release_2``
    * - Setup slack
      - 658.4
      - 615.9
-     - ``checks_release``
+     - ``checks_release_2``
    * - Hold slack
      - 318.0
      - 440.8
-     - ``checks_release``
+     - ``checks_release_2``
 
 The spread limit is 120 ps. The figures come from the capture report of the
 top (``capture_lanes.{slow,fast}.rpt``), which times all eight placed lanes
@@ -451,8 +451,9 @@ the top's wires are therefore inside them. The report fails a lane unless
 every data path of every bit and edge starts at its port and passes exactly
 one port buffer before the lane, and every clock path starts at
 ``adc_fclk_L``. Timed alone from its own pins, the lane gives a spread of
-46.7 ps at SS and 14.9 ps at FF (``checks_release``), so the band and the
-top's wires add 9.0 ps and 1.1 ps.
+46.7 ps at SS and 14.9 ps at FF (``checks_release_2``), so the band and the
+top's wires add 9.0 ps and 1.1 ps. The capture figures are the same as on
+``top_route_5``.
 
 The ADC clock may stop after a falling edge and start again without losing
 a sample (``doc/interface.rst``). The testbench ran the lanes with the ADC
