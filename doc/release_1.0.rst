@@ -73,7 +73,7 @@ Verdicts of the release run
    * - Sign-off verdict, ``mlse_lane``
      - last line of ``signoff run signoff/mlse_lane.toml``
      - SIGNOFF PASS, 27 checks passed. Not applicable: frozen, macros,
-       antenna, rebuilt, levels, faults, record (``lane_signoff_3``)
+       antenna, rebuilt, levels, faults, record (``lane_signoff_4``)
    * - Sign-off verdict, ``mlse_top``
      - last line of ``signoff run signoff/mlse_top.toml``
      - SIGNOFF PASS, 29 checks passed. Not applicable: frozen, antenna,
@@ -127,13 +127,13 @@ Verdicts of the release run
      - ``build/checks/top/capture_lanes.{slow,fast}.rpt``
      - every lane from the top's ports, SS / FF: spread 55.7 / 16.0 ps,
        setup 658.4 / 615.9 ps, hold 318.0 / 440.8 ps, adc_fclk insertion
-       297.7 / 164.5 ps (``checks_release``)
+       297.7 / 164.5 ps (``checks_release_2``)
    * - core_clk and adc_fclk insertion and skew, SS and FF
      - ``build/checks/top/clocks.{slow,fast}.rpt``
-     - SS / FF: core_clk 473.7 to 528.3 / 300.7 to 353.6 ps over 96,074
-       registers, skew 54.6 / 52.9 ps across both levels and 1.7 / 1.5 ps
+     - SS / FF: core_clk 473.1 to 532.0 / 309.0 to 352.4 ps over 96,074
+       registers, skew 58.9 / 43.4 ps across both levels and 2.9 / 2.7 ps
        among the lane pins, adc_fclk 249.9 to 297.7 / 149.7 to 164.5 ps
-       (``checks_release``)
+       (``checks_release_2``)
    * - Framer output arrival, minimum, maximum and mean, SS and FF
      - ``build/top/final/framer_arrival.rpt``
      - SS / FF: 487.3 to 520.2 / 310.9 to 333.7 ps, mean 505.3 / 324.0 ps,
@@ -152,8 +152,8 @@ Verdicts of the release run
      - BENCH PASS, exit 0 (``checks_release``)
    * - Utilization of the top, at the start and routed
      - ``build/checks/top/utilization.rpt``
-     - 17.56% at the start and 19.71% routed, OPEN against 54%
-       (``checks_release``)
+     - 17.56% at the start and 19.70% routed, OPEN against 54%
+       (``checks_release_2``)
 
 ``doc/integration.rst`` takes its figures from the same reports, and names
 the earlier run wherever the release run has not given a figure.
