@@ -795,9 +795,9 @@ layouts before the spare cells.
      - +10.4
      - ``top_signoff_4``
    * - Flat timing through the lanes
-     - +473.3
+     - +498.0
      - +10.8
-     - ``checks_release``
+     - ``checks_release_2``
 
 The scan shift simulation (``make scan-shift-lane``, ``make
 scan-shift-top``) shifted walking ones, walking zeros, alternating bits and
@@ -871,7 +871,7 @@ are estimates:
   no device was extracted, and the top sees the lane and the SRAM only at
   their pins.
 - The top's sign-off timing reads each lane from its Liberty view. Only the
-  flat timing and the capture report of ``checks_release`` read the lanes'
+  flat timing and the capture report of ``checks_release_2`` read the lanes'
   own netlists and parasitics.
 - The kit has one set of extraction rules, so the SS and FF timing read the
   same parasitics.
