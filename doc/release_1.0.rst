@@ -56,8 +56,8 @@ Verdicts of the release run
 .. note::
 
    Every row below comes from the release run itself, apart from the framer
-   arrival, which ``make signoff`` does not make. No check was repeated on
-   the build. The release bars (``make release``, sign-off with
+   arrival and the lane views against flat timing, which ``make signoff``
+   does not make. No check was repeated on the build. The release bars (``make release``, sign-off with
    ``--release`` on both levels) were not run, and the release tag is not
    set.
 
@@ -135,6 +135,12 @@ Verdicts of the release run
      - SS / FF: 487.3 to 520.2 / 310.9 to 333.7 ps, mean 505.3 / 324.0 ps,
        over 520 registers (``top_route_6``, by ``make framer-arrival-top``,
        which is not part of ``make signoff``)
+   * - Lane views against flat timing, func and shift, SS and FF
+     - ``RESULT`` lines of ``make model-check-lane``
+     - func PASS at SS and FF, 3,408 pin checks within 5 ps. Shift FAIL at
+       SS and FF on the 16 reset pins, an open item below (``lane_route_9``
+       and ``top_route_6`` with the views of the run, in a second checkout,
+       since ``make signoff`` does not run it)
    * - Scan shift simulation, lane and top
      - last lines of each ``verdict.txt`` under ``build/scan``
      - SCAN FAIL at both levels in the run, because the runs read the
