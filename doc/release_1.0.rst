@@ -143,12 +143,10 @@ Verdicts of the release run
        since ``make signoff`` does not run it)
    * - Scan shift simulation, lane and top
      - last lines of each ``verdict.txt`` under ``build/scan``
-     - SCAN FAIL at both levels in the run, because the runs read the
-       committed chain lists, which lagged behind the new layouts. Now read
-       from the layout's own lists (``build/*/final/*.chains.tsv``), SCAN PASS
-       on 8 lane chains (12,830 flops), the top's 4 own chains (1,975 flops)
-       and all 68 chains through the lanes (104,615 flops)
-       (``checks_release``, rerun on the same build)
+     - SCAN PASS on 8 lane chains (12,830 flops), the top's 4 own chains
+       (1,975 flops) and all 68 chains through the lanes (104,615 flops),
+       each read from the layout's own chain list
+       (``build/*/final/*.chains.tsv``) (``checks_release_2``)
    * - Four-state run after reset
      - last line of ``make xcheck``
      - BENCH PASS, exit 0 (``checks_release_2``)
@@ -214,8 +212,8 @@ the seven channels.
 
 The M4.S.2 item at the SRAM pins was dropped from the list when the SRAMs
 were streamed as black boxes, and ``top_signoff_4`` found no such marker.
-The scan shift runs, which failed in the run, pass on the layout's own chain
-lists and are not in the list.
+The scan shift runs, which failed in the first release run on the committed
+chain lists, pass in ``checks_release_2`` on the layout's own lists.
 
 The release is signed off only if the release run gives SIGNOFF PASS at
 both levels and the project's checks pass. Otherwise this note and the
