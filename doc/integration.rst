@@ -248,7 +248,7 @@ Layers
 
 The lanes route from M2 to M6 and the top from M2 to M7. Sign-off found no
 net above M6 in the lane (``lane_signoff_4``) and none above M7 in the top
-(``top_signoff_4``). Chip wires in the
+(``top_signoff_5``). Chip wires in the
 space left on M8 and M9 over the block are not in any analysis of the block.
 
 Kept M6 bands
@@ -289,7 +289,7 @@ The use of the bands was read once from the routed DEF of ``top_route_6``
 and is not a committed check. In ``top_route_6`` no top wire on M6 lies over
 a lane outside the bands. The wire that ``top_route_3`` ended 0.72 um inside the
 west edge of ``u_lane_5`` is gone. The router's check against the lane
-abstract reported no violation in the top in ``top_signoff_4``.
+abstract reported no violation in the top in ``top_signoff_5``.
 
 Clocks
 ------
@@ -362,9 +362,9 @@ of its registers, with extracted wires, from the project's clock report
      - 326.7 to 339.6
      - ``checks_release_2``
    * - The cfg_clk registers, mean
-     - 471.7
-     - 282.5
-     - ``top_signoff_4``
+     - 495.0
+     - 294.9
+     - ``top_signoff_5``
    * - The adc_fclk registers of every lane, from ``adc_fclk_L``
      - 249.9 to 297.7
      - 149.7 to 164.5
@@ -499,8 +499,8 @@ framer-arrival-top``, which is not part of ``make signoff``.
      - Figure
      - Run
    * - Output setup, worst (SS)
-     - +236.1 ps at ``frm_data_4[52]``
-     - ``top_signoff_4``
+     - +207.9 ps at ``frm_data_4[47]``
+     - ``top_signoff_5``
 
 Register port
 ~~~~~~~~~~~~~
@@ -528,8 +528,8 @@ cfg_clk period, with a minimum of 0 ps, counted from the edge at the
      - Figure
      - Run
    * - Output hold, worst (FF)
-     - +11.2 ps at ``axi_rresp[1]``
-     - ``top_signoff_4``
+     - +11.9 ps at ``axi_awready``
+     - ``top_signoff_5``
 
 Resets
 ~~~~~~
@@ -586,7 +586,7 @@ cycles later and the ADC resets last. No other start-up order was
 simulated. Each reset alone in traffic is a run of the testbench
 (``adc_reset``, ``core_reset``, ``cfg_reset``). All three passed in
 ``lane_signoff_4``, on the RTL and with the lane's synthesized and routed
-netlists in the top, and in ``top_signoff_4`` on the top's own netlists.
+netlists in the top, and in ``top_signoff_5`` on the top's own netlists.
 ``doc/verification.rst`` says what each run checks.
 
 Power
@@ -660,12 +660,12 @@ lane and 2.0% for the top.
      - ``lane_signoff_4``
    * - Top, fed at the bump points above
      - 1.557% (10.9 mV), at the SRAM of lane 0
-     - 1.437% (10.1 mV), at the SRAM of lane 7
-     - ``top_signoff_4``
+     - 1.438% (10.1 mV), at the SRAM of lane 7
+     - ``top_signoff_5``
    * - Sum of both levels
      - 2.39% (16.8 mV)
-     - 2.16% (15.2 mV)
-     - ``lane_signoff_4`` and ``top_signoff_4``
+     - 2.16% (15.1 mV)
+     - ``lane_signoff_4`` and ``top_signoff_5``
 
 The percentages are those that sign-off gives, which are against 0.7 V (the
 ratio of its mV and % figures). Against 0.63 V the larger sum is 2.7%,
@@ -687,24 +687,24 @@ at the line rate) and computes power at TT.
      - Run
    * - Whole block, as sign-off reports it
      - 222.7
-     - ``top_signoff_4``
+     - ``top_signoff_5``
    * - Eight lanes, 22.74 mW each from the lane's own run
      - 181.9
      - ``lane_signoff_4``
    * - Eight SRAMs, from the kit's Liberty view (3.0 mW each)
      - 24.0
-     - ``top_signoff_4``
+     - ``top_signoff_5``
    * - Eight SRAMs at the specification's 1.5 mW each
      - 12.0
-     - ``top_signoff_4``
+     - ``top_signoff_5``
    * - The top's own cells
-     - 4.8
-     - ``top_signoff_4``
+     - 4.9
+     - ``top_signoff_5``
    * - Whole block with each SRAM counted at 1.5 mW alone
      - 198.8
-     - derived from ``lane_signoff_4`` and ``top_signoff_4``
+     - derived from ``lane_signoff_4`` and ``top_signoff_5``
 
-In ``top_signoff_4`` the macro share of sign-off's figure, 217.9 mW, is the
+In ``top_signoff_5`` the macro share of sign-off's figure, 217.9 mW, is the
 lanes (22.74 mW each), the SRAMs' Liberty power and a further 12.0 mW,
 which is eight times the specification's 1.5 mW. Sign-off therefore counts
 each SRAM both ways. The last row counts the SRAMs as the specification
@@ -791,9 +791,9 @@ layouts before the spare cells.
      - Hold, FF (ps)
      - Run
    * - The top's own timing, lanes by their views
-     - +639.7
-     - +10.4
-     - ``top_signoff_4``
+     - +438.6
+     - +13.3
+     - ``top_signoff_5``
    * - Flat timing through the lanes
      - +498.0
      - +10.8
@@ -856,12 +856,13 @@ are estimates:
   pin on the marker's layer. ``top_signoff_3`` failed on 418 M4.S.2 markers
   at the SRAM pins. In the 75 windows that a stopped DRC run checked on
   ``top_route_4``, such markers lay inside the SRAM's M4 pins
-  (``runs/spare_cells.rst``). ``top_signoff_4``, the first whole top run on
-  this GDS, found no marker beyond the stock rules.
+  (``runs/spare_cells.rst``). ``top_signoff_4``, the first whole top run
+  with the SRAMs streamed this way, and ``top_signoff_5`` found no marker
+  beyond the stock rules.
 - The SRAM power is what its Liberty view and the specification state, with
   no activity of its own.
 - DRC ran on a sample of 10 um windows: 36 of 153 in the lane
-  (``lane_signoff_4``) and 292 of 1,460 at the top (``top_signoff_4``).
+  (``lane_signoff_4``) and 292 of 1,460 at the top (``top_signoff_5``).
 - LVS traces metal and vias to the cells' pins. The kit has no LVS deck, so
   no device was extracted, and the top sees the lane and the SRAM only at
   their pins.
