@@ -78,35 +78,35 @@ Verdicts of the release run
    * - Sign-off verdict, ``mlse_top``
      - last line of ``signoff run signoff/mlse_top.toml``
      - SIGNOFF PASS, 29 checks passed. Not applicable: frozen, antenna,
-       rebuilt, faults, record (``top_signoff_4``)
+       rebuilt, faults, record (``top_signoff_5``)
    * - Checks that failed, each level
      - ``FAIL`` lines of both sign-off runs
-     - none in the lane (``lane_signoff_3``) and none in the top
-       (``top_signoff_4``)
+     - none in the lane (``lane_signoff_4``) and none in the top
+       (``top_signoff_5``)
    * - Setup and hold slack, lane and top
      - ``build/signoff/NAME/report.json``, figures ``setup_slack_ns`` and
        ``hold_slack_ns``
      - lane: setup +15.3 ps (func, SS), hold +8.2 ps (func, FF)
-       (``lane_signoff_3``). Top: setup +58.2 ps (func, SS), hold +10.4 ps
-       (func and shift, FF) (``top_signoff_4``)
+       (``lane_signoff_4``). Top: setup +27.9 ps (func, SS), hold +11.9 ps
+       (func, FF, at the output ``axi_awready``) (``top_signoff_5``)
    * - Static IR drop, lane and top
      - the same files, figures ``ir_drop_pct`` and ``ir_drop_mv``
      - lane: 0.836% (5.85 mV) on VDD, fed at the top's 224 via sites per net
-       (``lane_signoff_3``). Top: 1.557% (10.9 mV) on VDD, fed at the
-       assumed bump points (``top_signoff_4``). Both levels add to 2.39%
+       (``lane_signoff_4``). Top: 1.557% (10.9 mV) on VDD, fed at the
+       assumed bump points (``top_signoff_5``). Both levels add to 2.39%
        against 3%
    * - Power on the workload
      - ``build/signoff/mlse_top/report.json``, figure ``power_mw``
      - 222.7 mW, of which 217.9 mW in the eight lanes and eight SRAMs
-       (``top_signoff_4``). The lane alone takes 22.74 mW
-       (``lane_signoff_3``)
+       (``top_signoff_5``). The lane alone takes 22.74 mW
+       (``lane_signoff_4``)
    * - DRC markers judged, windows checked
      - ``drc`` lines of both sign-off runs
      - lane: 0 markers judged on 36 of 153 windows, and 17,442 markers in 13
-       rules that stock blocks break too, not judged (``lane_signoff_3``).
+       rules that stock blocks break too, not judged (``lane_signoff_4``).
        Top: 0 markers judged on 292 of 1,460 windows, with the SRAMs taken
-       as black boxes from their LEF pins, and 255,206 markers in 17 stock
-       rules, not judged (``top_signoff_4``)
+       as black boxes from their LEF pins, and 254,884 markers in 17 stock
+       rules, not judged (``top_signoff_5``)
    * - Project checks, lane
      - summary lines of ``make checks CHECK_STAGE=routed``
      - 7 passed, 0 failed: floorplan (24 of 24), capture and clocks at SS
@@ -158,14 +158,26 @@ Verdicts of the release run
 ``doc/integration.rst`` takes its figures from the same reports, and names
 the earlier run wherever the release run has not given a figure.
 
-Before the release run, the lane passed sign-off (``lane_signoff_2``) and the
-top failed on ``drc`` alone, with 418 M4.S.2 markers at the SRAM pins
-(``top_signoff_3``). In the 75 windows that a stopped DRC run checked on
-``top_route_4``, such markers lay inside the SRAM's M4 pins, which sign-off
-does not judge now that the SRAMs are streamed as black boxes
+The first release run, on commit d961e1a (``runs/release_run.rst``), built
+the same lane and the top ``top_route_5``. Both levels gave SIGNOFF PASS
+(``lane_signoff_3``, ``top_signoff_4``), but the top's floorplan check
+failed on 15 repair buffers in the channels between the lanes, and the
+lane's func views read the reset pins up to 225.8 ps better than flat
+timing. The two changes above answer these. Against that run, the top's
+setup slack in sign-off went from +58.2 to +27.9 ps (func, SS) on another
+path, and its worst shift setup, from ``core_rst_n`` to the lane pin, from
++639.7 to +438.6 ps, since the view's reset arc no longer credits the
+lane's clock insertion. The lane's sign-off gave the same figures as
+before.
+
+Before the first release run, the lane passed sign-off (``lane_signoff_2``)
+and the top failed on ``drc`` alone, with 418 M4.S.2 markers at the SRAM
+pins (``top_signoff_3``). In the 75 windows that a stopped DRC run checked
+on ``top_route_4``, such markers lay inside the SRAM's M4 pins, which
+sign-off does not judge now that the SRAMs are streamed as black boxes
 (``runs/spare_cells.rst``). ``top_signoff_4``, the first whole top run on
-that GDS, found no marker beyond the stock rules and passed LVS on 7 of 7
-items.
+that GDS, and ``top_signoff_5`` found no marker beyond the stock rules and
+passed LVS on 7 of 7 items.
 
 Open items
 ----------
@@ -211,15 +223,18 @@ of the top passes 12 of 12, with 14 H-tree buffers and no other logic cell in
 the seven channels.
 
 The M4.S.2 item at the SRAM pins was dropped from the list when the SRAMs
-were streamed as black boxes, and ``top_signoff_4`` found no such marker.
+were streamed as black boxes, and neither ``top_signoff_4`` nor
+``top_signoff_5`` found such a marker.
 The scan shift runs, which failed in the first release run on the committed
 chain lists, pass in ``checks_release_2`` on the layout's own lists.
 
 The release is signed off only if the release run gives SIGNOFF PASS at
 both levels and the project's checks pass. Otherwise this note and the
-README say that it is not. Both levels give SIGNOFF PASS, but the top's
-floorplan check fails on ``top/channel_keepouts`` and the release bars were
-not run, so the release is not signed off.
+README say that it is not. Both levels give SIGNOFF PASS, and every project
+check passes but the top's utilization, which stays OPEN against 54%, so
+``make signoff`` ended with an error. With that item and the lane view's
+reset pins in shift open, and the release bars not run, the release is not
+signed off.
 
 Limits of the release
 ---------------------
@@ -228,26 +243,28 @@ Limits of the release
   10%, and the SRAM has no layout of its own in the kit. Those figures are
   estimates (``doc/integration.rst``, Estimates).
 - DRC covers a sample of windows: 36 of 153 in the lane
-  (``lane_signoff_3``) and 292 of 1,460 at the top (``top_signoff_4``).
-  The lane's three draws pass and cover 84 of 153 windows together. The
-  top's draws with seeds 1 and 2 did not finish (``runs/drc_draws.rst``).
+  (``lane_signoff_4``) and 292 of 1,460 at the top (``top_signoff_5``).
+  The lane's three draws pass and cover 84 of 153 windows together on
+  ``lane_route_9``. The top's draws with seeds 1 and 2 did not finish on
+  ``top_route_5`` and were not run on ``top_route_6``
+  (``runs/drc_draws.rst``).
 - The lane's IR drop is fed only where the top's M7 straps drop onto it, at
   224 via sites per net, as ideal sources. The two levels were analysed
   separately and their drops added.
 - Sign-off's power figure counts each SRAM from its Liberty view and again
-  at 1.5 mW (222.7 mW, ``top_signoff_4``). Counted at 1.5 mW alone, with the
-  lanes of ``lane_signoff_3``, the block takes 198.8 mW.
+  at 1.5 mW (222.7 mW, ``top_signoff_5``). Counted at 1.5 mW alone, with the
+  lanes of ``lane_signoff_4``, the block takes 198.8 mW.
 - The testbench checks a lane up to 1.8% above the line rate. At 2.5% a lane
   presented wrong blocks (``doc/verification.rst``).
 - Scan is shift only. No capture cycle is timed or simulated, and no ATPG
   pattern comes with the release.
-- Mutants survive, one in the lane (``lane_signoff_3``) and two at the top
-  (``top_signoff_4``). The reason for each is given in
+- Mutants survive, one in the lane (``lane_signoff_4``) and two at the top
+  (``top_signoff_5``). The reason for each is given in
   ``doc/verification.rst``.
 - In flat timing the top's 470 ps bounds to the lane reset pins are not
-  endpoints (warning 1551, 32 times in each SS log of ``checks_release``).
-  The four coupling capacitances of ``clk_cfg_out_3_net`` that the timer
-  dropped in ``checks_routed`` (warning 1651, ``runs/checks_routed.rst``)
-  are not reported in those logs.
+  endpoints (warning 1551, 32 times in each log of ``checks_release_2``, SS
+  and FF). The four coupling capacitances of ``clk_cfg_out_3_net`` that the
+  timer dropped in ``checks_routed`` (warning 1651,
+  ``runs/checks_routed.rst``) are not reported in those logs.
 - No abstract or timing view of the top is written. The chip times the
   block flat from both levels' netlists and parasitics.
