@@ -57,9 +57,9 @@ Verdicts of the release run
 
    Every row below comes from the release run itself, apart from the framer
    arrival and the lane views against flat timing, which ``make signoff``
-   does not make. No check was repeated on the build. The release bars (``make release``, sign-off with
-   ``--release`` on both levels) were not run, and the release tag is not
-   set.
+   does not make. No check was repeated on the build. The release bars
+   (``make release``, sign-off with ``--release`` on both levels) were not
+   run, and the release tag is not set.
 
 .. list-table::
    :header-rows: 1
@@ -224,9 +224,9 @@ the seven channels.
 
 The M4.S.2 item at the SRAM pins was dropped from the list when the SRAMs
 were streamed as black boxes, and neither ``top_signoff_4`` nor
-``top_signoff_5`` found such a marker.
-The scan shift runs, which failed in the first release run on the committed
-chain lists, pass in ``checks_release_2`` on the layout's own lists.
+``top_signoff_5`` found such a marker. The scan shift runs, which failed in
+the first release run on the committed chain lists, pass in
+``checks_release_2`` on the layout's own lists.
 
 The release is signed off only if the release run gives SIGNOFF PASS at
 both levels and the project's checks pass. Otherwise this note and the
