@@ -287,8 +287,8 @@ them as gaps in its M6 obstruction.
 
 The use of the bands was read once from the routed DEF of ``top_route_6``
 and is not a committed check. In ``top_route_6`` no top wire on M6 lies over
-a lane outside the bands. The wire that ``top_route_3`` ended 0.72 um inside the
-west edge of ``u_lane_5`` is gone. The router's check against the lane
+a lane outside the bands. The wire that ``top_route_3`` ended 0.72 um inside
+the west edge of ``u_lane_5`` is gone. The router's check against the lane
 abstract reported no violation in the top in ``top_signoff_5``.
 
 Clocks
