@@ -137,7 +137,8 @@ Verdicts of the release run
        which is not part of ``make signoff``)
    * - Lane views against flat timing, func and shift, SS and FF
      - ``RESULT`` lines of ``make model-check-lane``
-     - func PASS at SS and FF, 3,408 pin checks within 5 ps. Shift FAIL at
+     - func PASS at SS and FF, 3,408 pin checks within 5 ps of flat timing
+       or below it. Shift FAIL at
        SS and FF on the 16 reset pins, an open item below (``lane_route_9``
        and ``top_route_6`` with the views of the run, in a second checkout,
        since ``make signoff`` does not run it)
@@ -201,7 +202,8 @@ These stand in ``signoff/pending``:
        views carry no arcs on the reset pins, and the cause of the
        difference in shift was not analysed further. The func views now
        take the reset pins' arcs from a view written with ideal clocks, and
-       the comparison passes at SS and FF, 3,408 pin checks within 5 ps.
+       the comparison passes at SS and FF, 3,408 pin checks within 5 ps of
+       flat timing or below it.
        The hold fault of ``tap_level[2]`` in shift at FF (10.7 ps on
        ``top_route_5``) is gone (+0.3 ps). No flat path fails. The worst
        flat reset slack is +440.8 ps in func and +498.0 ps in shift, at SS.
