@@ -869,11 +869,12 @@ are estimates:
 - The top's sign-off timing reads each lane from its Liberty view. Only the
   flat timing and the capture report of ``checks_release_2`` read the lanes'
   own netlists and parasitics.
-- Against flat timing at every lane pin, the func views of the lane show no
-  slack more than 5 ps better than flat timing, at SS and FF. The shift views carry no arcs on the reset pins
-  and show ``core_rst_n`` and ``adc_rst_n`` up to 183.1 ps (SS) and 111.1
-  ps (FF) better than flat timing, an open item (``make model-check-lane``
-  on ``lane_route_9``, ``top_route_6`` and the views of the release run).
+- Compared at every lane pin, the func views of the lane show no slack more
+  than 5 ps better than flat timing, at SS and FF. The shift views carry no
+  arcs on the reset pins and show ``core_rst_n`` and ``adc_rst_n`` up to
+  183.1 ps (SS) and 111.1 ps (FF) better than flat timing, an open item
+  (``make model-check-lane`` on ``lane_route_9``, ``top_route_6`` and the
+  views of the release run).
 - The kit has one set of extraction rules, so the SS and FF timing read the
   same parasitics.
 - Power comes from a simulation without cell delays, so glitch power is left
