@@ -14,8 +14,9 @@ Two changes separate it from the first release run. The top's tree stage
 closes the channels between the lanes with hard blockages around the H-tree
 branch buffers, so that the repairs after the tree cannot place cells there,
 and the final stage takes the blockages off before the fill. The lane's
-Liberty views take the arcs of the reset pins from a view written with ideal
-clocks, because those pins carry a datapath-only bound.
+func Liberty views take the arcs of the reset pins from a view written with
+ideal clocks, because those pins carry a datapath-only bound. The shift
+views have no arcs on those pins and are unchanged.
 
 Contents
 --------
