@@ -16,16 +16,16 @@ mlse_lane,timed_endpoints,51959
 mlse_lane,wire_length_um,374210
 mlse_top,bench_decisions_per_kcycle,9705
 mlse_top,bench_latency_cycles,91
-mlse_top,cell_area_um2,1837.69
+mlse_top,cell_area_um2,1834.21
 mlse_top,core_area_um2,140245
 mlse_top,die_area_um2,141031
 mlse_top,excepted_endpoints,148
 mlse_top,exceptions,12
-mlse_top,hold_slack_ns,0.010356
+mlse_top,hold_slack_ns,0.011949
 mlse_top,max_delays_ns,1.411
 mlse_top,period_ns,0.941176
-mlse_top,power_mw,222.728
-mlse_top,setup_slack_ns,0.058156
+mlse_top,power_mw,222.744
+mlse_top,setup_slack_ns,0.027888
 mlse_top,synth_cells,9052
 mlse_top,timed_endpoints,11886
-mlse_top,wire_length_um,194899
+mlse_top,wire_length_um,193929
