@@ -9,51 +9,50 @@ level histograms, and delivers 64-bit decision words to the framer at a
 times in the top level `mlse_top`, which holds the eight histogram SRAMs, the
 metric generator and an AXI4-Lite register block.
 
-![The routed top level (top_route_5, make signoff at d961e1a)](doc/pictures/mlse_top_routed.png)
+![The routed top level (top_route_6, make signoff at 15ca814)](doc/pictures/mlse_top_routed.png)
 
 ![The routed lane (lane_route_9)](doc/pictures/mlse_lane_routed.png)
 ![The lane's placed cells coloured by unit (lane_route_9)](doc/pictures/mlse_lane_units.png)
 
 Both levels pass the sign-off command, SIGNOFF PASS, in one `make signoff`
-from a clean checkout of commit d961e1a. The design is not yet signed off:
-in that run two of the project's own checks failed on faults of the checks,
-which were fixed and run again on the same build, and the top's floorplan
-check then fails on 15 repair buffers in the channels. Four open items stand
-in `signoff/pending`; see "Status" below.
+from a clean checkout of commit 15ca814, and every project check of that run
+passes but the top's utilization, which the required floorplan cannot reach
+(review R6). Three open items stand in `signoff/pending`; see "Status"
+below.
 
 ## Targets and results
 
 Every figure below is from one `make signoff SIGNOFF_FLAGS=--record` run on
-a clean checkout of commit d961e1a, with an empty `build/`, unless the Run
-column says otherwise: layouts `lane_route_9` and `top_route_5`, sign-off
-runs `lane_signoff_3` and `top_signoff_4`, project checks `checks_release`
-(`runs/release_run.rst`, `runs/signoff.csv`). Timing at SS 0.63 V 100 C with
+a clean checkout of commit 15ca814, with an empty `build/`, unless the Run
+column says otherwise: layouts `lane_route_9` and `top_route_6`, sign-off
+runs `lane_signoff_4` and `top_signoff_5`, project checks `checks_release_2`
+(`runs/release_run_2.rst`, `runs/signoff.csv`). Timing at SS 0.63 V 100 C with
 5% OCV, hold also at FF.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Sign-off, lane | SIGNOFF PASS | PASS, 27 checks | `lane_signoff_3` |
-| Sign-off, top | SIGNOFF PASS | PASS, 29 checks, `levels` and `drc` among them (0 markers beyond the stock rules; the SRAMs are black boxes) | `top_signoff_4` |
-| core_clk setup, lane | slack >= 0 at 0.941176 ns | +15.3 ps | `lane_signoff_3` |
-| Hold, lane | slack >= 0, SS and FF | +8.2 ps (FF) | `lane_signoff_3` |
-| core_clk setup / hold, top | slack >= 0 | +58.2 / +10.4 ps | `top_signoff_4` |
-| Flat timing across the hierarchy | slack >= 0, both modes, SS and FF | func +49.9 / +36.8 ps at SS, +397.5 / +10.3 ps at FF; shift +473.3 / +36.8 ps at SS, +641.4 / +10.8 ps at FF | `checks_release` |
-| Throughput | >= 9,650 decisions per 1,000 cycles | 9,705 | `lane_signoff_3` |
-| Latency | <= 104 core cycles | 91 | `lane_signoff_3` |
-| Capture, from the top's ports | spread <= 120 ps, setup and hold > 0 | 55.7 ps at SS and 16.0 ps at FF in each of the eight lanes; setup +658.4 / +615.9 ps, hold +318.0 / +440.8 ps | `checks_release` |
-| adc_fclk insertion from the port | <= 350 ps | 249.9 to 297.7 ps at SS in every lane | `checks_release` |
-| core_clk skew in a lane | <= 80 ps | 46.6 ps | `lane_signoff_3` |
-| core_clk skew across the hierarchy, among lane pins | <= 100 ps, <= 20 ps | 54.6 ps at SS over 96,074 registers; lane pins 1.7 ps | `checks_release` |
-| core_clk insertion at any register | <= 595 ps | 528.3 ps at SS (flat) | `checks_release` |
-| SLVT share | <= 35% of cells at each level | lane 1.49%, top 11.78% | `checks_release` |
-| Utilization, lane | 58% at start | 58.11% at start, 62.9% routed | `lane_signoff_3` |
-| Utilization, top | 54% at start | 17.56% at start, 19.71% routed (cannot be reached in the required floorplan, review R6) | `checks_release` |
-| Outline | lane <= 14,433 um2, top <= 141,031 um2 | 14,432.3 and 141,030.8 um2 | `lane_signoff_3`, `top_signoff_4` |
-| Static IR drop | <= 3% (1% lane, 2% top) | lane 0.836% fed at the top's 224 via sites a net, top 1.557%; 2.39% together | `lane_signoff_3`, `top_signoff_4` |
-| Power on the workload | | lane 22.74 mW, top 222.7 mW with the eight lanes and SRAMs | `lane_signoff_3`, `top_signoff_4` |
-| Coverage | >= 90% of lines and branches | lane 100% / 99.3%, top 99.5% / 98.5% | `lane_signoff_3`, `top_signoff_4` |
+| Sign-off, lane | SIGNOFF PASS | PASS, 27 checks | `lane_signoff_4` |
+| Sign-off, top | SIGNOFF PASS | PASS, 29 checks, `levels` and `drc` among them (0 markers beyond the stock rules; the SRAMs are black boxes) | `top_signoff_5` |
+| core_clk setup, lane | slack >= 0 at 0.941176 ns | +15.3 ps | `lane_signoff_4` |
+| Hold, lane | slack >= 0, SS and FF | +8.2 ps (FF) | `lane_signoff_4` |
+| core_clk setup / hold, top | slack >= 0 | +27.9 / +11.9 ps | `top_signoff_5` |
+| Flat timing across the hierarchy | slack >= 0, both modes, SS and FF | func +26.9 / +28.7 ps at SS, +379.4 / +10.3 ps at FF; shift +498.0 / +36.8 ps at SS, +650.5 / +10.8 ps at FF | `checks_release_2` |
+| Throughput | >= 9,650 decisions per 1,000 cycles | 9,705 | `lane_signoff_4` |
+| Latency | <= 104 core cycles | 91 | `lane_signoff_4` |
+| Capture, from the top's ports | spread <= 120 ps, setup and hold > 0 | 55.7 ps at SS and 16.0 ps at FF in each of the eight lanes; setup +658.4 / +615.9 ps, hold +318.0 / +440.8 ps | `checks_release_2` |
+| adc_fclk insertion from the port | <= 350 ps | 249.9 to 297.7 ps at SS in every lane | `checks_release_2` |
+| core_clk skew in a lane | <= 80 ps | 46.6 ps | `lane_signoff_4` |
+| core_clk skew across the hierarchy, among lane pins | <= 100 ps, <= 20 ps | 58.9 ps at SS over 96,074 registers; lane pins 2.9 ps | `checks_release_2` |
+| core_clk insertion at any register | <= 595 ps | 532.0 ps at SS (flat) | `checks_release_2` |
+| SLVT share | <= 35% of cells at each level | lane 1.49%, top 9.61% | `checks_release_2` |
+| Utilization, lane | 58% at start | 58.11% at start, 62.9% routed | `lane_signoff_4` |
+| Utilization, top | 54% at start | 17.56% at start, 19.70% routed (cannot be reached in the required floorplan, review R6) | `checks_release_2` |
+| Outline | lane <= 14,433 um2, top <= 141,031 um2 | 14,432.3 and 141,030.8 um2 | `lane_signoff_4`, `top_signoff_5` |
+| Static IR drop | <= 3% (1% lane, 2% top) | lane 0.836% fed at the top's 224 via sites a net, top 1.557%; 2.39% together | `lane_signoff_4`, `top_signoff_5` |
+| Power on the workload | | lane 22.74 mW, top 222.7 mW with the eight lanes and SRAMs | `lane_signoff_4`, `top_signoff_5` |
+| Coverage | >= 90% of lines and branches | lane 100% / 99.3%, top 99.5% / 98.5% | `lane_signoff_4`, `top_signoff_5` |
 | DRC windows | the sign-off's sample and two more draws | lane: 3 draws pass, 84 of 153 windows (54.9%); top: the sign-off sample of 292 of 1,460 windows; the draws with seeds 1 and 2 were stopped unfinished | `drc_draws` |
-| Spare cells | about 0.5% of the cell area | lane 36 groups (45.1 um2), top 8 groups (10.0 um2) | `lane_route_9`, `top_route_5` |
+| Spare cells | about 0.5% of the cell area | lane 36 groups (45.1 um2), top 8 groups (10.0 um2) | `lane_route_9`, `top_route_6` |
 
 ## Use
 
@@ -101,18 +100,19 @@ and is needed too. `build/` holds every result and is not committed.
 ## Status
 
 - Both levels pass the sign-off command in the clean run
-  (`runs/release_run.rst`): the lane on 27 checks (`lane_signoff_3`), the
-  top on 29 (`top_signoff_4`), with `--record` into `runs/signoff.csv`. The
+  (`runs/release_run_2.rst`): the lane on 27 checks (`lane_signoff_4`), the
+  top on 29 (`top_signoff_5`), with `--record` into `runs/signoff.csv`. The
   top's DRC passes since the SRAMs are written into the GDS as empty cells,
   which sign-off takes as black boxes drawn from their LEF pins.
-- In that run the floorplan checks of both levels could not read a setting
-  written over two lines, and the scan shift runs read the committed chain
-  lists, which lagged behind the new layout. Both were fixed (the settings
-  on one line, the shift runs on the layout's own chain lists) and run again
-  on the same build: the lane's floorplan check and all scan shift runs pass
-  (8 lane chains, 4 + 68 top chains). The top's floorplan check then fails on
-  15 repair buffers in the channels, which stands as an open item.
-
+- Every project check of that run passes but the top's utilization: the
+  floorplan checks of both levels (the top's channels hold the 14 H-tree
+  buffers and no other cell), capture from the top's ports, clocks, flat
+  timing in both modes, the Vt mix, the four-state run and the scan shift
+  runs of every chain. The open utilization item makes `make signoff` end
+  with exit status 2.
+- The top's setup slack fell from +58.2 ps (`top_signoff_4`) to +27.9 ps,
+  because the table-port broadcast buffers that stood in the channels now
+  stand in the strip above them (`runs/release_run_2.rst`).
 - The lane's IR drop is now fed only at the 224 sites a net where the top's
   M7 straps drop onto it (`signoff/mlse_lane.feeds.toml`, generated from the
   routed top by `scripts/lane_feeds.py`), and `make signoff` fails if the
@@ -124,10 +124,11 @@ and is needed too. `build/` holds every result and is not committed.
   in `runs/top_margin.rst` and fixed by a 40 ps repair margin on global
   routes.
 - Open items, each in `signoff/pending` with its figure: the top's
-  utilization (17.56% at start against 54%, review R6), 15 repair buffers in
-  the top's channels, the lane's Liberty view on the reset pins (up to
-  225.8 ps better than flat timing, no flat path fails), and the hand-off
-  SDC of shift mode in OpenSTA.
+  utilization (17.56% at start against 54%, review R6), the lane's shift
+  Liberty views at the reset pins (no arc, since the lane's shift
+  constraints bound no reset path; the func views now agree with flat
+  timing, `runs/lane_model_check.rst`), and the hand-off SDC of shift mode
+  in OpenSTA.
 - The top's DRC draws with seeds 1 and 2 did not finish
   (`runs/drc_draws.rst`); the lane's three draws pass.
 - The hand-off views and their checks are in `runs/handoff.rst`; the
@@ -135,6 +136,6 @@ and is needed too. `build/` holds every result and is not committed.
 - Release 1.0 is not made: the release bars (`make release`) were not run,
   and no tag is set (`doc/release_1.0.rst`).
 - RTL freeze is declared at commit 4e7f389 (`runs/rtl_freeze.rst`).
-- CI (`.ci/run`, `make ci`) took 8 minutes on a clean clone at commit e2caac8.
+- CI (`.ci/run`, `make ci`) took 10 minutes on a clean clone at commit 15ca814.
 - Sign-off is the machine's `signoff` command; only SIGNOFF PASS at every
   level counts as signed off.
