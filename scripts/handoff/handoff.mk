@@ -18,9 +18,9 @@ PYTHON ?= python3
 
 # The runs that made the layouts and judged them, as runs/runs.csv names them.
 HANDOFF_LANE_RUN ?= lane_route_9
-HANDOFF_TOP_RUN ?= top_route_5
-HANDOFF_LANE_SIGNOFF_RUN ?= lane_signoff_3
-HANDOFF_TOP_SIGNOFF_RUN ?= top_signoff_4
+HANDOFF_TOP_RUN ?= top_route_6
+HANDOFF_LANE_SIGNOFF_RUN ?= lane_signoff_4
+HANDOFF_TOP_SIGNOFF_RUN ?= top_signoff_5
 
 # The sign-off command's output folder, with NAME/report.json,
 # NAME/layout/final.v and NAME/parasitics/CORNER.spef of each level.
