@@ -243,3 +243,26 @@ run in the router's own timer (on the lane at SS) reported no unconstrained
 endpoint, but its setup differed from sign-off's by 30.8 ps, because its
 budget reference register then differs. A hand-off check in that timer would
 need its rule in ``tools/``.
+
+On the layouts of the second release run
+----------------------------------------
+
+``make handoff`` ran in the checkout of ``release_run_2`` (commit 15ca814),
+on ``lane_route_9`` and ``top_route_6`` and on the sign-off folders of
+``lane_signoff_4`` and ``top_signoff_5``, from 03:58 to 04:40 UTC beside the
+release bars and the DRC draws. The manifest holds 50 rows. The functional
+SDC of both levels gives sign-off's worst setup and hold at SS, TT and FF
+within 1 ps. The shift SDC fails as before, on the endpoints that OpenSTA
+leaves without a clock behind the clock gates held open in shift, and with
+those registers untimed its worst slack differs from sign-off's too::
+
+   RESULT handoff_sdc.mlse_lane.func.SS PASS setup 15.320 ps, hold 35.738 ps, within 1 ps of sign-off
+   RESULT handoff_sdc.mlse_lane.func.FF PASS setup 148.882 ps, hold 8.172 ps, within 1 ps of sign-off
+   RESULT handoff_sdc.mlse_top.func.SS PASS setup 27.889 ps, hold 29.277 ps, within 1 ps of sign-off
+   RESULT handoff_sdc.mlse_top.func.FF PASS setup 379.514 ps, hold 11.949 ps, within 1 ps of sign-off
+   RESULT handoff_sdc.mlse_lane.shift.FF FAIL 11184 unconstrained endpoints such as frm_data[0]; setup 826.997 ps against 820.938 ps at sign-off; hold 9.757 ps against 8.172 ps at sign-off
+   RESULT handoff_sdc.mlse_top.shift.SS FAIL 840 unconstrained endpoints such as axi_arready; hold 41.914 ps against 29.277 ps at sign-off
+
+The TT results of func pass as well (lane +134.694 / +19.614 ps, top
++275.814 / +22.737 ps). ``make handoff`` therefore ends with exit status 2,
+and ``handoff.shift_sdc`` stays in ``signoff/pending``.
