@@ -3,7 +3,7 @@
 
 Each draw folder holds the window files that the sign-off DRC wrote
 (drc/window*.gds). A window is the grid square of the die that holds the centre
-of its V1 and V2 cuts, on the 10 um grid that the sign-off draws from.
+of its via cuts, on the 10 um grid that the sign-off draws from.
 """
 import argparse
 import glob
@@ -13,7 +13,7 @@ import sys
 
 import klayout.db as db
 
-CUT_LAYERS = (21, 25)   # V1, V2
+CUT_LAYERS = (21, 25, 35, 45, 55, 65, 75, 85)   # V1 to V8
 WINDOW_UM = 10.0
 
 
@@ -31,7 +31,7 @@ def squares_of(folder, step_x, step_y):
             if layout.get_info(index).layer in CUT_LAYERS:
                 box += top.dbbox_per_layer(index)
         if box.empty():
-            sys.exit(f"drc_windows: no V1 or V2 cut in {path}")
+            sys.exit(f"drc_windows: no via cut in {path}")
         squares.add((int(box.center().x // step_x), int(box.center().y // step_y)))
     return len(paths), squares
 
