@@ -52,3 +52,52 @@ the draw with seed 2 at its start, because together with the release run's
 own DRC they held the machine past the time left in the session. Neither
 gave a verdict, so the top has only the sign-off run's own sample. The
 lane's draws were run side by side with the release run, at four cores each.
+
+Top draws on the layout of the second release run
+-------------------------------------------------
+
+The top's draws with seeds 1 and 2 ran in the checkout of ``release_run_2``
+on ``top_route_6``, each in its own ``--out`` folder at three cores, from
+02:17 to 05:05 UTC, beside the rest of that run, the release bars of the
+lane and ``make handoff``. Both pass. The lane's layout of that run is
+byte-identical to ``lane_route_9``, so the lane's draws above stand for it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Draw
+     - Windows
+     - Verdict
+   * - Top
+     - seed 0 (``top_signoff_5``)
+     - 292 of 1,460
+     - PASS, 0 markers beyond the stock rules (254,884 stock markers)
+   * - Top
+     - seed 1
+     - 292 of 1,460
+     - PASS (10,082 s; 256,137 stock markers)
+   * - Top
+     - seed 2
+     - 292 of 1,460
+     - PASS (10,044 s; 258,003 stock markers)
+   * - Top
+     - the three draws together
+     - 595 of 1,460 (40.8% of the die)
+     -
+
+::
+
+   PASS  drc          3 of 3 items passed, 10079 s
+           note: the deck ran on 292 of the die's 1460 windows; --seed draws others
+   SIGNOFF PARTIAL mlse_top (not signed off): 1 passed; not run: lock, design, bench, ...
+
+``scripts/drc_windows.py`` reads the windows back as above, now from the
+centre of every via cut in the window file, since some of the top's windows
+hold no V1 or V2 cut (``window130.gds`` of the sign-off draw has cuts from V4
+up only). On the lane it gives the same 84 of 153 windows as before::
+
+   $PYTHON_EXE scripts/drc_windows.py --width 727.488 --height 193.86 \
+       build/signoff/mlse_top build/signoff-drc/mlse_top-seed1 build/signoff-drc/mlse_top-seed2
+   union: 595 of 1460 windows, 40.8% of the die
+

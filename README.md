@@ -51,7 +51,7 @@ runs `lane_signoff_4` and `top_signoff_5`, project checks `checks_release_2`
 | Static IR drop | <= 3% (1% lane, 2% top) | lane 0.836% fed at the top's 224 via sites a net, top 1.557%; 2.39% together | `lane_signoff_4`, `top_signoff_5` |
 | Power on the workload | | lane 22.74 mW, top 222.7 mW with the eight lanes and SRAMs | `lane_signoff_4`, `top_signoff_5` |
 | Coverage | >= 90% of lines and branches | lane 100% / 99.3%, top 99.5% / 98.5% | `lane_signoff_4`, `top_signoff_5` |
-| DRC windows | the sign-off's sample and two more draws | lane: 3 draws pass, 84 of 153 windows (54.9%); top: the sign-off sample of 292 of 1,460 windows; the draws with seeds 1 and 2 were stopped unfinished | `drc_draws` |
+| DRC windows | the sign-off's sample and two more draws | every draw passes; lane: 84 of 153 windows (54.9%) in 3 draws; top: 595 of 1,460 windows (40.8%) in 3 draws | `drc_draws` |
 | Spare cells | about 0.5% of the cell area | lane 36 groups (45.1 um2), top 8 groups (10.0 um2) | `lane_route_9`, `top_route_6` |
 
 ## Use
@@ -129,8 +129,9 @@ and is needed too. `build/` holds every result and is not committed.
   constraints bound no reset path; the func views now agree with flat
   timing, `runs/lane_model_check.rst`), and the hand-off SDC of shift mode
   in OpenSTA.
-- The top's DRC draws with seeds 1 and 2 did not finish
-  (`runs/drc_draws.rst`); the lane's three draws pass.
+- The sign-off DRC and two more draws (`--seed 1` and `2`) pass at both
+  levels; together they cover 54.9% of the lane's windows and 40.8% of the
+  top's (`runs/drc_draws.rst`).
 - The hand-off views and their checks are in `runs/handoff.rst`; the
   functional SDC of both levels gives sign-off's slack at every corner.
 - Release 1.0 is not made: the release bars (`make release`) were not run,
