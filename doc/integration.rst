@@ -863,6 +863,8 @@ are estimates:
   no activity of its own.
 - DRC ran on a sample of 10 um windows: 36 of 153 in the lane
   (``lane_signoff_4``) and 292 of 1,460 at the top (``top_signoff_5``).
+  With two more draws each, which pass, 84 of the lane's windows (54.9%) and
+  595 of the top's (40.8%) were checked (``runs/drc_draws.rst``).
 - LVS traces metal and vias to the cells' pins. The kit has no LVS deck, so
   no device was extracted, and the top sees the lane and the SRAM only at
   their pins.

@@ -199,9 +199,11 @@ These stand in ``signoff/pending``:
      - ``checks_release_2``
    * - ``mlse_lane.model_view``
      - The lane's shift views time ``core_rst_n`` and ``adc_rst_n`` up to
-       183.1 ps better than flat timing at SS and 111.1 ps at FF. The shift
-       views carry no arcs on the reset pins, and the cause of the
-       difference in shift was not analysed further. The func views now
+       183.1 ps better than flat timing at SS and 111.1 ps at FF. The lane's
+       shift constraints bound no reset path, so the shift views carry no
+       arc on the reset pins, and the top's bound to those pins is dropped
+       in the model session; the figure at the pin is then no check of the
+       path inside the lane. The func views now
        take the reset pins' arcs from a view written with ideal clocks, and
        the comparison passes at SS and FF, 3,408 pin checks within 5 ps of
        flat timing or below it.
@@ -247,9 +249,9 @@ Limits of the release
   estimates (``doc/integration.rst``, Estimates).
 - DRC covers a sample of windows: 36 of 153 in the lane
   (``lane_signoff_4``) and 292 of 1,460 at the top (``top_signoff_5``).
-  The lane's three draws pass and cover 84 of 153 windows together on
-  ``lane_route_9``. The top's draws with seeds 1 and 2 did not finish on
-  ``top_route_5`` and were not run on ``top_route_6``
+  Two more draws of each level (``--seed 1`` and ``2``) pass. The three
+  draws cover 84 of 153 windows of the lane (54.9%, on ``lane_route_9``)
+  and 595 of 1,460 of the top (40.8%, on ``top_route_6``)
   (``runs/drc_draws.rst``).
 - The lane's IR drop is fed only where the top's M7 straps drop onto it, at
   224 via sites per net, as ideal sources. The two levels were analysed
