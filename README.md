@@ -137,6 +137,6 @@ and is needed too. `build/` holds every result and is not committed.
 - Release 1.0 is not made: the release bars (`make release`) were not run,
   and no tag is set (`doc/release_1.0.rst`).
 - RTL freeze is declared at commit 4e7f389 (`runs/rtl_freeze.rst`).
-- CI (`.ci/run`, `make ci`) took 10 minutes on a clean clone at commit 15ca814.
+- CI (`.ci/run`, `make ci`) took 10 minutes on a clean clone at commit 15ca814, and 12 at 2d04cca beside a sign-off run.
 - Sign-off is the machine's `signoff` command; only SIGNOFF PASS at every
   level counts as signed off.
