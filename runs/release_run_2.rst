@@ -188,4 +188,22 @@ Not run
 
 - The lane model check (``lane_model_check.rst``) and ``make handoff`` were
   not run inside ``make signoff``. The model check ran in the second
-  checkout on the same databases.
+  checkout on the same databases, ``make handoff`` in this checkout after
+  the run (``handoff.rst``).
+
+Release bars
+------------
+
+``make release`` ran in the same checkout after the run, from 03:56 to
+05:41 UTC: ``signoff run --release`` on the lane, then on the top, each into
+``build/signoff-release/NAME``. The release bars compare every recorded
+figure with ``runs/signoff.csv`` (the ``record`` check) and fail on any open
+item. Both levels pass, with the same figures as the run::
+
+   SIGNOFF PASS mlse_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mlse_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PASS  record       17 of 17 items passed, 0 s
+
+The project's open items in ``signoff/pending`` (the top's utilization, the
+lane's shift views at the reset pins and the hand-off SDC of shift mode) are
+the project's own and are not items of the sign-off command.

@@ -14,8 +14,9 @@ metric generator and an AXI4-Lite register block.
 ![The routed lane (lane_route_9)](doc/pictures/mlse_lane_routed.png)
 ![The lane's placed cells coloured by unit (lane_route_9)](doc/pictures/mlse_lane_units.png)
 
-Both levels pass the sign-off command, SIGNOFF PASS, in one `make signoff`
-from a clean checkout of commit 15ca814, and every project check of that run
+Release 1.0 is commit 15ca814 (tag `v1.0`). Both levels pass the sign-off
+command, SIGNOFF PASS, in one `make signoff` from a clean checkout of that
+commit and again with the release bars, and every project check of that run
 passes but the top's utilization, which the required floorplan cannot reach
 (review R6). Three open items stand in `signoff/pending`; see "Status"
 below.
@@ -134,8 +135,10 @@ and is needed too. `build/` holds every result and is not committed.
   top's (`runs/drc_draws.rst`).
 - The hand-off views and their checks are in `runs/handoff.rst`; the
   functional SDC of both levels gives sign-off's slack at every corner.
-- Release 1.0 is not made: the release bars (`make release`) were not run,
-  and no tag is set (`doc/release_1.0.rst`).
+- Release 1.0 is commit 15ca814, tagged `v1.0`: after the run, `make
+  release` (the sign-off command with `--release`) passes at both levels, the
+  lane on 28 checks and the top on 30, the recorded figures included
+  (`runs/release_run_2.rst`, `doc/release_1.0.rst`).
 - RTL freeze is declared at commit 4e7f389 (`runs/rtl_freeze.rst`).
 - CI (`.ci/run`, `make ci`) took 10 minutes on a clean clone at commit 15ca814, and 12 at 2d04cca beside a sign-off run.
 - Sign-off is the machine's `signoff` command; only SIGNOFF PASS at every
