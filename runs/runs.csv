@@ -103,3 +103,9 @@ top_route_5,eaf7d1d,top,route,19.5,0.0,2.2,,0,2140.1,14216,
 top_route_5,eaf7d1d,top,final,46.2,0.0,15.4,,0,2151.9,14367,
 lane_signoff_3,d961e1a,lane,signoff,15.3,0.0,8.2,,0,8711.8,45800,"SIGNOFF PASS, 27 checks; IR 0.836% fed at the top's 224 sites a net; make signoff from a clean checkout (release_run.rst)"
 top_signoff_4,d961e1a,top,signoff,58.2,0.0,10.4,,0,1837.7,14367,"SIGNOFF PASS, 29 checks; SRAMs streamed empty; IR 1.557% (release_run.rst)"
+top_route_6,15ca814,top,cts,40.8,0.0,15.5,,,2121.1,14092,"channels closed around the H-tree buffers from the tree stage on (release_run_2.rst)"
+top_route_6,15ca814,top,global_route,6.8,0.0,15.2,,,2135.6,14141,
+top_route_6,15ca814,top,route,-11.3,-11.3,4.8,,0,2135.6,14141,
+top_route_6,15ca814,top,final,14.3,0.0,15.2,,0,2148.5,14310,
+lane_signoff_4,15ca814,lane,signoff,15.3,0.0,8.2,,0,8711.8,45800,"SIGNOFF PASS, 27 checks; lane_route_9 again, with the ideal-clock reset arcs in its views; release bars PASS, 28 checks (release_run_2.rst)"
+top_signoff_5,15ca814,top,signoff,27.9,0.0,11.9,,0,1834.2,14310,"SIGNOFF PASS, 29 checks; IR 1.557%; release bars PASS, 30 checks (release_run_2.rst)"
