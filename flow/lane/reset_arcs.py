@@ -11,8 +11,9 @@ A view written with ideal clocks gives the same arc without the insertion.
 This script takes the pin groups of the named pins from that ideal view, with
 the table templates that they use (renamed with an ``ideal_`` prefix), and puts
 them in place of the same pin groups in the propagated view, which it rewrites.
-A pin without arcs in both views (the shift view, where the reset pins are
-not timed) is kept. It stops on a pin that is missing or found twice, on a pin
+The shift view, whose reset paths end at the synchronizers' bypass gates and
+so carry no arc, takes the pins of the functional ideal view of the same
+corner (flow/lane/timing_model.tcl). A pin without arcs in both views is kept. It stops on a pin that is missing or found twice, on a pin
 whose capacitance differs between the views, on a pin with arcs in the view and
 none in the ideal view, and on any arc that is not a setup or recovery check.
 """
@@ -59,7 +60,7 @@ def capacitance(group, pin, what):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--view", required=True, help="propagated-clock view, rewritten in place")
-    parser.add_argument("--ideal", required=True, help="ideal-clock view of the same session")
+    parser.add_argument("--ideal", required=True, help="ideal-clock view of the same session, or the functional one for the shift view")
     parser.add_argument("--pins", nargs="+", required=True)
     args = parser.parse_args()
 

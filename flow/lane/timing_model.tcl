@@ -52,7 +52,18 @@ write_timing_model -library_name $view -cell_name mlse_lane $abstract_dir/$view.
 # that bounds the path from its own port would gain the insertion as credit. A
 # second view with ideal clocks gives the arc without it, and its reset pins
 # replace those of the view.
-unset_propagated_clock [all_clocks]
-write_timing_model -library_name $view -cell_name mlse_lane $abstract_dir/$view.ideal.lib
+# In shift, scan_mode holds the synchronizers' clears inactive, so a reset path
+# ends at the bypass gate, where no Liberty check can stand, and the shift view
+# has no arc at these pins. It takes the arcs of the functional ideal view of the
+# same corner, which the functional session writes first: the delay to the
+# synchronizer's clear pin and its recovery time, which is longer than the path
+# to the bypass gate, so the view is pessimistic there.
+set ideal $abstract_dir/mlse_lane_$corner.ideal.lib
+if {$mode eq "func"} {
+  unset_propagated_clock [all_clocks]
+  write_timing_model -library_name $view -cell_name mlse_lane $ideal
+} elseif {![file exists $ideal]} {
+  error "the functional ideal view $ideal is missing"
+}
 puts [exec python3 [file join [file dirname [info script]] reset_arcs.py] --view $abstract_dir/$view.lib \
-  --ideal $abstract_dir/$view.ideal.lib --pins core_rst_n adc_rst_n]
+  --ideal $ideal --pins core_rst_n adc_rst_n]

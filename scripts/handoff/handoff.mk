@@ -40,17 +40,30 @@ handoff_corner_tag = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT)
 handoff_corner_name = $(if $(filter SS,$(1)),slow,$(if $(filter FF,$(1)),fast,typical))
 
 # KIT
+# The sequential files come as run-time copies in which the clock gates' CLK to
+# GCLK arcs have no 'when' condition (scripts/handoff/icg_arcs.py). With the
+# kit's files, OpenSTA turns the gates' rising arc off once scan_mode holds
+# their SE pin at 1, and leaves every register behind them without a clock in
+# shift. The copies change no table.
+HANDOFF_LIBERTY := $(HANDOFF_WORK)/liberty
+handoff_seq_lib = $(HANDOFF_LIBERTY)/asap7sc7p5t_SEQ_$(1)_$(2)_nldm_220123.lib
 handoff_kit_libs = $(foreach vt,RVT LVT SLVT, \
   $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
-  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(call handoff_seq_lib,$(vt),$(1)) \
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+handoff_seq_libs := $(foreach vt,RVT LVT SLVT,$(foreach corner,SS TT FF,$(call handoff_seq_lib,$(vt),$(corner))))
 
-# At the top, each lane is its timing view and each SRAM the kit's typical view.
-# $(call handoff_libs,LEVEL,CORNER NAME)
+$(HANDOFF_LIBERTY)/asap7sc7p5t_SEQ_%_nldm_220123.lib: $(LIB_DIR)/asap7sc7p5t_SEQ_%_nldm_220123.lib scripts/handoff/icg_arcs.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/handoff/icg_arcs.py --lib $< --out $@
+
+# At the top, each lane is its timing view of the same mode and each SRAM the
+# kit's typical view.
+# $(call handoff_libs,LEVEL,CORNER NAME,MODE)
 handoff_libs = $(strip $(call handoff_kit_libs,$(call handoff_corner_tag,$(2))) \
-  $(if $(filter mlse_top,$(1)),$(RAM_LIB) $(HANDOFF_LANE_VIEWS)/mlse_lane_$(2).lib))
+  $(if $(filter mlse_top,$(1)),$(RAM_LIB) $(HANDOFF_LANE_VIEWS)/mlse_lane$(if $(filter shift,$(3)),_shift)_$(2).lib))
 
 handoff_netlist_mlse_lane := $(HANDOFF_LANE_FINAL)/mlse_lane.v
 handoff_netlist_mlse_top := $(HANDOFF_TOP_FINAL)/mlse_top.v
@@ -125,8 +138,8 @@ handoff-top-lef:
 # one SDC for each mode and corner.
 # $(call handoff_sdc_rule,LEVEL,MODE,CORNER)
 define handoff_sdc_rule
-$(HANDOFF_WORK)/$(1).$(2).$(3).stamp: FORCE
-	$$(call content_stamp,$(handoff_netlist_$(1)) $$(call handoff_spef,$(1),$(3)) $$(call handoff_libs,$(1),$(3)) \
+$(HANDOFF_WORK)/$(1).$(2).$(3).stamp: FORCE $(handoff_seq_libs)
+	$$(call content_stamp,$(handoff_netlist_$(1)) $$(call handoff_spef,$(1),$(3)) $$(call handoff_libs,$(1),$(3),$(2)) \
 	  constraints/$(1).$(2).sdc scripts/handoff/write_sdc.tcl,echo $(3))
 
 $(HANDOFF_DIR)/sdc/$(1).$(2).$(3).sdc: $(HANDOFF_WORK)/$(1).$(2).$(3).stamp
@@ -134,7 +147,7 @@ $(HANDOFF_DIR)/sdc/$(1).$(2).$(3).sdc: $(HANDOFF_WORK)/$(1).$(2).$(3).stamp
 	@echo "sta write_sdc.tcl > $(HANDOFF_WORK)/$(1).$(2).$(3).log"
 	@env HANDOFF_TOP=$(1) HANDOFF_CORNERS=$(3) HANDOFF_WORK=$(HANDOFF_WORK)/$(1).$(2).$(3) HANDOFF_OUT=$$@ \
 	  HANDOFF_NETLIST=$(handoff_netlist_$(1)) HANDOFF_SDC=constraints/$(1).$(2).sdc \
-	  HANDOFF_LIBS_$(3)="$$(call handoff_libs,$(1),$(3))" HANDOFF_SPEF_$(3)=$$(call handoff_spef,$(1),$(3)) \
+	  HANDOFF_LIBS_$(3)="$$(call handoff_libs,$(1),$(3),$(2))" HANDOFF_SPEF_$(3)=$$(call handoff_spef,$(1),$(3)) \
 	  timeout $(HANDOFF_TIMEOUT) $(STA) -no_init -threads $(HANDOFF_THREADS) -exit scripts/handoff/write_sdc.tcl \
 	  > $(HANDOFF_WORK)/$(1).$(2).$(3).log 2>&1 || { grep -v '^Warning 1212' $(HANDOFF_WORK)/$(1).$(2).$(3).log | tail -10; exit 1; }
 endef
@@ -156,10 +169,10 @@ HANDOFF_CHECK_CORNERS ?= SS TT FF
 
 # $(call handoff_check_rule,LEVEL,MODE,CORNER)
 define handoff_check_rule
-$(HANDOFF_WORK)/check.$(1).$(2).$(3).stamp: FORCE
+$(HANDOFF_WORK)/check.$(1).$(2).$(3).stamp: FORCE $(handoff_seq_libs)
 	$$(call content_stamp,$(HANDOFF_DIR)/sdc/$(1).$(2).$$(call handoff_corner_name,$(3)).sdc $(HANDOFF_SIGNOFF)/$(1)/report.json \
 	  $(HANDOFF_SIGNOFF)/$(1)/layout/final.v $(HANDOFF_SIGNOFF)/$(1)/parasitics/$(3).spef \
-	  $$(call handoff_libs,$(1),$$(call handoff_corner_name,$(3))) scripts/handoff/check_sdc.py scripts/handoff/check_sdc.tcl,\
+	  $$(call handoff_libs,$(1),$$(call handoff_corner_name,$(3)),$(2)) scripts/handoff/check_sdc.py scripts/handoff/check_sdc.tcl,\
 	  echo $(HANDOFF_TOLERANCE_PS))
 
 $(HANDOFF_DIR)/check/sdc.$(1).$(2).$(3).rpt: $(HANDOFF_WORK)/check.$(1).$(2).$(3).stamp
@@ -167,7 +180,7 @@ $(HANDOFF_DIR)/check/sdc.$(1).$(2).$(3).rpt: $(HANDOFF_WORK)/check.$(1).$(2).$(3
 	@$(PYTHON) scripts/handoff/check_sdc.py --top $(1) --mode $(2) --corner $(3) \
 	  --sdc $(HANDOFF_DIR)/sdc/$(1).$(2).$$(call handoff_corner_name,$(3)).sdc --netlist $(HANDOFF_SIGNOFF)/$(1)/layout/final.v \
 	  --spef $(HANDOFF_SIGNOFF)/$(1)/parasitics/$(3).spef \
-	  $$(addprefix --lib ,$$(call handoff_libs,$(1),$$(call handoff_corner_name,$(3)))) \
+	  $$(addprefix --lib ,$$(call handoff_libs,$(1),$$(call handoff_corner_name,$(3)),$(2))) \
 	  --figures $(HANDOFF_SIGNOFF)/$(1)/report.json --tolerance-ps $(HANDOFF_TOLERANCE_PS) \
 	  --sta "$(STA) -no_init -threads $(HANDOFF_THREADS) -exit" --timeout $(HANDOFF_TIMEOUT) --report $$@ || true
 endef
@@ -201,7 +214,8 @@ handoff-manifest:
 
 # SELF-TEST
 # The SDC check and the manifest on inputs that must fail.
-handoff-selftest:
+handoff-selftest: $(handoff_seq_libs)
 	@HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF) HANDOFF_WORK=$(HANDOFF_WORK)/selftest PYTHON=$(PYTHON) \
-	  STA="$(STA) -no_init -threads $(HANDOFF_THREADS) -exit" HANDOFF_TOP_LIBS="$(call handoff_libs,mlse_top,slow)" \
+	  STA="$(STA) -no_init -threads $(HANDOFF_THREADS) -exit" HANDOFF_TOP_LIBS="$(call handoff_libs,mlse_top,slow,func)" \
+	  HANDOFF_TOP_SHIFT_LIBS="$(call handoff_libs,mlse_top,slow,shift)" HANDOFF_KIT_LIB_DIR=$(LIB_DIR) \
 	  bash scripts/handoff/selftest.sh

@@ -84,6 +84,33 @@ expect sdc_missing_spef ERROR "$PYTHON" scripts/handoff/check_sdc.py --top mlse_
   --figures "$figures" --sta "$STA" --report "$work/sdc_missing_spef.rpt"
 sdc_check sdc_no_timer ERROR "$sdc" --sta "no_such_timer -exit"
 
+# CLOCK GATES
+# The top's shift SDC at SS with the kit's own sequential files in place of the
+# run-time copies (scripts/handoff/icg_arcs.py): OpenSTA then gives the
+# registers behind the clock gates no clock, and the check must fail on them.
+read -r -a shift_libs <<< "${HANDOFF_TOP_SHIFT_LIBS:?}"
+kit_lib_args=()
+for lib in "${shift_libs[@]}"; do
+  case $lib in
+    */asap7sc7p5t_SEQ_*) kit_lib_args+=(--lib "${HANDOFF_KIT_LIB_DIR:?}/$(basename "$lib")") ;;
+    *) kit_lib_args+=(--lib "$lib") ;;
+  esac
+done
+expect sdc_shift_kit_clock_gates FAIL "$PYTHON" scripts/handoff/check_sdc.py --top mlse_top --mode shift --corner SS \
+  --sdc "$handoff/sdc/mlse_top.shift.slow.sdc" --netlist "$signoff/mlse_top/layout/final.v" \
+  --spef "$signoff/mlse_top/parasitics/SS.spef" "${kit_lib_args[@]}" --figures "$figures" --sta "$STA" \
+  --report "$work/sdc_shift_kit_clock_gates.rpt"
+grep -q "unconstrained endpoints" "$work/sdc_shift_kit_clock_gates.rpt" \
+  && passed=$((passed + 1)) || { echo "sdc_shift_kit_clock_gates: no unconstrained endpoint named  MISS"; missed=$((missed + 1)); }
+
+# The copy must stop on a Liberty file without clock gates.
+if "$PYTHON" scripts/handoff/icg_arcs.py --lib "${HANDOFF_KIT_LIB_DIR}/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz" \
+    --out "$work/no_gates.lib" > "$work/icg_arcs_no_gates.out" 2>&1; then
+  echo "icg_arcs_no_gates                  exit 0, expected a failure  MISS"; missed=$((missed + 1))
+else
+  printf '%-34s %-6s as expected\n' icg_arcs_no_gates "exit 1"; passed=$((passed + 1))
+fi
+
 # MANIFEST
 # A small hand-off folder: one copied file that sign-off also read, and one
 # check report. The good case passes; a sign-off record of another file, a
