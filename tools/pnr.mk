@@ -108,7 +108,8 @@ lane_view_env = ABSTRACT_SOURCE=6_final ABSTRACT_SPEF=$(LANE_FINAL)/mlse_lane.sp
 $(LANE_ABSTRACT)/mlse_lane.lef: $(LANE_PNR)/6_final.odb $(LANE_FLOW)/abstract_lef.tcl
 	$(call lane_pnr,abstract_lef,$(LANE_FLOW)/abstract_lef.tcl,,$(lane_view_env))
 
-$(LANE_ABSTRACT)/mlse_lane_shift_%.lib: $(LANE_PNR)/6_final.odb $(LANE_FLOW)/timing_model.tcl $(LANE_FLOW)/reset_arcs.py $(LANE_SHIFT_SDC)
+$(LANE_ABSTRACT)/mlse_lane_shift_%.lib: $(LANE_ABSTRACT)/mlse_lane_%.lib $(LANE_PNR)/6_final.odb $(LANE_FLOW)/timing_model.tcl $(LANE_FLOW)/reset_arcs.py \
+	$(LANE_SHIFT_SDC)
 	$(call lane_pnr,timing_model_shift_$*,$(LANE_FLOW)/timing_model.tcl,,$(lane_view_env) CORNERS=$* VIEW_MODE=shift)
 
 $(LANE_ABSTRACT)/mlse_lane_%.lib: $(LANE_PNR)/6_final.odb $(LANE_FLOW)/timing_model.tcl $(LANE_FLOW)/reset_arcs.py $(LANE_SDC)
