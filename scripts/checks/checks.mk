@@ -36,8 +36,8 @@ CHECK_LANE_NETLIST := $(CHECKS_DIR)/lane/estimate/mlse_lane.v
 CHECK_TOP_NETLIST := $(CHECKS_DIR)/top/estimate/mlse_top.v
 lane_spef = $(CHECKS_DIR)/lane/estimate/mlse_lane.spef
 top_spef = $(CHECKS_DIR)/top/estimate/mlse_top.spef
-lane_inputs := $(lane_spef)
-top_inputs := $(lane_spef) $(top_spef)
+lane_inputs = $(lane_spef) $(check_seq_libs)
+top_inputs = $(lane_spef) $(top_spef) $(check_seq_libs)
 else ifeq ($(CHECK_STAGE),routed)
 CHECK_FLOORPLAN_STAGE := routed
 CHECK_LANE_DEF ?= $(CHECK_LANE_PNR)/6_final.def
@@ -47,8 +47,8 @@ CHECK_LANE_NETLIST ?= $(CHECK_LANE_PNR)/6_final.v
 CHECK_TOP_NETLIST ?= $(CHECK_TOP_FINAL)/mlse_top.v
 lane_spef = $(CHECK_LANE_PNR)/6_final.$(1).spef
 top_spef = $(CHECK_TOP_FINAL)/mlse_top.spef
-lane_inputs :=
-top_inputs :=
+lane_inputs = $(check_seq_libs)
+top_inputs = $(check_seq_libs)
 else
 $(error CHECK_STAGE must be placed or routed)
 endif
@@ -59,11 +59,26 @@ endif
 CHECK_VTS := LVT RVT SLVT
 corner_tag = $(if $(filter slow,$(1)),SS,FF)
 check_kit_libs = $(foreach vt,$(CHECK_VTS), \
-  $(CHECK_PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(call corner_tag,$(1))_nldm_220123.lib \
+  $(call check_seq_lib,$(vt),$(call corner_tag,$(1))) \
   $(CHECK_PLATFORM)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_$(call corner_tag,$(1))_nldm_220122.lib.gz \
   $(CHECK_PLATFORM)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_$(call corner_tag,$(1))_nldm_211120.lib.gz \
   $(CHECK_PLATFORM)/lib/NLDM/asap7sc7p5t_AO_$(vt)_$(call corner_tag,$(1))_nldm_211120.lib.gz \
   $(CHECK_PLATFORM)/lib/NLDM/asap7sc7p5t_OA_$(vt)_$(call corner_tag,$(1))_nldm_211120.lib.gz)
+# The sequential files are run-time copies in which the clock gates' CLK to
+# GCLK arcs have no 'when' condition (scripts/checks/icg_arcs.py). With the
+# kit's files, OpenSTA turns a gate's rising arc off once case analysis holds
+# its SE or ENA pin at 1, as scan_mode does in shift, and leaves every register
+# behind it without a clock and without a warning. The copies change no table,
+# and in func, where no condition is constant, they time as the kit's files.
+CHECK_LIBERTY ?= $(BUILD)/liberty
+check_seq_lib = $(CHECK_LIBERTY)/asap7sc7p5t_SEQ_$(1)_$(2)_nldm_220123.lib
+check_seq_libs := $(foreach vt,$(CHECK_VTS),$(foreach tag,SS TT FF,$(call check_seq_lib,$(vt),$(tag))))
+
+$(CHECK_LIBERTY)/asap7sc7p5t_SEQ_%_nldm_220123.lib: $(CHECK_PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_%_nldm_220123.lib \
+    scripts/checks/icg_arcs.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/checks/icg_arcs.py --lib $< --out $@
+
 CHECK_SRAM := fakeram7_128x64
 CHECK_SRAM_LIB := $(CHECK_PLATFORM)/lib/NLDM/$(CHECK_SRAM).lib
 CHECK_CELL_LEFS := $(CHECK_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -118,11 +133,11 @@ define estimate
 	  || { tail -5 $(basename $(6)).log; exit 1; }
 endef
 
-$(CHECKS_DIR)/lane/estimate/mlse_lane.spef: FORCE
+$(CHECKS_DIR)/lane/estimate/mlse_lane.spef: FORCE $(check_seq_libs)
 	$(call estimate,$(CHECK_LANE_DEF),constraints/mlse_lane.func.sdc,$(CHECK_TECH_LEF) $(CHECK_CELL_LEFS),\
 	  $(call check_kit_libs,slow),$(CHECK_LANE_NETLIST),$@)
 
-$(CHECKS_DIR)/top/estimate/mlse_top.spef: FORCE
+$(CHECKS_DIR)/top/estimate/mlse_top.spef: FORCE $(check_seq_libs)
 	$(call estimate,$(CHECK_TOP_DEF),constraints/mlse_top.func.sdc,\
 	  $(CHECK_TECH_LEF) $(CHECK_CELL_LEFS) $(CHECK_SRAM_LEF) $(CHECK_LANE_VIEWS)/mlse_lane.lef,\
 	  $(call check_kit_libs,slow) $(CHECK_SRAM_LIB) $(CHECK_LANE_VIEWS)/mlse_lane_slow.lib,$(CHECK_TOP_NETLIST),$@)
@@ -284,6 +299,6 @@ checks-top: $(top_reports)
 
 # SELF-TEST
 # Every check on inputs that must fail, and on inputs that are missing.
-checks-selftest:
+checks-selftest: $(check_seq_libs)
 	@CHECKS_DIR=$(CHECKS_DIR)/selftest STA="$(sta_run)" PYTHON=$(PYTHON) CHECK_CELL_LEFS="$(CHECK_CELL_LEFS)" \
 	  CHECK_SLOW_LIBS="$(call check_kit_libs,slow)" CHECK_PLATFORM=$(CHECK_PLATFORM) bash scripts/checks/selftest.sh

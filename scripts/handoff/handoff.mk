@@ -40,24 +40,18 @@ handoff_corner_tag = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT)
 handoff_corner_name = $(if $(filter SS,$(1)),slow,$(if $(filter FF,$(1)),fast,typical))
 
 # KIT
-# The sequential files come as run-time copies in which the clock gates' CLK to
-# GCLK arcs have no 'when' condition (scripts/handoff/icg_arcs.py). With the
-# kit's files, OpenSTA turns the gates' rising arc off once scan_mode holds
-# their SE pin at 1, and leaves every register behind them without a clock in
-# shift. The copies change no table.
-HANDOFF_LIBERTY := $(HANDOFF_WORK)/liberty
-handoff_seq_lib = $(HANDOFF_LIBERTY)/asap7sc7p5t_SEQ_$(1)_$(2)_nldm_220123.lib
+# The sequential files are the checks' run-time copies, in which the clock
+# gates' arcs have no 'when' condition (CHECK_LIBERTY in scripts/checks/checks.mk):
+# with the kit's files, OpenSTA leaves every register behind a gate unclocked
+# in shift.
+handoff_seq_lib = $(call check_seq_lib,$(1),$(2))
 handoff_kit_libs = $(foreach vt,RVT LVT SLVT, \
   $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
   $(call handoff_seq_lib,$(vt),$(1)) \
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
-handoff_seq_libs := $(foreach vt,RVT LVT SLVT,$(foreach corner,SS TT FF,$(call handoff_seq_lib,$(vt),$(corner))))
-
-$(HANDOFF_LIBERTY)/asap7sc7p5t_SEQ_%_nldm_220123.lib: $(LIB_DIR)/asap7sc7p5t_SEQ_%_nldm_220123.lib scripts/handoff/icg_arcs.py
-	@mkdir -p $(@D)
-	$(PYTHON) scripts/handoff/icg_arcs.py --lib $< --out $@
+handoff_seq_libs = $(check_seq_libs)
 
 # At the top, each lane is its timing view of the same mode and each SRAM the
 # kit's typical view.

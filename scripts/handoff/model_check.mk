@@ -41,12 +41,12 @@ model_check_session = CHECK_TOP=mlse_top CHECK_STAGE=routed CHECK_MODE=$(2) CHEC
 
 # SESSIONS
 define model_check_rules
-$(model_check_work)/model.$(1).%.tsv: FORCE
+$(model_check_work)/model.$(1).%.tsv: FORCE $(check_seq_libs)
 	@rm -f $$@
 	$$(call check_run,$$(@:.tsv=.log),env $$(call model_check_session,model,$(1),$$*,$$(call model_check_view,$(1),$$*),$$@) \
 	  $$(sta_run) scripts/handoff/model_check.tcl)
 
-$(model_check_work)/flat.$(1).%.tsv: FORCE
+$(model_check_work)/flat.$(1).%.tsv: FORCE $(check_seq_libs)
 	@rm -f $$@
 	$$(call check_run,$$(@:.tsv=.log),env $$(call model_check_session,flat,$(1),$$*,,$$@) \
 	  $$(sta_run) scripts/handoff/model_check.tcl)
@@ -77,7 +77,7 @@ MODEL_CHECK_BAD_PIN := frm_data[0]
 MODEL_CHECK_BAD_FACTOR := 0.95
 model_check_bad = $(MODEL_CHECK_DIR)/selftest
 
-model-check-lane-selftest:
+model-check-lane-selftest: $(check_seq_libs)
 	@test -s $(model_check_work)/flat.func.slow.tsv || { echo "no flat slacks: run make model-check-lane first"; exit 1; }
 	@test -s $(model_check_work)/model.func.slow.tsv || { echo "no model slacks: run make model-check-lane first"; exit 1; }
 	@rm -rf $(model_check_bad) && mkdir -p $(model_check_bad)

@@ -86,7 +86,7 @@ sdc_check sdc_no_timer ERROR "$sdc" --sta "no_such_timer -exit"
 
 # CLOCK GATES
 # The top's shift SDC at SS with the kit's own sequential files in place of the
-# run-time copies (scripts/handoff/icg_arcs.py): OpenSTA then gives the
+# run-time copies (scripts/checks/icg_arcs.py): OpenSTA then gives the
 # registers behind the clock gates no clock, and the check must fail on them.
 read -r -a shift_libs <<< "${HANDOFF_TOP_SHIFT_LIBS:?}"
 kit_lib_args=()
@@ -104,7 +104,7 @@ grep -q "unconstrained endpoints" "$work/sdc_shift_kit_clock_gates.rpt" \
   && passed=$((passed + 1)) || { echo "sdc_shift_kit_clock_gates: no unconstrained endpoint named  MISS"; missed=$((missed + 1)); }
 
 # The copy must stop on a Liberty file without clock gates.
-if "$PYTHON" scripts/handoff/icg_arcs.py --lib "${HANDOFF_KIT_LIB_DIR}/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz" \
+if "$PYTHON" scripts/checks/icg_arcs.py --lib "${HANDOFF_KIT_LIB_DIR}/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz" \
     --out "$work/no_gates.lib" > "$work/icg_arcs_no_gates.out" 2>&1; then
   echo "icg_arcs_no_gates                  exit 0, expected a failure  MISS"; missed=$((missed + 1))
 else
