@@ -23,45 +23,68 @@ budgets are derived in ``doc/plan.rst``.
 Hand-off views
 --------------
 
+``make handoff`` collects the views that the chip takes into one folder,
+``build/handoff``, from the final databases of both levels and the sign-off
+run's extraction, and writes ``MANIFEST.tsv`` there: each file's sha256, the
+layout run and commit that made it, the sign-off run that read the same
+source, and what the file is for. ``runs/handoff.rst`` records the runs and
+checks of the folder.
+
 .. list-table::
    :header-rows: 1
-   :widths: 30 45 25
+   :widths: 35 65
 
-   * - View
-     - File
-     - Made by
-   * - Top layout (lanes merged from their own GDS)
-     - ``build/top/final/mlse_top.gds``, ``mlse_top.def``
-     - ``make layout-top``
-   * - Top netlist, with and without supply pins
-     - ``build/top/final/mlse_top.v``, ``mlse_top.pg.v``
-     - ``make layout-top``
-   * - Top parasitics (one extraction for every corner)
-     - ``build/top/final/mlse_top.spef``
-     - ``make layout-top``
-   * - Constraints, functional and scan shift
-     - ``constraints/mlse_top.func.sdc``, ``constraints/mlse_top.shift.sdc``
-     - committed
-   * - Lane abstract and timing views (SS, TT, FF, both modes)
-     - ``build/lane/abstract/mlse_lane.lef``, ``mlse_lane_*.lib``
-     - ``make views-lane``
-   * - Lane layout, netlist and parasitics
-     - ``build/lane/final/mlse_lane.{gds,def,v,spef}``
-     - ``make layout-lane``
-   * - Framer arrival report
-     - ``build/top/final/framer_arrival.rpt``
-     - ``make framer-arrival-top``
-   * - Capture report of every placed lane, from the top's ports
-     - ``build/checks/top/capture_lanes.{slow,fast}.rpt``
-     - ``make checks-top CHECK_STAGE=routed``
-   * - Scan chain lists
-     - ``build/top/final/mlse_top.chains.tsv``,
-       ``build/lane/final/mlse_lane.chains.tsv``
-     - ``make layout-top``, ``make layout-lane``
+   * - Files in ``build/handoff``
+     - View
+   * - ``gds/mlse_lane.gds``, ``gds/mlse_top.gds``
+     - layouts; the top with the lane's GDS merged and the SRAMs as the
+       kit's black boxes
+   * - ``lef/mlse_lane.lef``, ``lef/mlse_top.lef``
+     - abstracts: pins, obstructions, and over every lane the M6 tracks
+       that it leaves free for the top
+   * - ``lib/mlse_lane_{slow,typical,fast}.lib``,
+       ``lib/mlse_lane_shift_{slow,typical,fast}.lib``
+     - the lane's timing views of each mode, from the routed lane and its
+       extracted parasitics, one corner a session
+   * - ``netlist/mlse_{lane,top}.v``, ``netlist/mlse_{lane,top}.pg.v``
+     - routed netlists, without and with the physical-only cells
+   * - ``spef/mlse_{lane,top}.{slow,typical,fast}.spef``
+     - the parasitics that sign-off extracted from the final layouts
+   * - ``sdc/mlse_{lane,top}.{func,shift}.{slow,typical,fast}.sdc``
+     - constraints of each level, mode and corner that stand alone: the
+       clocks, exceptions and port budgets that sign-off used, with each
+       port budget's reference register resolved on the routed clock tree
+   * - ``capture/capture_lanes.{slow,fast}.{rpt,tsv}``
+     - the capture report of every placed lane, from the top's ports
+   * - ``check/``
+     - the hand-off SDC check of each level, mode and corner
 
-No abstract or timing view of the top itself is written. The chip takes
-the top's blockages from its DEF or GDS and times it flat, from the netlists
-and parasitics of both levels.
+The committed sources of these views are ``constraints/mlse_{lane,top}.{func,shift}.sdc``
+(which source the sign-off command's helper for the port budgets), the
+final folders ``build/{lane,top}/final`` of ``make layout-lane`` and ``make
+layout-top``, the lane views of ``make views-lane``, the framer arrival
+report of ``make framer-arrival-top`` (``build/top/final/framer_arrival.rpt``)
+and the scan chain lists ``build/{lane,top}/final/*.chains.tsv``.
+
+The chip times the top with the lanes from their timing views of the same
+mode, or flat from the netlists and parasitics of both levels.
+
+Timing the hand-off in OpenSTA
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's integrated clock gates (``ICGx*``) carry two falling arcs from
+CLK to GCLK under a ``when`` condition on ENA and SE, and one plain arc with
+the rising and falling tables. OpenSTA 3.1.0 takes the plain arc for the
+default of the conditional ones and turns it off once case analysis makes a
+condition true. In shift, ``scan_mode`` holds every gate's SE at 1, so the
+gates then pass no rising edge and every register behind them has no clock,
+without a warning: 11,184 endpoints in the lane and 312 at the top with the
+kit's files. The project's checks and the hand-off check therefore read
+run-time copies of the kit's sequential files in which these arcs have no
+condition (``scripts/checks/icg_arcs.py``); no table changes, and in func,
+where no condition is constant, they time as the kit's files. A chip timer
+that reads the kit's files must do the same, or it leaves those registers
+untimed in shift.
 
 Outline and placement
 ---------------------

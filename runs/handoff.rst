@@ -266,3 +266,75 @@ those registers untimed its worst slack differs from sign-off's too::
 The TT results of func pass as well (lane +134.694 / +19.614 ps, top
 +275.814 / +22.737 ps). ``make handoff`` therefore ends with exit status 2,
 and ``handoff.shift_sdc`` stays in ``signoff/pending``.
+
+Clock gates and the lanes' views in shift
+-----------------------------------------
+
+The shift-mode failures above had two causes, and both are fixed in the
+scripts; the layouts and the sign-off runs are those of ``release_run_2``.
+
+- The kit's clock gates (``ICGx*``) carry two falling CLK to GCLK arcs under
+  a ``when`` condition on ENA and SE, and one plain arc with the rising and
+  falling tables. OpenSTA 3.1.0 turns the plain arc off once case analysis
+  makes a condition true, and ``scan_mode`` holds every gate's SE at 1 in
+  shift, so no rising edge passed. On a one-gate netlist with SE held at 1,
+  the register behind the gate was unconstrained; with the copy below it was
+  clocked through the gate (15.35 ps at SS). ``scripts/checks/icg_arcs.py``
+  writes run-time copies of the kit's sequential files under
+  ``build/liberty`` in which these arcs have no condition; every table stays.
+  The SDC writer, the SDC check, the project's checks and the model check
+  read the copies.
+- The top's check read the lane's func view in both modes. It now reads the
+  view of its own mode. That view had no arc at ``core_rst_n`` and
+  ``adc_rst_n``, so the top's ``set_max_delay -to`` those pins drew 16
+  warnings (``not a valid endpoint``). In shift ``scan_mode`` holds the
+  lane's reset synchronizers' clears inactive, and a reset path ends at the
+  bypass gate, where no Liberty check can stand. The shift view now takes the
+  reset pins' arcs of the func ideal view of the same corner
+  (``flow/lane/timing_model.tcl``): the delay to the synchronizer's clear
+  pin plus its recovery time, which is longer than the path to the bypass
+  gate. The top's sign-off configuration (``signoff/mlse_top.toml``) gives
+  the lane one timing view a corner, the func one, so sign-off's top shift
+  figures use these same arcs.
+
+A first attempt put the func reset bound into the lane's shift SDC instead.
+The view still had no reset arc, since the paths end at the bypass gates,
+and the lane's tree stage, which repairs in both modes, then kept two cells
+at a faster threshold (3,984 resizes against 3,986), so the lane's layout
+changed from the tree on. That change was taken back. Laid out again from
+the committed sources, the lane's DEF, netlist, SPEF, LEF and func views are
+byte-identical to ``lane_route_9``; its GDS differs in 1,062 bytes of
+time stamps, which the manifest caught, so the hand-off copies the GDS of
+the release run.
+
+``make handoff`` then ran at commit 29d7c8b on the layouts and sign-off
+folders of ``release_run_2`` (``lane_route_9``, ``top_route_6``,
+``lane_signoff_4``, ``top_signoff_5``), with the lane views written again
+at that commit. Every SDC check passes, with no open endpoint and no warning
+while reading:
+
+.. code-block:: text
+
+   RESULT handoff_sdc.mlse_lane.func.SS PASS setup 15.320 ps, hold 35.738 ps, within 1 ps of sign-off
+   RESULT handoff_sdc.mlse_lane.func.TT PASS setup 134.694 ps, hold 19.614 ps, within 1 ps of sign-off
+   RESULT handoff_sdc.mlse_lane.func.FF PASS setup 148.882 ps, hold 8.172 ps, within 1 ps of sign-off
+   RESULT handoff_sdc.mlse_lane.shift.SS PASS setup 780.773 ps, hold 35.739 ps, within 1 ps of sign-off
+   RESULT handoff_sdc.mlse_lane.shift.TT PASS setup 811.638 ps, hold 19.614 ps, within 1 ps of sign-off
+   RESULT handoff_sdc.mlse_lane.shift.FF PASS setup 820.938 ps, hold 8.172 ps, within 1 ps of sign-off
+   RESULT handoff_sdc.mlse_top.func.SS PASS setup 27.889 ps, hold 29.277 ps, within 1 ps of sign-off
+   RESULT handoff_sdc.mlse_top.func.TT PASS setup 275.814 ps, hold 22.737 ps, within 1 ps of sign-off
+   RESULT handoff_sdc.mlse_top.func.FF PASS setup 379.514 ps, hold 11.949 ps, within 1 ps of sign-off
+   RESULT handoff_sdc.mlse_top.shift.SS PASS setup 438.576 ps, hold 29.277 ps, within 1 ps of sign-off
+   RESULT handoff_sdc.mlse_top.shift.TT PASS setup 558.057 ps, hold 22.737 ps, within 1 ps of sign-off
+   RESULT handoff_sdc.mlse_top.shift.FF PASS setup 626.648 ps, hold 13.527 ps, within 1 ps of sign-off
+
+The top's worst shift setup is the path from ``core_rst_n`` into
+``u_lane_0``'s reset arc, the path that sign-off reports. The func results
+equal those of the run before the change, as the copies leave func timing
+as it was.
+
+``make handoff-selftest`` on this folder, 17 cases, each as expected. Two
+are new: the top's shift SDC at SS read with the kit's own sequential files
+fails (``312 unconstrained endpoints such as axi_arready; hold 42.279 ps
+against 29.277 ps at sign-off``, since the worst hold path ends behind a
+clock gate), and ``icg_arcs.py`` stops on a Liberty file without clock gates.
