@@ -19,6 +19,24 @@ proc slack_ps {object side} {
   format %.2f $worst
 }
 
+# The worst slack of the timed paths through a pin, by path search, or "-".
+# In the model session a lane pin's slack property read up to 27.5 ps above the
+# worst path that report_checks found through the same pin (u_lane_6/sts_bank,
+# shift FF: 9523.71 against 9496.19 ps), so the model takes the lower of the
+# two. Flat, the far-side property equalled the path search at that pin
+# (9501.16 ps), and a search through every lane pin did not end within the
+# sessions' time-out, so the flat view keeps the property.
+proc path_slack_ps {pin side} {
+  set worst -
+  foreach path [find_timing_paths -path_delay $side -through $pin -group_path_count 1 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    if {$slack ne "" && abs($slack) < 1e20 && ($worst eq "-" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  expr {$worst eq "-" ? "-" : [format %.2f $worst]}
+}
+
 proc worst_of {values} {
   set worst -
   foreach value $values {
@@ -154,6 +172,10 @@ foreach instance $instances {
     } else {
       set setup [worst_of [lmap object $objects {slack_ps $object max}]]
       set hold [worst_of [lmap object $objects {slack_ps $object min}]]
+      if {$view eq "model"} {
+        set setup [worst_of [list $setup [path_slack_ps $pin max]]]
+        set hold [worst_of [list $hold [path_slack_ps $pin min]]]
+      }
     }
     set row [list $instance $port $direction $setup $hold [llength $objects]]
     if {$view eq "model"} {
