@@ -813,14 +813,25 @@ layouts before the spare cells.
      - Setup, SS (ps)
      - Hold, FF (ps)
      - Run
-   * - The top's own timing, lanes by their views
+   * - The top's own timing, lanes by their func views
      - +438.6
      - +13.3
      - ``top_signoff_5``
-   * - Flat timing through the lanes
+   * - Flat timing through the lanes, registers behind the clock gates
+       timed
      - +498.0
-     - +10.8
-     - ``checks_release_2``
+     - +10.3
+     - ``checks_gates_1``
+
+The top's sign-off configuration gives the lane one timing view a corner,
+its func view, in both modes. In shift that view gives the top's sign-off no
+check at the lanes' ``adc_data`` pins (their arcs are against the stopped
+``adc_fclk``) nor at one ``scan_in`` pin of each lane, and so none at the
+eight ports ``scan_out[8L]`` that those chains reach: 528 endpoints in all,
+when the hand-off SDC check read the func view in shift
+(``runs/handoff.rst``). The flat timing above and the hand-off SDC check, which reads
+the lane's shift view at the top, time them. The shift view carries the
+func view's reset arcs (``runs/handoff.rst``).
 
 The scan shift simulation (``make scan-shift-lane``, ``make
 scan-shift-top``) shifted walking ones, walking zeros, alternating bits and
@@ -894,12 +905,15 @@ are estimates:
 - The top's sign-off timing reads each lane from its Liberty view. Only the
   flat timing and the capture report of ``checks_release_2`` read the lanes'
   own netlists and parasitics.
-- Compared at every lane pin, the func views of the lane show no slack more
-  than 5 ps better than flat timing, at SS and FF. The shift views carry no
-  arcs on the reset pins and show ``core_rst_n`` and ``adc_rst_n`` up to
-  183.1 ps (SS) and 111.1 ps (FF) better than flat timing, an open item
-  (``make model-check-lane`` on ``lane_route_9``, ``top_route_6`` and the
-  views of the release run).
+- Compared at every lane pin, the lane's views of both modes show no slack
+  more than 5 ps better than flat timing, at SS and FF (``make
+  model-check-lane`` on ``lane_route_9``, ``top_route_6`` and the views of
+  commit 69d3cd2, ``runs/lane_model_check.rst``). The reset pins' arcs come
+  from a view with ideal clocks, since their bound ignores clock latency, and
+  in shift, where the paths end at the synchronizers' bypass gates, the
+  shift views carry the func arcs, which are 28 to 79 ps pessimistic there.
+  The flat side of that comparison reads the far-side pins' slack property,
+  which was compared with a path search at one pin only.
 - The kit has one set of extraction rules, so the SS and FF timing read the
   same parasitics.
 - Power comes from a simulation without cell delays, so glitch power is left

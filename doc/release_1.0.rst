@@ -250,6 +250,58 @@ SDC in OpenSTA. Chip integration should time the reset pins flat in shift
 mode, and time shift mode in a timer that passes the clock through the
 held-open clock gates, until those items are closed.
 
+After the release
+-----------------
+
+The two hand-off items above were closed after the release, in the
+scripts that write and check the hand-off views, not in the design. The
+release layouts and every input of the release sign-off runs are
+unchanged: the lane, laid out again at commit 69d3cd2, gave the same DEF,
+netlist, SPEF, LEF and func timing views byte for byte (its GDS differs
+only in time stamps, so the hand-off copies the release run's GDS), and the
+top's layout and sign-off configuration did not change.
+
+- The lane's shift timing views take the reset pins' arcs of the func ideal
+  view, since in shift the reset paths end at the synchronizers' bypass
+  gates, where no Liberty check can stand (``flow/lane/timing_model.tcl``).
+  These views are no input of either sign-off run.
+- The project's checks and the hand-off scripts read copies of the kit's
+  sequential Liberty in which the clock gates' CLK to GCLK arcs have no
+  ``when`` condition (``scripts/checks/icg_arcs.py``). With the kit's files,
+  OpenSTA 3.1.0 leaves every register behind a clock gate untimed in shift.
+- The top's hand-off SDC check reads the lane's view of its own mode, and
+  the model check takes the model's slack at a lane pin as the lower of the
+  pin's property and a path search through it.
+
+Results on the release layouts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Check
+     - Result
+     - Record
+   * - Hand-off SDC, both levels, both modes, SS, TT and FF
+     - 12 of 12 PASS within 1 ps of ``lane_signoff_4`` and
+       ``top_signoff_5``, no open endpoint; shift SS: lane +780.773 /
+       +35.739 ps, top +438.576 / +29.277 ps
+     - ``runs/handoff.rst``
+   * - Lane views against flat timing, both modes, SS and FF
+     - 4 of 4 PASS, 3,408 pin checks each; the reset pins 28 to 79 ps
+       pessimistic in shift
+     - ``runs/lane_model_check.rst``
+   * - Flat timing with the gated registers timed (``checks_gates_1``)
+     - PASS; shift hold +28.66 ps at SS (+36.79 before) and +10.29 ps at
+       FF (+10.75 before), func and setup unchanged
+     - ``runs/checks_gates_1.rst``
+
+``signoff/pending`` now holds the top's utilization alone. No new
+``make signoff`` or ``make release`` was run after the release, since no
+sign-off input changed; the capture and clock reports of
+``checks_release_2`` stand, as they read func only, where the copies change
+nothing.
+
 Limits of the release
 ---------------------
 
@@ -280,5 +332,6 @@ Limits of the release
   and FF). The four coupling capacitances of ``clk_cfg_out_3_net`` that the
   timer dropped in ``checks_routed`` (warning 1651,
   ``runs/checks_routed.rst``) are not reported in those logs.
-- No abstract or timing view of the top is written. The chip times the
-  block flat from both levels' netlists and parasitics.
+- No timing view of the top is written; ``make handoff`` writes its LEF
+  from the final database. The chip times the block with the lanes from
+  their views, or flat from both levels' netlists and parasitics.

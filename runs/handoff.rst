@@ -284,8 +284,12 @@ scripts; the layouts and the sign-off runs are those of ``release_run_2``.
   ``build/liberty`` in which these arcs have no condition; every table stays.
   The SDC writer, the SDC check, the project's checks and the model check
   read the copies.
-- The top's check read the lane's func view in both modes. It now reads the
-  view of its own mode. That view had no arc at ``core_rst_n`` and
+- The top's check read the lane's func view in both modes. With the copies
+  above, the top's shift check at SS still found 528 open endpoints on that
+  view: the 64 ``adc_data`` pins of each lane, whose arcs are against the
+  stopped ``adc_fclk``, one ``scan_in`` pin of each lane, and the eight
+  ``scan_out`` ports that those chains reach. It now reads the view of its
+  own mode. That view had no arc at ``core_rst_n`` and
   ``adc_rst_n``, so the top's ``set_max_delay -to`` those pins drew 16
   warnings (``not a valid endpoint``). In shift ``scan_mode`` holds the
   lane's reset synchronizers' clears inactive, and a reset path ends at the

@@ -389,3 +389,113 @@ is then no check of the path inside the lane, where flat timing gives
 which changes the lane's shift-mode sign-off, so it waits for the next
 release. The row ``mlse_lane.model_view`` in ``signoff/pending`` stays open
 with these figures. No flat path fails.
+
+Shift views with reset arcs, and the clock gates timed
+------------------------------------------------------
+
+Three changes since the run above:
+
+- The shift views take the reset pins' arcs of the func ideal view of the
+  same corner (``flow/lane/timing_model.tcl``). In shift ``scan_mode`` holds
+  the reset synchronizers' clears inactive, so a reset path ends at the
+  bypass gate (flat: ``u_lane_0/_67791_/A1``, an AO21 input), where no
+  Liberty check can stand, and the shift views had no arc at these pins. The
+  func arc runs to the synchronizer's clear pin and adds its recovery time,
+  so it is longer than the path to the bypass gate. Putting the func reset
+  bound into the lane's shift SDC instead gave no arc either, for the same
+  reason, and it changed the lane's layout (``runs/handoff.rst``), so it was
+  taken back.
+- Every session reads the clock gate copies of the sequential Liberty
+  (``runs/checks_gates_1.rst``). With the kit's files, the registers behind
+  the gates were untimed in shift in both views. The lanes' ``sts_bank``
+  outputs, whose paths end behind the top's ``cfg_clk`` gate, are timed in
+  shift for the first time.
+- The model's slack at a lane pin is now the lower of the pin's slack
+  property and the worst path that a path search finds through the pin. With
+  the copies, the first run failed at shift FF on two pins,
+  ``u_lane_6/sts_bank`` (model +22.55 ps over flat) and ``u_lane_2/sts_bank``
+  (+11.71 ps). In the model session, report_checks through
+  ``u_lane_6/sts_bank`` found a worst path of +9,496.19 ps, to
+  ``u_axi_regs.rdata_held[1]``, while the pin's slack property read
+  +9,523.71 ps and the property of the next cell's input the same. Flat, the
+  far-side property and report_checks both gave +9,501.16 ps. So the view is
+  4.97 ps pessimistic there, and the property overstated the model's slack.
+  The flat view keeps the far-side property: a path search through all
+  1,728 lane pins in each flat session (four sessions, 4 threads each) had
+  not ended when the 3,600 s time-out stopped them, after about 51 minutes
+  of search.
+
+The layouts are those of ``release_run_2`` (``lane_route_9``, rebuilt at this
+commit with byte-identical DEF, netlist, SPEF and func views, and
+``top_route_6`` from the release run's checkout), and the views were written
+at commit 69d3cd2. The eight sessions ran as separate make targets side by
+side (flat on 3 threads, model on 2) and the four comparisons as the rule of
+``make model-check-lane`` writes them, from 09:47 to 10:09 UTC.
+
+.. list-table:: Largest model-minus-flat difference (ps)
+   :header-rows: 1
+
+   * - Group, check
+     - func SS
+     - func FF
+     - shift SS
+     - shift FF
+   * - reset, setup
+     - -9.49
+     - -6.83
+     - -66.68
+     - -28.21
+   * - status, setup / hold
+     - -1.39 / +0.56
+     - -0.56 / -0.01
+     - -9.56 / -30.24
+     - -3.47 / -34.42
+   * - table, setup / hold
+     - +0.22 / -3.18
+     - +0.12 / -2.08
+     - +0.41 / -10.56
+     - +0.25 / -5.04
+   * - framer, setup / hold
+     - -3.00 / -0.02
+     - -2.13 / +0.24
+     - -10.34 / +0.33
+     - -5.16 / +0.38
+   * - tap, setup / hold
+     - -2.96 / -0.17
+     - -2.19 / +0.06
+     - -10.33 / +0.09
+     - -5.22 / +0.13
+   * - scan, setup / hold
+     - +0.16 / +1.92
+     - +0.08 / +1.49
+     - +0.33 / +0.64
+     - +0.20 / +0.29
+   * - adc, setup / hold
+     - +0.13 / +1.94
+     - -6.18 / +1.44
+     - -18.85 / -14.72
+     - -13.99 / -11.07
+   * - Verdict
+     - PASS
+     - PASS
+     - PASS
+     - PASS
+
+::
+
+   RESULT mlse_top.model_vs_flat.func.slow PASS 3408 pin checks within 5.0 ps of flat or below it
+   RESULT mlse_top.model_vs_flat.func.fast PASS 3408 pin checks within 5.0 ps of flat or below it
+   RESULT mlse_top.model_vs_flat.shift.slow PASS 3408 pin checks within 5.0 ps of flat or below it
+   RESULT mlse_top.model_vs_flat.shift.fast PASS 3408 pin checks within 5.0 ps of flat or below it
+
+The reset pins are now pessimistic in shift, by 66.7 to 78.8 ps at SS and
+28.2 to 43.7 ps at FF, as the longer func arc makes them. The func figures
+equal those of the run above. ``make model-check-lane-selftest`` passes on
+these slack files: the good view PASS, the view with ``frm_data[0]``'s
+clock-to-output scaled down by 5% FAIL with 8 misses on that pin, a cut flat
+file and a missing model file ERROR.
+
+Left open: the flat view's slack rests on the far-side pins' property, which
+was compared with a path search only at ``u_lane_6/sts_bank`` (shift FF).
+Of the 144 scan pins, 128 are timed in both views and 16 in neither, at
+every mode and corner; no report lists a pin timed in the model only.

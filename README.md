@@ -18,7 +18,8 @@ Release 1.0 is commit 15ca814 (tag `v1.0`). Both levels pass the sign-off
 command, SIGNOFF PASS, in one `make signoff` from a clean checkout of that
 commit and again with the release bars, and every project check of that run
 passes but the top's utilization, which the required floorplan cannot reach
-(review R6). Three open items stand in `signoff/pending`; see "Status"
+(review R6), the one open item in `signoff/pending`. The hand-off views
+(`make handoff`) pass their checks on the release layouts; see "Status"
 below.
 
 ## Targets and results
@@ -37,7 +38,7 @@ runs `lane_signoff_4` and `top_signoff_5`, project checks `checks_release_2`
 | core_clk setup, lane | slack >= 0 at 0.941176 ns | +15.3 ps | `lane_signoff_4` |
 | Hold, lane | slack >= 0, SS and FF | +8.2 ps (FF) | `lane_signoff_4` |
 | core_clk setup / hold, top | slack >= 0 | +27.9 / +11.9 ps | `top_signoff_5` |
-| Flat timing across the hierarchy | slack >= 0, both modes, SS and FF | func +26.9 / +28.7 ps at SS, +379.4 / +10.3 ps at FF; shift +498.0 / +36.8 ps at SS, +650.5 / +10.8 ps at FF | `checks_release_2` |
+| Flat timing across the hierarchy | slack >= 0, both modes, SS and FF | func +26.9 / +28.7 ps at SS, +379.4 / +10.3 ps at FF; shift +498.0 / +28.7 ps at SS, +650.5 / +10.3 ps at FF, with the registers behind the clock gates timed | `checks_gates_1` on the same layouts |
 | Throughput | >= 9,650 decisions per 1,000 cycles | 9,705 | `lane_signoff_4` |
 | Latency | <= 104 core cycles | 91 | `lane_signoff_4` |
 | Capture, from the top's ports | spread <= 120 ps, setup and hold > 0 | 55.7 ps at SS and 16.0 ps at FF in each of the eight lanes; setup +658.4 / +615.9 ps, hold +318.0 / +440.8 ps | `checks_release_2` |
@@ -124,17 +125,23 @@ and is needed too. `build/` holds every result and is not committed.
 - The top's setup loss between `top_route_2` and `top_route_3` is explained
   in `runs/top_margin.rst` and fixed by a 40 ps repair margin on global
   routes.
-- Open items, each in `signoff/pending` with its figure: the top's
-  utilization (17.56% at start against 54%, review R6), the lane's shift
-  Liberty views at the reset pins (no arc, since the lane's shift
-  constraints bound no reset path; the func views now agree with flat
-  timing, `runs/lane_model_check.rst`), and the hand-off SDC of shift mode
-  in OpenSTA.
+- Open item, in `signoff/pending` with its figure: the top's utilization
+  (17.56% at start against 54%, review R6).
 - The sign-off DRC and two more draws (`--seed 1` and `2`) pass at both
   levels; together they cover 54.9% of the lane's windows and 40.8% of the
   top's (`runs/drc_draws.rst`).
-- The hand-off views and their checks are in `runs/handoff.rst`; the
-  functional SDC of both levels gives sign-off's slack at every corner.
+- `make handoff` builds the hand-off views of the release layouts into
+  `build/handoff`, with a manifest. The standing-alone SDC of both levels
+  and both modes gives sign-off's worst setup and hold at SS, TT and FF
+  within 1 ps, with no open endpoint (`runs/handoff.rst`). The lane's views
+  of both modes agree with flat timing at every lane pin within 5 ps or are
+  pessimistic, at SS and FF (`make model-check-lane`,
+  `runs/lane_model_check.rst`). Both checks, and the project's flat timing,
+  read copies of the kit's sequential Liberty in which the clock gates'
+  arcs have no `when` condition: with the kit's files OpenSTA 3.1.0 leaves
+  every register behind a gate untimed in shift (`runs/checks_gates_1.rst`).
+  These scripts changed after release 1.0; its layouts and sign-off inputs
+  did not (`doc/release_1.0.rst`, "After the release").
 - Release 1.0 is commit 15ca814, tagged `v1.0`: after the run, `make
   release` (the sign-off command with `--release`) passes at both levels, the
   lane on 28 checks and the top on 30, the recorded figures included
