@@ -30,9 +30,10 @@ HANDOFF_SIGNOFF ?= $(BUILD)/signoff
 HANDOFF_CAPTURE ?= $(BUILD)/checks/top
 HANDOFF_CAPTURE_FILES := $(foreach corner,slow fast,capture_lanes.$(corner).rpt capture_lanes.$(corner).tsv)
 
-# The record of the lane's Liberty against its routed layout. Until that
-# comparison runs, the manifest lists it as not run.
-HANDOFF_LIB_COMPARE ?=
+# The record of the lane's Liberty against flat timing: the summary that
+# make model-check-lane writes. The manifest fails when it is missing; set the
+# variable empty to list the comparison as not run.
+HANDOFF_LIB_COMPARE ?= $(or $(BUILD),build)/handoff-checks/model_vs_flat.summary.txt
 
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift

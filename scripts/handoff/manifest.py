@@ -156,6 +156,15 @@ def main():
             shutil.copy(source, dest)
             comparison.update(file=str(dest.relative_to(args.dir)), sha256=sha256(dest), bytes=str(dest.stat().st_size),
                               made_by=f"copied from {source}")
+            # The summary of the comparison ends in a count of passed and failed
+            # reports; anything else, or a failure, fails the hand-off.
+            counts = re.findall(r"^checks: (\d+) passed, (\d+) failed$", source.read_text(), re.M)
+            if not counts:
+                problems.append(f"the Liberty comparison record {source} has no summary line")
+            elif int(counts[-1][1]) or not int(counts[-1][0]):
+                problems.append(f"the Liberty comparison record {source} says {counts[-1][0]} passed, "
+                                f"{counts[-1][1]} failed")
+            comparison["purpose"] += f", {counts[-1][0]} passed and {counts[-1][1]} failed" if counts else ""
     else:
         comparison.update(sha256="-", bytes="0", made_by="not run for this hand-off")
     rows.append(comparison)

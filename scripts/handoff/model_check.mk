@@ -65,7 +65,8 @@ model_check_reports := $(foreach mode,$(MODEL_CHECK_MODES),$(foreach corner,$(MO
 # The flat sessions are the heavy ones, so they run one at a time.
 .NOTPARALLEL: model-check-lane
 model-check-lane: $(model_check_reports)
-	$(PYTHON) scripts/checks/summary.py $^
+	@$(PYTHON) scripts/checks/summary.py $^ > $(MODEL_CHECK_DIR)/model_vs_flat.summary.txt; status=$$?; \
+	  cat $(MODEL_CHECK_DIR)/model_vs_flat.summary.txt; exit $$status
 
 # BAD VIEW
 # The recipe runs under -e, so every expected failure is caught in the line.

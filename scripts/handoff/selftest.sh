@@ -148,5 +148,19 @@ manifest_case manifest_failed_check 1 real FAIL yes
 grep -q "differs from the file that signoff_run read" "$work/manifest_signoff_differs.out" \
   && passed=$((passed + 1)) || { echo "manifest_signoff_differs: reason not given  MISS"; missed=$((missed + 1)); }
 
+# The model comparison's summary with one failed report fails the manifest.
+folder=$work/manifest_good
+printf 'checks: 3 passed, 1 failed\n' > "$folder/comparison.txt"
+"$PYTHON" scripts/handoff/manifest.py --dir "$folder/handoff" --runs "$folder/runs.csv" --commit selftest \
+  --run top=layout_run --signoff "top=signoff_run=$folder/report.json" \
+  --copied "sdc/mlse_top.func.slow.sdc|$folder/source.sdc|top" --checks "check/sdc.*.rpt" \
+  --liberty-comparison "$folder/comparison.txt" > "$work/manifest_failed_comparison.out" 2>&1
+status=$?
+if [ "$status" -eq 1 ] && grep -q "says 3 passed, 1 failed" "$work/manifest_failed_comparison.out"; then
+  printf '%-34s status %s as expected\n' manifest_failed_comparison "$status"; passed=$((passed + 1))
+else
+  printf '%-34s status %s, expected 1 with the reason  MISS\n' manifest_failed_comparison "$status"; missed=$((missed + 1))
+fi
+
 echo "handoff-selftest: $passed passed, $missed failed"
 [ "$missed" -eq 0 ]
