@@ -57,7 +57,9 @@ checks of the folder.
    * - ``capture/capture_lanes.{slow,fast}.{rpt,tsv}``
      - the capture report of every placed lane, from the top's ports
    * - ``check/``
-     - the hand-off SDC check of each level, mode and corner
+     - the hand-off SDC check of each level, mode and corner, and
+       ``liberty_compare.txt``, the summary of the lane's views against flat
+       timing (``make model-check-lane``)
 
 The committed sources of these views are ``constraints/mlse_{lane,top}.{func,shift}.sdc``
 (which source the sign-off command's helper for the port budgets), the

@@ -311,11 +311,13 @@ byte-identical to ``lane_route_9``; its GDS differs in 1,062 bytes of
 time stamps, which the manifest caught, so the hand-off copies the GDS of
 the release run.
 
-``make handoff`` then ran at commit 29d7c8b on the layouts and sign-off
-folders of ``release_run_2`` (``lane_route_9``, ``top_route_6``,
-``lane_signoff_4``, ``top_signoff_5``), with the lane views written again
-at that commit. Every SDC check passes, with no open endpoint and no warning
-while reading:
+``make handoff`` then ran on the layouts and sign-off folders of
+``release_run_2`` (``lane_route_9``, ``top_route_6``, ``lane_signoff_4``,
+``top_signoff_5``), with the lane views written again at commit 69d3cd2:
+first in the working checkout with the scripts later committed as 29d7c8b
+(07:07 to 07:30 UTC), and at commit 08f0bc5 in the release run's checkout
+(below). Both gave these results. Every SDC check passes, with no open
+endpoint and no warning while reading:
 
 .. code-block:: text
 
@@ -337,8 +339,35 @@ The top's worst shift setup is the path from ``core_rst_n`` into
 equal those of the run before the change, as the copies leave func timing
 as it was.
 
-``make handoff-selftest`` on this folder, 17 cases, each as expected. Two
-are new: the top's shift SDC at SS read with the kit's own sequential files
+``make handoff-selftest`` on this folder, 17 cases, each as expected, and
+18 at commit 08f0bc5 in the release checkout, where a model comparison
+summary that counts a failed report fails the manifest as well. Two of the
+17 are new: the top's shift SDC at SS read with the kit's own sequential files
 fails (``312 unconstrained endpoints such as axi_arready; hold 42.279 ps
 against 29.277 ps at sign-off``, since the worst hold path ends behind a
 clock gate), and ``icg_arcs.py`` stops on a Liberty file without clock gates.
+
+Final run in the release checkout
+---------------------------------
+
+``make handoff`` at commit 08f0bc5, in the checkout of ``release_run_2``
+(``build/`` of that run), with ``HANDOFF_LANE_VIEWS`` naming the lane views
+written at commit 69d3cd2 and ``HANDOFF_TOP_LEF`` the top's LEF of that run
+by its full path, so that no layout rule could run; 4 threads, 19 min 44 s,
+exit status 0. It wrote the SDC of all 12 levels, modes and corners again
+and passed all 12 checks with the figures above. The manifest (49 rows)
+found the GDS of both levels and the four constraint files equal to what
+``lane_signoff_4`` and ``top_signoff_5`` read, and carries the model
+check's summary as ``check/liberty_compare.txt`` (4 passed, 0 failed,
+``runs/lane_model_check.rst``)::
+
+   manifest: build/handoff/MANIFEST.tsv, 49 rows
+   gds/mlse_lane.gds  lane_route_9  build/lane/final/mlse_lane.gds read by lane_signoff_4: same
+   gds/mlse_top.gds   top_route_6   build/top/final/mlse_top.gds read by top_signoff_5: same
+   check/liberty_compare.txt  lane Liberty against the routed lane, 4 passed and 0 failed
+   checks: 12 passed, 0 failed
+
+A first ``make handoff`` in the working checkout, whose lane GDS was laid out
+again at commit 69d3cd2, failed in the manifest (``build/lane/final/mlse_lane.gds
+differs from the file that lane_signoff_4 read``): the two GDS files differ
+in 1,062 bytes of time stamps.

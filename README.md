@@ -147,6 +147,6 @@ and is needed too. `build/` holds every result and is not committed.
   lane on 28 checks and the top on 30, the recorded figures included
   (`runs/release_run_2.rst`, `doc/release_1.0.rst`).
 - RTL freeze is declared at commit 4e7f389 (`runs/rtl_freeze.rst`).
-- CI (`.ci/run`, `make ci`) took 11 minutes on a clean clone at commit e1c308d.
+- CI (`.ci/run`, `make ci`) took 11 minutes on a clean clone at commit 08f0bc5.
 - Sign-off is the machine's `signoff` command; only SIGNOFF PASS at every
   level counts as signed off.
