@@ -72,7 +72,7 @@ runs `lane_signoff_4` and `top_signoff_5`, project checks `checks_release_2`
 | `make capture-report` | ADC capture of every placed lane, timed from the top's ports at SS and FF (`capture-report-fault` is its failing case) |
 | `make lane-feeds` | The lane's IR feed sites from the routed top, held to `signoff/mlse_lane.feeds.toml` |
 | `make drc-draws` | Two more DRC samples of each level (`--seed 1` and `2`) |
-| `make handoff` | The hand-off views in `build/handoff`, the check of the standing-alone SDC against sign-off, and the manifest |
+| `make handoff` | The hand-off views in `build/handoff`, the check of the standing-alone SDC against sign-off, and the manifest, which carries the summary of `make model-check-lane` (run that first) |
 | `make model-check-lane` | The lane's Liberty view against flat timing at every lane pin |
 | `make release` | The sign-off command with the release bars on both levels |
 | `make picture-units-lane` | The lane's placed cells coloured by unit |
