@@ -482,9 +482,9 @@ top's wires add 9.0 ps and 1.1 ps. The capture figures are the same as on
 
 The ADC clock may stop after a falling edge and start again without losing
 a sample (``doc/interface.rst``). The testbench ran the lanes with the ADC
-clock 100 ppm fast and one lane 1.8% fast. At 2.5% fast a lane presented the
-decisions of wrong blocks (``doc/verification.rst``). An ADC clock more than
-1.8% fast is therefore outside what was checked.
+clock 100 ppm fast and one lane 1.8% fast. A lane decides correctly up to an
+ADC period 2.11% short of the nominal (``doc/plan.rst``). Beyond that it sets
+``sts_overrun`` and presents wrong blocks until it is reset.
 
 Framer outputs
 ~~~~~~~~~~~~~~

@@ -120,6 +120,118 @@ lost to an ADC clock 100 ppm fast. One more cycle gives 9.58 and the start
 delay grows without bound. An engine that is still busy when the first chunk
 of its next block arrives sets the sticky overrun status.
 
+Measured capacity
+~~~~~~~~~~~~~~~~~
+
+The table uses the mean spacing of blocks at one engine, but the lane is
+limited by the closest spacing. The FIFO hands the stream over in whole
+entries of 32 samples, one per ADC cycle. The distributor reads an entry as
+soon as the synchronized write pointer shows it, two chunks per cycle, so a
+block starts on a core edge that depends on where its first chunk lies in
+its entry.
+
+At 13 engines the closest pair is a block that starts with chunk 0 of an
+entry (``k mod 4 = 0``) and the block 13 after it on the same engine. That
+block starts 91 chunks later, at chunk 3 of the entry 22 later, which is read
+in the second cycle of that entry. At the worst phase of the two clocks the
+starts are ``floor(22 x Tadc / Tcore) + 1`` cycles apart, and the engine
+needs 72. Every block is on time only while 22 ADC periods last at least 71
+core cycles:
+
+- ``Tadc >= 71 / 22 x 0.941176 ns = 3.0374 ns``, which is 2.11% shorter than
+  the nominal 3.10303 ns;
+- the lane can therefore decide 32 x 22 / 71 = 9.915 symbols per cycle, 2.2%
+  over the line rate, against 10.11 and 4.2% in the table;
+- at the line rate the closest block starts 1 cycle after the last read of
+  the block before it on its engine, not 3.
+
+The interface asks for the line rate only, so this is a smaller margin and
+not a fault. When a block comes one cycle early, its engine sets the overrun
+status and never reads that block. From then on the engine presents, in
+place of each of its blocks, the block 13 later, until the lane is reset.
+
+We ran lane 6 with its ADC period cut by a given percentage, in the
+simulator on the RTL, with ``make capacity CAPACITY_TEST=test
+CAPACITY_FAST=percent``. The target runs ``scripts/capacity_run.py``, which
+writes a patched copy of the testbench into the run folder, because the
+testbench has no plusarg for one lane's period. The copy also carries a
+probe on lane 6. ``workload`` holds lane 6 at the period through its whole
+20,000-cycle window. ``registers`` does so only while it runs its own 1.8%
+lane, which is too short for the two clocks to pass through every phase.
+
+Idle cycles are counted from the last read of a block to the start of the
+next block on the same engine, and -1 is an overrun. The cycles of the first
+wrong block are those at which its decisions left the lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Period cut
+     - Least idle cycles
+     - Engine overruns
+     - First wrong block (cycle)
+     - ``sts_overrun`` rose (cycle)
+   * - ``workload``
+     - 0
+     - 1
+     - 0
+     - none
+     - never
+   * - ``workload``
+     - 2.00%
+     - 0
+     - 0
+     - none
+     - never
+   * - ``workload``
+     - 2.11%
+     - 0
+     - 0
+     - none
+     - never
+   * - ``workload``
+     - 2.12%
+     - -1
+     - 4
+     - 505 (3039)
+     - 2884
+   * - ``workload``
+     - 2.2%
+     - -1
+     - 64
+     - 17 (283)
+     - 128
+   * - ``workload``
+     - 2.5%
+     - -1
+     - 242
+     - 297 (1857)
+     - 1703
+   * - ``registers``
+     - 2.2%
+     - 0
+     - 0
+     - none
+     - never
+   * - ``registers``
+     - 2.3%
+     - -1
+     - 6
+     - 153 (1304)
+     - 1150
+   * - ``registers``
+     - 2.5%
+     - -1
+     - 3
+     - 297 (2114)
+     - 1960
+
+The measured capacity is an ADC period 2.11% short of the nominal, as
+derived. In every failing run the first wrong block was the block whose
+start was the first overrun, and ``sts_overrun`` rose in the cycle after
+that start, 154 or 155 cycles before the wrong decisions left the lane.
+
 Blocks and latency
 ------------------
 

@@ -559,14 +559,15 @@ Not checked
 Two weaknesses were found on the way. The specification makes neither a
 fault:
 
-- The FIFO hands samples over a whole entry (32 samples) at a time, so a
-  block's first chunk can reach its engine up to about a cycle and a half
-  before the average. With lane 6 2.2% fast every decision was still right.
-  At 2.5% fast the lane presented, in place of some blocks, the decisions of
-  the block 13 later on the same engine. The plan gives a capacity of 10.11
-  decisions per cycle at 13 engines, 4% over the line rate, which the lane
-  does not reach. The interface asks for the line rate only, and the bench
-  does not check the lane above 1.8%.
+- The FIFO hands samples over a whole entry (32 samples) at a time, so two
+  blocks can reach one engine closer together than the average. The lane is
+  right up to an ADC period 2.11% short of the nominal, not the 4.2% of the
+  plan's mean figures (``doc/plan.rst``, measured capacity, with the runs).
+  Beyond that an engine overruns, ``sts_overrun`` rises in the next cycle,
+  about 155 cycles before the first wrong block leaves, and the engine then
+  presents the block 13 later in place of each of its own until the lane is
+  reset. The interface asks for the line rate only, and the bench does not
+  check the lane above 1.8%.
 - At 1.8% over the line rate the bench holds lane 6's histogram only to an
   upper bound, because taps are promised only at the line rate.
 
