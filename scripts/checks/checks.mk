@@ -225,7 +225,7 @@ $(CHECKS_DIR)/top/utilization.rpt: FORCE
 	$(call check_run,$(@:.rpt=.log),$(PYTHON) scripts/checks/utilization.py --level top \
 	  --start-def $(CHECK_TOP_FLOORPLAN_DEF) --def $(CHECK_TOP_DEF) \
 	  $(addprefix --lef ,$(CHECK_CELL_LEFS) $(CHECK_SRAM_LEF) $(CHECK_LANE_VIEWS)/mlse_lane.lef) \
-	  --block mlse_lane --sram $(CHECK_SRAM) --target $(TOP_UTILIZATION_PCT) \
+	  --block mlse_lane --block-def $(CHECK_LANE_DEF) --sram $(CHECK_SRAM) --target $(TOP_UTILIZATION_PCT) \
 	  --open-below "$(TOP_UTILIZATION_OPEN)" --report $@)
 
 # CAPTURE FROM THE TOP'S PORTS

@@ -88,6 +88,23 @@ report_has utilization_filled_latest "^latest .* $start_figure " "$CHECKS_DIR/ut
 expect utilization_missing ERROR "$CHECKS_DIR/util_missing.rpt" \
   "$PYTHON" scripts/checks/utilization.py --level lane --start-def "$CHECKS_DIR/no_such.def" \
   --def $cases/sparse_floorplan.def "${lefs[@]}" --target 58 --report "$CHECKS_DIR/util_missing.rpt"
+# A top that places one block, whose own DEF is the sparse floorplan again.
+# The integrated density adds the block's cells but leaves the verdict alone.
+sed 's/^DESIGN sparse_floorplan ;/DESIGN sparse_block ;/' $cases/sparse_floorplan.def > "$CHECKS_DIR/block.def"
+sed -e 's/^COMPONENTS 3 ;/COMPONENTS 4 ;/' \
+  -e '/^END COMPONENTS/i\    - u_block sparse_block + FIXED ( 5400 0 ) N ;' \
+  $cases/sparse_floorplan.def > "$CHECKS_DIR/with_block.def"
+printf 'MACRO sparse_block\n  SIZE 1.08 BY 0.54 ;\nEND sparse_block\n' > "$CHECKS_DIR/block.lef"
+expect utilization_block_open OPEN "$CHECKS_DIR/util_block.rpt" \
+  "$PYTHON" scripts/checks/utilization.py --level top --start-def "$CHECKS_DIR/with_block.def" \
+  --def "$CHECKS_DIR/with_block.def" "${lefs[@]}" --lef "$CHECKS_DIR/block.lef" --block sparse_block \
+  --block-def "$CHECKS_DIR/block.def" --target 54 --open-below "known open item" --report "$CHECKS_DIR/util_block.rpt"
+report_has utilization_block_density "^sparse_block: 1 placed" "$CHECKS_DIR/util_block.rpt"
+expect utilization_block_def_missing ERROR "$CHECKS_DIR/util_block_missing.rpt" \
+  "$PYTHON" scripts/checks/utilization.py --level top --start-def "$CHECKS_DIR/with_block.def" \
+  --def "$CHECKS_DIR/with_block.def" "${lefs[@]}" --lef "$CHECKS_DIR/block.lef" --block sparse_block \
+  --block-def "$CHECKS_DIR/no_such.def" --target 54 --open-below "known open item" \
+  --report "$CHECKS_DIR/util_block_missing.rpt"
 
 # TIMING
 # The small design is timed as routed with SPEF files that hold one net, so

@@ -63,7 +63,8 @@ def read_def(path):
     for found in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+) ;", text, re.M):
         x, y, count_x, count_y, step_x, step_y = (int(value) for value in found.groups())
         rows.append((x / scale, y / scale, count_x * step_x / scale, count_y, step_y / scale))
-    return {"die": (x1, y1, x2, y2), "masters": masters, "rows": rows}
+    name = re.search(r"^DESIGN (\S+) ;", text, re.M)
+    return {"name": name.group(1) if name else None, "die": (x1, y1, x2, y2), "masters": masters, "rows": rows}
 
 
 def core_area(design):
@@ -100,6 +101,34 @@ def measure(design, sizes, level, blocks, srams):
     return 100.0 * (cells + macros) / area, cells, macros, fill, area
 
 
+# The own cells of each hardened block, from its DEF, with every placed
+# instance of it in the top. Fillers and decaps are left out as above.
+def block_cells(paths, sizes, blocks, top):
+    own = {}
+    for path in paths:
+        block = read_def(path)
+        if block["name"] not in blocks:
+            raise CheckError(f"{path} holds {block['name']}, which no --block names")
+        count = top["masters"].count(block["name"])
+        if count == 0:
+            raise CheckError(f"the top places no {block['name']}")
+        area = 0.0
+        for master in block["masters"]:
+            if master not in sizes:
+                raise CheckError(f"no LEF size for {master} of {path}")
+            if not FILL.match(master):
+                area += sizes[master]
+        own[block["name"]] = (count, area, path)
+    return own
+
+
+def integrated(design, own, cells, macros):
+    x1, y1, x2, y2 = design["die"]
+    die = (x2 - x1) * (y2 - y1)
+    blocks = sum(count * area for count, area, _ in own.values())
+    return 100.0 * (cells + macros + blocks) / die, blocks, die
+
+
 def main():
     parser = argparse.ArgumentParser(description="utilization of one level as the plan defines it")
     parser.add_argument("--level", choices=("lane", "top"), required=True,
@@ -109,6 +138,8 @@ def main():
     parser.add_argument("--lef", type=Path, action="append", default=[], required=True)
     parser.add_argument("--block", action="append", default=[], help="hardened block, outside this level's area")
     parser.add_argument("--sram", action="append", default=[], help="SRAM macro, counted with the cells")
+    parser.add_argument("--block-def", type=Path, action="append", default=[],
+                        help="DEF of a hardened block, whose own cells give the integrated density (top only)")
     parser.add_argument("--target", type=float, required=True, help="starting utilization in percent")
     parser.add_argument("--open-below", metavar="REASON",
                         help="a start below the target is a known open item, for this reason")
@@ -140,6 +171,28 @@ def main():
         lines.append(f"Target: a start of {options.target:g}% within {TOLERANCE:g} point")
         percent = figures["start"][0]
         detail = f"start {percent:.2f}%, latest {figures['latest'][0]:.2f}%, target {options.target:g}%"
+
+        # INTEGRATED DENSITY
+        # Informative only: the verdict stays on the level's own figure.
+        if options.block_def:
+            if options.level != "top":
+                raise CheckError("--block-def applies to --level top only")
+            own = block_cells(options.block_def, sizes, set(options.block), latest)
+            lines.append("")
+            lines.append("Integrated density, informative: the blocks' own cells, the top's cells and the SRAMs "
+                         "over the die")
+            lines.append("")
+            lines.append(f"{'stage':<8} {'blocks (um2)':>12} {'cells (um2)':>12} {'SRAMs (um2)':>12} {'die (um2)':>12} "
+                         f"{'density':>12}")
+            for label in ("start", "latest"):
+                _, cells, macros, _, _ = figures[label]
+                density, blocks, die = integrated(start if label == "start" else latest, own, cells, macros)
+                lines.append(f"{label:<8} {blocks:>12.1f} {cells:>12.1f} {macros:>12.1f} {die:>12.1f} {density:>11.2f}%")
+            lines.append("")
+            for name, (count, area, path) in sorted(own.items()):
+                lines.append(f"{name}: {count} placed, {area:.1f} um2 of own cells each, from {path}")
+            density = integrated(latest, own, figures["latest"][1], figures["latest"][2])[0]
+            detail += f", integrated {density:.2f}% of the die (informative)"
         if abs(percent - options.target) <= TOLERANCE:
             verdict = "PASS"
         elif percent < options.target and options.open_below:
