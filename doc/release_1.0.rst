@@ -60,7 +60,8 @@ Verdicts of the release run
    arrival and the lane views against flat timing, which ``make signoff``
    does not make. No check was repeated on the build. The release bars
    (``make release``, sign-off with ``--release`` on both levels) ran in the
-   same checkout after the run, and commit 15ca814 is tagged ``v1.0``.
+   same checkout after the run. The release is named by its commit,
+   15ca814; the repository carries no tag for it.
 
 .. list-table::
    :header-rows: 1
@@ -242,9 +243,10 @@ the first release run on the committed chain lists, pass in
 ``checks_release_2`` on the layout's own lists.
 
 Both levels give SIGNOFF PASS in the release run and again with the release
-bars, so the release is signed off by the sign-off command. Every project
-check of the run passes but the top's utilization, which stays OPEN against
-54% (review R6), so ``make signoff`` ended with an error. Two hand-off checks
+bars. The design is nevertheless not signed off: sign-off needs SIGNOFF PASS
+at every level and every project check of the same run, and the top's
+utilization check stays OPEN against 54% (review R6), so ``make signoff``
+ended with an error. Two hand-off checks
 stay open with it: the lane's shift views at the reset pins and the shift
 SDC in OpenSTA. Chip integration should time the reset pins flat in shift
 mode, and time shift mode in a timer that passes the clock through the

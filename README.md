@@ -14,11 +14,18 @@ metric generator and an AXI4-Lite register block.
 ![The routed lane (lane_route_9)](doc/pictures/mlse_lane_routed.png)
 ![The lane's placed cells coloured by unit (lane_route_9)](doc/pictures/mlse_lane_units.png)
 
-Release 1.0 is commit 15ca814 (tag `v1.0`). Both levels pass the sign-off
-command, SIGNOFF PASS, in one `make signoff` from a clean checkout of that
-commit and again with the release bars, and every project check of that run
-passes but the top's utilization, which the required floorplan cannot reach
-(review R6), the one open item in `signoff/pending`. The hand-off views
+**The design is not signed off.** Sign-off needs SIGNOFF PASS at every
+level and a pass of every project check in the same `make signoff` run. Both
+levels pass the sign-off command, but the top's utilization check does not:
+the required floorplan (eight lanes in a row on the south edge, the strip of
+SRAMs and shared logic on the north edge) leaves the top's own cells at
+17.56% of its core at the start against the specification's 54% (review R6),
+and the item stays open in `signoff/pending`.
+
+Release 1.0 is commit 15ca814; releases are named by their commit, and the
+repository carries no tags. In one `make signoff` from a clean checkout of
+that commit both levels give SIGNOFF PASS, again with the release bars, and
+every project check passes but the top's utilization. The hand-off views
 (`make handoff`) pass their checks on the release layouts; see "Status"
 below.
 
@@ -142,7 +149,7 @@ and is needed too. `build/` holds every result and is not committed.
   every register behind a gate untimed in shift (`runs/checks_gates_1.rst`).
   These scripts changed after release 1.0; its layouts and sign-off inputs
   did not (`doc/release_1.0.rst`, "After the release").
-- Release 1.0 is commit 15ca814, tagged `v1.0`: after the run, `make
+- Release 1.0 is commit 15ca814 (no tag is kept): after the run, `make
   release` (the sign-off command with `--release`) passes at both levels, the
   lane on 28 checks and the top on 30, the recorded figures included
   (`runs/release_run_2.rst`, `doc/release_1.0.rst`).
