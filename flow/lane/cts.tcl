@@ -14,6 +14,9 @@ set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK
 # modes are read again.
 set ::clock_tree_built 1
 read_modes
+
+# POWER OF THE WORKLOAD
+if {[info exists ::env(REPAIR_POWER_TCL)]} { source $::env(REPAIR_POWER_TCL) }
 estimate_parasitics -placement
 
 # SCAN ORDER

@@ -9,6 +9,9 @@ file mkdir $reports
 read_db $results/5_2_route.odb
 set ::clock_tree_built 1
 read_modes
+
+# POWER OF THE WORKLOAD
+if {[info exists ::env(REPAIR_POWER_TCL)]} { source $::env(REPAIR_POWER_TCL) }
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
 set_global_routing_layer_adjustment $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER $GLOBAL_ROUTE_ADJUSTMENT
 set_global_routing_layer_adjustment $GLOBAL_ROUTE_LOW_LAYERS $GLOBAL_ROUTE_LOW_ADJUSTMENT

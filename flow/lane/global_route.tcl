@@ -9,6 +9,9 @@ file mkdir $reports
 read_db $results/4_cts.odb
 set ::clock_tree_built 1
 read_modes
+
+# POWER OF THE WORKLOAD
+if {[info exists ::env(REPAIR_POWER_TCL)]} { source $::env(REPAIR_POWER_TCL) }
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
 set_global_routing_layer_adjustment $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER $GLOBAL_ROUTE_ADJUSTMENT
 set_global_routing_layer_adjustment $GLOBAL_ROUTE_LOW_LAYERS $GLOBAL_ROUTE_LOW_ADJUSTMENT
@@ -30,6 +33,9 @@ if {[info exists ::env(HOLD_REPAIR_TCL)]} {
 } else {
   repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN
 }
+# Cells on paths with slack to spare are made smaller, keeping a margin for
+# the detailed routes.
+repair_timing -recover_power 100 -setup_margin $POWER_RECOVERY_MARGIN
 detailed_placement
 global_route -end_incremental
 

@@ -64,8 +64,11 @@ set SPARE_MACRO_HALO {0 0}
 # CLOCK TREES
 set CLOCK_MUX_ROW 5                 ;# rows between the edge and each clock multiplexer
 set CLOCK_VT SL                     ;# clock trees, multiplexers and clock port buffers
-set CLOCK_ROOT_BUFFER BUFx16f_ASAP7_75t_SL
-set CLOCK_BUFFERS {BUFx12_ASAP7_75t_SL}
+# The tree builder sizes each cell by its load from these lists. A single
+# BUFx12 list gave every gated branch a BUFx16f root and BUFx12 leaves of
+# about 30 registers, and the tree took 4.05 of the lane's 22.74 mW.
+set CLOCK_ROOT_BUFFER {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set CLOCK_BUFFERS {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set CTS_MAX_SKEW 40
 set CTS_MAX_SLEW 60                 ;# at the slow corner, about 40 at typical
 set CTS_CLUSTER_SIZE 50
@@ -80,6 +83,7 @@ set ADC_BALANCE_TOLERANCE 10        ;# ps, at the slow corner
 set ADC_BALANCE_STAGES 8
 
 # TIMING REPAIR
+set POWER_RECOVERY_MARGIN 10         ;# ps of setup slack kept when cells are made smaller
 set HOLD_SLACK_MARGIN 10
 
 # ROUTING
