@@ -19,10 +19,16 @@ PYTHON_KLAYOUT  ?= $(or $(PYTHON_EXE),python3)
 # The strict run stops at any constraint that the router's timer drops or guesses.
 PNR_STRICT      ?= --no-guess
 
+# From the clock tree on, the repairs price the power of lane 0's ports as
+# traced in the workload (tools/power.mk).
+LANE_PORTS_VCD  ?= build/lane/power/lane_ports.vcd
+lane_power_hook := tools/hooks/lane_power_test.tcl
+
 lane_pnr_env = PLATFORM_DIR=$(PNR_PLATFORM) NETLIST=$(LANE_NETLIST) SDC_FILE=$(LANE_SDC) \
 	SHIFT_SDC_FILE=$(LANE_SHIFT_SDC) RESULTS_DIR=$(LANE_PNR) FINAL_DIR=$(LANE_FINAL) ABSTRACT_DIR=$(LANE_ABSTRACT) \
 	PRE_GLOBAL_PLACE_TCL=tools/hooks/global_place_checks.tcl POST_PLACE_TCL=tools/hooks/place_report.tcl \
-	PRE_CTS_TCL=tools/hooks/lane_noise_off.tcl HOLD_REPAIR_TCL=tools/hooks/lane_hold_repair.tcl
+	PRE_CTS_TCL=tools/hooks/lane_noise_off.tcl HOLD_REPAIR_TCL=tools/hooks/lane_hold_repair.tcl \
+	REPAIR_POWER_TCL=$(lane_power_hook) POWER_TEST_VCD=$(LANE_PORTS_VCD)
 
 # $(call lane_pnr,LOG,SCRIPT,OPTIONS,ENVIRONMENT)
 define lane_pnr
@@ -58,17 +64,17 @@ $(LANE_PNR)/4_1_clock_tree.odb: $(LANE_PNR)/3_place.odb $(LANE_FLOW)/clock_tree.
 	$(call lane_pnr,4_1_clock_tree,$(LANE_FLOW)/clock_tree.tcl)
 
 $(LANE_PNR)/4_cts.odb: $(LANE_PNR)/4_1_clock_tree.odb $(LANE_SHIFT_SDC) $(LANE_FLOW)/cts.tcl $(LANE_FLOW)/reports.tcl \
-	$(LANE_FLOW)/scan_reorder.tcl tools/hooks/lane_hold_repair.tcl
+	$(LANE_FLOW)/scan_reorder.tcl tools/hooks/lane_hold_repair.tcl $(lane_power_hook) $(LANE_PORTS_VCD)
 	$(call lane_pnr,4_cts,$(LANE_FLOW)/cts.tcl,,$(lane_routed_env))
 
 # Overflow stops global routing, before the detailed route starts.
-$(LANE_PNR)/5_1_grt.odb: $(LANE_PNR)/4_cts.odb $(LANE_FLOW)/global_route.tcl
+$(LANE_PNR)/5_1_grt.odb: $(LANE_PNR)/4_cts.odb $(LANE_FLOW)/global_route.tcl $(lane_power_hook) $(LANE_PORTS_VCD)
 	$(call lane_pnr,5_1_grt,$(LANE_FLOW)/global_route.tcl,,$(lane_routed_env))
 
 $(LANE_PNR)/5_2_route.odb: $(LANE_PNR)/5_1_grt.odb $(LANE_FLOW)/route.tcl
 	$(call lane_pnr,5_2_route,$(LANE_FLOW)/route.tcl,,$(lane_routed_env))
 
-$(LANE_PNR)/5_3_eco.odb: $(LANE_PNR)/5_2_route.odb $(LANE_FLOW)/eco.tcl
+$(LANE_PNR)/5_3_eco.odb: $(LANE_PNR)/5_2_route.odb $(LANE_FLOW)/eco.tcl $(lane_power_hook) $(LANE_PORTS_VCD)
 	$(call lane_pnr,5_3_eco,$(LANE_FLOW)/eco.tcl,,$(lane_routed_env))
 
 $(LANE_PNR)/6_final.odb: $(LANE_PNR)/5_3_eco.odb $(LANE_FLOW)/final.tcl
