@@ -109,3 +109,11 @@ top_route_6,15ca814,top,route,-11.3,-11.3,4.8,,0,2135.6,14141,
 top_route_6,15ca814,top,final,14.3,0.0,15.2,,0,2148.5,14310,
 lane_signoff_4,15ca814,lane,signoff,15.3,0.0,8.2,,0,8711.8,45800,"SIGNOFF PASS, 27 checks; lane_route_9 again, with the ideal-clock reset arcs in its views; release bars PASS, 28 checks (release_run_2.rst)"
 top_signoff_5,15ca814,top,signoff,27.9,0.0,11.9,,0,1834.2,14310,"SIGNOFF PASS, 29 checks; IR 1.557%; release bars PASS, 30 checks (release_run_2.rst)"
+power_cts_sizes,b5eea53,lane,final,8.0,0.0,10.4,,0,8766.1,46082,"flow variant: tree cells BUFx4 to BUFx12; estimate 22.33 mW against 22.97 (power_1_0.rst)"
+power_C1,b5eea53,lane,final,17.9,0.0,10.2,,0,8741.7,45983,"flow variant: tree and root cells sized by load, power recovery at global route; estimate 21.98 mW (power_1_0.rst)"
+power_C2,b5eea53,lane,final,18.4,0.0,10.1,,0,8732.4,46103,"flow variant: C1 with clock-aware global placement; estimate 22.41 mW, insertion up 48 ps (power_1_0.rst)"
+power_D1,b5eea53,lane,final,4.2,0.0,10.3,,0,8784.7,46398,"flow variant: C1 with 25 um clusters; estimate 22.57 mW (power_1_0.rst)"
+power_D2,b5eea53,lane,final,9.1,0.0,10.3,,0,8722.4,46009,"flow variant: C1 with 100 um clusters; estimate 22.54 mW (power_1_0.rst)"
+power_D3,b5eea53,lane,final,18.8,0.0,10.2,,0,8741.2,46249,"flow variant: C1 with power-priced repairs on lane 0's port trace; estimate 21.84 mW; taken into 1.1 (power_1_0.rst)"
+power_D4,b5eea53,lane,global_route,,,,15,,,,"flow variant: D3 with double spacing on every clock net; stopped at 15 gcell edges over (power_1_0.rst)"
+power_D5,b5eea53,lane,final,20.2,0.0,10.2,,0,8717.8,45984,"flow variant: D3 at 4% area for 1% power; estimate 21.93 mW (power_1_0.rst)"

@@ -79,3 +79,9 @@ scheme = "qualified"
 from = ["u_fifo.g_entry[*].stored"]
 to = ["u_distributor.bus_data"]
 reason = "FIFO words are written on adc_fclk and read on core_clk only after the synchronized Gray write pointer shows them written."
+
+# RELEASE 1.1
+# Power on the workload at least 8% below release 1.0 (22.74 mW, lane_signoff_4).
+[[goal]]
+figure = "power_mw"
+max = 20.9

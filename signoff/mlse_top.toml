@@ -91,3 +91,10 @@ reason = "Reset ports wired straight to the lanes' reset pins; inside a lane the
 scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n"]
 reason = "Asynchronous reset ports, which clear only the top's reset synchronizers and the cfg port flag, all released on their own clock."
+
+# RELEASE 1.1
+# Power on the workload: the lanes' 8% carried through from release 1.0
+# (222.7 mW, top_signoff_5), with no rise in the top's own share.
+[[goal]]
+figure = "power_mw"
+max = 208.0

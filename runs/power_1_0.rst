@@ -1,0 +1,376 @@
+Power of release 1.0 and the plan for 1.1
+==========================================
+
+Release 1.0 takes 22.74 mW in each lane and 222.7 mW in the whole block on
+the workload (``lane_signoff_4``, ``top_signoff_5``). This record says where
+that power goes, how the lane's clock tree was built, why the lane carries
+3,695 repair buffers, and what each change could save. The 1.1 target is
+8% less: 20.9 mW a lane and 208.0 mW for the block.
+
+Every figure comes from the layouts of a rebuild of commit b5eea53, whose
+lane database is byte-identical to ``lane_route_9`` (md5 12ec82fe), and from
+these runs of that build:
+
+- ``power_lane_1_0``: ``signoff run signoff/mlse_lane.toml --only power``.
+  It gives 22.739 mW, as ``lane_signoff_4``, and writes each instance's
+  power and the workload's activity of every pin.
+- ``power_top_1_0``: the same for the top, without a lane figure, so the
+  eight lanes count as zero there.
+- ``make power-estimate-lane`` and ``make clock-tree-lane`` on the same
+  layout. The estimate reads the sign-off activity onto the flow's own
+  extraction and gives 22.97 mW, 1.0% above sign-off. Its clock-only run
+  holds every pin off the clock network still.
+
+Lane, by cell class
+-------------------
+
+From ``power_lane_1_0`` (``scripts/power/breakdown.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Cells
+     - Internal (mW)
+     - Switching (mW)
+     - Total (mW)
+     - Share
+   * - Scan flip-flops, SDFHx1
+     - 11,531
+     - 8.75
+     - 1.77
+     - 10.53
+     - 46.3%
+   * - Synthesized logic
+     - 27,192
+     - 2.07
+     - 2.34
+     - 4.41
+     - 19.4%
+   * - Clock tree buffers
+     - 759
+     - 1.74
+     - 2.26
+     - 4.05
+     - 17.8%
+   * - Repair buffers (``rebuffer``, ``remap``, ``load_slew``)
+     - 3,737
+     - 0.21
+     - 1.58
+     - 1.78
+     - 7.8%
+   * - Larger flip-flops
+     - 1,319
+     - 1.27
+     - 0.35
+     - 1.62
+     - 7.1%
+   * - Clock gates
+     - 211
+     - 0.13
+     - 0.04
+     - 0.17
+     - 0.8%
+   * - Spare cells, port buffers, hold buffers
+     - 1,043
+     - 0.14
+     - 0.04
+     - 0.17
+     - 0.7%
+
+Leakage is 0.06 mW in all, 0.26%, since power is taken at TT. Threshold
+swaps can recover almost nothing.
+
+Lane, by unit
+-------------
+
+A named register belongs to its unit. Any other cell, clock buffers
+included, goes to the unit that most of the registers it reaches belong to.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Total (mW)
+     - Share
+   * - 13 engines
+     - 38,218
+     - 21.16
+     - 93.1%
+   * - Distributor
+     - 935
+     - 0.40
+     - 1.8%
+   * - Capture (adc_fclk)
+     - 292
+     - 0.29
+     - 1.3%
+   * - FIFO
+     - 1,363
+     - 0.28
+     - 1.2%
+   * - Reassembly
+     - 1,216
+     - 0.26
+     - 1.1%
+   * - Metric table
+     - 3,264
+     - 0.19
+     - 0.9%
+   * - Spare cells, resets, status, ports
+     - 512
+     - 0.16
+     - 0.7%
+
+Within the engines the survivor registers alone take 5.76 mW: 3,237
+flip-flops that the register exchange shifts on nearly every cycle, and
+their 3,292 OAI22 selects another 0.81 mW. Both are fixed by the RTL.
+
+The clock network
+-----------------
+
+With every pin off the clock network held still, the estimate gives
+10.53 mW of 22.97, so the clock network takes 46% of the lane:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Power (mW)
+   * - Register clock pins (internal power)
+     - 6.09
+   * - Tree buffers: internal 1.73, wires and pins they drive 2.33
+     - 4.11
+   * - Clock gates
+     - 0.23
+   * - Spare flip-flops on the tree
+     - 0.08
+
+The register clock pins cost about 1 uW each while their clock runs. Of the
+11,759 core_clk registers, 1,663 take the clock without a gate, 3,640 sit
+behind the survivor and add-compare-select gates, which are open in about
+95% of cycles, and the rest behind gates that open once a block or less
+(buffer slots, hold registers, table rows). Synthesis could gate 674 more
+registers that have an enable, but these come in groups of one to five
+bits a gate, and 350 registers with rare enables would save about 0.35 mW
+before the gates' own cost. That change was not taken into 1.1.
+
+Clock tree as built
+-------------------
+
+``make clock-tree-lane`` on the 1.0 layout, core_clk from its port (SS,
+flow extraction):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Loads a cell
+     - Wire (um)
+   * - 1 to 4: port buffer, multiplexer, two BUFx16f
+     - 4
+     - 1 to 10
+     - 335
+   * - 5 and 6: BUFx12, ungated
+     - 23
+     - 7 to 14
+     - 1,452
+   * - 6 and 7: clock gates (ICGx2)
+     - 203
+     - 1
+     - 653
+   * - 7: BUFx12, ungated leaves
+     - 36
+     - 45.4
+     - 2,368
+   * - 7: BUFx16f roots of gated branches
+     - 59
+     - 5.8
+     - 6,431
+   * - 8: BUFx12 leaves behind gates
+     - 345
+     - 15.7
+     - 11,151
+   * - 8: BUFx16f leaves behind single-level gates
+     - 143
+     - 32.0
+     - 8,041
+   * - 8: BUFx2, late clock of the table port
+     - 10
+     - 4.0
+     - 126
+
+All 826 cells take 30.65 mm of wire. The slew at the 11,759 register clock
+pins is 24.9 ps median, 40.6 ps at the 95th percentile and 46.9 ps at most,
+against the tree's aim of 60 ps. The builder had only BUFx12 and, for each
+root, BUFx16f to choose from, so every gated branch, however small, got a
+BUFx16f (4.35 fJ a cycle at TT) and BUFx12 leaves (3.31 fJ) where a BUFx4
+(1.14 fJ) or BUFx6f (1.72 fJ) can drive the load within the slew aim. The
+survivor branch of an engine, for example, was one BUFx16f and eight
+BUFx12 for 248 registers: 30.8 fJ a cycle, 0.42 mW for the 13 engines.
+
+Repair buffers
+--------------
+
+Timed global placement inserts 3,909 buffers, and the repairs at placement
+remove 570 and add others. Traced back through buffers to the cell that
+drives each tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Driven net
+     - Buffers
+     - Power (mW)
+     - Cause
+   * - Logic nets (decodes, selects)
+     - 1,665
+     - 0.98
+     - fanout and length across the engine columns
+   * - Table rows to the 13 engines' lookups
+     - 786
+     - 0.00
+     - fanout of 13 engines; written once an epoch, so they never switch
+   * - ``scan_en``
+     - 630
+     - 0.00
+     - a load on every flip-flop; held in functional mode
+   * - ``pick_survivor``, 4 bits an engine
+     - 177
+     - 0.50
+     - each bit selects 62 survivor registers, every cycle
+   * - Distributor bus
+     - 189
+     - 0.24
+     - each bit reaches the buffer slots of all 13 engines
+
+Two thirds of the buffers sit on nets that never switch in the workload
+and cost nothing. The 0.74 mW on ``pick_survivor`` and the bus follows
+from fanouts that the RTL fixes, so removing these buffers would only
+move their load to larger drivers. The 502 hold buffers take 0.03 mW.
+
+Top
+---
+
+``power_top_1_0`` gives 40.83 mW for the top without its lanes: 12.0 mW
+that ``[power] macro_mw`` adds for the eight SRAMs (1.5 mW each), 23.98 mW
+that the SRAMs' Liberty gives on the workload, and 4.85 mW in the top's own
+cells (flip-flops 2.44, clock tree 1.39, logic 0.75, port buffers 0.14,
+repair and hold buffers 0.11). With the eight lanes of ``lane_signoff_4``
+this is the 222.7 mW of ``top_signoff_5``. The lanes are 81.7% of the
+block; the top's own cells are 2.2%.
+
+What each change can save
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Arithmetic
+     - Bound (mW)
+   * - Tree cells sized by their loads
+     - tree internal power 1.73 mW, of which a third to half goes with
+       smaller cells; smaller inputs on the level above
+     - 0.6 to 1.0
+   * - Shorter clock wires (cluster diameter)
+     - about 0.6 mW of the tree's switching is wire on branches that run
+     - 0.1 to 0.2
+   * - Repairs that price the workload's power
+     - logic, repair buffers and data switching of the flip-flops, about
+       8.5 mW, of which a few percent is sizing
+     - 0.1 to 0.4
+   * - Power recovery on slack
+     - leakage 0.06 mW; smaller cells on paths with slack
+     - under 0.2
+   * - Clock gates inferred by synthesis
+     - 350 registers with rare enables, less the gates
+     - about 0.3
+   * - Vt swaps
+     - leakage 0.06 mW
+     - under 0.06
+
+The sum of the layout changes is 0.9 to 1.8 mW against the 1.84 mW that
+the target needs, so the target is reachable only if every change gives
+its upper bound. Everything that the layout does not decide (the register
+clock pins, the survivors' data and their selects, the bus) is 16 to
+17 mW of the 22.74.
+
+Changes judged on the workload
+------------------------------
+
+Each run below is the lane flow from the clock tree on, or from global
+placement where it says so, on the 1.0 netlist and placement, judged by
+``make power-estimate-lane`` on the 1.0 workload's activity (the baseline
+reads 22.97 mW there). Timing is the flow's final report at SS and FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Estimate (mW)
+     - Setup / hold (ps)
+     - Verdict
+   * - base
+     - release 1.0
+     - 22.97
+     - +5.2 / +10.3
+     -
+   * - ``cts_sizes``
+     - tree cells BUFx4 to BUFx12, roots BUFx16f only
+     - 22.33
+     - +8.0 / +10.4
+     - the 201 gated roots stay BUFx16f
+   * - ``C1``
+     - roots also BUFx4 to BUFx16f; power recovery at global route
+     - 21.98
+     - +17.9 / +10.2
+     - taken: tree 4.11 to 3.24 mW
+   * - ``B52``
+     - as C1 without power recovery, routed
+     - 21.97
+     - (routed only)
+     - recovery saves nothing measurable
+   * - ``C2``
+     - C1 with placement that lines registers up for their clock
+     - 22.41
+     - +18.4 / +10.1
+     - rejected: insertion up 48 ps, tree 3.74 mW
+   * - ``D1``
+     - C1 with a 25 um cluster diameter
+     - 22.57
+     - +4.2 / +10.3
+     - rejected: more levels, insertion 345 ps
+   * - ``D2``
+     - C1 with a 100 um cluster diameter
+     - 22.54
+     - +9.1 / +10.3
+     - rejected: insertion 375 ps
+   * - ``D3``
+     - C1 with repairs that price the power of lane 0's ports in the
+       workload, 1% power for 1% area
+     - 21.84
+     - +18.8 / +10.2
+     - taken
+   * - ``D5``
+     - D3 at 4% area for 1% power
+     - 21.93
+     - +20.2 / +10.2
+     - no better
+   * - ``D4``
+     - D3 with double spacing on every clock net
+     - stopped
+     - 15 edges over at global route
+     - rejected
+
+The taken changes give 21.84 mW on the estimate, 4.9% below the baseline.
+Scaled to sign-off's figure this is about 21.6 mW, above the 20.9 mW
+target. Three well-founded attempts beyond the tree sizes (clock-aware
+placement, cluster diameters both ways, power-priced repairs at two prices)
+did not close the gap, since two thirds of the lane's power sits in
+register clock pins and datapath switching that the RTL fixes. The power
+targets of both levels stay in ``signoff/pending`` with the figures of the
+1.1 sign-off runs.
