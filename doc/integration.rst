@@ -20,6 +20,18 @@ no figure, the figure of an earlier run stands with that run's name. The
 ports and their behaviour are specified in ``doc/interface.rst``, and the
 budgets are derived in ``doc/plan.rst``.
 
+The 1.1 layouts (``release_run_3``, commit 162642e: ``lane_route_10``,
+``top_route_7``, ``lane_signoff_5``, ``top_signoff_6``, ``checks_release_3``)
+change the lane's clock tree and repairs for power, with the same RTL,
+outline, pins, grid and constraints. Their figures stand beside 1.0's in
+``doc/release_1.1.rst``, and the power table below gives both. The other
+figures of these notes are those of 1.0. In 1.1 they moved by a few
+picoseconds and stay within their limits: core_clk insertion at most 529.9
+ps at SS, skew 57.2 ps across the hierarchy and 6.6 ps among the lane pins,
+capture spread 55.2 / 15.8 ps at SS / FF, adc_fclk insertion at most 297.5
+ps. The hand-off views of ``make handoff`` come from whichever layouts the
+build holds, and its manifest names them.
+
 Hand-off views
 --------------
 
@@ -713,9 +725,15 @@ at the line rate) and computes power at TT.
    * - Whole block, as sign-off reports it
      - 222.7
      - ``top_signoff_5``
+   * - Whole block in release 1.1
+     - 213.8
+     - ``top_signoff_6``
    * - Eight lanes, 22.74 mW each from the lane's own run
      - 181.9
      - ``lane_signoff_4``
+   * - Eight lanes in release 1.1, 21.64 mW each
+     - 173.1
+     - ``lane_signoff_5``
    * - Eight SRAMs, from the kit's Liberty view (3.0 mW each)
      - 24.0
      - ``top_signoff_5``

@@ -433,6 +433,15 @@ the lanes, with drops on M7 and branch buffers at the centres of the channels
 between lane pairs. The SRAMs and registers of the strip branch from the same
 root and are delayed to meet the arrival of the lane registers.
 
+Inside the lane, core_clk drives one tree from its multiplexer, through the
+203 clock gates to the branches behind them. The tree is built from SLVT
+buffers, and the builder sizes each cell by its load, from BUFx4 to BUFx12
+and BUFx16f at the roots, in clusters of up to 50 registers within 50 um.
+Release 1.0 used BUFx12 alone, with a BUFx16f at every root, so each gated
+branch drove a few registers through a cell sized for the largest. That tree
+took 4.05 of the lane's 22.74 mW, and sizing by load takes about 0.9 mW off
+it for about 10 ps more insertion (``runs/power_1_0.rst``).
+
 adc_fclk enters at the south pin of each lane and drives a balanced fishbone
 along the capture row and the FIFO write side.
 

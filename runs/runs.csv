@@ -117,3 +117,13 @@ power_D2,b5eea53,lane,final,9.1,0.0,10.3,,0,8722.4,46009,"flow variant: C1 with 
 power_D3,b5eea53,lane,final,18.8,0.0,10.2,,0,8741.2,46249,"flow variant: C1 with power-priced repairs on lane 0's port trace; estimate 21.84 mW; taken into 1.1 (power_1_0.rst)"
 power_D4,b5eea53,lane,global_route,,,,15,,,,"flow variant: D3 with double spacing on every clock net; stopped at 15 gcell edges over (power_1_0.rst)"
 power_D5,b5eea53,lane,final,20.2,0.0,10.2,,0,8717.8,45984,"flow variant: D3 at 4% area for 1% power; estimate 21.93 mW (power_1_0.rst)"
+lane_route_10,162642e,lane,cts,3.2,0.0,10.2,,,8688.8,45890,"release 1.1: clock cells sized by load, power-priced repairs (release_run_3.rst)"
+lane_route_10,162642e,lane,global_route,11.4,0.0,7.6,0,,8740.1,46233,
+lane_route_10,162642e,lane,route,18.8,0.0,6.3,,0,8740.1,46233,
+lane_route_10,162642e,lane,final,18.8,0.0,10.2,,0,8741.2,46249,"same database as power_D3"
+top_route_7,162642e,top,cts,16.2,0.0,15.3,,,,,"on the lane_route_10 views; top scripts unchanged (release_run_3.rst)"
+top_route_7,162642e,top,global_route,42.9,0.0,15.4,0,,,,
+top_route_7,162642e,top,route,19.3,0.0,5.9,,0,,,
+top_route_7,162642e,top,final,45.2,0.0,15.2,,0,,13936,
+lane_signoff_5,162642e,lane,signoff,23.2,0.0,9.1,,0,8678.9,46249,"SIGNOFF OPEN on the 1.1 power goal alone (21.64 mW against 20.9), 25 passed; IR 0.797% (release_run_3.rst)"
+top_signoff_6,162642e,top,signoff,60.9,0.0,13.4,,0,1810.9,13936,"SIGNOFF OPEN on the 1.1 power goal (213.83 mW against 208.0) and on levels, 26 passed; IR 1.559% (release_run_3.rst)"

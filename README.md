@@ -9,59 +9,62 @@ level histograms, and delivers 64-bit decision words to the framer at a
 times in the top level `mlse_top`, which holds the eight histogram SRAMs, the
 metric generator and an AXI4-Lite register block.
 
-![The routed top level (top_route_6, make signoff at 15ca814)](doc/pictures/mlse_top_routed.png)
+![The routed top level (top_route_7, make signoff at 162642e)](doc/pictures/mlse_top_routed.png)
 
-![The routed lane (lane_route_9)](doc/pictures/mlse_lane_routed.png)
-![The lane's placed cells coloured by unit (lane_route_9)](doc/pictures/mlse_lane_units.png)
+![The routed lane (lane_route_10)](doc/pictures/mlse_lane_routed.png)
+![The lane's placed cells coloured by unit (lane_route_10)](doc/pictures/mlse_lane_units.png)
 
 **The design is not signed off.** Sign-off needs SIGNOFF PASS at every
-level and a pass of every project check in the same `make signoff` run. Both
-levels pass the sign-off command, but the top's utilization check does not:
-the required floorplan (eight lanes in a row on the south edge, the strip of
-SRAMs and shared logic on the north edge) leaves the top's own cells at
-17.56% of its core at the start against the specification's 54% (review R6),
-and the item stays open in `signoff/pending`.
+level and a pass of every project check in the same `make signoff` run. In
+the latest run (commit 162642e) both levels end in SIGNOFF OPEN, on one
+item each: the power goals of release 1.1 (a lane takes 21.64 mW against
+20.9 mW, the block 213.8 mW against 208.0 mW). Every other check of
+the sign-off command passes. Of the project's checks, the top's utilization
+fails as in every run so far: the required floorplan (eight lanes in a row
+on the south edge, the strip of SRAMs and shared logic on the north edge)
+leaves the top's own cells at 17.56% of its core at the start against the
+specification's 54% (review R6). The integrated block, the lanes' cells
+included, fills 53.1% of the die. All three items stand in
+`signoff/pending`.
 
-Release 1.0 is commit 15ca814; releases are named by their commit, and the
-repository carries no tags. In one `make signoff` from a clean checkout of
-that commit both levels give SIGNOFF PASS, again with the release bars, and
-every project check passes but the top's utilization. The hand-off views
-(`make handoff`) pass their checks on the release layouts; see "Status"
-below.
+Release 1.0 is commit 15ca814 (`doc/release_1.0.rst`). Release 1.1, the
+power recovery, is not made, since its power goals are open
+(`doc/release_1.1.rst`); its layouts are the project's best, and take
+4.8% less power than 1.0 with every 1.0 target kept. Releases are named by
+their commit; the repository carries no tags.
 
 ## Targets and results
 
 Every figure below is from one `make signoff SIGNOFF_FLAGS=--record` run on
-a clean checkout of commit 15ca814, with an empty `build/`, unless the Run
-column says otherwise: layouts `lane_route_9` and `top_route_6`, sign-off
-runs `lane_signoff_4` and `top_signoff_5`, project checks `checks_release_2`
-(`runs/release_run_2.rst`, `runs/signoff.csv`). Timing at SS 0.63 V 100 C with
-5% OCV, hold also at FF.
+a clean checkout of commit 162642e, with an empty `build/`
+(`runs/release_run_3.rst`, `runs/signoff.csv`): layouts `lane_route_10` and
+`top_route_7`, sign-off runs `lane_signoff_5` and `top_signoff_6`, project
+checks `checks_release_3`. Timing at SS 0.63 V 100 C with 5% OCV, hold also
+at FF. `doc/release_1.1.rst` sets each figure beside release 1.0's.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Sign-off, lane | SIGNOFF PASS | PASS, 27 checks | `lane_signoff_4` |
-| Sign-off, top | SIGNOFF PASS | PASS, 29 checks, `levels` and `drc` among them (0 markers beyond the stock rules; the SRAMs are black boxes) | `top_signoff_5` |
-| core_clk setup, lane | slack >= 0 at 0.941176 ns | +15.3 ps | `lane_signoff_4` |
-| Hold, lane | slack >= 0, SS and FF | +8.2 ps (FF) | `lane_signoff_4` |
-| core_clk setup / hold, top | slack >= 0 | +27.9 / +11.9 ps | `top_signoff_5` |
-| Flat timing across the hierarchy | slack >= 0, both modes, SS and FF | func +26.9 / +28.7 ps at SS, +379.4 / +10.3 ps at FF; shift +498.0 / +28.7 ps at SS, +650.5 / +10.3 ps at FF, with the registers behind the clock gates timed | `checks_gates_1` on the same layouts |
-| Throughput | >= 9,650 decisions per 1,000 cycles | 9,705 | `lane_signoff_4` |
-| Latency | <= 104 core cycles | 91 | `lane_signoff_4` |
-| Capture, from the top's ports | spread <= 120 ps, setup and hold > 0 | 55.7 ps at SS and 16.0 ps at FF in each of the eight lanes; setup +658.4 / +615.9 ps, hold +318.0 / +440.8 ps | `checks_release_2` |
-| adc_fclk insertion from the port | <= 350 ps | 249.9 to 297.7 ps at SS in every lane | `checks_release_2` |
-| core_clk skew in a lane | <= 80 ps | 46.6 ps | `lane_signoff_4` |
-| core_clk skew across the hierarchy, among lane pins | <= 100 ps, <= 20 ps | 58.9 ps at SS over 96,074 registers; lane pins 2.9 ps | `checks_release_2` |
-| core_clk insertion at any register | <= 595 ps | 532.0 ps at SS (flat) | `checks_release_2` |
-| SLVT share | <= 35% of cells at each level | lane 1.49%, top 9.61% | `checks_release_2` |
-| Utilization, lane | 58% at start | 58.11% at start, 62.9% routed | `lane_signoff_4` |
-| Utilization, top | 54% at start | 17.56% at start, 19.70% routed (cannot be reached in the required floorplan, review R6) | `checks_release_2` |
-| Outline | lane <= 14,433 um2, top <= 141,031 um2 | 14,432.3 and 141,030.8 um2 | `lane_signoff_4`, `top_signoff_5` |
-| Static IR drop | <= 3% (1% lane, 2% top) | lane 0.836% fed at the top's 224 via sites a net, top 1.557%; 2.39% together | `lane_signoff_4`, `top_signoff_5` |
-| Power on the workload | | lane 22.74 mW, top 222.7 mW with the eight lanes and SRAMs | `lane_signoff_4`, `top_signoff_5` |
-| Coverage | >= 90% of lines and branches | lane 100% / 99.3%, top 99.5% / 98.5% | `lane_signoff_4`, `top_signoff_5` |
-| DRC windows | the sign-off's sample and two more draws | every draw passes; lane: 84 of 153 windows (54.9%) in 3 draws; top: 595 of 1,460 windows (40.8%) in 3 draws | `drc_draws` |
-| Spare cells | about 0.5% of the cell area | lane 36 groups (45.1 um2), top 8 groups (10.0 um2) | `lane_route_9`, `top_route_6` |
+| Sign-off, lane | SIGNOFF PASS | OPEN on the power goal alone; 25 checks passed | `lane_signoff_5` |
+| Sign-off, top | SIGNOFF PASS | OPEN on the power goal, and on `levels`, which follows the lane; 26 checks passed, `drc` among them (0 markers beyond the stock rules; the SRAMs are black boxes) | `top_signoff_6` |
+| Power on the workload, lane | <= 20.9 mW (1.1 goal) | 21.64 mW (22.74 in 1.0) | `lane_signoff_5` |
+| Power on the workload, block | <= 208.0 mW (1.1 goal) | 213.8 mW (222.7 in 1.0); the top's own cells 4.72 mW | `top_signoff_6` |
+| core_clk setup / hold, lane | slack >= 0 at 0.941176 ns, SS and FF | +23.2 / +9.1 ps | `lane_signoff_5` |
+| core_clk setup / hold, top | slack >= 0 | +60.9 / +13.4 ps | `top_signoff_6` |
+| Flat timing across the hierarchy | slack >= 0, both modes, SS and FF | func +41.6 / +26.6 ps at SS, +379.3 / +10.2 ps at FF; shift +555.0 / +26.6 ps at SS, +679.3 / +10.2 ps at FF, with the registers behind the clock gates timed | `checks_release_3` |
+| Throughput | >= 9,650 decisions per 1,000 cycles | 9,705 | `lane_signoff_5` |
+| Latency | <= 104 core cycles | 91 | `lane_signoff_5` |
+| Capture, from the top's ports | spread <= 120 ps, setup and hold > 0 | 55.2 ps at SS and 15.8 ps at FF in each of the eight lanes; setup +658.6 / +616.1 ps, hold +318.3 / +440.9 ps | `checks_release_3` |
+| adc_fclk insertion from the port | <= 350 ps | 250.3 to 297.5 ps at SS in every lane | `checks_release_3` |
+| core_clk skew in a lane | <= 80 ps | 55.3 ps | `lane_signoff_5` |
+| core_clk skew across the hierarchy, among lane pins | <= 100 ps, <= 20 ps | 57.2 ps at SS over 96,074 registers; lane pins 6.6 ps | `checks_release_3` |
+| core_clk insertion at any register | <= 595 ps | 529.9 ps at SS (flat) | `checks_release_3` |
+| SLVT share | <= 35% of cells at each level | lane 2.16%, top 7.26% | `checks_release_3` |
+| Utilization, lane | 58% at start | 58.11% at start, 62.7% routed | `lane_signoff_5` |
+| Utilization, top | 54% at start | 17.56% at start, 19.61% routed (cannot be reached in the required floorplan, review R6); the integrated block 52.8% / 53.1% of the die | `checks_release_3` |
+| Outline | lane <= 14,433 um2, top <= 141,031 um2 | 14,432.3 and 141,030.8 um2 | `lane_signoff_5`, `top_signoff_6` |
+| Static IR drop | <= 3% (1% lane, 2% top) | lane 0.797% fed at the top's 224 via sites a net, top 1.559%; 2.36% together | `lane_signoff_5`, `top_signoff_6` |
+| Coverage | >= 90% of lines and branches | lane 100% / 99.3%, top 99.5% / 98.5% | `lane_signoff_5`, `top_signoff_6` |
+| Scan shift, four-state run | every chain, no unknown control output | SCAN PASS on the 8 lane chains, the 4 top chains and all 68 chains through the lanes; the four-state run BENCH PASS | `checks_release_3` |
 
 ## Use
 
@@ -83,6 +86,8 @@ runs `lane_signoff_4` and `top_signoff_5`, project checks `checks_release_2`
 | `make model-check-lane` | The lane's Liberty view against flat timing at every lane pin |
 | `make release` | The sign-off command with the release bars on both levels |
 | `make picture-units-lane` | The lane's placed cells coloured by unit |
+| `make power-estimate-lane`, `make clock-tree-lane` | The routed lane's power on the activity of a sign-off power run, by cell class and unit and for the clock network alone, and its core_clk tree as built (`runs/power_1_0.rst`) |
+| `make capacity CAPACITY_FAST=N` | One testbench run with lane 6's ADC period N% short, and whether every decision stayed right |
 
 The flow needs the machine's EDA installation: the ASAP7 platform of
 OpenROAD-flow-scripts in `$FLOW_HOME` (default `/opt/orfs/flow`), OpenROAD,
@@ -95,7 +100,7 @@ and is needed too. `build/` holds every result and is not committed.
 
 | Folder | Content |
 |---|---|
-| `doc/` | `plan.rst` (specification, floorplan, clocking and budgets), `interface.rst` (ports and registers), `integration.rst` (notes for chip integration), `verification.rst`, `design_review.rst`, `release_1.0.rst` |
+| `doc/` | `plan.rst` (specification, floorplan, clocking and budgets), `interface.rst` (ports and registers), `integration.rst` (notes for chip integration), `verification.rst`, `design_review.rst`, `release_1.0.rst`, `release_1.1.rst` |
 | `rtl/` | SystemVerilog: `lane/`, `top/`, `common/` (clock, reset and synchronizer wrappers), `models/` (simulation models of the SRAM and the clock-gate cell) |
 | `tb/` | Self-checking testbench of `mlse_top` |
 | `model/` | Bit-exact reference model in Python and the generator of `tests/cases/` |
@@ -108,52 +113,32 @@ and is needed too. `build/` holds every result and is not committed.
 
 ## Status
 
-- Both levels pass the sign-off command in the clean run
-  (`runs/release_run_2.rst`): the lane on 27 checks (`lane_signoff_4`), the
-  top on 29 (`top_signoff_5`), with `--record` into `runs/signoff.csv`. The
-  top's DRC passes since the SRAMs are written into the GDS as empty cells,
-  which sign-off takes as black boxes drawn from their LEF pins.
-- Every project check of that run passes but the top's utilization: the
-  floorplan checks of both levels (the top's channels hold the 14 H-tree
-  buffers and no other cell), capture from the top's ports, clocks, flat
-  timing in both modes, the Vt mix, the four-state run and the scan shift
-  runs of every chain. The open utilization item makes `make signoff` end
-  with exit status 2.
-- The top's setup slack fell from +58.2 ps (`top_signoff_4`) to +27.9 ps,
-  because the table-port broadcast buffers that stood in the channels now
-  stand in the strip above them (`runs/release_run_2.rst`).
-- The lane's IR drop is now fed only at the 224 sites a net where the top's
-  M7 straps drop onto it (`signoff/mlse_lane.feeds.toml`, generated from the
-  routed top by `scripts/lane_feeds.py`), and `make signoff` fails if the
-  file no longer matches the top.
-- Both levels carry spare cell groups for metal-only fixes (`doc/plan.rst`,
-  `runs/spare_cells.rst`). The lane's table port registers take a later
-  clock, which the spares' placement had made necessary.
-- The top's setup loss between `top_route_2` and `top_route_3` is explained
-  in `runs/top_margin.rst` and fixed by a 40 ps repair margin on global
-  routes.
-- Open item, in `signoff/pending` with its figure: the top's utilization
-  (17.56% at start against 54%, review R6).
-- The sign-off DRC and two more draws (`--seed 1` and `2`) pass at both
-  levels; together they cover 54.9% of the lane's windows and 40.8% of the
-  top's (`runs/drc_draws.rst`).
-- `make handoff` builds the hand-off views of the release layouts into
-  `build/handoff`, with a manifest. The standing-alone SDC of both levels
-  and both modes gives sign-off's worst setup and hold at SS, TT and FF
-  within 1 ps, with no open endpoint (`runs/handoff.rst`). The lane's views
-  of both modes agree with flat timing at every lane pin within 5 ps or are
-  pessimistic, at SS and FF (`make model-check-lane`,
-  `runs/lane_model_check.rst`). Both checks, and the project's flat timing,
-  read copies of the kit's sequential Liberty in which the clock gates'
-  arcs have no `when` condition: with the kit's files OpenSTA 3.1.0 leaves
-  every register behind a gate untimed in shift (`runs/checks_gates_1.rst`).
-  These scripts changed after release 1.0; its layouts and sign-off inputs
-  did not (`doc/release_1.0.rst`, "After the release").
-- Release 1.0 is commit 15ca814 (no tag is kept): after the run, `make
-  release` (the sign-off command with `--release`) passes at both levels, the
-  lane on 28 checks and the top on 30, the recorded figures included
-  (`runs/release_run_2.rst`, `doc/release_1.0.rst`).
-- RTL freeze is declared at commit 4e7f389 (`runs/rtl_freeze.rst`).
-- CI (`.ci/run`, `make ci`) took 11 minutes on a clean clone at commit 08f0bc5.
+- Release 1.1 (power recovery) is built from one clean `make signoff
+  SIGNOFF_FLAGS=--record` at commit 162642e (`runs/release_run_3.rst`).
+  The lane's clock cells are sized by their loads, and its repairs price
+  the power of a trace of lane 0's ports in the workload; the RTL and the
+  top's scripts are those of 1.0. Where the power goes and what each
+  change gave are in `runs/power_1_0.rst`.
+- Both levels end in SIGNOFF OPEN on their power goal alone
+  (`lane_signoff_5`: 25 checks passed; `top_signoff_6`: 26 checks
+  passed). Every other 1.0 target holds. The release bars were not run,
+  since they fail on any open item.
+- Every project check of the run passes but the top's utilization: the
+  floorplan checks of both levels, capture from the top's ports, clocks,
+  flat timing in both modes, the Vt mix, the four-state run and the scan
+  shift runs of every chain. The open utilization item makes `make signoff`
+  end with exit status 2.
+- Open items, in `signoff/pending` with their figures: the power goals of
+  both levels, and the top's utilization (review R6).
+- The lane's capacity is measured at 2.11% above the line rate, set by the
+  FIFO's whole-entry delivery, with `sts_overrun` raised before any wrong
+  block (`doc/plan.rst`, `make capacity`).
+- `make handoff` on the 1.1 layouts: see `doc/release_1.1.rst`, "Hand-off".
+- Release 1.0 is commit 15ca814 (`doc/release_1.0.rst`): both levels gave
+  SIGNOFF PASS, also with the release bars, and the top's utilization was
+  its one open item. No tag is kept.
+- RTL freeze is declared at commit 4e7f389 (`runs/rtl_freeze.rst`); `git
+  diff 15ca814 -- rtl/` is empty.
+- CI (`.ci/run`, `make ci`) took 5 min 50 s on a clean clone at commit 162642e.
 - Sign-off is the machine's `signoff` command; only SIGNOFF PASS at every
   level counts as signed off.
