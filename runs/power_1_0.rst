@@ -365,6 +365,13 @@ reads 22.97 mW there). Timing is the flow's final report at SS and FF.
      - stopped
      - 15 edges over at global route
      - rejected
+   * - ``E1``
+     - the 1.1 flow with double spacing on the 254 clock nets that run in
+       nearly every cycle (above the gates and behind the survivor and
+       metric gates)
+     - stopped
+     - 1 edge over at global route
+     - rejected; run after the 1.1 sign-off run
 
 The taken changes give 21.84 mW on the estimate, 4.9% below the baseline.
 Scaled to sign-off's figure this is about 21.6 mW, above the 20.9 mW
