@@ -209,16 +209,29 @@ about 0.14 mW. Three further attempts saved nothing more: placement that
 lines registers up for their clock (+0.43 mW, with 48 ps more insertion),
 a cluster diameter of 25 um and of 100 um (+0.59 and +0.56 mW), and the
 power price raised fourfold (+0.09 mW). A double-spaced rule on every
-clock net overflowed global routing. About two thirds of the lane's power
+clock net overflowed global routing, and so did one on the 254 clock nets
+that run in nearly every cycle, by one edge. About two thirds of the lane's power
 sits in the register clock pins, the survivor registers and their
 selects, and the distributor's bus, which the RTL fixes. The next step is
 in the RTL or in synthesis (gating the 350 registers with rare enables,
-about 0.3 mW), which this release excludes.
+about 0.3 mW), which this release excludes, and in room for a spacing
+rule on the running clock nets.
 
 Hand-off
 --------
 
-``make handoff`` and ``make model-check-lane`` run on the 1.1 layouts in the checkout of the release run; their results are recorded in ``runs/handoff.rst``.
+``make model-check-lane`` and ``make handoff`` ran on the 1.1 layouts in
+the checkout of the release run (``runs/handoff.rst``). The lane's Liberty
+views agree with flat timing at every lane pin in both modes at SS and FF
+(4 of 4). Both GDS files equal those that sign-off read. Eleven of the
+twelve hand-off SDC checks give sign-off's worst setup and hold within
+1 ps. The top's shift check at FF fails that rule: it finds 2.4 ps of hold
+(met) at ``u_lane_4/scan_in[6]``, a pin that the top's sign-off does not
+time in shift, against 13.4 ps elsewhere in sign-off. Flat timing gives
++10.2 ps there. The item is listed in ``signoff/pending``.
+
+The DRC draws with seeds 1 and 2 (``make drc-draws``) ran on the 1.1
+layouts: @DRC@
 
 Open items
 ----------
@@ -227,3 +240,5 @@ Open items
 - ``mlse_top:goals:power_mw``: 213.8 mW against 208.0 mW.
 - ``mlse_top.utilization``: 17.56% at the start against 54% (review R6),
   as in 1.0.
+- ``handoff.mlse_top.shift_fast_hold``: the hand-off shift SDC of the top
+  at FF against sign-off, as above.

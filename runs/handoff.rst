@@ -371,3 +371,34 @@ A first ``make handoff`` in the working checkout, whose lane GDS was laid out
 again at commit 69d3cd2, failed in the manifest (``build/lane/final/mlse_lane.gds
 differs from the file that lane_signoff_4 read``): the two GDS files differ
 in 1,062 bytes of time stamps.
+
+Hand-off of the 1.1 layouts
+---------------------------
+
+``make model-check-lane`` and then ``make handoff`` (with the run names
+``lane_route_10``, ``top_route_7``, ``lane_signoff_5`` and
+``top_signoff_6``) ran in the checkout of ``release_run_3`` (commit
+162642e), on its ``build/``. The model check passed all four views, 3,408
+pin checks each (46 min 27 s). ``make handoff`` took 15 min 31 s and ended
+with an error: 11 of the 12 SDC checks pass within 1 ps of sign-off, and
+the top's shift check at FF does not::
+
+   RESULT handoff_sdc.mlse_top.shift.FF FAIL hold 2.394 ps against 13.442 ps at sign-off
+   checks: 11 passed, 1 failed
+   gds/mlse_lane.gds  lane_route_10  build/lane/final/mlse_lane.gds read by lane_signoff_5: same
+   gds/mlse_top.gds   top_route_7    build/top/final/mlse_top.gds read by top_signoff_6: same
+   check/liberty_compare.txt  lane Liberty against the routed lane, 4 passed and 0 failed
+
+The hand-off check times the top in shift with the lane's shift view, and
+its worst hold runs from ``scan_in[38]`` through one input buffer to
+``u_lane_4/scan_in[6]``, met by 2.4 ps. The top's sign-off run gives the
+lane its func view in every mode, so it does not time that pin in shift
+(the integration notes list this), and its worst shift hold is 13.4 ps
+elsewhere. The hold is met in both, and flat timing of the same layouts
+gives +10.2 ps as the worst shift hold at FF (``checks_release_3``). The
+model check shows the shift view 5 ps pessimistic at the scan pins (worst
+flat 9.63 ps, model 4.55 ps). The check fails by its own rule, equality
+with sign-off, so the item stays open in ``signoff/pending``. In release 1.0
+the same pin had more hold margin than sign-off's worst path, so the two
+agreed. The manifest was written again after the run table had the 1.1
+rows, and its other lines pass.

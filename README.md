@@ -25,7 +25,7 @@ on the south edge, the strip of SRAMs and shared logic on the north edge)
 leaves the top's own cells at 17.56% of its core at the start against the
 specification's 54% (review R6). The integrated block, the lanes' cells
 included, fills 53.1% of the die. All three items stand in
-`signoff/pending`.
+`signoff/pending`, with the hand-off check below.
 
 Release 1.0 is commit 15ca814 (`doc/release_1.0.rst`). Release 1.1, the
 power recovery, is not made, since its power goals are open
@@ -129,11 +129,16 @@ and is needed too. `build/` holds every result and is not committed.
   shift runs of every chain. The open utilization item makes `make signoff`
   end with exit status 2.
 - Open items, in `signoff/pending` with their figures: the power goals of
-  both levels, and the top's utilization (review R6).
+  both levels, the top's utilization (review R6) and the hand-off shift
+  SDC check of the top at FF.
 - The lane's capacity is measured at 2.11% above the line rate, set by the
   FIFO's whole-entry delivery, with `sts_overrun` raised before any wrong
   block (`doc/plan.rst`, `make capacity`).
-- `make handoff` on the 1.1 layouts: see `doc/release_1.1.rst`, "Hand-off".
+- `make handoff` on the 1.1 layouts: both GDS equal sign-off's, the lane's
+  views agree with flat timing at every pin (4 of 4), and 11 of 12 hand-off
+  SDC checks match sign-off. The top's shift check at FF finds 2.4 ps of
+  hold (met) at a lane scan pin that the top's sign-off does not time in
+  shift, against 13.4 ps in sign-off, and stays open (`runs/handoff.rst`).
 - Release 1.0 is commit 15ca814 (`doc/release_1.0.rst`): both levels gave
   SIGNOFF PASS, also with the release bars, and the top's utilization was
   its one open item. No tag is kept.
