@@ -13,7 +13,8 @@ at 8% less power on the workload with every 1.0 target kept: at most
 
 The release is not made. The lane takes 21.64 mW and the block
 213.8 mW, so both power goals stay open in ``signoff/pending``, and
-both levels end in SIGNOFF OPEN on that goal alone. The release bars
+both levels end in SIGNOFF OPEN on that goal (the top's ``levels``
+check also stays open, since it follows the lane's verdict). The release bars
 (``make release``) fail on any open item by definition, so they were not
 run. Every 1.0 target holds in the run, and the top's utilization stays
 open as in 1.0 (review R6). The 1.1 layouts are the best that the project
@@ -32,7 +33,8 @@ on the 1.0 workload before it was taken (``runs/power_1_0.rst``):
   ports in the workload, taken on the RTL by the simulator, at 1% of area
   for 1% of power.
 - At global route, cells on paths with more than 10 ps of setup slack are
-  made smaller.
+  made smaller. On its own this saved nothing measurable, and it stays
+  because it costs nothing either.
 
 The top's scripts did not change. Its layout follows the new lane views.
 

@@ -16,16 +16,17 @@ metric generator and an AXI4-Lite register block.
 
 **The design is not signed off.** Sign-off needs SIGNOFF PASS at every
 level and a pass of every project check in the same `make signoff` run. In
-the latest run (commit 162642e) both levels end in SIGNOFF OPEN, on one
-item each: the power goals of release 1.1 (a lane takes 21.64 mW against
-20.9 mW, the block 213.8 mW against 208.0 mW). Every other check of
-the sign-off command passes. Of the project's checks, the top's utilization
+the latest run (commit 162642e) both levels end in SIGNOFF OPEN on the
+power goals of release 1.1: a lane takes 21.64 mW against 20.9 mW, and the
+block 213.8 mW against 208.0 mW. The top's `levels` check is open too, only
+because the lane's verdict is OPEN. Every other check of the sign-off
+command passes. Of the project's checks, the top's utilization
 fails as in every run so far: the required floorplan (eight lanes in a row
 on the south edge, the strip of SRAMs and shared logic on the north edge)
 leaves the top's own cells at 17.56% of its core at the start against the
 specification's 54% (review R6). The integrated block, the lanes' cells
-included, fills 53.1% of the die. All three items stand in
-`signoff/pending`, with the hand-off check below.
+included, fills 53.1% of the die. These items stand in `signoff/pending`,
+with one hand-off check described under "Status".
 
 Release 1.0 is commit 15ca814 (`doc/release_1.0.rst`). Release 1.1, the
 power recovery, is not made, since its power goals are open
@@ -144,6 +145,6 @@ and is needed too. `build/` holds every result and is not committed.
   its one open item. No tag is kept.
 - RTL freeze is declared at commit 4e7f389 (`runs/rtl_freeze.rst`); `git
   diff 15ca814 -- rtl/` is empty.
-- CI (`.ci/run`, `make ci`) took 5 min 50 s on a clean clone at commit 162642e.
+- CI (`.ci/run`, `make ci`) took 7 min 55 s on a clean clone at commit d70859b, and 5 min 50 s at 162642e, the commit of the sign-off run.
 - Sign-off is the machine's `signoff` command; only SIGNOFF PASS at every
   level counts as signed off.
