@@ -101,3 +101,17 @@ up only). On the lane it gives the same 84 of 153 windows as before::
        build/signoff/mlse_top build/signoff-drc/mlse_top-seed1 build/signoff-drc/mlse_top-seed2
    union: 595 of 1460 windows, 40.8% of the die
 
+
+Draws on the 1.1 layouts
+------------------------
+
+``make drc-draws`` in the checkout of ``release_run_3`` (commit 162642e),
+on ``lane_route_10`` and ``top_route_7``, 51 min 40 s for the four draws.
+Every draw passes::
+
+   PASS  drc          3 of 3 items passed, 211 s     (lane, seed 1)
+   PASS  drc          3 of 3 items passed, 280 s     (lane, seed 2)
+   PASS  drc          3 of 3 items passed, 1251 s    (top, seed 1)
+   PASS  drc          3 of 3 items passed, 1351 s    (top, seed 2)
+   union: 84 of 153 windows, 54.9% of the die      (lane)
+   union: 606 of 1460 windows, 41.5% of the die    (top)

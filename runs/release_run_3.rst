@@ -121,5 +121,7 @@ What failed or went unchecked
 - Both power goals, as listed in ``signoff/pending``.
 - The top's utilization, as in every run (review R6).
 - ``make release`` was not run: the release bars fail on any open item.
-- The DRC draws with other seeds (``make drc-draws``) were not repeated on
-  the 1.1 layouts; the sign-off draw of each level passed.
+- ``make drc-draws`` ran after the run in the same checkout: the draws
+  with seeds 1 and 2 pass at both levels, and with the sign-off draw cover
+  84 of 153 lane windows and 606 of 1,460 top windows. The rest of each
+  die was not checked by the DRC deck.
