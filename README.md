@@ -120,9 +120,9 @@ and is needed too. `build/` holds every result and is not committed.
   the power of a trace of lane 0's ports in the workload; the RTL and the
   top's scripts are those of 1.0. Where the power goes and what each
   change gave are in `runs/power_1_0.rst`.
-- Both levels end in SIGNOFF OPEN on their power goal alone
-  (`lane_signoff_5`: 25 checks passed; `top_signoff_6`: 26 checks
-  passed). Every other 1.0 target holds. The release bars were not run,
+- Both levels end in SIGNOFF OPEN on their power goal (`lane_signoff_5`:
+  25 checks passed; `top_signoff_6`: 26 checks passed, with `levels` open
+  since it follows the lane). Every other 1.0 target holds. The release bars were not run,
   since they fail on any open item.
 - Every project check of the run passes but the top's utilization: the
   floorplan checks of both levels, capture from the top's ports, clocks,
@@ -132,19 +132,24 @@ and is needed too. `build/` holds every result and is not committed.
 - Open items, in `signoff/pending` with their figures: the power goals of
   both levels, the top's utilization (review R6) and the hand-off shift
   SDC check of the top at FF.
-- The lane's capacity is measured at 2.11% above the line rate, set by the
-  FIFO's whole-entry delivery, with `sts_overrun` raised before any wrong
-  block (`doc/plan.rst`, `make capacity`).
+- Every decision of a lane stays right up to an ADC period 2.11% short of
+  nominal (9.915 decisions per cycle, 2.2% over the line rate, against the
+  plan's 10.11), set by the FIFO's whole-entry delivery. `sts_overrun`
+  rises before any wrong block (`doc/plan.rst`, `make capacity`).
 - `make handoff` on the 1.1 layouts: both GDS equal sign-off's, the lane's
   views agree with flat timing at every pin (4 of 4), and 11 of 12 hand-off
   SDC checks match sign-off. The top's shift check at FF finds 2.4 ps of
   hold (met) at a lane scan pin that the top's sign-off does not time in
   shift, against 13.4 ps in sign-off, and stays open (`runs/handoff.rst`).
+- The sign-off DRC and two more draws (`--seed 1` and `2`) pass on the 1.1
+  layouts; together they cover 54.9% of the lane's windows and 41.5% of the
+  top's (`runs/drc_draws.rst`).
 - Release 1.0 is commit 15ca814 (`doc/release_1.0.rst`): both levels gave
   SIGNOFF PASS, also with the release bars, and the top's utilization was
   its one open item. No tag is kept.
 - RTL freeze is declared at commit 4e7f389 (`runs/rtl_freeze.rst`); `git
   diff 15ca814 -- rtl/` is empty.
-- CI (`.ci/run`, `make ci`) took 7 min 55 s on a clean clone at commit d70859b, and 5 min 50 s at 162642e, the commit of the sign-off run.
+- CI (`.ci/run`, `make ci`) took 7 min 55 s on a clean clone at commit
+  d70859b, and 5 min 50 s at 162642e, the commit of the sign-off run.
 - Sign-off is the machine's `signoff` command; only SIGNOFF PASS at every
   level counts as signed off.
