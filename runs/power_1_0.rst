@@ -215,8 +215,9 @@ Repair buffers
 --------------
 
 Timed global placement inserts 3,909 buffers, and the repairs at placement
-remove 570 and add others. Traced back through buffers to the cell that
-drives each tree:
+remove 570 and add others. Each of the 3,695 ``rebuffer`` cells of the
+final netlist was traced back through buffers to the cell that drives its
+tree, and priced by ``power_lane_1_0``:
 
 .. list-table::
    :header-rows: 1
@@ -226,28 +227,32 @@ drives each tree:
      - Power (mW)
      - Cause
    * - Logic nets (decodes, selects)
-     - 1,665
-     - 0.98
+     - 1,710
+     - 1.03
      - fanout and length across the engine columns
    * - Table rows to the 13 engines' lookups
      - 786
      - 0.00
      - fanout of 13 engines; written once an epoch, so they never switch
-   * - ``scan_en``
-     - 630
+   * - ``scan_en`` and ``scan_mode``
+     - 634
      - 0.00
      - a load on every flip-flop; held in functional mode
    * - ``pick_survivor``, 4 bits an engine
      - 177
-     - 0.50
+     - 0.49
      - each bit selects 62 survivor registers, every cycle
    * - Distributor bus
      - 189
-     - 0.24
+     - 0.23
      - each bit reaches the buffer slots of all 13 engines
+   * - Other registers and ports
+     - 199
+     - 0.03
+     -
 
-Two thirds of the buffers sit on nets that never switch in the workload
-and cost nothing. The 0.74 mW on ``pick_survivor`` and the bus follows
+Two fifths of the buffers sit on nets that never switch in the workload
+and cost nothing. The 0.72 mW on ``pick_survivor`` and the bus follows
 from fanouts that the RTL fixes, so removing these buffers would only
 move their load to larger drivers. The 502 hold buffers take 0.03 mW.
 
