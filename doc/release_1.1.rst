@@ -208,16 +208,16 @@ Why the targets are missed
 The 1.0 record bounds what the layout can save at 0.9 to 1.8 mW, against
 1.84 mW for the target. The tree gave 0.91 mW and the power-priced repairs
 about 0.14 mW. Three further attempts saved nothing more: placement that
-lines registers up for their clock (+0.43 mW, with 48 ps more insertion),
-a cluster diameter of 25 um and of 100 um (+0.59 and +0.56 mW), and the
-power price raised fourfold (+0.09 mW). A double-spaced rule on every
-clock net overflowed global routing, and so did one on the 254 clock nets
-that run in nearly every cycle, by one edge. About two thirds of the lane's power
-sits in the register clock pins, the survivor registers and their
-selects, and the distributor's bus, which the RTL fixes. The next step is
-in the RTL or in synthesis (gating the 350 registers with rare enables,
-about 0.3 mW), which this release excludes, and in room for a spacing
-rule on the running clock nets.
+lines registers up for their clock (+0.43 mW, with 48 ps more insertion), a
+cluster diameter of 25 um and of 100 um (+0.59 and +0.56 mW), and the power
+price raised fourfold (+0.09 mW). A double-spaced rule on every clock net
+overflowed global routing, and so did one on the 254 clock nets that run in
+nearly every cycle, by one edge. About two thirds of the lane's power sits
+in the register clock pins, the survivor registers and their selects, and
+the distributor's bus, which the RTL fixes. The next step is in the RTL or
+in synthesis (gating the 350 registers with rare enables, about 0.3 mW),
+which this release excludes, and in room for a spacing rule on the running
+clock nets.
 
 Hand-off
 --------
