@@ -92,3 +92,28 @@ $(LANE_EQ)/equivalent: $(LANE_EQ)/inputs.sha256
 	  && grep -h 'Verdict' eqcheck.out | tail -1 \
 	  && { [ "$${status:-0}" = 0 ] || { grep -h 'diagnosis' eqcheck.out | tail -8; exit 1; }; }
 	touch $@
+
+# PROBES
+# Clock gating behind the scan clock multiplexers (tools/probes/clock_gating).
+PROBE_DIR := $(BUILD)/probes/clock_gating
+PROBE_LIBS := $(call kit_libs,SS,RVT)
+.PHONY: probe-clock-gating probe-lane-clock-gating
+probe-clock-gating:
+	@mkdir -p $(PROBE_DIR)
+	@status=0; for path in 0:2 1:2 2:0; do \
+	  clock_path=$${path%%:*}; expected=$${path##*:}; \
+	  $(GATESYN) tools/probes/clock_gating/probe.tcl "$(PROBE_LIBS)" $$clock_path $(PROBE_DIR)/path$$clock_path.v \
+	    > $(PROBE_DIR)/path$$clock_path.log 2>&1 || { tail -5 $(PROBE_DIR)/path$$clock_path.log; exit 1; }; \
+	  gates=$$(grep -c '^ *ICGx2_ASAP7_75t_R ' $(PROBE_DIR)/path$$clock_path.v || true); \
+	  note=$$(grep -h 'SEQ-011' $(PROBE_DIR)/path$$clock_path.log | sed 's/^.*SEQ-011\] //'); \
+	  echo "clock path $$clock_path: $$gates clock gates, expected $$expected ($$note)"; \
+	  [ "$$gates" = "$$expected" ] || status=1; \
+	done; exit $$status
+
+probe-lane-clock-gating: $(LANE_SYN)/inputs.sha256
+	@mkdir -p $(PROBE_DIR)/lane
+	$(GATESYN) tools/synth.tcl top mlse_lane files "$(LANE_RTL)" sdc $(LANE_FUNC_SDC) setup tools/probes/clock_gating/lane.tcl \
+	  $(call synth_args,$(PROBE_DIR)/lane,,,$(LANE_CLOCK_ROOTS)) > $(PROBE_DIR)/lane/synth.log 2>&1 \
+	  || { tail -20 $(PROBE_DIR)/lane/synth.log; exit 1; }
+	grep -h 'SEQ-011' $(PROBE_DIR)/lane/synth.log
+	@echo "clock gates in the netlist: $$(grep -c '^ *ICGx2_ASAP7_75t_L ' $(PROBE_DIR)/lane/mlse_lane.v || true) (211 instantiated in the RTL)"

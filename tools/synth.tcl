@@ -1,6 +1,6 @@
 # ARGUMENTS
 # Called from tools/synth.mk as: gatesyn tools/synth.tcl key value ...
-set arg [dict create threads 4 params {} blackboxes {} lefs {} rc {} dont_use {} clock_roots {}]
+set arg [dict create setup {} threads 4 params {} blackboxes {} lefs {} rc {} dont_use {} clock_roots {}]
 foreach {key value} $argv {
     dict set arg $key $value
 }
@@ -61,6 +61,10 @@ foreach root [dict get $arg clock_roots] {
 read_sdc -read_dir /opt/signoff [dict get $arg sdc]
 
 # SYNTHESIS
+# A probe may source its own settings here (argument 'setup'); the flow gives none.
+if {[dict get $arg setup] ne ""} {
+    source [dict get $arg setup]
+}
 file delete -force $out/stages
 synthesize -stages $out/stages
 
