@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import json
 import os
 import re
@@ -29,6 +30,12 @@ def parse_args():
     parser.add_argument("--sta", default="sta -no_init -threads 4 -exit")
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--report", required=True, type=Path)
+    parser.add_argument("--signoff-lib", action="append", default=[], type=Path,
+                        help="the Liberty files that sign-off read, where they differ from --lib; the SDC is then "
+                             "timed with both: with --lib it must leave no endpoint open and meet setup and hold, "
+                             "and with these it must give sign-off's slack")
+    parser.add_argument("--signoff-open", action="append", default=[],
+                        help="pattern of an endpoint that the sign-off Liberty leaves open and --lib times")
     return parser.parse_args()
 
 
@@ -48,11 +55,11 @@ def signoff_figure(figures, name):
     return value * 1000.0
 
 
-def run_timer(args, log):
+def run_timer(args, libs, slack_report, log):
     script = Path(__file__).with_name("check_sdc.tcl")
     env = dict(os.environ, CHECK_TOP=args.top, CHECK_SDC=str(args.sdc), CHECK_NETLIST=str(args.netlist),
-               CHECK_SPEF=str(args.spef), CHECK_LIBS=" ".join(str(lib) for lib in args.lib),
-               CHECK_REPORT=str(args.report.with_suffix(".slack")))
+               CHECK_SPEF=str(args.spef), CHECK_LIBS=" ".join(str(lib) for lib in libs),
+               CHECK_REPORT=str(slack_report))
     command = shlex.split(args.sta) + [str(script)]
     with log.open("w") as sink:
         try:
@@ -107,6 +114,17 @@ def slacks(path):
     return found
 
 
+def compare(measured, expected, tolerance, misses, heading):
+    """Lines of a table of measured against sign-off slack; a difference past the tolerance is a miss."""
+    lines = ["", f"{'slack':<8}{heading:>14}{'sign-off ps':>14}{'difference':>12}"]
+    for side in ("setup", "hold"):
+        difference = measured[side] - expected[side]
+        lines.append(f"{side:<8}{measured[side]:>14.3f}{expected[side]:>14.3f}{difference:>12.3f}")
+        if abs(difference) > tolerance:
+            misses.append(f"{side} {measured[side]:.3f} ps against {expected[side]:.3f} ps at sign-off")
+    return lines
+
+
 def main():
     args = parse_args()
     key = f"handoff_sdc.{args.top}.{args.mode}.{args.corner}"
@@ -119,7 +137,7 @@ def main():
     verdict = None
 
     try:
-        for path in [args.sdc, args.netlist, args.spef, args.figures, *args.lib]:
+        for path in [args.sdc, args.netlist, args.spef, args.figures, *args.lib, *args.signoff_lib]:
             if not path.is_file() or path.stat().st_size == 0:
                 raise ValueError(f"missing input {path}")
         if not args.lib:
@@ -132,7 +150,7 @@ def main():
         if references:
             misses.append(f"{len(references)} references outside the hand-off")
 
-        failure = run_timer(args, log)
+        failure = run_timer(args, args.lib, args.report.with_suffix(".slack"), log)
         if failure:
             raise ValueError(failure)
 
@@ -148,15 +166,51 @@ def main():
             misses.append(f"{len(open_ends)} unconstrained endpoints such as {open_ends[0]}")
 
         measured = slacks(args.report.with_suffix(".slack"))
-        lines.append("")
-        lines.append(f"{'slack':<8}{'hand-off ps':>14}{'sign-off ps':>14}{'difference':>12}")
-        for side in ("setup", "hold"):
-            difference = measured[side] - expected[side]
-            lines.append(f"{side:<8}{measured[side]:>14.3f}{expected[side]:>14.3f}{difference:>12.3f}")
-            if abs(difference) > args.tolerance_ps:
-                misses.append(f"{side} {measured[side]:.3f} ps against {expected[side]:.3f} ps at sign-off")
-        summary = (f"setup {measured['setup']:.3f} ps, hold {measured['hold']:.3f} ps, "
-                   f"within {args.tolerance_ps:g} ps of sign-off")
+        if not args.signoff_lib:
+            lines += compare(measured, expected, args.tolerance_ps, misses, "hand-off ps")
+            summary = (f"setup {measured['setup']:.3f} ps, hold {measured['hold']:.3f} ps, "
+                       f"within {args.tolerance_ps:g} ps of sign-off")
+        else:
+            # TWO VIEWS
+            # Sign-off read other Liberty than the hand-off gives its user. With the
+            # hand-off's own, every endpoint is timed and must be met; with sign-off's,
+            # the same SDC must give sign-off's slack, and only the listed endpoints
+            # may stay open there.
+            lines.append("")
+            lines.append("With the hand-off Liberty:")
+            lines.append(f"{'slack':<8}{'hand-off ps':>14}{'sign-off ps':>14}{'difference':>12}")
+            for side in ("setup", "hold"):
+                difference = measured[side] - expected[side]
+                lines.append(f"{side:<8}{measured[side]:>14.3f}{expected[side]:>14.3f}{difference:>12.3f}")
+                if measured[side] < 0:
+                    misses.append(f"{side} {measured[side]:.3f} ps with the hand-off Liberty is not met")
+            lines.append("")
+            lines.append("With the Liberty that sign-off read:")
+            lines += [f"sign-off library {lib}" for lib in args.signoff_lib if lib not in args.lib]
+            lines += [f"hand-off library {lib}" for lib in args.lib if lib not in args.signoff_lib]
+            view_report = args.report.with_suffix(".signoff_view.slack")
+            view_log = args.report.with_suffix(".signoff_view.log")
+            failure = run_timer(args, args.signoff_lib, view_report, view_log)
+            if failure:
+                raise ValueError(f"{failure} (sign-off's Liberty)")
+            view_warnings = sdc_warnings(view_log)
+            lines += [f"read_sdc {item}" for item in view_warnings]
+            if view_warnings:
+                misses.append(f"{len(view_warnings)} warnings while reading the SDC with sign-off's Liberty")
+            view_open, _ = endpoints(view_report.with_suffix(".slack.endpoints"))
+            listed = [name for name in view_open
+                      if any(fnmatch.fnmatchcase(name, pattern) for pattern in args.signoff_open)]
+            unlisted = [name for name in view_open if name not in listed]
+            lines.append(f"{len(listed)} endpoints open with sign-off's Liberty and timed with the hand-off's "
+                         f"({', '.join(args.signoff_open) or 'no pattern'})")
+            lines += [f"unconstrained {item}" for item in unlisted[:50]]
+            if unlisted:
+                misses.append(f"{len(unlisted)} unconstrained endpoints with sign-off's Liberty such as {unlisted[0]}")
+            view_measured = slacks(view_report)
+            lines += compare(view_measured, expected, args.tolerance_ps, misses, "timed ps")
+            summary = (f"setup {measured['setup']:.3f} ps, hold {measured['hold']:.3f} ps with the hand-off "
+                       f"Liberty, met on every endpoint; with sign-off's, setup {view_measured['setup']:.3f} ps, "
+                       f"hold {view_measured['hold']:.3f} ps, within {args.tolerance_ps:g} ps of sign-off")
     except (ValueError, OSError, json.JSONDecodeError) as error:
         verdict = "ERROR"
         misses.append(str(error))

@@ -162,13 +162,26 @@ handoff-sdc: $(handoff_sdc_files)
 HANDOFF_TOLERANCE_PS ?= 1
 HANDOFF_CHECK_CORNERS ?= SS TT FF
 
+# The top's sign-off gives the lane one timing view a corner, its func view,
+# in every mode. In shift that view has no arc at the lanes' adc_data pins
+# (their clock is stopped) or at their scan_in pins, so sign-off leaves those
+# pins and the scan_out ports that they reach untimed. The hand-off gives the
+# integrator the lane's shift view for shift. The check of the top's shift SDC
+# therefore times it twice: with the shift view every endpoint must be timed
+# and met, and with the func view, as sign-off read it, the slack must equal
+# sign-off's and only these endpoints may stay open.
+HANDOFF_TOP_SHIFT_SIGNOFF_OPEN := u_lane_*/adc_data* u_lane_*/scan_in* scan_out*
+# $(call handoff_signoff_view,LEVEL,MODE,CORNER NAME)
+handoff_signoff_view = $(if $(filter mlse_top.shift,$(1).$(2)),$(call handoff_libs,mlse_top,$(3),func))
+
 # $(call handoff_check_rule,LEVEL,MODE,CORNER)
 define handoff_check_rule
 $(HANDOFF_WORK)/check.$(1).$(2).$(3).stamp: FORCE $(handoff_seq_libs)
 	$$(call content_stamp,$(HANDOFF_DIR)/sdc/$(1).$(2).$$(call handoff_corner_name,$(3)).sdc $(HANDOFF_SIGNOFF)/$(1)/report.json \
 	  $(HANDOFF_SIGNOFF)/$(1)/layout/final.v $(HANDOFF_SIGNOFF)/$(1)/parasitics/$(3).spef \
-	  $$(call handoff_libs,$(1),$$(call handoff_corner_name,$(3)),$(2)) scripts/handoff/check_sdc.py scripts/handoff/check_sdc.tcl,\
-	  echo $(HANDOFF_TOLERANCE_PS))
+	  $$(call handoff_libs,$(1),$$(call handoff_corner_name,$(3)),$(2)) \
+	  $$(call handoff_signoff_view,$(1),$(2),$$(call handoff_corner_name,$(3))) scripts/handoff/check_sdc.py scripts/handoff/check_sdc.tcl,\
+	  echo $(HANDOFF_TOLERANCE_PS) '$(HANDOFF_TOP_SHIFT_SIGNOFF_OPEN)')
 
 $(HANDOFF_DIR)/check/sdc.$(1).$(2).$(3).rpt: $(HANDOFF_WORK)/check.$(1).$(2).$(3).stamp
 	@echo "check: hand-off SDC of $(1), $(2), $(3)"
@@ -176,6 +189,8 @@ $(HANDOFF_DIR)/check/sdc.$(1).$(2).$(3).rpt: $(HANDOFF_WORK)/check.$(1).$(2).$(3
 	  --sdc $(HANDOFF_DIR)/sdc/$(1).$(2).$$(call handoff_corner_name,$(3)).sdc --netlist $(HANDOFF_SIGNOFF)/$(1)/layout/final.v \
 	  --spef $(HANDOFF_SIGNOFF)/$(1)/parasitics/$(3).spef \
 	  $$(addprefix --lib ,$$(call handoff_libs,$(1),$$(call handoff_corner_name,$(3)),$(2))) \
+	  $$(addprefix --signoff-lib ,$$(call handoff_signoff_view,$(1),$(2),$$(call handoff_corner_name,$(3)))) \
+	  $$(if $$(filter mlse_top.shift,$(1).$(2)),$$(foreach pattern,$(HANDOFF_TOP_SHIFT_SIGNOFF_OPEN),--signoff-open '$$(pattern)')) \
 	  --figures $(HANDOFF_SIGNOFF)/$(1)/report.json --tolerance-ps $(HANDOFF_TOLERANCE_PS) \
 	  --sta "$(STA) -no_init -threads $(HANDOFF_THREADS) -exit" --timeout $(HANDOFF_TIMEOUT) --report $$@ || true
 endef
@@ -213,4 +228,6 @@ handoff-selftest: $(handoff_seq_libs)
 	@HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF) HANDOFF_WORK=$(HANDOFF_WORK)/selftest PYTHON=$(PYTHON) \
 	  STA="$(STA) -no_init -threads $(HANDOFF_THREADS) -exit" HANDOFF_TOP_LIBS="$(call handoff_libs,mlse_top,slow,func)" \
 	  HANDOFF_TOP_SHIFT_LIBS="$(call handoff_libs,mlse_top,slow,shift)" HANDOFF_KIT_LIB_DIR=$(LIB_DIR) \
+	  HANDOFF_TOP_SHIFT_FAST_LIBS="$(call handoff_libs,mlse_top,fast,shift)" \
+	  HANDOFF_TOP_FUNC_FAST_LIBS="$(call handoff_libs,mlse_top,fast,func)" \
 	  bash scripts/handoff/selftest.sh

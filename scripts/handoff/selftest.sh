@@ -103,6 +103,39 @@ expect sdc_shift_kit_clock_gates FAIL "$PYTHON" scripts/handoff/check_sdc.py --t
 grep -q "unconstrained endpoints" "$work/sdc_shift_kit_clock_gates.rpt" \
   && passed=$((passed + 1)) || { echo "sdc_shift_kit_clock_gates: no unconstrained endpoint named  MISS"; missed=$((missed + 1)); }
 
+# TWO VIEWS
+# The top's shift SDC at FF, timed with the lane's shift view and with the func
+# view that sign-off read. It passes as written. It fails with 3 ps more hold
+# uncertainty, which leaves the scan input of a lane unmet with the shift view
+# while sign-off's view does not time that pin, and it fails where one kind of
+# endpoint that only the shift view times is left off the list.
+read -r -a fast_shift_libs <<< "${HANDOFF_TOP_SHIFT_FAST_LIBS:?}"
+read -r -a fast_func_libs <<< "${HANDOFF_TOP_FUNC_FAST_LIBS:?}"
+two_view_args=()
+for lib in "${fast_shift_libs[@]}"; do
+  two_view_args+=(--lib "$lib")
+done
+for lib in "${fast_func_libs[@]}"; do
+  two_view_args+=(--signoff-lib "$lib")
+done
+shift_sdc=$handoff/sdc/mlse_top.shift.fast.sdc
+two_view_check() {
+  local name=$1 expected=$2 file=$3
+  shift 3
+  expect "$name" "$expected" "$PYTHON" scripts/handoff/check_sdc.py --top mlse_top --mode shift --corner FF \
+    --sdc "$file" --netlist "$signoff/mlse_top/layout/final.v" --spef "$signoff/mlse_top/parasitics/FF.spef" \
+    "${two_view_args[@]}" --figures "$figures" --sta "$STA" --report "$work/$name.rpt" "$@"
+}
+two_view_check sdc_two_views_good PASS "$shift_sdc" \
+  --signoff-open 'u_lane_*/adc_data*' --signoff-open 'u_lane_*/scan_in*' --signoff-open 'scan_out*'
+sed -E 's/^(set_clock_uncertainty -hold )10\.000000 /\113.000000 /' "$shift_sdc" > "$work/shift_hold_3ps.sdc"
+grep -q '^set_clock_uncertainty -hold 13.000000 ' "$work/shift_hold_3ps.sdc" \
+  || { echo "sdc_two_views_hold_3ps: no hold uncertainty of 10 ps to raise  MISS"; missed=$((missed + 1)); }
+two_view_check sdc_two_views_hold_3ps FAIL "$work/shift_hold_3ps.sdc" \
+  --signoff-open 'u_lane_*/adc_data*' --signoff-open 'u_lane_*/scan_in*' --signoff-open 'scan_out*'
+two_view_check sdc_two_views_unlisted FAIL "$shift_sdc" \
+  --signoff-open 'u_lane_*/adc_data*' --signoff-open 'u_lane_*/scan_in*'
+
 # The copy must stop on a Liberty file without clock gates.
 if "$PYTHON" scripts/checks/icg_arcs.py --lib "${HANDOFF_KIT_LIB_DIR}/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz" \
     --out "$work/no_gates.lib" > "$work/icg_arcs_no_gates.out" 2>&1; then
