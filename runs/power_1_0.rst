@@ -386,3 +386,82 @@ did not close the gap, since two thirds of the lane's power sits in
 register clock pins and datapath switching that the RTL fixes. The power
 targets of both levels stay in ``signoff/pending`` with the figures of the
 1.1 sign-off runs.
+
+After the 1.1 sign-off run
+--------------------------
+
+These figures come from the sign-off folders of the 1.1 run
+(``lane_signoff_5``, ``top_signoff_6``; ``runs/release_run_3.rst``): each
+instance's power in ``power/instances.tsv`` and the workload's activity of
+every pin in ``activity/activity.tcl``.
+
+Clock gates inferred by synthesis
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The record's next step was gating the registers with rare enables in
+synthesis. Synthesis infers no clock gate in the lane: every lane register
+sits behind one of the two scan clock multiplexers at the clock roots, which
+the RTL places, and synthesis gates no enable behind a multiplexer on the
+clock. ``make probe-clock-gating`` shows it on a 16-bit register with an
+enable (``tools/probes/clock_gating``): two gates with the clock from the
+port or through a buffer cell, none through the multiplexer.
+``make probe-lane-clock-gating`` asks for the same gating in the lane's own
+synthesis and keeps only the 211 gates that the RTL instantiates. Gating
+these registers would take gates written into the RTL, or a netlist edit
+with its own equivalence proof. Neither is in this release, whose RTL is
+frozen. The bound stays about 0.3 mW, short of the 0.74 mW that the lane's
+goal needs.
+
+What runs in the lane
+~~~~~~~~~~~~~~~~~~~~~
+
+Of the lane's 12,922 flip-flops, 5,303 take more than 0.9 uW of internal
+power, so their clock runs in most cycles. The engines' survivor registers
+alone are 3,224 of them at 7.28 mW (2.26 uW each: the register exchange
+moves every survivor in nearly every cycle), the metric rows 520 at
+1.07 mW and the path metrics 416 at 0.77 mW. The metric rows load in
+every cycle without an enable; the survivors and the path metrics sit behind
+the RTL's survivor and add-compare-select gates, which are open in about 95%
+of cycles. The 72 spare flip-flops take 0.09 mW on a running clock.
+
+The SRAMs' clocks
+~~~~~~~~~~~~~~~~~
+
+The eight histogram SRAMs take 23.98 mW in ``top_signoff_6``, 11% of the
+block; 22.94 mW of it is internal power. Their Liberty gives the clock pin
+1.345 pJ at every rising and every falling edge, without a condition on
+``ce_in``, so each SRAM takes 2 x 1.345 pJ x 1.0625 GHz = 2.86 mW whether it
+is used or not. In the workload ``ce_in`` is high in 24.6% of the time
+(``g_hist[*].u_hist.u_sram.u_ram.ce_in``). A clock gate in ``hist_sram``,
+enabled by the registered ``ram_enable`` that drives ``ce_in`` and held
+open by ``scan_en`` as the lane's gates are, would leave the clock running
+in those cycles only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Arithmetic
+     - Power (mW)
+   * - SRAM clock today, each
+     - 2 x 1.345 pJ x 1.0625 GHz
+     - 2.86
+   * - SRAM clock behind a gate, each
+     - 2.86 x 0.246
+     - 0.70
+   * - The gate's own clock pin, each
+     - about 0.83 fJ a cycle (ICGx2, TT)
+     - under 0.001
+   * - Saving, eight SRAMs
+     - 8 x (2.86 - 0.70)
+     - about 17.2
+   * - Block with today's lanes
+     - 213.83 - 17.2
+     - about 196.6
+
+That would take the block below its 208.0 mW goal with the lanes as they
+are. The gate is a change to ``rtl/top/hist_sram.sv`` and to the top's
+clock tree, so it belongs to a release whose RTL may change, with the test
+bench's histogram tests rerun on it; it was not made here. The lane's goal
+would stay open: the lane's 0.74 mW lies in registers that load in every
+cycle by the RTL.
