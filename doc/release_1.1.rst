@@ -226,11 +226,18 @@ Hand-off
 the checkout of the release run (``runs/handoff.rst``). The lane's Liberty
 views agree with flat timing at every lane pin in both modes at SS and FF
 (4 of 4). Both GDS files equal those that sign-off read. Eleven of the
-twelve hand-off SDC checks give sign-off's worst setup and hold within
-1 ps. The top's shift check at FF fails that rule: it finds 2.4 ps of hold
-(met) at ``u_lane_4/scan_in[6]``, a pin that the top's sign-off does not
-time in shift, against 13.4 ps elsewhere in sign-off. Flat timing gives
-+10.2 ps there. The item is listed in ``signoff/pending``.
+twelve hand-off SDC checks gave sign-off's worst setup and hold within
+1 ps in that run. The top's shift check at FF did not: with the lane's
+shift view it found 2.4 ps of hold (met) at ``u_lane_4/scan_in[6]``, a pin
+that the top's sign-off does not time in shift, since sign-off gives the
+lane its func view in every mode; sign-off's worst is 13.4 ps elsewhere.
+Flat timing gives +10.2 ps there. The check now times the top's shift SDC
+with both views: with the shift view every endpoint must be timed and met,
+and with the func view the slack must equal sign-off's, with only the 528
+endpoints that the func view leaves open in shift (the lanes' ``adc_data``
+and ``scan_in`` pins and the ``scan_out`` ports) untimed there. ``make
+handoff`` at commit 2bf868f on the same layouts and sign-off folders then
+passed all twelve checks (``runs/handoff.rst``).
 
 The DRC draws with seeds 1 and 2 (``make drc-draws``) ran on the 1.1
 layouts in the checkout of the release run (51 min 40 s), and each
@@ -244,5 +251,6 @@ Open items
 - ``mlse_top:goals:power_mw``: 213.8 mW against 208.0 mW.
 - ``mlse_top.utilization``: 17.56% at the start against 54% (review R6),
   as in 1.0.
-- ``handoff.mlse_top.shift_fast_hold``: the hand-off shift SDC of the top
-  at FF against sign-off, as above.
+- The hand-off check of the top's shift SDC at FF failed in the release
+  checkout and passes with the check of both views, as above; it is no
+  longer listed.

@@ -402,3 +402,70 @@ with sign-off, so the item stays open in ``signoff/pending``. In release 1.0
 the same pin had more hold margin than sign-off's worst path, so the two
 agreed. The manifest was written again after the run table had the 1.1
 rows, and its other lines pass.
+
+The top's shift check with both lane views
+------------------------------------------
+
+The top's sign-off configuration gives the lane one timing view a corner,
+the func view, and sign-off uses it in every mode. In shift that view has
+no arc at the lanes' ``adc_data`` pins (their clock is stopped) or at their
+``scan_in`` pins, so sign-off leaves 528 endpoints of the top untimed in
+shift: 512 ``adc_data`` pins, 8 ``scan_in`` pins and the 8 ``scan_out``
+ports that those chains reach. The hand-off gives the integrator the lane's
+shift view for shift, which times them all. The check compared the two
+views' worst slack, which cannot agree once the worst path ends at such a
+pin, as it does at FF in 1.1.
+
+The same hand-off SDC of the top in shift at FF, read with the lane's func
+view in place of the shift view, gives sign-off's figures exactly (setup
+641.831 ps, hold 13.442 ps, differences 0.000) and leaves those 528
+endpoints open. ``scripts/handoff/check_sdc.py`` therefore times the top's
+shift SDC twice (``--signoff-lib``, ``--signoff-open``):
+
+- with the lane's shift view: no warning while reading, no reference
+  outside the hand-off, no open endpoint, and setup and hold met;
+- with the lane's func view, as sign-off read it: no warning, the worst
+  setup and hold within 1 ps of sign-off's, and open endpoints only among
+  ``u_lane_*/adc_data*``, ``u_lane_*/scan_in*`` and ``scan_out*``.
+
+Every other check keeps its one view and its rule of equality. ``make
+handoff-selftest`` has three new cases on the top's shift SDC at FF, and
+gave 21 as expected (2 min 39 s):
+
+.. code-block:: text
+
+   sdc_two_views_good        PASS  setup 641.831 ps, hold 2.394 ps with the hand-off Liberty, met on every endpoint; with sign-off's, setup 641.831 ps, hold 13.442 ps, within 1 ps of sign-off
+   sdc_two_views_hold_3ps    FAIL  hold -0.606 ps with the hand-off Liberty is not met; hold 10.442 ps against 13.442 ps at sign-off
+   sdc_two_views_unlisted    FAIL  8 unconstrained endpoints with sign-off's Liberty such as scan_out[0]
+
+``make handoff`` then ran at commit 2bf868f in the checkout of
+``release_run_3``, on its ``build/`` (``lane_route_10``, ``top_route_7``,
+``lane_signoff_5``, ``top_signoff_6``), from 17:55 to 18:01 UTC (6 min 8 s,
+the SDC files of the earlier run being current), and ended with exit
+status 0. All twelve checks pass; the manifest holds 49 rows and finds both
+GDS files equal to those that sign-off read:
+
+.. code-block:: text
+
+   handoff_sdc.mlse_lane.func.SS   PASS  setup 23.179 ps, hold 32.904 ps, within 1 ps of sign-off
+   handoff_sdc.mlse_lane.func.TT   PASS  setup 117.774 ps, hold 19.417 ps, within 1 ps of sign-off
+   handoff_sdc.mlse_lane.func.FF   PASS  setup 140.043 ps, hold 9.112 ps, within 1 ps of sign-off
+   handoff_sdc.mlse_lane.shift.SS  PASS  setup 758.948 ps, hold 32.904 ps, within 1 ps of sign-off
+   handoff_sdc.mlse_lane.shift.TT  PASS  setup 803.204 ps, hold 19.416 ps, within 1 ps of sign-off
+   handoff_sdc.mlse_lane.shift.FF  PASS  setup 828.162 ps, hold 9.112 ps, within 1 ps of sign-off
+   handoff_sdc.mlse_top.func.SS    PASS  setup 60.888 ps, hold 27.433 ps, within 1 ps of sign-off
+   handoff_sdc.mlse_top.func.TT    PASS  setup 309.634 ps, hold 21.474 ps, within 1 ps of sign-off
+   handoff_sdc.mlse_top.func.FF    PASS  setup 379.480 ps, hold 13.442 ps, within 1 ps of sign-off
+   handoff_sdc.mlse_top.shift.SS   PASS  setup 463.421 ps, hold 27.433 ps with the hand-off Liberty, met on every endpoint; with sign-off's, setup 463.421 ps, hold 27.433 ps, within 1 ps of sign-off
+   handoff_sdc.mlse_top.shift.TT   PASS  setup 578.783 ps, hold 21.474 ps with the hand-off Liberty, met on every endpoint; with sign-off's, setup 578.783 ps, hold 21.474 ps, within 1 ps of sign-off
+   handoff_sdc.mlse_top.shift.FF   PASS  setup 641.831 ps, hold 2.394 ps with the hand-off Liberty, met on every endpoint; with sign-off's, setup 641.831 ps, hold 13.442 ps, within 1 ps of sign-off
+   checks: 12 passed, 0 failed
+   manifest: build/handoff/MANIFEST.tsv, 49 rows
+
+The 2.4 ps at ``u_lane_4/scan_in[6]`` is met. The model check shows the
+shift view about 5 ps pessimistic at the scan pins, and flat timing of the
+same layouts gives +10.2 ps as the worst shift hold at FF
+(``checks_release_3``). The manifest's layout commit is 162642e, the commit
+of the layouts; the hand-off scripts are those of 2bf868f. What sign-off
+does not time at the top in shift is timed here and by the project's flat
+timing check, not by the sign-off command.

@@ -25,8 +25,7 @@ fails as in every run so far: the required floorplan (eight lanes in a row
 on the south edge, the strip of SRAMs and shared logic on the north edge)
 leaves the top's own cells at 17.56% of its core at the start against the
 specification's 54% (review R6). The integrated block, the lanes' cells
-included, fills 53.1% of the die. These items stand in `signoff/pending`,
-with one hand-off check described under "Status".
+included, fills 53.1% of the die. These items stand in `signoff/pending`.
 
 Release 1.0 is commit 15ca814 (`doc/release_1.0.rst`). Release 1.1, the
 power recovery, is not made, since its power goals are open
@@ -130,17 +129,24 @@ and is needed too. `build/` holds every result and is not committed.
   shift runs of every chain. The open utilization item makes `make signoff`
   end with exit status 2.
 - Open items, in `signoff/pending` with their figures: the power goals of
-  both levels, the top's utilization (review R6) and the hand-off shift
-  SDC check of the top at FF.
+  both levels and the top's utilization (review R6). Synthesis can infer
+  no clock gate behind the lane's scan clock multiplexers, so the lane's
+  remaining 0.74 mW needs RTL; a clock gate on each histogram SRAM's clock,
+  also RTL, would take the block about 17 mW lower (`runs/power_1_0.rst`).
 - Every decision of a lane stays right up to an ADC period 2.11% short of
   nominal (9.915 decisions per cycle, 2.2% over the line rate, against the
   plan's 10.11), set by the FIFO's whole-entry delivery. `sts_overrun`
   rises before any wrong block (`doc/plan.rst`, `make capacity`).
-- `make handoff` on the 1.1 layouts: both GDS equal sign-off's, the lane's
-  views agree with flat timing at every pin (4 of 4), and 11 of 12 hand-off
-  SDC checks match sign-off. The top's shift check at FF finds 2.4 ps of
-  hold (met) at a lane scan pin that the top's sign-off does not time in
-  shift, against 13.4 ps in sign-off, and stays open (`runs/handoff.rst`).
+- `make handoff` on the 1.1 layouts (at commit 2bf868f): both GDS equal
+  sign-off's, the lane's views agree with flat timing at every pin (4 of
+  4), and all 12 hand-off SDC checks pass. The top's shift SDC is checked
+  with both lane views: with the shift view every endpoint is timed and met
+  (worst hold 2.4 ps at a lane scan pin), and with the func view, which
+  the top's sign-off uses in every mode and which leaves the lanes' scan
+  and ADC pins untimed in shift, it gives sign-off's slack. For those pins
+  the project's flat timing check and this check stand in for the sign-off
+  command, which takes one view of a block for every mode
+  (`runs/handoff.rst`).
 - The sign-off DRC and two more draws (`--seed 1` and `2`) pass on the 1.1
   layouts; together they cover 54.9% of the lane's windows and 41.5% of the
   top's (`runs/drc_draws.rst`).
