@@ -424,6 +424,17 @@ every cycle without an enable; the survivors and the path metrics sit behind
 the RTL's survivor and add-compare-select gates, which are open in about 95%
 of cycles. The 72 spare flip-flops take 0.09 mW on a running clock.
 
+Denser placement
+~~~~~~~~~~~~~~~~
+
+Shorter wires would lower the switching of logic, repair buffers and the
+tree. ``power_P75`` ran the 1.1 flow with a placement density of 0.75 in
+place of 0.66: global placement's wire length fell 3.8% (264,232 to
+254,272 um), but the routed length only 1.5% (485,728 to 478,509 um), and
+global routing stopped on one gcell edge over capacity on M6. At 1.5% of
+the wire the saving is some hundredths of a milliwatt, so the change was
+rejected at global route, and no power estimate was run.
+
 The SRAMs' clocks
 ~~~~~~~~~~~~~~~~~
 

@@ -128,3 +128,4 @@ top_route_7,162642e,top,final,45.2,0.0,15.2,,0,,13936,
 lane_signoff_5,162642e,lane,signoff,23.2,0.0,9.1,,0,8678.9,46249,"SIGNOFF OPEN on the 1.1 power goal alone (21.64 mW against 20.9), 25 passed; IR 0.797% (release_run_3.rst)"
 top_signoff_6,162642e,top,signoff,60.9,0.0,13.4,,0,1810.9,13936,"SIGNOFF OPEN on the 1.1 power goal (213.83 mW against 208.0) and on levels, 26 passed; IR 1.559% (release_run_3.rst)"
 power_E1,162642e,lane,global_route,,,,1,,,,"flow variant: 1.1 flow with double spacing on the 254 clock nets that run in nearly every cycle; stopped at 1 gcell edge over (power_1_0.rst)"
+power_P75,2bf868f,lane,global_route,,,,1,,,,"flow variant: 1.1 flow with placement density 0.75 in place of 0.66; global placement HPWL 264,232 to 254,272 um (-3.8%), routed wirelength 485,728 to 478,509 um (-1.5%), stopped at 1 gcell edge over; rejected (power_1_0.rst)"
