@@ -156,6 +156,7 @@ and is needed too. `build/` holds every result and is not committed.
 - RTL freeze is declared at commit 4e7f389 (`runs/rtl_freeze.rst`); `git
   diff 15ca814 -- rtl/` is empty.
 - CI (`.ci/run`, `make ci`) took 7 min 55 s on a clean clone at commit
-  d70859b, and 5 min 50 s at 162642e, the commit of the sign-off run.
+  d70859b, 5 min 50 s at 162642e, the commit of the sign-off run, and
+  5 min 48 s at c0ec217.
 - Sign-off is the machine's `signoff` command; only SIGNOFF PASS at every
   level counts as signed off.
