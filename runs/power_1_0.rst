@@ -435,6 +435,43 @@ global routing stopped on one gcell edge over capacity on M6. At 1.5% of
 the wire the saving is some hundredths of a milliwatt, so the change was
 rejected at global route, and no power estimate was run.
 
+Spacing on the running clock nets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``power_E1`` stopped on one gcell edge over capacity. ``power_E2`` gave
+global routing the room (an adjustment of 0.15 in place of 0.2 on M2 to
+M6) and routed clean, and ``power_E2b`` is the same flow without the
+spacing. ``make power-estimate-lane`` on the sign-off activity of
+``lane_signoff_5``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Estimate (mW)
+     - Clock tree buffers (mW)
+     - Clock network alone (mW)
+     - Setup / hold, SS / FF (ps)
+   * - ``lane_route_10``, the 1.1 layout
+     - 21.85
+     - 3.19
+     - 9.57
+     - +18.8 / +10.2
+   * - ``power_E2b``, adjustment 0.15
+     - 21.86
+     - 3.19
+     - 9.58
+     - +16.9 / +10.1
+   * - ``power_E2``, with the spacing
+     - 21.82
+     - 3.16
+     - 9.54
+     - +11.0 / +10.1
+
+Double spacing on the 254 clock nets that run in nearly every cycle saves
+0.04 mW, 0.2% of the lane: their wires are short against the pins that
+they drive. It was rejected.
+
 The SRAMs' clocks
 ~~~~~~~~~~~~~~~~~
 

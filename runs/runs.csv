@@ -129,3 +129,5 @@ lane_signoff_5,162642e,lane,signoff,23.2,0.0,9.1,,0,8678.9,46249,"SIGNOFF OPEN o
 top_signoff_6,162642e,top,signoff,60.9,0.0,13.4,,0,1810.9,13936,"SIGNOFF OPEN on the 1.1 power goal (213.83 mW against 208.0) and on levels, 26 passed; IR 1.559% (release_run_3.rst)"
 power_E1,162642e,lane,global_route,,,,1,,,,"flow variant: 1.1 flow with double spacing on the 254 clock nets that run in nearly every cycle; stopped at 1 gcell edge over (power_1_0.rst)"
 power_P75,2bf868f,lane,global_route,,,,1,,,,"flow variant: 1.1 flow with placement density 0.75 in place of 0.66; global placement HPWL 264,232 to 254,272 um (-3.8%), routed wirelength 485,728 to 478,509 um (-1.5%), stopped at 1 gcell edge over; rejected (power_1_0.rst)"
+power_E2,cb6bba6,lane,final,11.0,0.0,10.1,,0,8740.5,46108,"flow variant: E1 (double spacing on the 254 running clock nets) with a global-route adjustment of 0.15 in place of 0.2 on M2 to M6; routes; estimate 21.82 mW against 21.86 for power_E2b and 21.85 for lane_route_10; rejected (power_1_0.rst)"
+power_E2b,cb6bba6,lane,final,16.9,0.0,10.1,,0,8742.5,46136,"flow variant: 1.1 flow with a global-route adjustment of 0.15 in place of 0.2 on M2 to M6, the control for power_E2; estimate 21.86 mW (power_1_0.rst)"
