@@ -469,8 +469,8 @@ spacing. ``make power-estimate-lane`` on the sign-off activity of
      - +11.0 / +10.1
 
 Double spacing on the 254 clock nets that run in nearly every cycle saves
-0.04 mW, 0.2% of the lane: their wires are short against the pins that
-they drive. It was rejected.
+0.04 mW on the estimate, 0.2% of the lane, and costs 5.9 ps of setup
+against its control. It was rejected.
 
 The SRAMs' clocks
 ~~~~~~~~~~~~~~~~~
