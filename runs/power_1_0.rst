@@ -507,9 +507,101 @@ in those cycles only:
      - 213.83 - 17.2
      - about 196.6
 
-That would take the block below its 208.0 mW goal with the lanes as they
-are. The gate is a change to ``rtl/top/hist_sram.sv`` and to the top's
-clock tree, so it belongs to a release whose RTL may change, with the test
-bench's histogram tests rerun on it; it was not made here. The lane's goal
-would stay open: the lane's 0.74 mW lies in registers that load in every
-cycle by the RTL.
+The specification counts each SRAM as 1.5 mW. Sign-off adds that figure
+and, on top of it, the Liberty's clock-pin energy above (see
+``doc/integration.rst``), so the 23.98 mW is the part that the
+specification's own accounting replaces. A gate on ``ce_in`` would remove
+only that part. It would lower the figure that sign-off prints, but not the
+block's power as the specification counts it, so 1.1 does not meet the
+top's goal this way. The gate stays a possible later change, with a change
+to ``rtl/top/hist_sram.sv`` and the top's clock tree, and the testbench's
+histogram tests rerun on it.
+
+The survivors' clocks
+~~~~~~~~~~~~~~~~~~~~~
+
+The survivor registers are a third of the lane's power, and most of their
+content is overwritten before anything reads it. We checked the register
+exchange against ``rtl/lane/lane_engine.sv`` as of release 1.0:
+
+- A block is 72 steps (``CHUNKS`` x 8 samples). The pick of step t is the
+  decision on symbol t-2, since the predecessor bit that it selects is the
+  oldest bit of the state. It enters bit 0 of a survivor at the survivor
+  stage of step t, one cycle after the step's add-compare-select, and
+  moves up one bit a step.
+- After step 71 bit j holds the pick of step 71-j, the decision on symbol
+  69-j, as the RTL's comment says. The block keeps symbols 8 to 63
+  (``decisions[t] = best_path[61 - t]``), which are bits 61 down to 6.
+  Bits 0 to 5 are read by nothing but the bits above them.
+- Bit j written at step t ends in bit j+71-t after step 71. That is beyond
+  bit 61 when t < j+10, so a value that bit j takes before step 10+j is
+  lost. Bit j needs its clock in steps 10+j to 71 only, 62-j of the 72.
+- The holding register takes ``best_path`` at the end of the cycle of
+  ``select_now``, one cycle after the survivor stage of step 71. A block
+  that starts at once behind the last reads its first sample in the cycle
+  after the last read of the previous block, so its step 0 reaches the
+  survivor stage in that same ``select_now`` cycle. The holding register
+  and the survivors' shift share that edge, and the holding register takes
+  the value from before it, in 1.0 as with gates. With gates no survivor
+  bit is clocked in steps 0 to 9, so the survivors stand still until ten
+  steps after that edge.
+
+Over the 62 bits the clock is needed in 1,953 of 4,464 bit-steps (43.8%).
+With a gate for each group of eight bits, opened from the first step of its
+lowest bit (group g, bits 8g to 8g+7, from step 8g+10, the last group of
+six bits from step 66), it runs in 2,164 bit-steps (48.5%):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Bits
+     - Steps clocked in a block
+   * - 0 to 6
+     - 8g to 8g+7
+     - 62 - 8g (62, 54, 46, 38, 30, 22, 14)
+   * - 7
+     - 56 to 61
+     - 6
+
+Each group's gate takes the clock from the root as the one survivor gate of
+1.0 did, with its condition folded into its enable, so the tree gets no
+deeper. The condition needs the step count at the survivor stage. A group
+boundary (read index 1 to 8 at read offset 2, steps 10, 18 to 66) follows
+the read pipeline through the lookup and add-compare-select stages, and a
+four-bit count of open groups, cleared at the block's first step, is kept
+on the add-compare-select clock. That is 6 more registers and 7 more gates
+in each engine, 78 registers and 91 gates a lane.
+
+Expected figure, from ``lane_signoff_5``'s instance power:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Arithmetic
+     - Power (mW)
+   * - Survivors today
+     - 3,224 registers at 2.26 uW
+     - 7.28
+   * - Survivors behind the group gates
+     - 7.28 x 0.485
+     - 3.53
+   * - Added gates and registers
+     - 91 x about 1 uW, 78 x about 1 uW, the count and compares
+     - about 0.2
+   * - Saving on the registers alone
+     - 7.28 - 3.53 - 0.2
+     - about 3.5
+
+The tree buffers behind the 13 survivor gates stop with their registers,
+which can add a few tenths of a milliwatt. We expect a lane of about
+18.1 mW against the goal of 20.9, and a block of about 186 mW against
+208.0, with each lane saving 3.5 mW where 1.84 mW is needed.
+
+The registers with rare enables (block context, tap level, finishing
+block, best state: 19 bits in each engine, in four groups with four
+enables) were not gated. At about 1 uW a register and about 1 uW for a
+gate with its share of the tree, the four gates of an engine would save
+some 15 uW, 0.2 mW a lane, and each would add a branch to close for hold
+and skew. The survivor groups meet the goal without them.
