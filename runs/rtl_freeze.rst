@@ -21,3 +21,31 @@ What the freeze rests on:
 
 From here on an RTL change needs a reason from a report, a review or a
 failing test, and its commit names that reason.
+
+Release 1.1: survivor clock gates
+---------------------------------
+
+The layout-only attempt at 1.1 (``lane_signoff_5``, ``top_signoff_6``) left
+the lane at 21.64 mW against 20.9 and the block at 213.8 mW against 208.0.
+Its record, ``runs/power_1_0.rst`` (sections "What runs in the lane" and
+"The survivors' clocks"), places a third of the lane's power in the survivor
+registers, whose high bits are overwritten unread in the first steps of
+every block. That record is the reason for the one RTL change since the
+freeze, in ``rtl/lane/lane_engine.sv`` alone:
+
+- The survivor registers of each engine are split into eight groups of
+  eight bits (the last of six), each behind its own ``clock_gate`` from the
+  root clock, with ``test_enable`` on ``scan_en``. Group g takes the steps
+  8g+10 to 71 of each block and no other cycle.
+- A group-boundary flag follows the read pipeline through the lookup and
+  add-compare-select stages, and a four-bit count of open groups is kept on
+  the add-compare-select clock, cleared at the first step of a block.
+
+Ports, function, the table, the model and the locked testbench are
+unchanged. The high survivor bits now hold older content than in 1.0, so
+the 1.0 and 1.1 RTL are not state-equivalent, and no proof of their
+equivalence at the outputs was run. The functional evidence is the locked
+testbench at both levels and the model cases it replays. The gating itself
+is seen by ``make gating``, which counts each new gate's pulses in every
+block against the step schedule, and by its mutants (``make
+gating-mutants``).

@@ -119,6 +119,7 @@ module lane_engine (
   logic             read_last;
   logic             read_tap;
   logic             read_free;
+  logic             read_group_start;
 
   always_comb begin
     read_chunk       = chunk[0];
@@ -137,6 +138,9 @@ module lane_engine (
   assign read_last   = (read_index == 4'(CHUNKS - 1)) & (read_offset == 3'd7);
   assign read_tap    = (read_index == {1'b0, block_tap_slot} + 4'd1) & (read_offset == 3'd2);
   assign read_free   = ~block_active | (read_now & read_last);
+
+  // Steps 10, 18 to 66 of the block, where the next group of survivor bits starts.
+  assign read_group_start = (read_index != 4'd0) & (read_offset == 3'd2);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -229,6 +233,7 @@ module lane_engine (
   logic       step_lookup;
   logic       first_lookup;
   logic       last_lookup;
+  logic       group_start_lookup;
   logic [3:0] level_lookup;
   logic       bank_lookup;
 
@@ -241,10 +246,11 @@ module lane_engine (
   end
 
   always_ff @(posedge clk) begin
-    first_lookup <= read_first;
-    last_lookup  <= read_last;
-    level_lookup <= read_sample;
-    bank_lookup  <= block_bank;
+    first_lookup       <= read_first;
+    last_lookup        <= read_last;
+    group_start_lookup <= read_group_start;
+    level_lookup       <= read_sample;
+    bank_lookup        <= block_bank;
   end
 
   assign lookup_level = level_lookup;
@@ -255,6 +261,7 @@ module lane_engine (
   logic        step_acs;
   logic        first_acs;
   logic        last_acs;
+  logic        group_start_acs;
   logic [39:0] metric_row;
 
   always_ff @(posedge clk) begin
@@ -268,8 +275,9 @@ module lane_engine (
   end
 
   always_ff @(posedge clk) begin
-    first_acs  <= first_lookup;
-    metric_row <= lookup_row;
+    first_acs       <= first_lookup;
+    group_start_acs <= group_start_lookup;
+    metric_row      <= lookup_row;
   end
 
   // ADD-COMPARE-SELECT
@@ -321,10 +329,14 @@ module lane_engine (
 
   // The survivors follow the metrics one cycle later from registered picks, so
   // the select in the metric loop drives only the metric multiplexers.
+  localparam int GROUP_BITS = 8;
+  localparam int GROUPS = (PATH_BITS + GROUP_BITS - 1) / GROUP_BITS;
+
   logic                 step_survivor;
   logic [3:0]           pick_survivor;
-  logic                 survivor_clk;
+  logic [3:0]           survivor_groups;   // bit groups that take the step
   logic [PATH_BITS-1:0] survivor [4];
+  logic [PATH_BITS-1:0] next_survivor [4];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -338,20 +350,44 @@ module lane_engine (
     pick_survivor <= pick;
   end
 
-  clock_gate u_survivor_gate (
-    .clk         (clk),
-    .enable      (step_survivor),
-    .test_enable (scan_en),
-    .gclk        (survivor_clk)
-  );
+  always_ff @(posedge acs_clk) begin
+    survivor_groups <= first_acs ? 4'd0 : survivor_groups + {3'd0, group_start_acs};
+  end
 
-  always_ff @(posedge survivor_clk) begin
+  always_comb begin
     for (int s = 0; s < 4; s++) begin
       if (pick_survivor[s]) begin
-        survivor[s] <= {survivor[2 + s/2][PATH_BITS-2:0], 1'b1};
+        next_survivor[s] = {survivor[2 + s/2][PATH_BITS-2:0], 1'b1};
       end else begin
-        survivor[s] <= {survivor[s/2][PATH_BITS-2:0], 1'b0};
+        next_survivor[s] = {survivor[s/2][PATH_BITS-2:0], 1'b0};
       end
+    end
+  end
+
+  // Bit j holds a decision that the block keeps only from step 10+j on, and
+  // is overwritten unread before that. Each group of eight bits therefore
+  // takes its clock from the first such step of its lowest bit.
+  for (genvar g = 0; g < GROUPS; g++) begin : g_survivor_group
+    localparam int LOW = GROUP_BITS * g;
+    localparam int WIDTH = (PATH_BITS - LOW < GROUP_BITS) ? PATH_BITS - LOW : GROUP_BITS;
+    logic             group_clk;
+    logic [WIDTH-1:0] stored [4];
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (step_survivor & (survivor_groups > 4'(g))),
+      .test_enable (scan_en),
+      .gclk        (group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+      for (int s = 0; s < 4; s++) begin
+        stored[s] <= next_survivor[s][LOW +: WIDTH];
+      end
+    end
+
+    for (genvar s = 0; s < 4; s++) begin : g_state
+      assign survivor[s][LOW +: WIDTH] = stored[s];
     end
   end
 
