@@ -5,9 +5,9 @@ SIGNOFF ?= signoff
 CI_OUT := $(BUILD)/ci
 CI_CORES ?= 4
 
-.PHONY: ci ci-model ci-bench-lane ci-bench-top ci-early-lane ci-early-top ci-eq-lane
+.PHONY: ci ci-model ci-bench-lane ci-bench-top ci-early-lane ci-early-top ci-eq-lane ci-gating
 
-ci: ci-model ci-bench-top ci-bench-lane ci-early-top ci-early-lane ci-eq-lane ci-lane
+ci: ci-model ci-bench-top ci-bench-lane ci-early-top ci-early-lane ci-eq-lane ci-lane ci-gating
 	@echo "ci: every step passed"
 
 # MODEL
@@ -18,6 +18,12 @@ ci-model:
 # BENCH
 ci-bench-%:
 	$(SIGNOFF) run signoff/mlse_$*.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/bench-$* -j $(CI_CORES)
+
+# SURVIVOR GATES
+# The gate check on the RTL, its failing cases and the mutants on the group
+# enables, in a make of their own so that its -j 2 holds.
+ci-gating:
+	$(MAKE) -j 2 gating-selftest gating-mutants
 
 # EARLY SIGN-OFF
 # The lane is judged on its globally placed layout, the top on its synthesized
