@@ -505,6 +505,112 @@ longer or shorter (two mutants), a lane reset ignored at the start of a turn
 metric at 31 and a manual pass that marks lanes skipped. These hand mutants
 are not a committed check.
 
+Survivor clock gates
+--------------------
+
+Release 1.1 gives each engine's survivor registers eight clock gates, one
+for each group of eight bits (``runs/rtl_freeze.rst``). Group g must take
+the survivor stage of steps 8g+10 to 71 of every block and no other cycle.
+The locked testbench sees a gate that opens late, since a kept decision is
+then lost, but not one that opens early or stays open, which changes no
+output. ``make gating`` sees both.
+
+The test (``tests/gating``) wraps the locked testbench, runs
+``clock_stop`` and binds a monitor into every engine of the eight lanes. The
+monitor takes its step schedule from signals that were there before the
+change: the pulses of the add-compare-select gate and ``first_acs``. It
+checks every cycle that each group's clock pulses exactly at the survivor
+stage of the steps due, and every whole block for 62-8g pulses. An unknown
+gated clock after reset fails, and so does a run in which no block is seen,
+an engine never finishes a block or a gate never pulses in a whole block.
+On the RTL:
+
+.. code-block:: text
+
+   gating: run clock_stop, 104 of 104 engines monitored, 104 with a whole block
+   gating: 832 gates checked of 832, 3608 blocks checked, 0 cut by a reset, 8 still open at the end
+   gating: 260000 steps, 4097 stalled cycles inside blocks, 981640 group pulses counted
+   gating: 0 gate errors, 0 bench errors
+
+``make gating-selftest`` cuts the run at 30 ns and at 130 ns, before any
+engine and before every engine has finished a block, and both runs must
+fail on that alone. ``make gating-mutants`` runs the test on 13 changed
+copies of ``lane_engine.sv`` (``scripts/gating_mutants.py``), and a mutant
+counts as killed only if the gate check itself fails. All 13 are killed,
+seven of them with no error from the testbench. CI runs both targets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Mutant
+     - Change
+     - Testbench errors
+   * - ``open_every_step``
+     - group enable is ``step_survivor`` alone
+     - none
+   * - ``no_step_term``
+     - group enable without ``step_survivor``
+     - 7
+   * - ``group_early``
+     - group compare ``>`` becomes ``>=``
+     - none
+   * - ``group_late``
+     - group compare against g+1
+     - 3,568
+   * - ``start_late``, ``start_early``
+     - group start at read offset 3 or 1
+     - 1,801 and none
+   * - ``start_any_chunk``
+     - group start without ``read_index != 0``
+     - none
+   * - ``start_stage_skipped``
+     - group start skips the lookup stage
+     - none
+   * - ``count_kept``
+     - group count not cleared at the first step (also from zeros)
+     - none (1,790 from zeros)
+   * - ``group7_stuck_0``, ``group7_stuck_1``, ``group0_stuck_1``
+     - one group's enable stuck
+     - 3,469, none and 7
+
+In the sign-off command's draw on the 1.1 RTL the lane's bench catches 29
+of 30 mutants over all modules and 18 of 20 in control logic (30 and 19 in
+1.0), against bars of 26 and 14. Two of the three survivors are new, 27 and
+93: ``survivor_groups > g`` stuck at 1 in one engine's group 6 and group 5
+enable, so that group opens at every step. They change no output, the
+command's proof did not settle them within its time, and no testbench that
+watches only ports can catch them. ``make gating-mutants`` kills the same
+change (``group0_stuck_1``, ``group7_stuck_1``, ``group_early``). The
+gate test cannot be given to the command as a further bench, because the
+command simulates its mutants on a flattened netlist of the lane, in which
+the engine hierarchy that the monitor binds to does not exist (tried: the
+build stops at the first hierarchical name into the lane). The third survivor, 92,
+is mutant 91 of 1.0 (``finish_bank``) under a new number. The top's draw is
+unchanged: 29 of 30 and 19 of 20, survivors 16 and 100. Coverage of the
+1.1 RTL is 100% of lines and 99.3% of branches in the lane, and 99.5% and
+98.5% at the top.
+
+What the gate test leaves out:
+
+- The monitor trusts the add-compare-select pipeline. A fault shared by
+  ``first_acs`` and the add-compare-select gate moves the reference with
+  it, and only the testbench can catch that.
+- ``clock_stop`` has no reset inside a block. For a block cut by a reset
+  the monitor allows missing pulses but no extra one, and that rule was
+  tried only in hand runs of ``adc_reset``, ``core_reset`` and
+  ``registers``, which passed.
+- A group count clocked on ``clk`` in place of the add-compare-select clock
+  is not among the mutants, and would survive: engines stall only at the
+  start of a chunk, where it makes no difference.
+- ``count_kept`` is caught from an unknown start by the unknown-clock rule,
+  and by the schedule only in its run from zeros.
+- ``scan_en`` stays 0, so the gates' test enable is not exercised here. The
+  scan shift runs of the routed netlists shift through every gated register.
+- Zero delay and the clock-gate cell's behavioural model, so glitches and
+  the latch's timing are left to static timing.
+- The test runs in the team's simulator only.
+
 Checks seen to fail
 -------------------
 
@@ -532,6 +638,9 @@ Each check below was seen to fail on a bad input:
 - Mutants 8, 9, 15, 90 and 91 of the top's draw and mutant 96 of the lane's
   (a wrong reset value of an engine's read offset, seen when the first block
   after an ADC reset starts from the metrics of a block on another table).
+- The survivor gate test cut before any engine, and before every engine,
+  has finished a block, and its 13 mutants of the group enables
+  (``make gating-selftest``, ``make gating-mutants``).
 - Hand mutants of ``metric_gen`` that keep the swap of a dropped lane, do not
   mark it skipped, keep a pattern whose sum equals ``MIN_COUNT``, floor no
   empty bin at ``FLOOR`` 0, or count an epoch two cycles at a time.
