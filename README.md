@@ -70,7 +70,7 @@ at FF. `doc/release_1.1.rst` sets each figure beside release 1.0's.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model cases and tests, the testbench and its mutants at both levels through the sign-off command, the lane through global placement with its floorplan check, equivalence of that netlist with the RTL, and the early sign-off of both levels |
+| `make ci` | The test command: model cases and tests, the testbench and its mutants at both levels through the sign-off command, the survivor gate check with its mutants, the lane through global placement with its floorplan check, equivalence of that netlist with the RTL, and the early sign-off of both levels |
 | `make synth` | Synthesis of both levels |
 | `make place-lane`, `make place-top` | Floorplan and placement |
 | `make layout-lane`, `make layout-top` | Layout to GDS |
@@ -87,6 +87,7 @@ at FF. `doc/release_1.1.rst` sets each figure beside release 1.0's.
 | `make release` | The sign-off command with the release bars on both levels |
 | `make picture-units-lane` | The lane's placed cells coloured by unit |
 | `make power-estimate-lane`, `make clock-tree-lane` | The routed lane's power on the activity of a sign-off power run, by cell class and unit and for the clock network alone, and its core_clk tree as built (`runs/power_1_0.rst`) |
+| `make gating`, `make gating-selftest`, `make gating-mutants` | The survivor clock gate check: every group gate's pulses in each block against the step schedule, its failing cases, and 13 mutants of the group enables (`doc/verification.rst`) |
 | `make capacity CAPACITY_FAST=N` | One testbench run with lane 6's ADC period N% short, and whether every decision stayed right |
 
 The flow needs the machine's EDA installation: the ASAP7 platform of
