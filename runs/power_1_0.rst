@@ -605,3 +605,55 @@ enables) were not gated. At about 1 uW a register and about 1 uW for a
 gate with its share of the tree, the four gates of an engine would save
 some 15 uW, 0.2 mW a lane, and each would add a branch to close for hold
 and skew. The survivor groups meet the goal without them.
+
+Survivor gates, measured
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The gates went into the RTL as planned above (``runs/rtl_freeze.rst``),
+and the lane was laid out with the 1.1 flow unchanged. The lane's power run
+on the routed layout gives 17.07 mW, 4.57 mW below ``lane_signoff_5``. The
+clean ``make signoff`` of ``release_run_4`` rebuilt the same database
+byte for byte and gives the same figure in ``lane_signoff_6``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - ``lane_signoff_5`` (mW)
+     - ``lane_signoff_6`` (mW)
+   * - Survivor registers (3,224)
+     - 7.28
+     - 3.63
+   * - Survivor gates (13, now 104)
+     - 0.03
+     - 0.14
+   * - Group flags and counts (78 registers, new)
+     -
+     - 0.11
+   * - Synthesized logic
+     - 4.34
+     - 3.56
+   * - Clock tree buffers
+     - 3.14
+     - 2.81
+   * - Repair buffers
+     - 1.76
+     - 1.86
+   * - Whole lane
+     - 21.64
+     - 17.07
+
+The survivor registers kept 49.9% of their power, against the 48.5% of
+their bit-steps that the gates leave clocked. The logic fell by 0.78 mW,
+since the survivors, which feed the selects ahead of them, now change less
+often. The tree fell by 0.33 mW, since a buffer below a survivor gate now
+switches only with its group. The added gates and registers cost
+0.22 mW, as estimated. The saving is 4.57 mW a lane, 1.1 mW more than the
+registers alone gave in the estimate.
+
+The tree changed shape. 104 gates in place of 13 now hang on the root
+tree, and the core_clk insertion in the lane rose by 38 ps at SS (flow
+report: 299.5 to 345.5 ps, against 257.9 to 307.4 ps in ``lane_route_10``).
+The top balances its own registers to the lanes' latest arrival, so the
+largest insertion of the block rose too, and stays within 595 ps
+(``runs/release_run_4.rst``).

@@ -131,3 +131,13 @@ power_E1,162642e,lane,global_route,,,,1,,,,"flow variant: 1.1 flow with double s
 power_P75,2bf868f,lane,global_route,,,,1,,,,"flow variant: 1.1 flow with placement density 0.75 in place of 0.66; global placement HPWL 264,232 to 254,272 um (-3.8%), routed wirelength 485,728 to 478,509 um (-1.5%), stopped at 1 gcell edge over; rejected (power_1_0.rst)"
 power_E2,cb6bba6,lane,final,11.0,0.0,10.1,,0,8740.5,46108,"flow variant: E1 (double spacing on the 254 running clock nets) with a global-route adjustment of 0.15 in place of 0.2 on M2 to M6; routes; estimate 21.82 mW against 21.86 for power_E2b and 21.85 for lane_route_10; rejected (power_1_0.rst)"
 power_E2b,cb6bba6,lane,final,16.9,0.0,10.1,,0,8742.5,46136,"flow variant: 1.1 flow with a global-route adjustment of 0.15 in place of 0.2 on M2 to M6, the control for power_E2; estimate 21.86 mW (power_1_0.rst)"
+lane_route_11,8cbb730,lane,cts,0.7,0.0,10.2,,,8787.2,46633,"release 1.1: survivor registers behind eight clock gates an engine (RTL); 1.1 flow unchanged (release_run_4.rst)"
+lane_route_11,8cbb730,lane,global_route,5.4,0.0,8.1,0,,8827.3,46923,
+lane_route_11,8cbb730,lane,route,13.8,0.0,9.5,,0,8827.3,46923,
+lane_route_11,8cbb730,lane,final,13.8,0.0,10.3,,0,8827.5,46925,"byte-identical to a rebuild of the same commit in the project's build folder"
+top_route_8,8cbb730,top,cts,7.7,0.0,15.3,,,,13822,"on the lane_route_11 views; top scripts unchanged (release_run_4.rst)"
+top_route_8,8cbb730,top,global_route,57.0,0.0,15.3,0,,,13926,"2 gcell edges over the adjusted capacity, all with free tracks, as in top_route_7"
+top_route_8,8cbb730,top,route,44.6,0.0,14.2,,0,,13926,
+top_route_8,8cbb730,top,final,71.1,0.0,15.6,,0,,13927,
+lane_signoff_6,8cbb730,lane,signoff,21.4,0.0,9.2,,0,8765.1,46925,"SIGNOFF PASS, 26 passed; 17.07 mW against 20.9; IR 0.548% (release_run_4.rst)"
+top_signoff_7,8cbb730,top,signoff,80.7,0.0,14.2,,0,1810.2,13927,"SIGNOFF PASS, 28 passed; 177.41 mW against 208.0; IR 1.554% (release_run_4.rst)"
