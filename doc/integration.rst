@@ -20,17 +20,18 @@ no figure, the figure of an earlier run stands with that run's name. The
 ports and their behaviour are specified in ``doc/interface.rst``, and the
 budgets are derived in ``doc/plan.rst``.
 
-The 1.1 layouts (``release_run_3``, commit 162642e: ``lane_route_10``,
-``top_route_7``, ``lane_signoff_5``, ``top_signoff_6``, ``checks_release_3``)
-change the lane's clock tree and repairs for power, with the same RTL,
-outline, pins, grid and constraints. Their figures stand beside 1.0's in
-``doc/release_1.1.rst``, and the power table below gives both. The other
-figures of these notes are those of 1.0. In 1.1 they moved by a few
-picoseconds and stay within their limits: core_clk insertion at most 529.9
-ps at SS, skew 57.2 ps across the hierarchy and 6.6 ps among the lane pins,
-capture spread 55.2 / 15.8 ps at SS / FF, adc_fclk insertion at most 297.5
-ps. The hand-off views of ``make handoff`` come from whichever layouts the
-build holds, and its manifest names them.
+Release 1.1 (``release_run_4``, commit 8cbb730: ``lane_route_11``,
+``top_route_8``, ``lane_signoff_6``, ``top_signoff_7``,
+``checks_release_4``) gates the lane's survivor registers in the RTL and
+changes the lane's clock tree and repairs for power, with the same ports,
+outline, pins, grid and constraints. Its figures stand beside 1.0's in
+``doc/release_1.1.rst``, and the power table and the scan chains below
+give 1.1. The other figures of these notes are those of 1.0. In 1.1 they
+moved and stay within their limits: core_clk insertion at most 561.3 ps at
+SS, skew 52.8 ps across the hierarchy and 1.7 ps among the lane pins,
+capture spread 53.3 / 15.0 ps at SS / FF, adc_fclk insertion at most
+301.5 ps. The hand-off views of ``make handoff`` come from whichever
+layouts the build holds, and its manifest names them.
 
 Hand-off views
 --------------
@@ -720,38 +721,34 @@ at the line rate) and computes power at TT.
    :widths: 55 25 20
 
    * - Part
-     - Power (mW)
-     - Run
-   * - Whole block, as sign-off reports it
-     - 222.7
-     - ``top_signoff_5``
-   * - Whole block in release 1.1
-     - 213.8
-     - ``top_signoff_6``
-   * - Eight lanes, 22.74 mW each from the lane's own run
+     - 1.0 (mW)
+     - 1.1 (mW)
+   * - Eight lanes, from the lane's own run (22.74 and 17.07 mW each)
      - 181.9
-     - ``lane_signoff_4``
-   * - Eight lanes in release 1.1, 21.64 mW each
-     - 173.1
-     - ``lane_signoff_5``
+     - 136.6
    * - Eight SRAMs, from the kit's Liberty view (3.0 mW each)
      - 24.0
-     - ``top_signoff_5``
+     - 24.0
    * - Eight SRAMs at the specification's 1.5 mW each
      - 12.0
-     - ``top_signoff_5``
+     - 12.0
    * - The top's own cells
      - 4.9
-     - ``top_signoff_5``
+     - 4.8
+   * - Whole block, as sign-off counts it
+     - 222.7
+     - 177.4
    * - Whole block with each SRAM counted at 1.5 mW alone
      - 198.8
-     - derived from ``lane_signoff_4`` and ``top_signoff_5``
+     - 153.4
 
-In ``top_signoff_5`` the macro share of sign-off's figure, 217.9 mW, is the
-lanes (22.74 mW each), the SRAMs' Liberty power and a further 12.0 mW,
-which is eight times the specification's 1.5 mW. Sign-off therefore counts
-each SRAM both ways. The last row counts the SRAMs as the specification
-asks, at 1.5 mW each.
+The 1.0 figures come from ``lane_signoff_4`` and ``top_signoff_5``, the 1.1
+figures from ``lane_signoff_6`` and ``top_signoff_7``. The layout-only
+attempt at 1.1 gave 213.8 mW as sign-off counts it (``top_signoff_6``).
+Sign-off's macro share is the lanes, the SRAMs' Liberty power and a
+further 12.0 mW, which is eight times the specification's 1.5 mW, so
+sign-off counts each SRAM both ways. The last row counts the SRAMs as the
+specification asks, at 1.5 mW each, and is derived from the rows above.
 
 Test
 ----
@@ -774,24 +771,32 @@ is no timed capture mode.
      - ``adc_fclk_L``
      - 1,161
      - inverting, with the 64 falling-edge capture registers first
-     - ``lane_route_9``
-   * - n = 8L + c, c = 1 to 7, chain c of lane L
+     - ``lane_route_11``
+   * - n = 8L + c, c = 1 to 6, chain c of lane L
      - ``core_clk``
-     - 1,667
+     - 1,678
+     - not inverting
+     - ``lane_route_11``
+   * - n = 8L + 7, chain 7 of lane L
+     - ``core_clk``
+     - 1,679
      - inverting
-     - ``lane_route_9``
+     - ``lane_route_11``
    * - n = 64
      - ``core_clk``
      - 493
      - inverting
-     - ``top_route_6``
+     - ``top_route_8``
    * - n = 65 to 67
      - ``core_clk``
      - 494
      - not inverting
-     - ``top_route_6``
+     - ``top_route_8``
 
-A full load takes 1,667 ``scan_clk`` cycles. In each cycle the rising edge
+In release 1.0 (``lane_route_9``) chains 1 to 7 of a lane held 1,667 flops
+each and inverted; the 78 registers that 1.1 adds to each lane for its
+survivor gates changed their lengths and so the polarity of chains 1 to 6.
+A full load takes 1,679 ``scan_clk`` cycles. In each cycle the rising edge
 shifts the rising-edge registers and the falling edge, half a period later,
 the falling-edge registers at the head of each chain 8L, so every chain moves
 one bit per cycle. Polarity is counted from ``scan_in`` to ``scan_out``. The
@@ -869,24 +874,24 @@ two random fills through every chain of the routed netlists, and compared
      - Netlists
    * - ``scan-shift-lane``
      - 8, all passed
-     - 12,830
+     - 12,908
      - all
-     - ``lane_route_9``
+     - ``lane_route_11``
    * - ``scan-shift-top``, the top's own chains
      - 4, all passed
      - 1,975
      - all
-     - ``top_route_6``
+     - ``top_route_8``
    * - ``scan-shift-top``, every chain through the lanes
      - 68, all passed
-     - 104,615
+     - 105,239
      - none, judged at ``scan_out``
-     - ``top_route_6``, ``lane_route_9``
+     - ``top_route_8``, ``lane_route_11``
 
 The runs read the chain lists that the layout writes
 (``build/lane/final/mlse_lane.chains.tsv``,
 ``build/top/final/mlse_top.chains.tsv``), and every chain passed in the
-release run (``checks_release_2``). The runs did not cover:
+release runs of 1.0 (``checks_release_2``) and 1.1 (``checks_release_4``). The runs did not cover:
 
 - delays, since the simulation has none;
 - the capture cycle, or any ATPG pattern;

@@ -231,6 +231,9 @@ The measured capacity is an ADC period 2.11% short of the nominal, as
 derived. In every failing run the first wrong block was the block whose
 start was the first overrun, and ``sts_overrun`` rose in the cycle after
 that start, 154 or 155 cycles before the wrong decisions left the lane.
+The ``workload`` runs at 2.11% and 2.12% were repeated on the 1.1 RTL, whose
+survivor gates change no decision, with the same results (first wrong
+block 505, overrun at cycle 2884).
 
 Blocks and latency
 ------------------
