@@ -316,17 +316,5 @@ passes. With the sign-off draw they cover 84 of the lane's 153 windows
 Open items
 ----------
 
-- ``mlse_lane:goals:power_mw``: 21.64 mW against 20.9 mW. Synthesis can
-  gate no register behind the lane's scan clock multiplexers, and a denser
-  placement shortened the routed wire by 1.5% only, so the remaining
-  0.74 mW needs RTL changes (``runs/power_1_0.rst``, "After the 1.1
-  sign-off run").
-- ``mlse_top:goals:power_mw``: 213.8 mW against 208.0 mW. The histogram
-  SRAMs' clock pins take 2.86 mW each in every cycle, while ``ce_in`` is
-  high in 24.6% of them; a clock gate in ``hist_sram`` would save about
-  17 mW and meet the goal with today's lanes, but it changes the RTL.
-- ``mlse_top.utilization``: 17.56% at the start against 54% (review R6),
+- ``mlse_top.utilization``: 17.51% at the start against 54% (review R6),
   as in 1.0.
-- The hand-off check of the top's shift SDC at FF failed in the release
-  checkout and passes with the check of both views, as above; it is no
-  longer listed.

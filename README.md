@@ -116,7 +116,8 @@ and is needed too. `build/` holds every result and is not committed.
   `runs/power_1_0.rst`.
 - Both levels give SIGNOFF PASS (`lane_signoff_6`: 26 checks passed;
   `top_signoff_7`: 28 checks passed). Every 1.0 target holds.
-RELEASE_LINE
+- The release bars (`make release`) had not yet been run on these layouts
+  when this was written.
 - Every project check of the run passes but the top's utilization: the
   floorplan checks of both levels, capture from the top's ports, clocks,
   flat timing in both modes, the Vt mix, the four-state run and the scan
@@ -136,7 +137,9 @@ RELEASE_LINE
   plan's 10.11), set by the FIFO's whole-entry delivery. `sts_overrun`
   rises before any wrong block (`doc/plan.rst`, `make capacity`, rerun on
   the 1.1 RTL with the same result).
-HANDOFF_LINE
+- `make handoff` passed all its checks on the layout-only attempt's
+  layouts (`runs/handoff.rst`); it had not yet been run on the 1.1
+  layouts when this was written.
 - Release 1.0 is commit 15ca814 (`doc/release_1.0.rst`): both levels gave
   SIGNOFF PASS, also with the release bars, and the top's utilization was
   its one open item. The layout-only attempt at 1.1 (commit 162642e,
