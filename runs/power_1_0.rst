@@ -651,6 +651,16 @@ switches only with its group. The added gates and registers cost
 0.22 mW, as estimated. The saving is 4.57 mW a lane, 1.1 mW more than the
 registers alone gave in the estimate.
 
+The layout was judged on the flow's reports at the tree (setup +0.7 ps at
+SS, hold +10.2 ps at FF) and at global route (+5.4 / +8.1 ps, no gcell edge
+over capacity), and its power only after routing. ``make
+power-estimate-lane`` needs the sign-off activity of the same netlist, and
+the new netlist had none before a power run on a routed layout. Since the
+lane reaches GDS in about seven minutes, the sign-off command's power run
+on the routed lane was the first power figure. The estimate on that
+run's activity afterwards gives 17.24 mW, 1.0% above sign-off as for 1.0,
+and 7.59 mW for the clock network alone (9.57 mW on ``lane_route_10``).
+
 The tree changed shape. 104 gates in place of 13 now hang on the root
 tree, and the core_clk insertion in the lane rose by 38 ps at SS (flow
 report: 299.5 to 345.5 ps, against 257.9 to 307.4 ps in ``lane_route_10``).
