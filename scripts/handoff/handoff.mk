@@ -17,10 +17,10 @@ STA ?= sta
 PYTHON ?= python3
 
 # The runs that made the layouts and judged them, as runs/runs.csv names them.
-HANDOFF_LANE_RUN ?= lane_route_10
-HANDOFF_TOP_RUN ?= top_route_7
-HANDOFF_LANE_SIGNOFF_RUN ?= lane_signoff_5
-HANDOFF_TOP_SIGNOFF_RUN ?= top_signoff_6
+HANDOFF_LANE_RUN ?= lane_route_11
+HANDOFF_TOP_RUN ?= top_route_8
+HANDOFF_LANE_SIGNOFF_RUN ?= lane_signoff_6
+HANDOFF_TOP_SIGNOFF_RUN ?= top_signoff_7
 
 # The sign-off command's output folder, with NAME/report.json,
 # NAME/layout/final.v and NAME/parasitics/CORNER.spef of each level.
