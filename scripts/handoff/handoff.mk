@@ -14,6 +14,7 @@ HANDOFF_TOP_LEF ?= $(or $(TOP_VIEWS),$(BUILD)/top/abstract/mlse_top.lef)
 HANDOFF_THREADS ?= 4
 HANDOFF_TIMEOUT ?= 3600
 STA ?= sta
+OPENROAD ?= openroad
 PYTHON ?= python3
 
 # The runs that made the layouts and judged them, as runs/runs.csv names them.
@@ -126,24 +127,24 @@ handoff-top-lef:
 	cp $(HANDOFF_TOP_LEF) $(HANDOFF_DIR)/lef/mlse_top.lef
 
 # SDC
-# Each mode's constraints read on the final netlist and SPEF of one corner,
-# with propagated clocks, and written by the timer with the sign-off helper's
-# reference register resolved. Sign-off resolves it in a session of each
-# corner, and the register it picks differs from corner to corner, so there is
-# one SDC for each mode and corner.
+# Each mode's constraints read on the database and SPEF that sign-off timed,
+# one corner a session, with propagated clocks, and written by the router's
+# timer with the sign-off helper's reference register resolved. Sign-off
+# resolves it in a session of each corner, and the register it picks differs
+# from corner to corner, so there is one SDC for each mode and corner.
 # $(call handoff_sdc_rule,LEVEL,MODE,CORNER)
 define handoff_sdc_rule
 $(HANDOFF_WORK)/$(1).$(2).$(3).stamp: FORCE $(handoff_seq_libs)
-	$$(call content_stamp,$(handoff_netlist_$(1)) $$(call handoff_spef,$(1),$(3)) $$(call handoff_libs,$(1),$(3),$(2)) \
+	$$(call content_stamp,$(HANDOFF_SIGNOFF)/$(1)/layout/final.odb $$(call handoff_spef,$(1),$(3)) $$(call handoff_libs,$(1),$(3),$(2)) \
 	  constraints/$(1).$(2).sdc scripts/handoff/write_sdc.tcl,echo $(3))
 
 $(HANDOFF_DIR)/sdc/$(1).$(2).$(3).sdc: $(HANDOFF_WORK)/$(1).$(2).$(3).stamp
 	@mkdir -p $$(dir $$@)
-	@echo "sta write_sdc.tcl > $(HANDOFF_WORK)/$(1).$(2).$(3).log"
+	@echo "openroad write_sdc.tcl > $(HANDOFF_WORK)/$(1).$(2).$(3).log"
 	@env HANDOFF_TOP=$(1) HANDOFF_CORNERS=$(3) HANDOFF_WORK=$(HANDOFF_WORK)/$(1).$(2).$(3) HANDOFF_OUT=$$@ \
-	  HANDOFF_NETLIST=$(handoff_netlist_$(1)) HANDOFF_SDC=constraints/$(1).$(2).sdc \
+	  HANDOFF_ODB=$(HANDOFF_SIGNOFF)/$(1)/layout/final.odb HANDOFF_SDC=constraints/$(1).$(2).sdc \
 	  HANDOFF_LIBS_$(3)="$$(call handoff_libs,$(1),$(3),$(2))" HANDOFF_SPEF_$(3)=$$(call handoff_spef,$(1),$(3)) \
-	  timeout $(HANDOFF_TIMEOUT) $(STA) -no_init -threads $(HANDOFF_THREADS) -exit scripts/handoff/write_sdc.tcl \
+	  timeout $(HANDOFF_TIMEOUT) $(OPENROAD) -no_init -threads $(HANDOFF_THREADS) -exit scripts/handoff/write_sdc.tcl \
 	  > $(HANDOFF_WORK)/$(1).$(2).$(3).log 2>&1 || { grep -v '^Warning 1212' $(HANDOFF_WORK)/$(1).$(2).$(3).log | tail -10; exit 1; }
 endef
 $(foreach level,mlse_lane mlse_top,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \

@@ -51,8 +51,15 @@ foreach corner $corners {
 }
 
 # DESIGN
-read_verilog [required_file [required_env HANDOFF_NETLIST]]
-link_design $top
+# The database that sign-off timed, not the Verilog netlist: the helper picks
+# its reference register from the database's instances, and on the netlist
+# alone it took another register in the top's shift mode (1.3 ps of hold at
+# SS in release_run_4).
+read_db [required_file [required_env HANDOFF_ODB]]
+set block_name [[ord::get_db_block] getName]
+if {$block_name ne $top} {
+  error "the database holds $block_name, not $top"
+}
 foreach corner $corners {
   read_spef -corner $corner [required_file [required_env HANDOFF_SPEF_$corner]]
 }
