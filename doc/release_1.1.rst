@@ -288,30 +288,24 @@ which the specification's 1.5 mW replaces, so it is not part of this
 release and stays a possible later change (``runs/power_1_0.rst``, "The
 SRAMs' clocks").
 
-Hand-off
---------
+Release bars and hand-off
+-------------------------
+
+``make release`` ran in the checkout of the release run and passed at both
+levels: the lane on 27 checks and the top on 29, ``record`` included
+(``runs/release_run_4.rst``).
 
 ``make model-check-lane`` and ``make handoff`` ran on the 1.1 layouts in
-the checkout of the release run (``runs/handoff.rst``). The lane's Liberty
-views agree with flat timing at every lane pin in both modes at SS and FF
-(4 of 4). Both GDS files equal those that sign-off read. Eleven of the
-twelve hand-off SDC checks gave sign-off's worst setup and hold within
-1 ps in that run. The top's shift check at FF did not: with the lane's
-shift view it found 2.4 ps of hold (met) at ``u_lane_4/scan_in[6]``, a pin
-that the top's sign-off does not time in shift, since sign-off gives the
-lane its func view in every mode; sign-off's worst is 13.4 ps elsewhere.
-Flat timing gives +10.2 ps there. The check now times the top's shift SDC
-with both views: with the shift view every endpoint must be timed and met,
-and with the func view the slack must equal sign-off's, with only the 528
-endpoints that the func view leaves open in shift (the lanes' ``adc_data``
-and ``scan_in`` pins and the ``scan_out`` ports) untimed there. ``make
-handoff`` at commit 2bf868f on the same layouts and sign-off folders then
-passed all twelve checks (``runs/handoff.rst``).
+the same checkout (``runs/handoff.rst``). The lane's Liberty views agree
+with flat timing at every lane pin in both modes at SS and FF (4 of 4).
+All twelve hand-off SDC checks pass, and both GDS files equal those that
+sign-off read. On the way the top's shift check at SS failed by 1.3 ps of
+hold, because the SDC writer resolved the port budgets' reference register
+on the Verilog netlist and picked another register than sign-off. It now
+reads sign-off's database and names the same register.
 
-The DRC draws with seeds 1 and 2 (``make drc-draws``) ran on the 1.1
-layouts in the checkout of the release run (51 min 40 s), and each
-passes. With the sign-off draw they cover 84 of the lane's 153 windows
-(54.9%) and 606 of the top's 1,460 (41.5%), by ``scripts/drc_windows.py``.
+The DRC deck ran on the sign-off command's draw of windows at both levels,
+36 of 153 in the lane and 292 of 1,460 at the top.
 
 Open items
 ----------

@@ -469,3 +469,60 @@ same layouts gives +10.2 ps as the worst shift hold at FF
 of the layouts; the hand-off scripts are those of 2bf868f. What sign-off
 does not time at the top in shift is timed here and by the project's flat
 timing check, not by the sign-off command.
+
+Hand-off of release 1.1
+-----------------------
+
+``make model-check-lane`` and ``make handoff`` ran in the checkout of
+``release_run_4`` on its ``build/`` (``lane_route_11``, ``top_route_8``,
+``lane_signoff_6``, ``top_signoff_7``). The model check passed all four
+views, 3,408 pin checks each (32 min 38 s). At the scan pins in shift at FF
+the lane's view is 5.4 ps pessimistic (worst hold 10.02 ps flat, 4.62 ps
+from the model).
+
+The first ``make handoff`` (11 min 15 s) failed one check:
+
+.. code-block:: text
+
+   handoff_sdc.mlse_top.shift.SS   FAIL  hold 39.611 ps against 40.909 ps at sign-off
+
+Both lane views gave 39.611 ps, on a path from ``axi_araddr[13]`` into the
+AXI block. The port budgets count from a reference register that the
+sign-off helper picks, the one nearest the mean clock arrival. Sign-off
+picked ``g_hist[4].u_hist.sweep_bin[1]`` and the hand-off SDC named
+``g_hist[7].u_hist.result[23]``, 1.3 ps earlier. Sign-off reads the
+layout's database, and the SDC writer read the Verilog netlist in the timer
+alone. Read on sign-off's database in the router's timer, the same SDC
+names sign-off's register, so ``scripts/handoff/write_sdc.tcl`` now reads
+that database (``layout/final.odb`` of the sign-off folder) for every level,
+mode and corner.
+
+``make handoff`` at commit 6beda62 then ended with status 0 (9 min 21 s).
+All twelve checks pass, and the manifest holds 49 rows and finds both GDS
+files equal to those that sign-off read:
+
+.. code-block:: text
+
+   handoff_sdc.mlse_lane.func.SS   PASS  setup 21.415 ps, hold 39.624 ps, within 1 ps of sign-off
+   handoff_sdc.mlse_lane.func.TT   PASS  setup 137.148 ps, hold 20.450 ps, within 1 ps of sign-off
+   handoff_sdc.mlse_lane.func.FF   PASS  setup 151.052 ps, hold 9.186 ps, within 1 ps of sign-off
+   handoff_sdc.mlse_lane.shift.SS  PASS  setup 750.838 ps, hold 39.624 ps, within 1 ps of sign-off
+   handoff_sdc.mlse_lane.shift.TT  PASS  setup 798.456 ps, hold 20.451 ps, within 1 ps of sign-off
+   handoff_sdc.mlse_lane.shift.FF  PASS  setup 821.634 ps, hold 9.186 ps, within 1 ps of sign-off
+   handoff_sdc.mlse_top.func.SS    PASS  setup 80.710 ps, hold 48.913 ps, within 1 ps of sign-off
+   handoff_sdc.mlse_top.func.TT    PASS  setup 326.591 ps, hold 28.273 ps, within 1 ps of sign-off
+   handoff_sdc.mlse_top.func.FF    PASS  setup 384.301 ps, hold 14.214 ps, within 1 ps of sign-off
+   handoff_sdc.mlse_top.shift.SS   PASS  setup 464.334 ps, hold 40.909 ps with the hand-off Liberty, met on every endpoint; with sign-off's, setup 464.334 ps, hold 40.909 ps, within 1 ps of sign-off
+   handoff_sdc.mlse_top.shift.TT   PASS  setup 584.718 ps, hold 22.986 ps with the hand-off Liberty, met on every endpoint; with sign-off's, setup 584.718 ps, hold 28.273 ps, within 1 ps of sign-off
+   handoff_sdc.mlse_top.shift.FF   PASS  setup 651.245 ps, hold 0.949 ps with the hand-off Liberty, met on every endpoint; with sign-off's, setup 651.245 ps, hold 14.363 ps, within 1 ps of sign-off
+   checks: 12 passed, 0 failed
+   manifest: build/handoff/MANIFEST.tsv, 49 rows
+   gds/mlse_lane.gds  lane_route_11  build/lane/final/mlse_lane.gds read by lane_signoff_6: same
+   gds/mlse_top.gds   top_route_8    build/top/final/mlse_top.gds read by top_signoff_7: same
+
+The thinnest figure is the top's shift hold at FF with the lane's shift
+view, 0.95 ps from ``scan_in[20]`` to ``u_lane_2/scan_in[4]``. It is met,
+the shift view is 5.4 ps pessimistic at these pins, and flat timing of the
+same layouts gives +10.3 ps as the worst shift hold at FF
+(``checks_release_4``). ``make handoff-selftest`` gave 21 as expected
+after the change (3 min 13 s); none of its cases writes an SDC.

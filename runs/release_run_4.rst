@@ -122,6 +122,22 @@ Before and after
      - 529.9
      - 561.3
 
+Release bars
+------------
+
+``make release`` (``signoff run --release`` on each level) ran after the
+run in the same checkout, from 20:28 to 21:15 UTC, and ended with status 0::
+
+   SIGNOFF PASS mlse_lane: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mlse_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+``record`` passes at both levels, 17 of 17 figures within 2% of
+``runs/signoff.csv``, which holds the figures that this run recorded.
+During the top's release run the checkout was brought forward to commit
+1d9f599, whose changes since 8cbb730 are run records, documents, the
+committed chain lists and the hand-off's default run names, none of which
+the sign-off command reads.
+
 What failed or went unchecked
 -----------------------------
 

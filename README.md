@@ -116,8 +116,8 @@ and is needed too. `build/` holds every result and is not committed.
   `runs/power_1_0.rst`.
 - Both levels give SIGNOFF PASS (`lane_signoff_6`: 26 checks passed;
   `top_signoff_7`: 28 checks passed). Every 1.0 target holds.
-- The release bars (`make release`) had not yet been run on these layouts
-  when this was written.
+- `make release` passes at both levels on these layouts (lane 27 checks,
+  top 29, `record` included).
 - Every project check of the run passes but the top's utilization: the
   floorplan checks of both levels, capture from the top's ports, clocks,
   flat timing in both modes, the Vt mix, the four-state run and the scan
@@ -137,9 +137,17 @@ and is needed too. `build/` holds every result and is not committed.
   plan's 10.11), set by the FIFO's whole-entry delivery. `sts_overrun`
   rises before any wrong block (`doc/plan.rst`, `make capacity`, rerun on
   the 1.1 RTL with the same result).
-- `make handoff` passed all its checks on the layout-only attempt's
-  layouts (`runs/handoff.rst`); it had not yet been run on the 1.1
-  layouts when this was written.
+- `make handoff` on the 1.1 layouts (at commit 6beda62): both GDS equal
+  sign-off's, the lane's views agree with flat timing at every pin (4 of
+  4), and all 12 hand-off SDC checks pass. The top's shift SDC is checked
+  with both lane views: with the shift view every endpoint is timed and met
+  (worst hold 0.95 ps at a lane scan pin at FF, where the view is 5.4 ps
+  pessimistic and flat timing gives +10.3 ps), and with the func view,
+  which the top's sign-off uses in every mode and which leaves the lanes'
+  scan and ADC pins untimed in shift, it gives sign-off's slack. For those
+  pins the project's flat timing check and this check stand in for the
+  sign-off command, which takes one view of a block for every mode
+  (`runs/handoff.rst`).
 - Release 1.0 is commit 15ca814 (`doc/release_1.0.rst`): both levels gave
   SIGNOFF PASS, also with the release bars, and the top's utilization was
   its one open item. The layout-only attempt at 1.1 (commit 162642e,
