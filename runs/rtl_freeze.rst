@@ -49,3 +49,20 @@ testbench at both levels and the model cases it replays. The gating itself
 is seen by ``make gating``, which counts each new gate's pulses in every
 block against the step schedule, and by its mutants (``make
 gating-mutants``).
+
+What the change rests on, in ``release_run_4``:
+
+- The locked testbench passes its nine runs at both levels, with 9,705
+  decisions per 1,000 cycles and a latency of 91 cycles, as in 1.0, and
+  the four-state run passes.
+- Coverage is 100% of lines and 99.3% of branches in the lane, 99.5% and
+  98.5% at the top.
+- The sign-off draw catches 29 of 30 and 18 of 20 mutants in the lane and
+  29 of 30 and 19 of 20 at the top. The two new lane survivors open one
+  group gate at every step and change no output; ``make gating-mutants``
+  kills the same change (``doc/verification.rst``).
+- ``rtl`` and ``equiv`` prove the final netlists equal to the 1.1 RTL and
+  to the synthesized netlists, with scan held off, and CI's equivalence of
+  the placed lane with the RTL passes.
+- The scan shift runs pass through all 68 chains, the 78 new registers of
+  each lane included.
