@@ -662,7 +662,7 @@ run's activity afterwards gives 17.24 mW, 1.0% above sign-off as for 1.0,
 and 7.59 mW for the clock network alone (9.57 mW on ``lane_route_10``).
 
 The tree got no deeper: ``make clock-tree-lane`` on the layout shows the
-registers at level 8 at most, as in 1.0, with 1,043 cells below the port
+deepest tree cells at level 8, as in 1.0, with 1,043 cells below the port
 and 24,973 um of clock wire. It changed shape, though. 104 gates in place
 of 13 now hang on the root tree, and the core_clk insertion in the lane
 rose by 38 ps at SS (flow
