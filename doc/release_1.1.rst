@@ -304,8 +304,10 @@ hold, because the SDC writer resolved the port budgets' reference register
 on the Verilog netlist and picked another register than sign-off. It now
 reads sign-off's database and names the same register.
 
-The DRC deck ran on the sign-off command's draw of windows at both levels,
-36 of 153 in the lane and 292 of 1,460 at the top.
+The DRC draws with seeds 1 and 2 (``make drc-draws``) ran on the 1.1
+layouts in the same checkout and pass. With the sign-off draw they cover
+82 of the lane's 153 windows (53.6%) and 597 of the top's 1,460 (40.9%)
+(``runs/drc_draws.rst``).
 
 Open items
 ----------

@@ -115,3 +115,21 @@ Every draw passes::
    PASS  drc          3 of 3 items passed, 1351 s    (top, seed 2)
    union: 84 of 153 windows, 54.9% of the die      (lane)
    union: 606 of 1460 windows, 41.5% of the die    (top)
+
+Draws on the layouts of release 1.1
+-----------------------------------
+
+``make drc-draws`` in the checkout of ``release_run_4``, on
+``lane_route_11`` and ``top_route_8``, 34 min 22 s for the four draws.
+Every draw passes::
+
+   PASS  drc          3 of 3 items passed, 156 s     (lane, seed 1)
+   PASS  drc          3 of 3 items passed, 176 s     (lane, seed 2)
+   PASS  drc          3 of 3 items passed, 930 s     (top, seed 1)
+   PASS  drc          3 of 3 items passed, 795 s     (top, seed 2)
+   union: 82 of 153 windows, 53.6% of the die      (lane)
+   union: 597 of 1460 windows, 40.9% of the die    (top)
+
+The union counts the sign-off draw of ``lane_signoff_6`` and
+``top_signoff_7`` with the two seeds (``scripts/drc_windows.py``). The other
+71 lane windows and 863 top windows were not checked by the DRC deck.

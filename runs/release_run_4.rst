@@ -144,5 +144,7 @@ What failed or went unchecked
 - The top's utilization, as in every run (review R6).
 - The lock check is not applicable in the clone. ``signoff lock`` in the
   project's own folder passes at the same commit.
-- The DRC deck ran on the sign-off command's draw of windows only (36 of
-  153 in the lane, 292 of 1,460 at the top).
+- The DRC deck ran on the sign-off command's draw of windows (36 of 153
+  in the lane, 292 of 1,460 at the top). ``make drc-draws`` afterwards
+  took two more draws of each level, which pass; together they leave 71
+  lane and 863 top windows unchecked (``runs/drc_draws.rst``).

@@ -148,6 +148,9 @@ and is needed too. `build/` holds every result and is not committed.
   pins the project's flat timing check and this check stand in for the
   sign-off command, which takes one view of a block for every mode
   (`runs/handoff.rst`).
+- The sign-off DRC and two more draws (`--seed 1` and `2`) pass on the 1.1
+  layouts; together they cover 53.6% of the lane's windows and 40.9% of the
+  top's (`runs/drc_draws.rst`).
 - Release 1.0 is commit 15ca814 (`doc/release_1.0.rst`): both levels gave
   SIGNOFF PASS, also with the release bars, and the top's utilization was
   its one open item. The layout-only attempt at 1.1 (commit 162642e,
