@@ -105,8 +105,9 @@ and is needed too. `build/` holds every result and is not committed.
 
 ## Status
 
-- Release 1.1 (power recovery) is built from one clean `make signoff
-  SIGNOFF_FLAGS=--record` at commit 8cbb730 (`runs/release_run_4.rst`).
+- Release 1.1 (power recovery) is commit 8cbb730 (`doc/release_1.1.rst`),
+  built from one clean `make signoff SIGNOFF_FLAGS=--record` there
+  (`runs/release_run_4.rst`).
   Its one RTL change gives each engine's survivor registers eight clock
   gates, one for each group of eight bits, opened only in the steps where
   that group can hold a kept decision (`runs/rtl_freeze.rst`). The
