@@ -158,7 +158,8 @@ and is needed too. `build/` holds every result and is not committed.
   `runs/release_run_3.rst`) ended at 21.64 mW a lane and 213.8 mW, open on
   both power goals. No tag is kept.
 - CI (`.ci/run`, `make ci`) took 7 min 55 s on a clean clone at commit
-  d70859b, 7 min 12 s at a26a229 beside a sign-off run, and 4 min 58 s at
-  aaaaa0d, the survivor gate check and its mutants included.
+  d70859b, 7 min 12 s at a26a229 beside a sign-off run, 4 min 58 s at
+  aaaaa0d and 3 min 57 s at 8651cc9, the survivor gate check and its
+  mutants included.
 - Sign-off is the machine's `signoff` command; only SIGNOFF PASS at every
   level counts as signed off.
