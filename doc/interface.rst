@@ -291,6 +291,45 @@ order, and at most once in any 8 consecutive cycles; a tap that arrives
 sooner waits for its turn. No tap is lost while the decisions leave at the
 line rate.
 
+Engine overrun and output hold
+------------------------------
+
+A block reaches its engine in the cycle in which the distributor writes its
+first chunk there. If the engine is then still reading the previous block
+that it was given, and that read does not end in the same cycle, the engine
+overruns. It never reads the new block. ``sts_overrun`` rises in the next
+cycle, as the status table says. The lane is designed for ADC clocks up to
+2.11% faster than nominal (``doc/plan.rst``, measured capacity), and an
+overrun happens only beyond that.
+
+The following holds from release 1.2 on and is new in it. Let ``t`` be the
+cycle of the lane's first overrun after its datapath reset, so that
+``sts_overrun`` is high from cycle ``t+1``. From cycle ``t+2`` on,
+``frm_valid`` and ``tap_valid`` are low in every cycle until the lane's
+datapath is reset again (``sts_reset`` high). A clear of ``overrun`` through
+``LANE_STATUS_L`` (``ctl_clear_overrun``) lowers ``sts_overrun`` but does not
+end the hold. Words and taps up to cycle ``t+1`` leave as they would without
+the hold, and the datapath keeps running behind it. After the datapath reset
+the lane starts as after any other, with symbol 0 as given in ADC word and
+sample order. A lane that never overruns behaves as in release 1.1.
+
+At the top, ``frm_valid_L`` is therefore low from cycle ``t+3``, and lane
+L's histogram counts no tap beyond those that the lane presented up to cycle
+``t+1``.
+
+The first word or tap that an overrun can make wrong leaves the lane in cycle
+``t+8`` at the earliest, six cycles into the hold:
+
+- The overrun leaves the engine's previous block with the new block's bank
+  and tap slot, which that block takes at its start. Its last symbol is read
+  in cycle ``t+1`` at the earliest.
+- A block's word or tap is presented seven cycles after its last read,
+  behind the lookup, the add-compare-select, the metric compare, the holding
+  register, the block select and the output register, so this block's word
+  or tap comes in cycle ``t+8`` at the earliest.
+- Every block that finished reading before cycle ``t`` is unaffected, and
+  every later block of the overrun engine leaves after this one.
+
 Histogram
 ---------
 
