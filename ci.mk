@@ -16,7 +16,8 @@ ci-model:
 	python3 -m pytest -q tests
 
 # BENCH
-ci-bench-%:
+# Static pattern rules, since make looks up no implicit rule for a phony target.
+ci-bench-lane ci-bench-top: ci-bench-%:
 	$(SIGNOFF) run signoff/mlse_$*.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/bench-$* -j $(CI_CORES)
 
 # SURVIVOR GATES
