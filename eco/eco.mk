@@ -1,0 +1,28 @@
+# RELEASE 1.2 SOURCES
+# The patches in eco/ apply to a copy of the RTL, the testbench and the design
+# files in $(ECO_SRC). The committed sources stay those of release 1.1, so that
+# make still rebuilds its layouts, and the ECO's sign-off reads the copy.
+ECO_BUILD := $(BUILD)/eco
+ECO_SRC := $(ECO_BUILD)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED := rtl tb designs
+ECO_DESIGNS := $(ECO_SRC)/designs/mlse_lane.json $(ECO_SRC)/designs/mlse_top.json
+
+.PHONY: eco-sources
+
+$(ECO_SRC).sha256: FORCE
+	$(call content_stamp,$(ECO_PATCHES) scripts/eco/design_paths.py $(shell find $(ECO_COPIED) -type f | sort),echo '$(ECO_PATCHES)')
+
+$(ECO_SRC)/applied: $(ECO_SRC).sha256
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r $(ECO_COPIED) $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	  patch -p1 -d $(ECO_SRC) --forward --no-backup-if-mismatch -r - < $$patch || exit 1; \
+	done
+	for design in $(ECO_DESIGNS); do \
+	  python3 scripts/eco/design_paths.py $$design --root $(ECO_SRC) || exit 1; \
+	done
+	touch $@
+
+eco-sources: $(ECO_SRC)/applied
