@@ -80,7 +80,9 @@ endef
 .PHONY: FORCE
 FORCE:
 
-include $(sort $(wildcard tools/*.mk))
+include eco/eco.mk
+include $(sort $(filter-out tools/eco.mk,$(wildcard tools/*.mk)))
+include tools/eco.mk
 
 # TARGETS
 .PHONY: all synth synth-lane synth-top eq-lane check-sdc check-sdc-lane check-sdc-top
@@ -141,30 +143,47 @@ $(LANE_UNITS_PICTURE): $(LANE_UNITS_DEF) flow/lane/picture_units.tcl
 # side with the top's layout, and the checks side by side with both runs. The
 # top's run waits for the lane's, whose verdict it needs. Each step runs even
 # when an earlier one fails, and the target fails if any did.
+# make signoff is release 1.2: release 1.1 is rebuilt, the ECO is applied to
+# its routed lane (eco/, tools/eco.mk), and the command runs on the ECO
+# configurations, the checks on the ECO'd hierarchy. make signoff-1.1 signs off
+# the 1.1 base with its own configurations.
 # SIGNOFF_FLAGS=--record writes the figures of both runs to runs/signoff.csv.
 SIGNOFF ?= signoff
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOGS ?= $(BUILD)/signoff-logs
-.PHONY: signoff
-signoff:
+ECO_CHECK_VARS = CHECK_STAGE=routed CHECKS_DIR=$(ECO_BUILD)/checks CHECK_LANE_PNR=$(ECO_LANE_PNR) \
+  CHECK_LANE_VIEWS=$(ECO_LANE_ABSTRACT) CHECK_LANE_FLOORPLAN_DEF=$(LANE_PNR)/2_floorplan.def \
+  SCAN_DIR=$(ECO_BUILD)/scan SCAN_LANE_NETLIST=$(ECO_LANE_FINAL)/mlse_lane.v SCAN_LANE_CHAINS=$(ECO_LANE_FINAL)/mlse_lane.chains.tsv \
+  XCHECK_DESIGN=$(ECO_SRC)/designs/mlse_top.json XCHECK_DIR=$(ECO_BUILD)/checks/xcheck
+
+# $(call signoff_run,CONFIGURATION SUFFIX,LAYOUT TARGETS,TOP TARGETS,CHECK VARIABLES,MORE CHECKS)
+define signoff_run
 	@mkdir -p $(SIGNOFF_LOGS); status=0; \
-	$(MAKE) -j 4 layout-lane views-lane || status=1; \
-	echo "signoff run signoff/mlse_lane.toml > $(SIGNOFF_LOGS)/mlse_lane.log"; \
-	{ $(SIGNOFF) run signoff/mlse_lane.toml $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/mlse_lane.log 2>&1; } & lane_run=$$!; \
-	$(MAKE) layout-top picture-routed-top || status=1; \
+	$(MAKE) -j 4 layout-lane views-lane $(2) || status=1; \
+	echo "signoff run signoff/mlse_lane$(1).toml > $(SIGNOFF_LOGS)/mlse_lane$(1).log"; \
+	{ $(SIGNOFF) run signoff/mlse_lane$(1).toml $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/mlse_lane$(1).log 2>&1; } & lane_run=$$!; \
+	$(MAKE) layout-top picture-routed-top $(3) || status=1; \
 	$(MAKE) lane-feeds || status=1; \
-	echo "checks > $(SIGNOFF_LOGS)/checks.log"; \
-	{ status=0; $(MAKE) -k -j 2 checks CHECK_STAGE=routed || status=1; \
-	  $(MAKE) -k xcheck scan-shift-lane scan-shift-top || status=1; exit $$status; } \
-	  > $(SIGNOFF_LOGS)/checks.log 2>&1 & checks_run=$$!; \
+	echo "checks > $(SIGNOFF_LOGS)/checks$(1).log"; \
+	{ status=0; $(MAKE) -k -j 2 checks CHECK_STAGE=routed $(4) || status=1; \
+	  $(MAKE) -k xcheck scan-shift-lane scan-shift-top $(5) $(4) || status=1; exit $$status; } \
+	  > $(SIGNOFF_LOGS)/checks$(1).log 2>&1 & checks_run=$$!; \
 	wait $$lane_run || status=1; \
-	tail -3 $(SIGNOFF_LOGS)/mlse_lane.log; \
-	echo "signoff run signoff/mlse_top.toml > $(SIGNOFF_LOGS)/mlse_top.log"; \
-	$(SIGNOFF) run signoff/mlse_top.toml $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/mlse_top.log 2>&1 || status=1; \
-	tail -3 $(SIGNOFF_LOGS)/mlse_top.log; \
+	tail -3 $(SIGNOFF_LOGS)/mlse_lane$(1).log; \
+	echo "signoff run signoff/mlse_top$(1).toml > $(SIGNOFF_LOGS)/mlse_top$(1).log"; \
+	$(SIGNOFF) run signoff/mlse_top$(1).toml $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/mlse_top$(1).log 2>&1 || status=1; \
+	tail -3 $(SIGNOFF_LOGS)/mlse_top$(1).log; \
 	wait $$checks_run || status=1; \
-	tail -40 $(SIGNOFF_LOGS)/checks.log; \
+	tail -40 $(SIGNOFF_LOGS)/checks$(1).log; \
 	exit $$status
+endef
+
+.PHONY: signoff signoff-1.1
+signoff:
+	$(call signoff_run,_eco,eco-1.2-lane eco-1.2-views-lane eco-1.2-synth,eco-1.2-gds-top,$(ECO_CHECK_VARS),xcheck-eco hold-monitor)
+
+signoff-1.1:
+	$(call signoff_run,,,,,)
 
 # DRC DRAWS
 # The DRC deck runs on a sample of windows. Two more draws of each level, each

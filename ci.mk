@@ -6,8 +6,10 @@ CI_OUT := $(BUILD)/ci
 CI_CORES ?= 4
 
 .PHONY: ci ci-model ci-bench-lane ci-bench-top ci-early-lane ci-early-top ci-eq-lane ci-gating
+.PHONY: ci-eco-bench-lane ci-eco-bench-top ci-eco-hold
 
-ci: ci-model ci-bench-top ci-bench-lane ci-early-top ci-early-lane ci-eq-lane ci-lane ci-gating
+ci: ci-model ci-bench-top ci-bench-lane ci-early-top ci-early-lane ci-eq-lane ci-lane ci-gating \
+  ci-eco-bench-top ci-eco-bench-lane ci-eco-hold
 	@echo "ci: every step passed"
 
 # MODEL
@@ -19,6 +21,16 @@ ci-model:
 # Static pattern rules, since make looks up no implicit rule for a phony target.
 ci-bench-lane ci-bench-top: ci-bench-%:
 	$(SIGNOFF) run signoff/mlse_$*.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/bench-$* -j $(CI_CORES)
+
+# RELEASE 1.2
+# The patched testbench on the patched RTL through the ECO configurations, and
+# the output hold's own checks: the new run fails on the 1.1 RTL, the mutants
+# of the hold logic, and the monitor of the exact cycle.
+ci-eco-bench-lane ci-eco-bench-top: ci-eco-bench-%: $(ECO_SRC)/applied
+	$(SIGNOFF) run signoff/mlse_$*_eco.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/eco-bench-$* -j $(CI_CORES)
+
+ci-eco-hold:
+	$(MAKE) -j 2 hold-on-1.1 hold-mutants hold-monitor
 
 # SURVIVOR GATES
 # The gate check on the RTL, its failing cases and the mutants on the group

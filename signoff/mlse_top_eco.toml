@@ -1,0 +1,127 @@
+include = ["signoff/mlse_top.limits.toml", "signoff/mlse_top.bumps.toml"]
+design = "build/eco/src/designs/mlse_top.json"
+
+# Release 1.2 keeps the top's database of 1.1 and takes the views of the
+# ECO'd lane. The GDS is merged again with the lane's new GDS.
+[vars]
+lane_lef = "build/eco/lane/abstract/mlse_lane.lef"
+lane_lib_slow = "build/eco/lane/abstract/mlse_lane_slow.lib"
+lane_lib_typical = "build/eco/lane/abstract/mlse_lane_typical.lib"
+lane_lib_fast = "build/eco/lane/abstract/mlse_lane_fast.lib"
+
+[files]
+synth = "build/eco/top/synth/mlse_top.v"
+def = "build/top/final/mlse_top.def"
+gds = "build/eco/top/final/mlse_top.gds"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Scan flip-flops are swapped in and stitched by location in layout; the RTL ties scan_out low."
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mlse_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mlse_top.shift.sdc"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "mlse_lane"
+lef = "$lane_lef"
+gds = "build/eco/lane/final/mlse_lane.gds"
+lib = { slow = "$lane_lib_slow", typical = "$lane_lib_typical", fast = "$lane_lib_fast" }
+
+[[timing.port]]
+name = ["scan_in[0]", "scan_out[0]", "scan_in[8]", "scan_out[8]", "scan_in[16]", "scan_out[16]", "scan_in[24]", "scan_out[24]", "scan_in[32]", "scan_out[32]", "scan_in[40]", "scan_out[40]", "scan_in[48]", "scan_out[48]", "scan_in[56]", "scan_out[56]"]
+modes = ["func"]
+input_ns = [0.0, 0.931]
+output_ns = [0.0, 0.931]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.282]
+output_ns = [0.0, 0.282]
+
+[[timing.port]]
+name = ["adc_data_*"]
+modes = ["shift"]
+input_ns = [3.0, 3.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "Responses are OKAY or SLVERR only, so bit 0 of each is always 0."
+
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "Registers are 32-bit words, and address bits 1 and 0 are ignored."
+
+# CROSSINGS
+# The lanes' own reset pins come first: their synchronizers lie inside the lane,
+# whose own run checks them.
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "adc_rst_n_*"]
+to = ["u_lane_*.core_rst_n", "u_lane_*.adc_rst_n"]
+reason = "Reset ports wired straight to the lanes' reset pins; inside a lane they reach only reset synchronizers."
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n"]
+reason = "Asynchronous reset ports, which clear only the top's reset synchronizers and the cfg port flag, all released on their own clock."
+
+# UNCHANGED DATABASE
+[frozen]
+start = "build/top/final/mlse_top.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree", "netlist"]
+layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "Release 1.2 changes only the lanes, whose new views the top's database of release 1.1 takes as it is."
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 0
+
+# RELEASE 1.1
+# Power on the workload: the lanes' 8% carried through from release 1.0
+# (222.7 mW, top_signoff_5), with no rise in the top's own share.
+[[goal]]
+figure = "power_mw"
+max = 208.0
