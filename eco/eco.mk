@@ -26,3 +26,15 @@ $(ECO_SRC)/applied: $(ECO_SRC).sha256
 	touch $@
 
 eco-sources: $(ECO_SRC)/applied
+
+# MASKS
+# The GDS layers that the ECO changed in the lane, by an XOR of 1.1's GDS and
+# 1.2's. A report for the release note, not a check.
+.PHONY: eco-masks
+eco-masks: $(ECO_BUILD)/lane/masks.txt
+
+$(ECO_BUILD)/lane/masks.txt: $(LANE_FINAL)/mlse_lane.gds $(ECO_BUILD)/lane/final/mlse_lane.gds scripts/eco/mask_diff.py
+	$(PYTHON_KLAYOUT) scripts/eco/mask_diff.py --before $(LANE_FINAL)/mlse_lane.gds \
+	  --after $(ECO_BUILD)/lane/final/mlse_lane.gds --top mlse_lane > $@.new
+	mv $@.new $@
+	tail -1 $@

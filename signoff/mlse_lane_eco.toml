@@ -108,13 +108,13 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The touched nets: the hold flop's input and output, the two gated valids and
-# their NAND outputs, the overrun and reset nets that the hold taps, the two
-# valid logic nets that now end at the NANDs, and the tie nets of the three
-# spare groups (runs/eco_lane_1.rst).
+# The touched nets: the hold flop's input and output, the two repeated copies
+# of its output, the two gated valids and their NAND outputs, the overrun and
+# reset nets that the hold taps, the two valid logic nets that now end at the
+# NANDs, and the tie nets of the five spare groups used (runs/eco_lane_2.rst).
 [[goal]]
 figure = "nets_rerouted"
-max = 13
+max = 17
 
 # RELEASE 1.1
 # Power on the workload at least 8% below release 1.0 (22.74 mW, lane_signoff_4).

@@ -208,6 +208,30 @@ move [pin $hold_gate A2] $hold_n
 move [pin $hold_gate B1] $reset_net
 move [pin $hold_gate B2] $reset_net
 
+# REPEATERS
+# The flag's QN is an x1 output, and the valid registers lie over 100 um
+# away, which broke the 320 ps slew limit at the NAND inputs (474 ps at SS).
+# The flag therefore reaches them through spare buffers along the way.
+set repeaters 2
+set buffer BUFx2_ASAP7_75t_R
+set far_end {0 0}
+dict for {name flop_name} $output_flops {
+  lassign [center [find_inst $flop_name]] x y
+  set far_end [list [expr {[lindex $far_end 0] + $x / [dict size $output_flops]}] [expr {[lindex $far_end 1] + $y / [dict size $output_flops]}]]
+}
+lassign [center $hold_flop] start_x start_y
+set hold_to_valids $hold_n
+for {set step 1} {$step <= $repeaters} {incr step} {
+  set fraction [expr {double($step) / ($repeaters + 1)}]
+  set point [list [expr {round($start_x + $fraction * ([lindex $far_end 0] - $start_x))}] \
+    [expr {round($start_y + $fraction * ([lindex $far_end 1] - $start_y))}]]
+  lassign [nearest_group $point [list $buffer]] repeater
+  set next [new_net output_hold_n_$step]
+  move [pin $repeater A] $hold_to_valids
+  move [pin $repeater Y] $next
+  set hold_to_valids $next
+}
+
 dict for {name flop_name} $output_flops {
   set flop_inst [find_inst $flop_name]
   lassign [nearest_group [center $flop_inst] [list $nand $inverter]] gate inverter_inst
@@ -215,7 +239,7 @@ dict for {name flop_name} $output_flops {
   set held_n [new_net ${name}_valid_held_n]
   set held [new_net ${name}_valid_held]
   move [pin $gate A] $logic
-  move [pin $gate B] $hold_n
+  move [pin $gate B] $hold_to_valids
   move [pin $gate Y] $held_n
   move [pin $inverter_inst A] $held_n
   move [pin $inverter_inst Y] $held
