@@ -189,10 +189,11 @@ signoff-1.1:
 # The DRC deck runs on a sample of windows. Two more draws of each level, each
 # in a folder of its own, after the final layouts.
 DRC_SEEDS ?= 1 2
+DRC_LEVELS ?= mlse_lane_eco mlse_top_eco
 .PHONY: drc-draws
 drc-draws:
 	@mkdir -p $(BUILD)/signoff-drc; status=0; \
-	for level in mlse_lane mlse_top; do for seed in $(DRC_SEEDS); do \
+	for level in $(DRC_LEVELS); do for seed in $(DRC_SEEDS); do \
 	  echo "signoff run signoff/$$level.toml --only drc --seed $$seed"; \
 	  $(SIGNOFF) run signoff/$$level.toml --only drc --seed $$seed --out $(BUILD)/signoff-drc/$$level-seed$$seed \
 	    > $(BUILD)/signoff-drc/$$level-seed$$seed.log 2>&1 || status=1; \
@@ -201,11 +202,15 @@ drc-draws:
 
 # RELEASE
 # The release bars on both levels, on the layouts and the record of the last
-# make signoff. Every open item fails here.
-.PHONY: release
+# make signoff. Every open item fails here. release-1.1 takes the 1.1 base.
+RELEASE_LEVELS ?= mlse_lane_eco mlse_top_eco
+.PHONY: release release-1.1
+release-1.1:
+	$(MAKE) release RELEASE_LEVELS="mlse_lane mlse_top"
+
 release:
 	@mkdir -p $(SIGNOFF_LOGS); status=0; \
-	for level in mlse_lane mlse_top; do \
+	for level in $(RELEASE_LEVELS); do \
 	  echo "signoff run signoff/$$level.toml --release > $(SIGNOFF_LOGS)/$$level.release.log"; \
 	  $(SIGNOFF) run signoff/$$level.toml --release --out $(BUILD)/signoff-release/$$level \
 	    > $(SIGNOFF_LOGS)/$$level.release.log 2>&1 || status=1; \
