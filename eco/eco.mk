@@ -38,3 +38,12 @@ $(ECO_BUILD)/lane/masks.txt: $(LANE_FINAL)/mlse_lane.gds $(ECO_BUILD)/lane/final
 	  --after $(ECO_BUILD)/lane/final/mlse_lane.gds --top mlse_lane > $@.new
 	mv $@.new $@
 	tail -1 $@
+
+# REBUILD OF 1.1
+# The layouts of this build against those of a release run's checkout, file
+# by file: equal bytes, or for GDS, whose files carry their write time, an
+# equal layout. COMPARE_REFERENCE names the other build folder.
+.PHONY: compare-builds
+compare-builds:
+	@test -n "$(COMPARE_REFERENCE)" || { echo "compare-builds: set COMPARE_REFERENCE to a build folder"; exit 1; }
+	$(PYTHON_KLAYOUT) scripts/eco/compare_builds.py --reference $(COMPARE_REFERENCE) --build $(BUILD)/
