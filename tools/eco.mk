@@ -80,7 +80,19 @@ $(ECO_TOP_FINAL)/mlse_top.gds: $(TOP_FINAL)/mlse_top.gds $(ECO_LANE_FINAL)/mlse_
 		|| { tail -20 $(@D)/gds.log; exit 1; }
 	cat $(@D)/gds.log
 
-eco-1.2-gds-top: $(ECO_TOP_FINAL)/mlse_top.gds
+# TOP DATABASE
+# 1.1's routed top read against the ECO'd lane's abstract and written again,
+# unedited, as the layout that the ECO's sign-off judges. 1.1's own DEF is its
+# frozen start.
+$(ECO_TOP_FINAL)/mlse_top.def: $(TOP_FINAL)/mlse_top.gds $(ECO_LANE_ABSTRACT)/mlse_lane.lef $(TOP_FLOW)/eco_views.tcl
+	@mkdir -p $(@D)
+	@echo "laypnr $(TOP_FLOW)/eco_views.tcl > $(@D)/eco_views.log"
+	@env PLATFORM_DIR=$(PNR_PLATFORM) LANE_LEF=$(ECO_LANE_ABSTRACT)/mlse_lane.lef LANE_LIB_SLOW=$(ECO_LANE_ABSTRACT)/mlse_lane_slow.lib \
+	  RESULTS_DIR=$(@D) TOP_DEF=$(TOP_FINAL)/mlse_top.def \
+	  FINAL_DIR=$(@D) $(LAYPNR) -threads $(TOP_PNR_THREADS) -exit $(TOP_FLOW)/eco_views.tcl > $(@D)/eco_views.log 2>&1 \
+	  || { tail -20 $(@D)/eco_views.log; exit 1; }
+
+eco-1.2-gds-top: $(ECO_TOP_FINAL)/mlse_top.gds $(ECO_TOP_FINAL)/mlse_top.def
 
 # SYNTHESIS OF THE PATCHED RTL
 $(ECO_LANE_SYN)/inputs.sha256: FORCE $(ECO_SRC)/applied
@@ -112,3 +124,9 @@ $(ECO_TOP_SYN)/mlse_top.v: $(ECO_TOP_SYN)/inputs.sha256
 eco-1.2-synth: $(ECO_LANE_SYN)/mlse_lane.v $(ECO_TOP_SYN)/mlse_top.v
 
 eco-1.2-layout: eco-1.2-lane eco-1.2-views-lane eco-1.2-gds-top eco-1.2-synth
+
+# The top's DEF of 1.2 must equal 1.1's byte for byte.
+.PHONY: eco-top-unchanged
+eco-top-unchanged: $(ECO_TOP_FINAL)/mlse_top.def
+	@cmp $(TOP_FINAL)/mlse_top.def $(ECO_TOP_FINAL)/mlse_top.def \
+	  && echo "eco-top-unchanged: $(ECO_TOP_FINAL)/mlse_top.def equals $(TOP_FINAL)/mlse_top.def ($$(md5sum < $(TOP_FINAL)/mlse_top.def | cut -c1-32))"
