@@ -180,7 +180,7 @@ endef
 
 .PHONY: signoff signoff-1.1
 signoff:
-	$(call signoff_run,_eco,eco-1.2-lane eco-1.2-views-lane eco-1.2-synth,eco-1.2-gds-top,$(ECO_CHECK_VARS),xcheck-eco hold-monitor)
+	$(call signoff_run,_eco,eco-1.2-lane eco-1.2-views-lane eco-1.2-synth,eco-1.2-gds-top,$(ECO_CHECK_VARS),xcheck-eco hold-monitor eco-top-unchanged eco-masks)
 
 signoff-1.1:
 	$(call signoff_run,,,,,)
