@@ -47,3 +47,19 @@ $(ECO_BUILD)/lane/masks.txt: $(LANE_FINAL)/mlse_lane.gds $(ECO_BUILD)/lane/final
 compare-builds:
 	@test -n "$(COMPARE_REFERENCE)" || { echo "compare-builds: set COMPARE_REFERENCE to a build folder"; exit 1; }
 	$(PYTHON_KLAYOUT) scripts/eco/compare_builds.py --reference $(COMPARE_REFERENCE) --build $(BUILD)/
+
+# PICTURE
+# The ECO'd lane with the touched nets, the spare cells used and the tapped
+# registers highlighted, drawn by OpenROAD from the final DEF.
+ECO_PICTURE ?= $(ECO_BUILD)/lane/pictures/mlse_lane_eco.png
+.PHONY: picture-eco-lane
+picture-eco-lane: $(ECO_PICTURE)
+
+$(ECO_PICTURE): $(ECO_BUILD)/lane/final/mlse_lane.def flow/lane/picture_eco.tcl
+	@mkdir -p $(@D)
+	@rm -f $@
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(ECO_BUILD)/lane/final/mlse_lane.def \
+	  PICTURE_NETS=$(ECO_BUILD)/lane/pnr/touched_nets.txt PICTURE_PNG=$@ PICTURE_WIDTH=$(LANE_UNITS_WIDTH) \
+	  $(OPENROAD) -no_init -exit flow/lane/picture_eco.tcl > $(basename $@).log 2>&1 || { tail -5 $(basename $@).log; exit 1; }
+	@grep '^picture_eco:' $(basename $@).log
+	@test -s $@
