@@ -33,8 +33,8 @@ eco-sources: $(ECO_SRC)/applied
 .PHONY: eco-masks
 eco-masks: $(ECO_BUILD)/lane/masks.txt
 
-$(ECO_BUILD)/lane/masks.txt: $(LANE_FINAL)/mlse_lane.gds $(ECO_BUILD)/lane/final/mlse_lane.gds scripts/eco/mask_diff.py
-	$(PYTHON_KLAYOUT) scripts/eco/mask_diff.py --before $(LANE_FINAL)/mlse_lane.gds \
+$(ECO_BUILD)/lane/masks.txt: $(BUILD)/lane/final/mlse_lane.gds $(ECO_BUILD)/lane/final/mlse_lane.gds scripts/eco/mask_diff.py
+	$(PYTHON_KLAYOUT) scripts/eco/mask_diff.py --before $(BUILD)/lane/final/mlse_lane.gds \
 	  --after $(ECO_BUILD)/lane/final/mlse_lane.gds --top mlse_lane > $@.new
 	mv $@.new $@
 	tail -1 $@
