@@ -4,37 +4,74 @@
 # flow's results are no prerequisites here, so that no layout rule can run
 # from this include, and a step whose input is missing fails.
 
+# RELEASE
+# make handoff hands off release 1.2, the metal-only ECO of 1.1's routed lane.
+# Its lane comes from the ECO's folders. The top's database, netlists and SPEF
+# are 1.1's, and only the top's GDS is merged again with the new lane. Sign-off
+# runs on the _eco configurations, and the project's checks of 1.2 write to
+# build/eco/checks. make handoff-1.1 (HANDOFF_RELEASE=1.1) hands off release 1.1
+# from the files and folders that it has always used.
+HANDOFF_RELEASE ?= 1.2
+
+# RUNS
+# The layout and sign-off runs of each release, as runs/runs.csv names them.
+ifeq ($(HANDOFF_RELEASE),1.2)
+HANDOFF_LANE_RUN ?= lane_eco_2
+HANDOFF_TOP_RUN ?= top_route_8
+HANDOFF_LANE_SIGNOFF_RUN ?= lane_signoff_8
+HANDOFF_TOP_SIGNOFF_RUN ?= top_signoff_9
+else ifeq ($(HANDOFF_RELEASE),1.1)
+HANDOFF_LANE_RUN ?= lane_route_11
+HANDOFF_TOP_RUN ?= top_route_8
+HANDOFF_LANE_SIGNOFF_RUN ?= lane_signoff_6
+HANDOFF_TOP_SIGNOFF_RUN ?= top_signoff_7
+else
+$(error HANDOFF_RELEASE is '$(HANDOFF_RELEASE)', not 1.2 or 1.1)
+endif
+
+# FOLDERS
+HANDOFF_TOP_FINAL ?= $(BUILD)/top/final
+HANDOFF_TOP_LEF ?= $(or $(TOP_VIEWS),$(BUILD)/top/abstract/mlse_top.lef)
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff
+ifeq ($(HANDOFF_RELEASE),1.2)
+HANDOFF_DIR ?= $(ECO_BUILD)/handoff
+HANDOFF_WORK ?= $(ECO_BUILD)/handoff_work
+HANDOFF_LANE_FINAL ?= $(ECO_LANE_FINAL)
+HANDOFF_LANE_PNR ?= $(ECO_LANE_PNR)
+HANDOFF_LANE_VIEWS ?= $(ECO_LANE_ABSTRACT)
+HANDOFF_TOP_GDS ?= $(ECO_TOP_FINAL)/mlse_top.gds
+HANDOFF_SIGNOFF_SUFFIX ?= _eco
+HANDOFF_CAPTURE ?= $(ECO_BUILD)/checks/top
+else
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_WORK ?= $(BUILD)/handoff_work
 HANDOFF_LANE_FINAL ?= $(BUILD)/lane/final
 HANDOFF_LANE_PNR ?= $(BUILD)/lane/pnr
 HANDOFF_LANE_VIEWS ?= $(BUILD)/lane/abstract
-HANDOFF_TOP_FINAL ?= $(BUILD)/top/final
-HANDOFF_TOP_LEF ?= $(or $(TOP_VIEWS),$(BUILD)/top/abstract/mlse_top.lef)
+HANDOFF_TOP_GDS ?= $(HANDOFF_TOP_FINAL)/mlse_top.gds
+HANDOFF_SIGNOFF_SUFFIX ?=
+HANDOFF_CAPTURE ?= $(BUILD)/checks/top
+endif
+
 HANDOFF_THREADS ?= 4
 HANDOFF_TIMEOUT ?= 3600
 STA ?= sta
 OPENROAD ?= openroad
 PYTHON ?= python3
 
-# The runs that made the layouts and judged them, as runs/runs.csv names them.
-HANDOFF_LANE_RUN ?= lane_route_11
-HANDOFF_TOP_RUN ?= top_route_8
-HANDOFF_LANE_SIGNOFF_RUN ?= lane_signoff_6
-HANDOFF_TOP_SIGNOFF_RUN ?= top_signoff_7
-
-# The sign-off command's output folder, with NAME/report.json,
-# NAME/layout/final.v and NAME/parasitics/CORNER.spef of each level.
-HANDOFF_SIGNOFF ?= $(BUILD)/signoff
+# The sign-off command's output folder of each level, with report.json,
+# layout/final.odb, layout/final.v and parasitics/CORNER.spef.
+HANDOFF_LANE_SIGNOFF ?= $(HANDOFF_SIGNOFF)/mlse_lane$(HANDOFF_SIGNOFF_SUFFIX)
+HANDOFF_TOP_SIGNOFF ?= $(HANDOFF_SIGNOFF)/mlse_top$(HANDOFF_SIGNOFF_SUFFIX)
+handoff_signoff_dir = $(if $(filter mlse_lane,$(1)),$(HANDOFF_LANE_SIGNOFF),$(HANDOFF_TOP_SIGNOFF))
 
 # The per-lane capture report, which its own target writes.
-HANDOFF_CAPTURE ?= $(BUILD)/checks/top
 HANDOFF_CAPTURE_FILES := $(foreach corner,slow fast,capture_lanes.$(corner).rpt capture_lanes.$(corner).tsv)
 
 # The record of the lane's Liberty against flat timing: the summary that
 # make model-check-lane writes. The manifest fails when it is missing; set the
 # variable empty to list the comparison as not run.
-HANDOFF_LIB_COMPARE ?= $(or $(BUILD),build)/handoff-checks/model_vs_flat.summary.txt
+HANDOFF_LIB_COMPARE ?= $(MODEL_CHECK_DIR)/model_vs_flat.summary.txt
 
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
@@ -67,13 +104,13 @@ handoff_netlist_mlse_top := $(HANDOFF_TOP_FINAL)/mlse_top.v
 # resistances that the flow's own extraction leaves out. The port budgets are
 # resolved on them, since the reference register nearest the mean clock
 # arrival moved by up to 2.3 ps of budget on the flow's SPEF.
-handoff_spef = $(HANDOFF_SIGNOFF)/$(1)/parasitics/$(call handoff_corner_tag,$(2)).spef
+handoff_spef = $(call handoff_signoff_dir,$(1))/parasitics/$(call handoff_corner_tag,$(2)).spef
 
 # COPIES
 # DEST|SOURCE|LEVEL
 handoff_copies := \
   gds/mlse_lane.gds|$(HANDOFF_LANE_FINAL)/mlse_lane.gds|lane \
-  gds/mlse_top.gds|$(HANDOFF_TOP_FINAL)/mlse_top.gds|top \
+  gds/mlse_top.gds|$(HANDOFF_TOP_GDS)|top \
   lef/mlse_lane.lef|$(HANDOFF_LANE_VIEWS)/mlse_lane.lef|lane \
   $(foreach corner,$(HANDOFF_CORNERS), \
     lib/mlse_lane_$(corner).lib|$(HANDOFF_LANE_VIEWS)/mlse_lane_$(corner).lib|lane \
@@ -91,7 +128,7 @@ handoff_written := lef/mlse_top.lef|$(HANDOFF_TOP_LEF)|top \
     sdc/mlse_$(level).$(mode).$(corner).sdc|constraints/mlse_$(level).$(mode).sdc|$(level))))
 
 .PHONY: handoff handoff-copy handoff-top-lef handoff-sdc handoff-check handoff-capture handoff-manifest \
-  handoff-selftest
+  handoff-selftest handoff-1.1 handoff-selftest-1.1
 
 # Every step runs even when an earlier one fails, and the target fails if
 # any did, so that the manifest shows all that is missing at once.
@@ -103,8 +140,11 @@ handoff:
 	$(MAKE) --no-print-directory handoff-check || status=1; \
 	$(MAKE) --no-print-directory handoff-capture || status=1; \
 	$(MAKE) --no-print-directory handoff-manifest || status=1; \
-	if [ $$status -ne 0 ]; then echo "handoff: incomplete, see the steps above and $(HANDOFF_DIR)/MANIFEST.tsv"; fi; \
+	if [ $$status -ne 0 ]; then echo "handoff: release $(HANDOFF_RELEASE) incomplete, see the steps above and $(HANDOFF_DIR)/MANIFEST.tsv"; fi; \
 	exit $$status
+
+handoff-1.1 handoff-selftest-1.1:
+	$(MAKE) --no-print-directory $(@:-1.1=) HANDOFF_RELEASE=1.1
 
 handoff-copy:
 	@missing=0; \
@@ -135,14 +175,14 @@ handoff-top-lef:
 # $(call handoff_sdc_rule,LEVEL,MODE,CORNER)
 define handoff_sdc_rule
 $(HANDOFF_WORK)/$(1).$(2).$(3).stamp: FORCE $(handoff_seq_libs)
-	$$(call content_stamp,$(HANDOFF_SIGNOFF)/$(1)/layout/final.odb $$(call handoff_spef,$(1),$(3)) $$(call handoff_libs,$(1),$(3),$(2)) \
+	$$(call content_stamp,$(call handoff_signoff_dir,$(1))/layout/final.odb $$(call handoff_spef,$(1),$(3)) $$(call handoff_libs,$(1),$(3),$(2)) \
 	  constraints/$(1).$(2).sdc scripts/handoff/write_sdc.tcl,echo $(3))
 
 $(HANDOFF_DIR)/sdc/$(1).$(2).$(3).sdc: $(HANDOFF_WORK)/$(1).$(2).$(3).stamp
 	@mkdir -p $$(dir $$@)
 	@echo "openroad write_sdc.tcl > $(HANDOFF_WORK)/$(1).$(2).$(3).log"
 	@env HANDOFF_TOP=$(1) HANDOFF_CORNERS=$(3) HANDOFF_WORK=$(HANDOFF_WORK)/$(1).$(2).$(3) HANDOFF_OUT=$$@ \
-	  HANDOFF_ODB=$(HANDOFF_SIGNOFF)/$(1)/layout/final.odb HANDOFF_SDC=constraints/$(1).$(2).sdc \
+	  HANDOFF_ODB=$(call handoff_signoff_dir,$(1))/layout/final.odb HANDOFF_SDC=constraints/$(1).$(2).sdc \
 	  HANDOFF_LIBS_$(3)="$$(call handoff_libs,$(1),$(3),$(2))" HANDOFF_SPEF_$(3)=$$(call handoff_spef,$(1),$(3)) \
 	  timeout $(HANDOFF_TIMEOUT) $(OPENROAD) -no_init -threads $(HANDOFF_THREADS) -exit scripts/handoff/write_sdc.tcl \
 	  > $(HANDOFF_WORK)/$(1).$(2).$(3).log 2>&1 || { grep -v '^Warning 1212' $(HANDOFF_WORK)/$(1).$(2).$(3).log | tail -10; exit 1; }
@@ -178,8 +218,8 @@ handoff_signoff_view = $(if $(filter mlse_top.shift,$(1).$(2)),$(call handoff_li
 # $(call handoff_check_rule,LEVEL,MODE,CORNER)
 define handoff_check_rule
 $(HANDOFF_WORK)/check.$(1).$(2).$(3).stamp: FORCE $(handoff_seq_libs)
-	$$(call content_stamp,$(HANDOFF_DIR)/sdc/$(1).$(2).$$(call handoff_corner_name,$(3)).sdc $(HANDOFF_SIGNOFF)/$(1)/report.json \
-	  $(HANDOFF_SIGNOFF)/$(1)/layout/final.v $(HANDOFF_SIGNOFF)/$(1)/parasitics/$(3).spef \
+	$$(call content_stamp,$(HANDOFF_DIR)/sdc/$(1).$(2).$$(call handoff_corner_name,$(3)).sdc $(call handoff_signoff_dir,$(1))/report.json \
+	  $(call handoff_signoff_dir,$(1))/layout/final.v $(call handoff_signoff_dir,$(1))/parasitics/$(3).spef \
 	  $$(call handoff_libs,$(1),$$(call handoff_corner_name,$(3)),$(2)) \
 	  $$(call handoff_signoff_view,$(1),$(2),$$(call handoff_corner_name,$(3))) scripts/handoff/check_sdc.py scripts/handoff/check_sdc.tcl,\
 	  echo $(HANDOFF_TOLERANCE_PS) '$(HANDOFF_TOP_SHIFT_SIGNOFF_OPEN)')
@@ -187,12 +227,12 @@ $(HANDOFF_WORK)/check.$(1).$(2).$(3).stamp: FORCE $(handoff_seq_libs)
 $(HANDOFF_DIR)/check/sdc.$(1).$(2).$(3).rpt: $(HANDOFF_WORK)/check.$(1).$(2).$(3).stamp
 	@echo "check: hand-off SDC of $(1), $(2), $(3)"
 	@$(PYTHON) scripts/handoff/check_sdc.py --top $(1) --mode $(2) --corner $(3) \
-	  --sdc $(HANDOFF_DIR)/sdc/$(1).$(2).$$(call handoff_corner_name,$(3)).sdc --netlist $(HANDOFF_SIGNOFF)/$(1)/layout/final.v \
-	  --spef $(HANDOFF_SIGNOFF)/$(1)/parasitics/$(3).spef \
+	  --sdc $(HANDOFF_DIR)/sdc/$(1).$(2).$$(call handoff_corner_name,$(3)).sdc --netlist $(call handoff_signoff_dir,$(1))/layout/final.v \
+	  --spef $(call handoff_signoff_dir,$(1))/parasitics/$(3).spef \
 	  $$(addprefix --lib ,$$(call handoff_libs,$(1),$$(call handoff_corner_name,$(3)),$(2))) \
 	  $$(addprefix --signoff-lib ,$$(call handoff_signoff_view,$(1),$(2),$$(call handoff_corner_name,$(3)))) \
 	  $$(if $$(filter mlse_top.shift,$(1).$(2)),$$(foreach pattern,$(HANDOFF_TOP_SHIFT_SIGNOFF_OPEN),--signoff-open '$$(pattern)')) \
-	  --figures $(HANDOFF_SIGNOFF)/$(1)/report.json --tolerance-ps $(HANDOFF_TOLERANCE_PS) \
+	  --figures $(call handoff_signoff_dir,$(1))/report.json --tolerance-ps $(HANDOFF_TOLERANCE_PS) \
 	  --sta "$(STA) -no_init -threads $(HANDOFF_THREADS) -exit" --timeout $(HANDOFF_TIMEOUT) --report $$@ || true
 endef
 $(foreach level,mlse_lane mlse_top,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CHECK_CORNERS), \
@@ -214,11 +254,11 @@ handoff-capture:
 
 # MANIFEST
 handoff-manifest:
-	$(PYTHON) scripts/handoff/manifest.py --dir $(HANDOFF_DIR) --runs runs/runs.csv \
+	$(PYTHON) scripts/handoff/manifest.py --dir $(HANDOFF_DIR) --release $(HANDOFF_RELEASE) --runs runs/runs.csv \
 	  --commit "$$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- . || echo +changes)" \
 	  --run lane=$(HANDOFF_LANE_RUN) --run top=$(HANDOFF_TOP_RUN) \
-	  --signoff lane=$(HANDOFF_LANE_SIGNOFF_RUN)=$(HANDOFF_SIGNOFF)/mlse_lane/report.json \
-	  --signoff top=$(HANDOFF_TOP_SIGNOFF_RUN)=$(HANDOFF_SIGNOFF)/mlse_top/report.json \
+	  --signoff lane=$(HANDOFF_LANE_SIGNOFF_RUN)=$(HANDOFF_LANE_SIGNOFF)/report.json \
+	  --signoff top=$(HANDOFF_TOP_SIGNOFF_RUN)=$(HANDOFF_TOP_SIGNOFF)/report.json \
 	  $(foreach entry,$(handoff_copies),--copied '$(entry)') $(foreach entry,$(handoff_written),--written '$(entry)') \
 	  $(addprefix --capture ,$(addprefix capture/,$(HANDOFF_CAPTURE_FILES))) \
 	  --checks "check/sdc.*.rpt" --liberty-comparison "$(HANDOFF_LIB_COMPARE)"
@@ -226,7 +266,7 @@ handoff-manifest:
 # SELF-TEST
 # The SDC check and the manifest on inputs that must fail.
 handoff-selftest: $(handoff_seq_libs)
-	@HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF) HANDOFF_WORK=$(HANDOFF_WORK)/selftest PYTHON=$(PYTHON) \
+	@HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_TOP_SIGNOFF=$(HANDOFF_TOP_SIGNOFF) HANDOFF_WORK=$(HANDOFF_WORK)/selftest PYTHON=$(PYTHON) \
 	  STA="$(STA) -no_init -threads $(HANDOFF_THREADS) -exit" HANDOFF_TOP_LIBS="$(call handoff_libs,mlse_top,slow,func)" \
 	  HANDOFF_TOP_SHIFT_LIBS="$(call handoff_libs,mlse_top,slow,shift)" HANDOFF_KIT_LIB_DIR=$(LIB_DIR) \
 	  HANDOFF_TOP_SHIFT_FAST_LIBS="$(call handoff_libs,mlse_top,fast,shift)" \

@@ -29,6 +29,7 @@ COLUMNS = ["file", "sha256", "bytes", "level", "layout_run", "layout_commit", "m
 def parse_args():
     parser = argparse.ArgumentParser(description="Write the hand-off manifest and judge what it lists.")
     parser.add_argument("--dir", required=True, type=Path)
+    parser.add_argument("--release", required=True)
     parser.add_argument("--runs", required=True, type=Path)
     parser.add_argument("--commit", required=True)
     parser.add_argument("--run", action="append", default=[], help="LEVEL=RUN")
@@ -65,11 +66,14 @@ def run_commits(path):
     return commits
 
 
-def signoff_inputs(entries):
+def signoff_inputs(entries, problems):
     """{level: (run, {input path: sha256})} from each sign-off report."""
     found = {}
     for entry in entries:
         level, run, report = entry.split("=", 2)
+        if not Path(report).is_file():
+            problems.append(f"the sign-off report {report} of {run} is missing")
+            continue
         data = json.loads(Path(report).read_text())
         if not isinstance(data.get("inputs"), dict):
             raise ValueError(f"{report} has no inputs")
@@ -93,7 +97,7 @@ def main():
     for level, run in layout_runs.items():
         if run not in commits:
             problems.append(f"the {level} run {run} is not in {args.runs}")
-    signoff = signoff_inputs(args.signoff)
+    signoff = signoff_inputs(args.signoff, problems)
     rows = []
 
     def add(dest, level, made_by, source=None):
@@ -172,10 +176,11 @@ def main():
     manifest = args.dir / "MANIFEST.tsv"
     with manifest.open("w", newline="") as sink:
         sink.write("# Written by scripts/handoff/manifest.py (make handoff-manifest)\n")
+        sink.write(f"# Release {args.release}\n")
         writer = csv.DictWriter(sink, fieldnames=COLUMNS, delimiter="\t", lineterminator="\n")
         writer.writeheader()
         writer.writerows(rows)
-    print(f"manifest: {manifest}, {len(rows)} rows")
+    print(f"manifest: release {args.release}, {manifest}, {len(rows)} rows")
     for problem in problems:
         print(f"manifest: {problem}")
     return 1 if problems else 0

@@ -3,7 +3,7 @@ set -u
 
 work=${HANDOFF_WORK:?}
 handoff=${HANDOFF_DIR:?}
-signoff=${HANDOFF_SIGNOFF:?}
+signoff=${HANDOFF_TOP_SIGNOFF:?}
 read -r -a libs <<< "${HANDOFF_TOP_LIBS:?}"
 rm -rf "$work"
 mkdir -p "$work"
@@ -30,7 +30,7 @@ expect() {
 # The top's functional SDC at SS, as the hand-off wrote it, and copies with
 # one fault each.
 sdc=$handoff/sdc/mlse_top.func.slow.sdc
-figures=$signoff/mlse_top/report.json
+figures=$signoff/report.json
 lib_args=()
 for lib in "${libs[@]}"; do
   lib_args+=(--lib "$lib")
@@ -39,7 +39,7 @@ sdc_check() {
   local name=$1 expected=$2 file=$3
   shift 3
   expect "$name" "$expected" "$PYTHON" scripts/handoff/check_sdc.py --top mlse_top --mode func --corner SS \
-    --sdc "$file" --netlist "$signoff/mlse_top/layout/final.v" --spef "$signoff/mlse_top/parasitics/SS.spef" \
+    --sdc "$file" --netlist "$signoff/layout/final.v" --spef "$signoff/parasitics/SS.spef" \
     "${lib_args[@]}" --figures "$figures" --sta "$STA" --report "$work/$name.rpt" "$@"
 }
 
@@ -80,7 +80,7 @@ figures=$work/no_figure.json
 sdc_check sdc_no_figure ERROR "$sdc"
 figures=$figures_saved
 expect sdc_missing_spef ERROR "$PYTHON" scripts/handoff/check_sdc.py --top mlse_top --mode func --corner SS \
-  --sdc "$sdc" --netlist "$signoff/mlse_top/layout/final.v" --spef "$work/no_such.spef" "${lib_args[@]}" \
+  --sdc "$sdc" --netlist "$signoff/layout/final.v" --spef "$work/no_such.spef" "${lib_args[@]}" \
   --figures "$figures" --sta "$STA" --report "$work/sdc_missing_spef.rpt"
 sdc_check sdc_no_timer ERROR "$sdc" --sta "no_such_timer -exit"
 
@@ -97,8 +97,8 @@ for lib in "${shift_libs[@]}"; do
   esac
 done
 expect sdc_shift_kit_clock_gates FAIL "$PYTHON" scripts/handoff/check_sdc.py --top mlse_top --mode shift --corner SS \
-  --sdc "$handoff/sdc/mlse_top.shift.slow.sdc" --netlist "$signoff/mlse_top/layout/final.v" \
-  --spef "$signoff/mlse_top/parasitics/SS.spef" "${kit_lib_args[@]}" --figures "$figures" --sta "$STA" \
+  --sdc "$handoff/sdc/mlse_top.shift.slow.sdc" --netlist "$signoff/layout/final.v" \
+  --spef "$signoff/parasitics/SS.spef" "${kit_lib_args[@]}" --figures "$figures" --sta "$STA" \
   --report "$work/sdc_shift_kit_clock_gates.rpt"
 grep -q "unconstrained endpoints" "$work/sdc_shift_kit_clock_gates.rpt" \
   && passed=$((passed + 1)) || { echo "sdc_shift_kit_clock_gates: no unconstrained endpoint named  MISS"; missed=$((missed + 1)); }
@@ -123,7 +123,7 @@ two_view_check() {
   local name=$1 expected=$2 file=$3
   shift 3
   expect "$name" "$expected" "$PYTHON" scripts/handoff/check_sdc.py --top mlse_top --mode shift --corner FF \
-    --sdc "$file" --netlist "$signoff/mlse_top/layout/final.v" --spef "$signoff/mlse_top/parasitics/FF.spef" \
+    --sdc "$file" --netlist "$signoff/layout/final.v" --spef "$signoff/parasitics/FF.spef" \
     "${two_view_args[@]}" --figures "$figures" --sta "$STA" --report "$work/$name.rpt" "$@"
 }
 two_view_check sdc_two_views_good PASS "$shift_sdc" \
@@ -146,8 +146,9 @@ fi
 
 # MANIFEST
 # A small hand-off folder: one copied file that sign-off also read, and one
-# check report. The good case passes; a sign-off record of another file, a
-# missing copy and a failed check each fail it.
+# check report. The good case passes, and must name its release. A sign-off
+# record of another file, a missing copy, a failed check and a missing
+# sign-off report (input hash 'none') each fail it.
 manifest_case() {
   local name=$1 expected_status=$2 input_hash=$3 verdict=$4 copy=$5
   local folder=$work/$name
@@ -162,8 +163,12 @@ manifest_case() {
   fi
   printf '{"inputs": {"%s": "%s"}}\n' "$folder/source.sdc" "$input_hash" > "$folder/report.json"
   printf 'run,commit,level\nlayout_run,abc1234,top\n' > "$folder/runs.csv"
-  "$PYTHON" scripts/handoff/manifest.py --dir "$folder/handoff" --runs "$folder/runs.csv" --commit selftest \
-    --run top=layout_run --signoff "top=signoff_run=$folder/report.json" \
+  local report=$folder/report.json
+  if [ "$input_hash" = none ]; then
+    report=$folder/no_such_report.json
+  fi
+  "$PYTHON" scripts/handoff/manifest.py --dir "$folder/handoff" --release selftest --runs "$folder/runs.csv" \
+    --commit selftest --run top=layout_run --signoff "top=signoff_run=$report" \
     --copied "sdc/mlse_top.func.slow.sdc|$folder/source.sdc|top" > "$work/$name.out" 2>&1
   local status=$?
   if [ "$status" -eq "$expected_status" ]; then
@@ -178,14 +183,19 @@ manifest_case manifest_good 0 real PASS yes
 manifest_case manifest_signoff_differs 1 0000 PASS yes
 manifest_case manifest_missing_copy 1 real PASS no
 manifest_case manifest_failed_check 1 real FAIL yes
+manifest_case manifest_missing_signoff 1 none PASS yes
 grep -q "differs from the file that signoff_run read" "$work/manifest_signoff_differs.out" \
   && passed=$((passed + 1)) || { echo "manifest_signoff_differs: reason not given  MISS"; missed=$((missed + 1)); }
+grep -q "no_such_report.json of signoff_run is missing" "$work/manifest_missing_signoff.out" \
+  && passed=$((passed + 1)) || { echo "manifest_missing_signoff: reason not given  MISS"; missed=$((missed + 1)); }
+grep -qx "# Release selftest" "$work/manifest_good/handoff/MANIFEST.tsv" \
+  && passed=$((passed + 1)) || { echo "manifest_good: no release line  MISS"; missed=$((missed + 1)); }
 
 # The model comparison's summary with one failed report fails the manifest.
 folder=$work/manifest_good
 printf 'checks: 3 passed, 1 failed\n' > "$folder/comparison.txt"
-"$PYTHON" scripts/handoff/manifest.py --dir "$folder/handoff" --runs "$folder/runs.csv" --commit selftest \
-  --run top=layout_run --signoff "top=signoff_run=$folder/report.json" \
+"$PYTHON" scripts/handoff/manifest.py --dir "$folder/handoff" --release selftest --runs "$folder/runs.csv" \
+  --commit selftest --run top=layout_run --signoff "top=signoff_run=$folder/report.json" \
   --copied "sdc/mlse_top.func.slow.sdc|$folder/source.sdc|top" --checks "check/sdc.*.rpt" \
   --liberty-comparison "$folder/comparison.txt" > "$work/manifest_failed_comparison.out" 2>&1
 status=$?
