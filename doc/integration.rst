@@ -30,15 +30,30 @@ give 1.1. The other figures of these notes are those of 1.0. In 1.1 they
 moved and stay within their limits: core_clk insertion at most 561.3 ps at
 SS, skew 52.8 ps across the hierarchy and 1.7 ps among the lane pins,
 capture spread 53.3 / 15.0 ps at SS / FF, adc_fclk insertion at most
-301.5 ps. The hand-off views of ``make handoff`` come from whichever
-layouts the build holds, and its manifest names them.
+301.5 ps.
+
+Release 1.2 (``release_run_5``) adds the lane's output hold after an engine
+overrun (``doc/interface.rst``, engine overrun and output hold) as a
+metal-only ECO of 1.1's routed lane on its spare cells (``lane_eco_2``,
+``runs/eco_lane.rst``). No cell is added, moved or resized, and only V1 to
+M4 change, so the lane's outline, pins, grid, clock tree and M6 bands are
+1.1's. The lane's LEF is 1.1's with its pins in another order. Its
+timing views differ from 1.1's by 3.2 ps at most, in the clock-to-output
+arc of ``tap_valid`` at SS, whose register's new input wires run beside its
+output, by 1.2 ps in that of ``scan_out[0]`` and by under 0.5 ps in every
+other table. The top's database is
+1.1's, and only its GDS is merged again with the new lane. Its figures
+stand beside 1.1's in ``doc/release_1.2.rst``. ``make handoff`` hands off
+1.2 into ``build/eco/handoff``, and ``make handoff-1.1`` hands off 1.1 into
+``build/handoff``. Each manifest names its release and layouts.
 
 Hand-off views
 --------------
 
 ``make handoff`` collects the views that the chip takes into one folder,
-``build/handoff``, from the final databases of both levels and the sign-off
-run's extraction, and writes ``MANIFEST.tsv`` there: each file's sha256, the
+``build/eco/handoff`` for release 1.2 (``build/handoff`` for 1.1 with
+``make handoff-1.1``), from the final databases of both levels and the
+sign-off run's extraction, and writes ``MANIFEST.tsv`` there: each file's sha256, the
 layout run and commit that made it, the sign-off run that read the same
 source, and what the file is for. ``runs/handoff.rst`` records the runs and
 checks of the folder.
@@ -47,7 +62,7 @@ checks of the folder.
    :header-rows: 1
    :widths: 35 65
 
-   * - Files in ``build/handoff``
+   * - Files in the hand-off folder
      - View
    * - ``gds/mlse_lane.gds``, ``gds/mlse_top.gds``
      - layouts; the top with the lane's GDS merged and the SRAMs as the
@@ -231,7 +246,11 @@ Both levels carry groups of spare cells for a fix in metal alone, as
 ``doc/plan.rst`` gives (Spare cells). Each group holds two inverters, a NAND2,
 a NOR2, an AOI22, a buffer, two scan flops and a tie cell, with every input
 tied low and every output open. The flops take core_clk at its root and are
-in no scan chain.
+in no scan chain. Release 1.2 uses eight cells of five lane groups for the
+output hold: the flop and the AOI22 of ``spare_1_2``, the buffers of
+``spare_1_4`` and ``spare_0_6``, and a NAND2 and an inverter of each of
+``spare_2_8`` and ``spare_1_7`` (``runs/eco_lane.rst``). The hold flag is
+therefore outside the scan chains.
 
 .. list-table::
    :header-rows: 1

@@ -611,6 +611,129 @@ What the gate test leaves out:
   the latch's timing are left to static timing.
 - The test runs in the team's simulator only.
 
+Output hold (release 1.2)
+-------------------------
+
+Release 1.2 adds the lane's output hold (``doc/interface.rst``, engine
+overrun and output hold). Its RTL and testbench changes are patches in
+``eco/`` that make applies to a copy in ``build/eco/src``, so ``tb/`` stays
+the locked testbench and the sign-off command runs the patched one through
+``signoff/mlse_lane_eco.toml`` and ``mlse_top_eco.toml``. The patched
+testbench has one more run, ``overrun_hold``, of 0.84 s in Verilator:
+
+- Four plain ADC resets of lane 0, each with a table write placed a
+  different number of cycles after the release, find the first cycle in
+  which the lane is out of reset.
+- 315 cycles later lane 0 runs a third fast until a ``LANE_STATUS`` poll
+  sees ``overrun``. Every word of lane 0 before the hold is checked against
+  the reference model, the part of the last block that left included.
+- From two cycles after that poll no ``frm_valid_0`` may come, through a
+  W1C clear of ``overrun`` about 100 cycles in, which must read back as
+  cleared, until 500 cycles after the overrun. The eight busiest bins of
+  lane 0's histogram are read about 110 cycles into the hold and again
+  about 390 cycles later, and must not have changed.
+- An ADC reset in mid-hold, with a table write in the first cycle after it
+  ends, which must be answered OKAY with ``tbl_ready`` 1 and ``overrun`` 0.
+  Lane 0 must then give at least 20 right words in 400 cycles (it gives 49).
+- The other seven lanes must present their words at the line rate, less
+  two, and within the latency limit, from the speed-up to the restart.
+
+The run fails on the 1.1 RTL, as it must (``make hold-on-1.1``), with 185
+errors, of which the first are words in the hold and the last the wrong
+block at about t+155:
+
+.. code-block:: text
+
+   ERROR 641.882 ns: lane 0 frm_valid during its output hold (data 10bf7f33f0d37381)
+   ERROR 773.647 ns: lane 0 stream 4 block 57 (decisions 3192 to 3247, table 0 of 1): expected 01fecc78c2dff1 seen dbb9e20ffc66f7
+
+The testbench learns t only from its poll, a few cycles late, so it cannot
+see the first held cycle. ``make hold-monitor`` can: it binds a monitor
+into every lane of the patched testbench (``tests/eco``) and takes t as the
+first cycle with an engine's ``overrun`` high. ``sts_overrun`` must be low
+at t and high at t+1, ``frm_valid`` and ``tap_valid`` of the lane low from
+t+2 until ``sts_reset`` rises, and every valid of every lane must match,
+cycle by cycle up to t+1, a trace of the same run on the 1.1 RTL. The
+speed-up is placed so that this trace has a tap at t+1, which must leave,
+and a word at t+2, which must be held. The monitor fails when it sees no
+overrun, when the trace has nothing at t+1 or at t+2, and on the 1.1 RTL.
+
+Nine mutants of the hold logic (``scripts/eco/hold_mutants.py``, ``make
+hold-mutants`` and ``hold-monitor``) are all killed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 48 22
+
+   * - Mutant
+     - Change
+     - Killed by
+   * - ``hold_never_set``
+     - the overrun never sets the flag
+     - testbench
+   * - ``hold_stuck_1``
+     - the reassembly sees the hold in every cycle
+     - testbench
+   * - ``hold_kept_through_reset``
+     - the flag is cleared by the core reset only
+     - testbench
+   * - ``hold_follows_overrun_flag``
+     - the reassembly sees ``sts_overrun``, which the W1C clear lowers
+     - testbench
+   * - ``only_frm_valid_held``
+     - ``tap_valid`` ignores the hold
+     - testbench (histogram)
+   * - ``only_tap_valid_held``
+     - ``frm_valid`` ignores the hold
+     - testbench
+   * - ``hold_one_cycle_early``
+     - the valids also see the overrun of their own cycle
+     - monitor
+   * - ``hold_one_cycle_late``, ``hold_two_cycles_late``
+     - the flag passes one or two more registers
+     - monitor
+
+CI runs the patched testbench with coverage and the mutant draw through
+both ECO configurations, and ``hold-on-1.1``, ``hold-mutants`` and
+``hold-monitor``. In ``release_run_5`` the sign-off command's draw on the
+patched RTL catches 29 of 30 and 18 of 20 mutants in the lane and 29 of 30
+and 19 of 20 at the top, with the survivors of 1.1 (27, 92 and 93 in the
+lane, 16 and 100 at the top); none lies in the hold logic. Coverage of the
+patched RTL is 100% of lines and 99.4% of branches in the lane, and 99.5%
+and 98.5% at the top. The patched testbench's ten runs pass on the
+synthesized and the final netlists of both ECO configurations.
+
+On the ECO'd netlist ``make xcheck-eco`` runs the xcheck run in four states
+with the routed lane netlist in all eight lanes and cell models from the
+kit's Liberty, and a monitor in every lane requires the hold flag
+(``output_hold_n``), ``frm_valid`` and ``tap_valid`` known in every cycle
+after the datapath reset. The flag starts unknown in all eight lanes and is
+known from the reset on. The xcheck run's check of ``scan_out`` leaves out
+the lanes' bits with ``+stitched_lanes``, because in a routed lane each bit
+is the last flop of a chain, which has no reset. ``make
+xcheck-eco-selftest`` fails on a netlist whose hold flop takes its own QN,
+on a run from zeros and on a run cut before the reset ends.
+
+The hold flag is a spare flop outside the scan chains, as every spare is,
+so scan does not cover it. The chains themselves are those of 1.1, and the
+scan shift runs pass through every one of them on the ECO'd netlist.
+
+What these checks leave out:
+
+- One overrun, on lane 0, in one run. The other lanes are compared with the
+  1.1 trace only up to the first hold, and after it only by the testbench.
+- The W1C clear comes before the reset, so the reset's own clear of
+  ``sts_overrun`` in mid-hold is not exercised by this run.
+- The histogram check shows that no tap is counted between its two reads,
+  not from t+2 on, since the specification gives no bound on how late a
+  tap is counted. The monitor checks ``tap_valid`` at the lane, to the
+  cycle.
+- The speed-up is placed for the present RTL and testbench. If the timing
+  drifts, the monitor fails on the missing trace events rather than passing.
+- The four-state run never overruns, so it sees the flag only cleared.
+- The monitor and the hold mutants run in the team's simulator only, with
+  zero delay.
+
 Checks seen to fail
 -------------------
 
@@ -641,6 +764,11 @@ Each check below was seen to fail on a bad input:
 - The survivor gate test cut before any engine, and before every engine,
   has finished a block, and its 13 mutants of the group enables
   (``make gating-selftest``, ``make gating-mutants``).
+- The ``overrun_hold`` run on the 1.1 RTL (``make hold-on-1.1``), the hold
+  monitor on the 1.1 RTL, and the nine hold mutants.
+- The four-state run of the ECO'd netlist on a hold flop that takes its
+  own QN, from zeros, and cut before the reset ends (``make
+  xcheck-eco-selftest``).
 - Hand mutants of ``metric_gen`` that keep the swap of a dropped lane, do not
   mark it skipped, keep a pattern whose sum equals ``MIN_COUNT``, floor no
   empty bin at ``FLOOR`` 0, or count an epoch two cycles at a time.
@@ -675,8 +803,10 @@ fault:
   Beyond that an engine overruns, ``sts_overrun`` rises in the next cycle,
   about 155 cycles before the first wrong block leaves, and the engine then
   presents the block 13 later in place of each of its own until the lane is
-  reset. The interface asks for the line rate only, and the bench does not
-  check the lane above 1.8%.
+  reset. The block that the engine is still reading also takes the new
+  block's tap slot and bank, so its tap can be wrong from t+8. The
+  interface asks for the line rate only. Release 1.2 answers this with the
+  output hold, which the ``overrun_hold`` run checks.
 - At 1.8% over the line rate the bench holds lane 6's histogram only to an
   upper bound, because taps are promised only at the line rate.
 

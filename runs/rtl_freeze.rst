@@ -66,3 +66,45 @@ What the change rests on, in ``release_run_4``:
   the placed lane with the RTL passes.
 - The scan shift runs pass through all 68 chains, the 78 new registers of
   each lane included.
+
+Release 1.2: output hold after an engine overrun
+------------------------------------------------
+
+Release 1.1 leaves a lane that has overrun presenting wrong words and taps
+until it is reset. ``doc/plan.rst`` (measured capacity) and the first
+weakness in ``doc/verification.rst`` record this: beyond an ADC clock 2.11%
+fast an engine overruns, and from then on presents the block 13 later in
+place of each of its own. Clearing ``overrun`` does not stop it, so the
+framer takes wrong words and the histogram takes taps of wrong decisions,
+which spoil the next tables. Reading the engine for the margin showed a
+second case that those runs did not look for. The block that the overrun
+engine is still reading takes the new block's tap slot, tap flag and bank
+at the new block's start, so its tap, and with a bank swap in between its
+words, can be wrong in cycle t+8. That reading is the reason for the change.
+
+The change is the lane's output hold, specified in ``doc/interface.rst``
+(engine overrun and output hold) and marked new in 1.2:
+
+- ``output_hold`` in ``mlse_lane`` is set in the cycle after any engine
+  overrun and cleared by the synchronous datapath reset, with no other
+  clear.
+- ``lane_reassembly`` takes it as a new input and gates the D inputs of
+  ``frm_valid`` and ``tap_valid``, so both are low from t+2.
+
+1.1 is frozen. The change is ``eco/rtl.patch``, which make applies to a copy
+in ``build/eco/src``, and it reaches the layout as a metal-only ECO of the
+routed lane on its spare cells (``flow/lane/eco_hold.tcl``). The testbench's
+change is ``eco/bench.patch``, and ``tb/`` stays the locked testbench.
+
+What the change rests on, in ``release_run_5``:
+
+- The patched testbench passes its ten runs at both levels, on the RTL and
+  on the synthesized and final netlists, with 9,705 decisions per 1,000
+  cycles and a latency of 91 cycles. Its new run, ``overrun_hold``, fails
+  on the 1.1 RTL.
+- The hold monitor finds the valids low from t+2 to the reset and equal to
+  1.1's before, and nine mutants of the hold logic are killed.
+- ``rtl`` and ``equiv`` prove the ECO'd lane netlist equal to the patched
+  RTL and to its synthesized netlist, with scan held off.
+- Coverage, the mutant draw, the four-state runs and the scan shift runs
+  pass, as ``doc/verification.rst`` gives.

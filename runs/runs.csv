@@ -141,3 +141,9 @@ top_route_8,8cbb730,top,route,44.6,0.0,14.2,,0,,13926,
 top_route_8,8cbb730,top,final,71.1,0.0,15.6,,0,,13927,
 lane_signoff_6,8cbb730,lane,signoff,21.4,0.0,9.2,,0,8765.1,46925,"SIGNOFF PASS, 26 passed; 17.07 mW against 20.9; IR 0.548% (release_run_4.rst)"
 top_signoff_7,8cbb730,top,signoff,80.7,0.0,14.2,,0,1810.2,13927,"SIGNOFF PASS, 28 passed; 177.41 mW against 208.0; IR 1.554% (release_run_4.rst)"
+lane_eco_1,caaf6e4,lane,eco,13.8,0.0,10.3,,0,8827.5,46925,"release 1.2: output hold on spare cells of lane_route_11, 13 touched nets, 200 um on M2 to M4 (eco_lane.rst)"
+lane_signoff_7,caaf6e4,lane,signoff,20.1,0.0,9.2,,0,8765.1,46925,"SIGNOFF FAIL on electrical (slew 474 ps at SS on output_hold_n, limit 320) and record (no row yet); frozen 11 of 11, nets_rerouted 13; 17.08 mW (eco_lane.rst)"
+lane_eco_2,da15eff,lane,eco,13.8,0.0,10.3,,0,8827.5,46925,"two spare buffers on output_hold_n, 17 touched nets, 224 um on M2 to M4; worst slew of the change 170 ps (eco_lane.rst)"
+top_signoff_8,221ce4e,top,signoff,80.7,0.0,14.2,,0,1810.2,13927,"SIGNOFF FAIL: frozen (start equal to the final DEF), levels (the lane run judged another GDS), goals and record; every other check passed (eco_lane.rst)"
+lane_signoff_8,72d859f,lane,signoff,20.2,0.0,9.2,,0,8765.1,46925,"SIGNOFF PASS, 27 passed (ECO configuration); frozen 11 of 11, nets_rerouted 17, no cell added, removed, resized or moved; 17.08 mW; IR 0.548% (release_run_5.rst)"
+top_signoff_9,72d859f,top,signoff,80.7,0.0,14.2,,0,1810.2,13927,"SIGNOFF PASS, 29 passed (ECO configuration); 177.42 mW against 208.0; IR 1.554%; DEF equal to 1.1's (release_run_5.rst)"
