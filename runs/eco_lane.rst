@@ -107,6 +107,33 @@ The touched nets are ``output_hold_next``, ``output_hold_n``,
 ``_13459_``, ``_41193_``, ``_41192_`` and the tie nets of ``spare_1_2``,
 ``spare_1_4``, ``spare_0_6``, ``spare_2_8`` and ``spare_1_7``.
 
+top_signoff_8: the top's frozen start
+--------------------------------------
+
+The first run of ``signoff/mlse_top_eco.toml`` (at 221ce4e, beside the
+ECO'd lane of ``lane_eco_2``) passed 27 checks, DRC and LVS of the merged
+GDS among them, and failed four::
+
+   ERROR frozen       0 of 1 items passed
+           error run: frozen.start is the final layout itself
+   FAIL  levels       0 of 1 items passed
+           fail mlse_lane: no run of its own has judged this GDS; see 'signoff help levels'
+   ERROR goals        4 of 9 items passed
+   ERROR record       0 of 1 items passed
+
+The configuration then gave 1.1's DEF as both the final layout and the
+frozen start. A copy in the ECO's folder, and a DEF written again by the
+router from 1.1's database against the ECO'd lane's abstract
+(``flow/top/eco_views.tcl``), are equal to it byte for byte, and the
+command refused both as the final layout itself. The frozen table now
+starts from 1.1's routed netlist, and ``make eco-top-unchanged`` holds the
+DEF to 1.1's (``doc/release_1.2.rst``, frozen figures). ``levels`` failed
+because the lane's run that judged the new GDS had its own output folder;
+in ``make signoff`` it writes ``build/signoff/mlse_lane_eco``, and the top
+found it there (``top_signoff_9``). Without the lane's report the top's
+power omitted the lanes (40.8 mW). The record had no row for the new
+configuration until ``release_run_5``.
+
 Masks
 -----
 
