@@ -526,3 +526,43 @@ the shift view is 5.4 ps pessimistic at these pins, and flat timing of the
 same layouts gives +10.3 ps as the worst shift hold at FF
 (``checks_release_4``). ``make handoff-selftest`` gave 21 as expected
 after the change (3 min 13 s); none of its cases writes an SDC.
+
+Hand-off of release 1.2
+-----------------------
+
+``make handoff`` now hands off release 1.2 by default (``HANDOFF_RELEASE``),
+into ``build/eco/handoff``: the ECO'd lane's GDS, netlists and views, the
+top's GDS merged again with it, the top's netlists and LEF of 1.1, and the
+SPEF of the ``_eco`` sign-off runs. ``make handoff-1.1`` keeps 1.1's files
+and ``build/handoff``, and a trial of it on the layouts of
+``release_run_3`` passed its twelve checks. The 1.2 hand-off ran in the
+project's folder at commit dddcc8b, with every input named to the build
+folder of ``release_run_5`` (the sign-off folders of ``lane_signoff_8`` and
+``top_signoff_9``, the ECO'd lane, the top, the capture report and the
+model check), in 13 min 13 s, and ended with status 0:
+
+.. code-block:: text
+
+   handoff_sdc.mlse_lane.func.SS   PASS  setup 20.247 ps, hold 39.639 ps, within 1 ps of sign-off
+   handoff_sdc.mlse_lane.func.TT   PASS  setup 137.148 ps, hold 20.450 ps, within 1 ps of sign-off
+   handoff_sdc.mlse_lane.func.FF   PASS  setup 151.052 ps, hold 9.186 ps, within 1 ps of sign-off
+   handoff_sdc.mlse_lane.shift.SS  PASS  setup 751.653 ps, hold 39.639 ps, within 1 ps of sign-off
+   handoff_sdc.mlse_lane.shift.TT  PASS  setup 798.278 ps, hold 20.451 ps, within 1 ps of sign-off
+   handoff_sdc.mlse_lane.shift.FF  PASS  setup 821.764 ps, hold 9.186 ps, within 1 ps of sign-off
+   handoff_sdc.mlse_top.func.SS    PASS  setup 80.710 ps, hold 48.913 ps, within 1 ps of sign-off
+   handoff_sdc.mlse_top.func.TT    PASS  setup 326.591 ps, hold 28.274 ps, within 1 ps of sign-off
+   handoff_sdc.mlse_top.func.FF    PASS  setup 384.301 ps, hold 14.214 ps, within 1 ps of sign-off
+   handoff_sdc.mlse_top.shift.SS   PASS  setup 464.024 ps, hold 40.909 ps with the hand-off Liberty, met on every endpoint
+   handoff_sdc.mlse_top.shift.TT   PASS  setup 584.495 ps, hold 22.986 ps with the hand-off Liberty, met on every endpoint
+   handoff_sdc.mlse_top.shift.FF   PASS  setup 651.055 ps, hold 0.943 ps with the hand-off Liberty, met on every endpoint
+   checks: 12 passed, 0 failed
+   manifest: release 1.2, build/eco/handoff/MANIFEST.tsv, 49 rows
+
+The manifest names the layouts ``lane_eco_2`` and ``top_route_8`` and the
+sign-off runs, finds both GDS files equal to those that sign-off read, and
+carries the model check's summary (4 passed). The top's shift hold at FF
+with the lane's shift view is 0.94 ps, as in 1.1 (0.95 ps), and flat timing
+gives +10.3 ps there (``checks_release_5``).
+``make handoff-selftest`` on the same inputs gave 24 of 24 as expected
+(3 min 10 s), the new cases of a missing sign-off report and of the
+release line included.

@@ -499,3 +499,24 @@ Left open: the flat view's slack rests on the far-side pins' property, which
 was compared with a path search only at ``u_lane_6/sts_bank`` (shift FF).
 Of the 144 scan pins, 128 are timed in both views and 16 in neither, at
 every mode and corner; no report lists a pin timed in the model only.
+
+Release 1.2
+-----------
+
+``make model-check-lane`` now reads the ECO'd lane's netlist, SPEF and
+views with 1.1's top (``make model-check-lane-1.1`` keeps 1.1's). It ran on
+the build folder of ``release_run_5``, in a clone at commit 30deb0b, in
+38 min, and passed all four comparisons:
+
+::
+
+   mlse_top.model_vs_flat.func.slow   PASS  3408 pin checks within 5.0 ps of flat or below it
+   mlse_top.model_vs_flat.func.fast   PASS  3408 pin checks within 5.0 ps of flat or below it
+   mlse_top.model_vs_flat.shift.slow  PASS  3408 pin checks within 5.0 ps of flat or below it
+   mlse_top.model_vs_flat.shift.fast  PASS  3408 pin checks within 5.0 ps of flat or below it
+
+Among the status, framer, tap and table pins the view is at most 1.37 ps
+optimistic (``tbl_swap`` setup in shift at FF). ``tap_valid``, whose
+clock-to-output arc the ECO's new wires moved by 3.2 ps at SS, is 0.34 ps
+optimistic in hold at FF in func, and the tap pins' setup is 2.2 to
+11.9 ps pessimistic. The reset pins stay pessimistic, by 9.3 to 83.7 ps.
