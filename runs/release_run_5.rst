@@ -111,8 +111,16 @@ What failed or went unchecked
 -----------------------------
 
 - The top's utilization, as in every run (review R6).
-- ``make eco-masks`` stopped in the run. It ran again at the release commit
-  (``runs/eco_lane.rst``, masks).
+- ``make eco-masks`` stopped in the run. It ran again after the fix in the
+  project's folder at cd91a70, on the same ECO'd layout (the lane DEF's md5
+  08aec53e), and found V1 to M4 changed (``runs/eco_lane.rst``, masks).
+- Started in the release clone, ``make eco-masks`` found the clone's
+  sources newer than the run's build folder, which the clone shared, and
+  began to lay the lane out again. It was stopped in global routing, after
+  it had rewritten the lane's databases from the floorplan to the tree
+  stage (00:43 to 00:46), byte for byte equal to the run's (md5 checked).
+  The lane's release bars were reading the ECO'd lane's final files, which
+  it did not reach. Later steps in that clone ran no layout rule.
 - The lock check is not applicable in the clone. ``signoff lock`` in the
   project's own folder passes at the same commit.
 - The DRC deck ran on the sign-off command's draw of windows, 36 of 153 in
