@@ -18,9 +18,12 @@ ci-model:
 	python3 -m pytest -q tests
 
 # BENCH
-# Static pattern rules, since make looks up no implicit rule for a phony target.
+# The 1.1 base runs the locked testbench alone. Its RTL is frozen, and the
+# coverage and mutant draws run on the patched RTL of the ECO configurations,
+# which holds all of it. Static pattern rules, since make looks up no implicit
+# rule for a phony target.
 ci-bench-lane ci-bench-top: ci-bench-%:
-	$(SIGNOFF) run signoff/mlse_$*.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/bench-$* -j $(CI_CORES)
+	$(SIGNOFF) run signoff/mlse_$*.toml --only lock,design,bench --out $(CI_OUT)/bench-$* -j $(CI_CORES)
 
 # RELEASE 1.2
 # The patched testbench on the patched RTL through the ECO configurations, and

@@ -148,7 +148,10 @@ core cycles:
 The interface asks for the line rate only, so this is a smaller margin and
 not a fault. When a block comes one cycle early, its engine sets the overrun
 status and never reads that block. From then on the engine presents, in
-place of each of its blocks, the block 13 later, until the lane is reset.
+place of each of its blocks, the block 13 later, until the lane is reset. From
+release 1.2 on the lane presents no word and no tap from the second cycle
+after the overrun until that reset (``doc/interface.rst``, engine overrun
+and output hold).
 
 We ran lane 6 with its ADC period cut by a given percentage, in the
 simulator on the RTL, with ``make capacity CAPACITY_TEST=test
