@@ -10,9 +10,9 @@ empty ``build/`` (``release_run_5``): 1.1 rebuilt as ``lane_route_11`` and
 ``top_route_8``, the ECO as ``lane_eco_2``, the sign-off runs
 ``lane_signoff_8`` and ``top_signoff_9`` on the ECO configurations and the
 project checks ``checks_release_5`` on the ECO'd hierarchy. Both levels
-give SIGNOFF PASS. The release commit adds the run's records to 72d859f,
-and ``make release`` ran on a clone held at it. The top's utilization
-stays open as in 1.0 and 1.1 (review R6).
+give SIGNOFF PASS. The release commit, 8fe4148, adds the run's records to
+72d859f, and ``make release`` passed on a clone held at it. The top's
+utilization stays open as in 1.0 and 1.1 (review R6).
 
 The change
 ----------
@@ -263,8 +263,22 @@ Release 1.1 is ``release_run_4`` (commit 8cbb730, ``lane_signoff_6``,
 Release bars and hand-off
 -------------------------
 
-``runs/release_run_5.rst`` records the release bars, and ``runs/handoff.rst``
-the hand-off of 1.2, which ``make handoff`` writes to ``build/eco/handoff``.
+``make release`` ran on a clean clone held at the release commit 8fe4148
+for the whole run and passed at both levels: the lane on 28 checks and the
+top on 30, ``record`` and ``frozen`` included (``runs/release_run_5.rst``).
+
+``make model-check-lane`` and ``make handoff`` ran on the layouts of the
+release run (``runs/lane_model_check.rst``, ``runs/handoff.rst``). The
+lane's new Liberty views agree with flat timing at every lane pin in both
+modes at SS and FF (4 of 4), all twelve hand-off SDC checks pass within
+1 ps of sign-off, and the manifest, which names release 1.2, finds both GDS
+files equal to those that sign-off read. ``make handoff`` writes 1.2 to
+``build/eco/handoff``, and ``make handoff-1.1`` writes 1.1 to
+``build/handoff``.
+
+``make drc-draws`` was not run on the 1.2 layouts. The DRC deck ran on the
+sign-off command's draw of windows, 36 of the lane's 153 and 292 of the
+top's 1,460, and the ECO changed only the lane's V1 to M4.
 
 Open items
 ----------

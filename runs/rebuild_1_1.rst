@@ -4,9 +4,11 @@ Rebuild of release 1.1
 Release 1.2 is an ECO on the routed lane of 1.1, so make must still build
 1.1's databases from the committed sources. We rebuilt both levels from
 synthesis to GDS and views from the sources of 622f8dc, whose flow inputs
-are those of 8cbb730, in the working build folder, and compared them with the folder of ``release_run_4`` (the checkout at
-8cbb730) with ``make compare-builds COMPARE_REFERENCE=...``
-(``scripts/eco/compare_builds.py``).
+are those of 8cbb730, in the working build folder. We compared them with
+the folder of ``release_run_4`` (the checkout at 8cbb730) with ``make
+compare-builds COMPARE_REFERENCE=...`` (``scripts/eco/compare_builds.py``).
+The clean run of 1.2 (``release_run_5``) rebuilt them once more, with the
+same lane and top DEF files.
 
 .. code-block:: text
 

@@ -107,6 +107,21 @@ and the ECO'd lane's folders, then ``xcheck``, the scan shift runs,
      - SCAN PASS on 8 lane chains (12,908 flip-flops), the top's 4 own
        chains (1,975) and all 68 chains through the lanes (105,239)
 
+Release bars
+------------
+
+``make release`` (``signoff run --release`` on both ECO configurations) ran
+on a clean clone held at the release commit 8fe4148 for the whole run,
+which adds this run's figures to ``runs/signoff.csv``, from 00:43 to
+01:44 UTC, with the run's build folder, and ended with status 0. The clone's
+work tree was unchanged at the end::
+
+   SIGNOFF PASS mlse_lane_eco: 28 passed; not applicable: lock, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mlse_top_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+``record`` passes at both levels, 17 of 17 figures within 2% of
+``runs/signoff.csv``, and ``frozen`` as in the run.
+
 What failed or went unchecked
 -----------------------------
 

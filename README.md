@@ -124,10 +124,13 @@ and is needed too. `build/` holds every result and is not committed.
 
 ## Status
 
-- Release 1.2 (output hold after an engine overrun) is built from one clean
-  `make signoff SIGNOFF_FLAGS=--record` at commit 72d859f
-  (`runs/release_run_5.rst`, `doc/release_1.2.rst`). The release commit
-  adds that run's records, and `make release` ran on a clone held at it.
+- Release 1.2 (output hold after an engine overrun) is commit 8fe4148,
+  which adds the records of one clean `make signoff
+  SIGNOFF_FLAGS=--record` at commit 72d859f (`runs/release_run_5.rst`,
+  `doc/release_1.2.rst`). `make release` passed on a clone held at 8fe4148
+  for the whole run (lane 28 checks, top 30, `record` and `frozen`
+  included). `make handoff` on its layouts passes all 12 SDC checks, and
+  the lane's new Liberty agrees with flat timing at every pin (4 of 4).
   The change is specified in `doc/interface.rst` and recorded in
   `runs/rtl_freeze.rst`. Its RTL and testbench changes are `eco/rtl.patch`
   and `eco/bench.patch`, which make applies to a copy in `build/eco/src`;
