@@ -175,11 +175,13 @@ and is needed too. `build/` holds every result and is not committed.
   its one open item. The layout-only attempt at 1.1 (commit 162642e,
   `runs/release_run_3.rst`) ended at 21.64 mW a lane and 213.8 mW, open on
   both power goals. No tag is kept.
-- CI (`.ci/run`, `make ci`) took 19 min 46 s on a clean clone at commit
-  221ce4e, beside a sign-off run, with the testbench, coverage and mutants
-  of both levels on 1.1's and 1.2's configurations. From 5ea3e26 to 1.2,
-  CI's testbench targets did nothing (a pattern rule on phony targets), so
-  the shorter CI times recorded then (3 min 57 s to 7 min 55 s) include no
-  testbench run; every `make signoff` ran it.
+- CI (`.ci/run`, `make ci`) took 13 min 10 s on a clean clone of commit
+  3e5c527, with the patched testbench, coverage and mutants of both levels
+  through the ECO configurations, the locked testbench on 1.1's, and the
+  hold and survivor gate checks (19 min 46 s at 221ce4e and 23 min 29 s at
+  65f862b beside sign-off runs, with the draws on 1.1's configurations
+  too). From 5ea3e26 to 1.2, CI's testbench targets did nothing (a pattern
+  rule on phony targets), so the shorter CI times recorded then (3 min 57 s
+  to 7 min 55 s) include no testbench run; every `make signoff` ran it.
 - Sign-off is the machine's `signoff` command; only SIGNOFF PASS at every
   level counts as signed off.
