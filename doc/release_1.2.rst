@@ -276,9 +276,11 @@ files equal to those that sign-off read. ``make handoff`` writes 1.2 to
 ``build/eco/handoff``, and ``make handoff-1.1`` writes 1.1 to
 ``build/handoff``.
 
-``make drc-draws`` was not run on the 1.2 layouts. The DRC deck ran on the
-sign-off command's draw of windows, 36 of the lane's 153 and 292 of the
-top's 1,460, and the ECO changed only the lane's V1 to M4.
+The sign-off draw held only 7.4% of the ECO's changed shapes, so the lane's
+deck ran again with seeds 1 to 6. All pass, and with the sign-off draw they
+cover 129 of the lane's 153 windows and every changed shape whole
+(``runs/drc_draws.rst``). The top's deck ran on the sign-off draw alone,
+292 of 1,460 windows, since only the lanes in it changed.
 
 Open items
 ----------

@@ -133,3 +133,26 @@ Every draw passes::
 The union counts the sign-off draw of ``lane_signoff_6`` and
 ``top_signoff_7`` with the two seeds (``scripts/drc_windows.py``). The other
 71 lane windows and 863 top windows were not checked by the DRC deck.
+
+Draws on the ECO'd lane of release 1.2
+--------------------------------------
+
+The ECO changed only the lane's V1 to M4, over 38 shapes and 4.22 um2 of
+XOR area. The sign-off draw of ``lane_signoff_8`` held 7.4% of that area.
+We ran the lane's deck with seeds 1 to 6 (the commands of ``make drc-draws
+DRC_LEVELS=mlse_lane_eco``, two and then four side by side) on the build
+folder of ``release_run_5``, in a clone at 8fe4148. Every draw passes, and
+together with the sign-off draw they hold every changed shape whole::
+
+   PASS  drc          3 of 3 items passed, 241 s     (seed 1)
+   PASS  drc          3 of 3 items passed, 245 s     (seed 2)
+   PASS  drc          3 of 3 items passed, 484 s     (seeds 3 to 6, each)
+   union: 129 of 153 windows, 84.3% of the die
+   change: 38 shapes, 4.220 um2, 100.0% of it in checked windows, 0 shapes reach outside them
+
+``scripts/drc_windows.py`` now also takes the GDS before and after a metal
+change (``--before``, ``--after``) and reports the share of the change that
+the checked windows hold; it stops when the two files do not differ (seen
+on 1.1's GDS given twice). The top was not drawn again: its database is
+1.1's, and its GDS differs from 1.1's only inside the lanes. 24 lane
+windows were not checked by the deck.

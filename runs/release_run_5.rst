@@ -139,7 +139,8 @@ What failed or went unchecked
 - The lock check is not applicable in the clone. ``signoff lock`` in the
   project's own folder passes at the same commit.
 - The DRC deck ran on the sign-off command's draw of windows, 36 of 153 in
-  the lane and 292 of 1,460 at the top.
+  the lane and 292 of 1,460 at the top. Six more lane draws afterwards
+  cover every shape that the ECO changed (``runs/drc_draws.rst``).
 - The top's frozen check judges ports, netlist, clock tree and logic
   against 1.1's routed netlist; placement, pins, outline and layers rest on
   ``eco-top-unchanged`` (``doc/release_1.2.rst``, frozen figures).
