@@ -151,6 +151,9 @@ and is needed too. `build/` holds every result and is not committed.
   `make release-1.1` and `make handoff-1.1` sign it off, check its bars and
   hand it off as before. Release 1.1 was commit 8cbb730
   (`doc/release_1.1.rst`, `runs/release_run_4.rst`).
+- The sign-off DRC and six more draws of the ECO'd lane pass and hold every
+  shape that the ECO changed (129 of 153 lane windows); the top's deck ran
+  on the sign-off draw (`runs/drc_draws.rst`).
 - Every project check of the run passes but the top's utilization. The
   open utilization item makes `make signoff` end with exit status 2.
 - The one open item in `signoff/pending` is the top's utilization (review
