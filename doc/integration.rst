@@ -606,9 +606,8 @@ held inactive.
      - Resets every core_clk register of both levels and both sides of every
        FIFO. The tables return to the default and the histograms are swept
        (128 words, ``STATUS.sweeping``). The register block keeps its values
-       and answers SLVERR to core accesses. The core counts as in reset until
-       four core_clk cycles after the pin rises, and an access in those four
-       cycles may end either way.
+       and answers core accesses as the ``core_rst_n`` row of Resets in
+       ``doc/interface.rst`` gives.
    * - ``cfg_rst_n``
      - Resets the register block. While it is low the AXI port takes no
        transfer and drives no response. The core goes on with the default
@@ -618,8 +617,11 @@ held inactive.
        request, its core-side datapath. ``frm_valid_L`` stays low until the
        lane restarts, and symbol counting starts again. The lane's table,
        the histograms, the generator and the other lanes go on. The
-       assertion acts with ``adc_fclk_L`` stopped, and the release waits for
-       the clock.
+       assertion acts with ``adc_fclk_L`` stopped. The core-side datapath
+       leaves reset within six core_clk cycles of the release, whether or
+       not ``adc_fclk_L`` runs (``sts_reset`` low, ``tbl_ready`` high), and
+       capture leaves reset on the clock's edges. The same holds for a lane
+       whose ADC clock is idle when ``core_rst_n`` is released.
 
 Sequencing:
 

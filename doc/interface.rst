@@ -153,7 +153,8 @@ Lane ports
    * - ``ctl_clear_overrun``
      - in
      - north
-     - Clears ``sts_overrun``
+     - Clears ``sts_overrun``. A new overrun in the cycle of a clear keeps
+       ``sts_overrun`` high.
    * - ``sts_overrun``, ``sts_bank``, ``sts_reset``
      - out
      - north
@@ -272,8 +273,8 @@ The top writes a lane's table through the table port, one row a cycle:
   cycle use it.
 - ``tbl_ready`` is low while the lane's core side is in reset, and from the
   cycle after a swap until every block that started on the old active bank
-  has delivered its decisions. A write or swap in a cycle with ``tbl_ready``
-  low is ignored.
+  has delivered its decisions. If no such block is in flight, ``tbl_ready``
+  stays high. A write or swap in a cycle with ``tbl_ready`` low is ignored.
 
 The top never presents a write and a swap in the same cycle. ``sts_bank`` is
 the active bank.
@@ -391,6 +392,9 @@ lane's turn, the rest of its rows and its swap are dropped in the same way.
 While manual mode is active the pass only clears the closed halves and writes
 no table.
 
+``FLOOR`` and ``MIN_COUNT`` are applied bin by bin and sum by sum, so a write
+while ``STATUS.busy`` is 1 can give one table both values.
+
 Register block
 --------------
 
@@ -399,13 +403,17 @@ The register block is an AXI4-Lite slave on cfg_clk with 32-bit data and
 and one read at a time: ``axi_awready`` and ``axi_wready`` rise together once
 both valids are high, and no new address is taken until the response has been
 accepted. A read and a write that are taken in the same cycle are done write
-first. Byte strobes apply to the read-write registers; a command register acts
-on any write.
+first. Accesses are executed one at a time, so a write taken while a ``HIST``
+read waits is answered after that read. Byte strobes apply to the read-write
+registers; a command register acts on any write. The W1C of ``overrun`` acts
+only with byte strobe 0 set.
 
 Responses are OKAY (``2'b00``) or SLVERR (``2'b10``). SLVERR is given for an
 address outside the map, a write to a read-only address, and for an access to
 core-side state while the core is in reset (see Resets). An access that ends
-in SLVERR changes nothing, and its read data is 0.
+in SLVERR changes nothing, and its read data is 0. A read of ``STATUS``,
+``EPOCH_COUNT`` or ``LANE_STATUS_L`` returns the value at the cfg_clk edge at
+which the read is executed, after its address is taken.
 
 .. list-table::
    :header-rows: 1
@@ -487,6 +495,8 @@ in SLVERR changes nothing, and its read data is 0.
      -
      - Counter of lane ``a[12:10]``, bin ``a[9:3]``, parity ``a[2]``
 
+Bits outside the fields read as 0 and ignore writes.
+
 ``STATUS.manual_active`` rises in the first cycle in which ``CTRL.manual`` is
 1 and no pass is running, and falls in the first cycle in which
 ``CTRL.manual`` is 0 and no pass is running. A pass that has begun keeps the
@@ -502,11 +512,11 @@ ADC clock has stopped.
 ``TBL_SWAP`` read as 0. ``LANE_STATUS_L`` shows the lane's state as it is, so
 ``tbl_ready`` reads 1 once the lane is out of reset. A lane skipped when its
 turn begins reads ``sparse`` 0. A lane whose ``tbl_ready`` falls during its
-turn reads ``skipped`` 1 and keeps the ``sparse`` mask of that turn.
+turn reads ``skipped`` 1 and keeps the ``sparse`` mask of that turn. A pass in
+manual mode leaves ``skipped`` and ``sparse`` 0 in every lane.
 
 A ``HIST`` read waits for the lane's sequencer and then returns the counter.
-If the core reset is asserted before the reply, the read ends with SLVERR, and
-a late reply is discarded. ``EPOCH_COUNT`` saturates.
+``EPOCH_COUNT`` saturates.
 
 Resets
 ------
@@ -525,20 +535,25 @@ synchronized reset is held inactive.
    * - ``adc_rst_n_L`` alone
      - Resets lane L's capture and FIFO and, through a synchronized request,
        its core-side datapath (distributor, engines, reassembly, tap and
-       ``sts_overrun``). ``frm_valid_L`` stays low and ``tbl_ready`` is low
-       until the datapath restarts; symbol counting then starts again from 0
-       (see ADC word and sample order). The lane's table, the histograms, the
-       generator and the other lanes go on. The generator skips the lane while
-       it is in reset.
+       ``sts_overrun``). The core-side datapath leaves reset within six
+       cycles of the release, whether or not ``adc_fclk_L`` runs
+       (``sts_reset`` low, ``tbl_ready`` high). Capture leaves reset on the
+       clock's edges, and symbol counting starts again from 0 (see ADC word
+       and sample order). The same holds for a lane whose ADC clock is idle
+       when ``core_rst_n`` is released. The lane's table, the histograms, the
+       generator and the other lanes go on. The generator skips the lane
+       while it is in reset.
    * - ``core_rst_n`` alone
      - Resets every core_clk register of the lanes and the top. Every FIFO is
        reset as a whole, on both sides. Tables return to the default, the
        histograms are swept, the epoch parity returns to 0 and the generator
-       stops. The register block keeps its values, and answers SLVERR to
-       every access marked "core" while the core is in reset. The core
-       counts as in reset until its synchronized reset releases, four
-       cycles after ``core_rst_n`` rises; an access that falls into those
-       four cycles may end either way.
+       stops. The register block keeps its values. A ``HIST`` read, table
+       command or overrun clear that has reached the core ends with SLVERR
+       if the core reset begins before its reply, and a later reply is
+       discarded; any other core access is judged when it is executed. The
+       core counts as in reset from the second cycle after ``core_rst_n``
+       falls until four cycles after it rises, and an access in either
+       window may end either way.
    * - ``cfg_rst_n`` alone
      - Resets the register block to the values above. While it is low the
        AXI port takes no transfer (``axi_awready``, ``axi_wready`` and
@@ -570,7 +585,7 @@ Requests that meet
    * - AXI read and write in one cycle
      - Write first
    * - Core-side access during core reset
-     - SLVERR; a pending histogram read ends with SLVERR
+     - SLVERR, as the ``core_rst_n`` row of Resets gives
    * - Table command to a lane with ``tbl_ready`` low
      - SLVERR, nothing written
 

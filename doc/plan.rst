@@ -617,9 +617,9 @@ reset. Without this, a core reset alone would clear the read pointer while the
 write pointer runs on, and stale and repeated samples would reach the
 framer.
 
-Every accepted AXI access completes. An access to core-side state gets SLVERR
-if the core reset begins before the reply, and a late reply is discarded. A
-table command to a lane whose ``tbl_ready`` is low, for example a lane whose
+Every accepted AXI access completes.
+How an access to core-side state ends when the core reset begins is given in
+``doc/interface.rst`` (Resets, ``core_rst_n``). A table command to a lane whose ``tbl_ready`` is low, for example a lane whose
 ADC clock stopped after a swap, gets SLVERR at once, so the register block
 never waits on a lane. The effect of each reset at the ports is given in
 ``doc/interface.rst``.
