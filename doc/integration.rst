@@ -609,8 +609,11 @@ held inactive.
        and answers core accesses as the ``core_rst_n`` row of Resets in
        ``doc/interface.rst`` gives.
    * - ``cfg_rst_n``
-     - Resets the register block. While it is low the AXI port takes no
-       transfer and drives no response. The core goes on with the default
+     - Resets the register block. From the second cfg_clk rising edge after
+       the pin falls the AXI port's ready and valid outputs are low, so it
+       takes no transfer from the third edge on and drives no response until
+       the register block has left reset. A transfer taken at the first or
+       second edge gets no response. The core goes on with the default
        configuration. The first access after the release is served.
    * - ``adc_rst_n_L``
      - Resets the capture and FIFO of lane L and, through a synchronized

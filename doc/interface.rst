@@ -555,10 +555,15 @@ synchronized reset is held inactive.
        falls until four cycles after it rises, and an access in either
        window may end either way.
    * - ``cfg_rst_n`` alone
-     - Resets the register block to the values above. While it is low the
-       AXI port takes no transfer (``axi_awready``, ``axi_wready`` and
-       ``axi_arready`` are low) and drives no response. The core logic goes
-       on with the default configuration.
+     - Resets the register block to the values above. From the second
+       cfg_clk rising edge after ``cfg_rst_n`` falls, ``axi_awready``,
+       ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` are
+       low until the register block has left reset, so the port takes no
+       transfer from the third edge on. These outputs change only at cfg_clk
+       edges. A transfer taken at the first or second edge gets no response
+       and may or may not be carried out. A fall within a setup time of an
+       edge may count from that edge or the next. The core logic goes on
+       with the default configuration.
 
 No port accepts a transfer while the logic behind it is in reset. The first
 access after a reset ends is served normally.

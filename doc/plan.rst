@@ -617,7 +617,7 @@ reset. Without this, a core reset alone would clear the read pointer while the
 write pointer runs on, and stale and repeated samples would reach the
 framer.
 
-Every accepted AXI access completes.
+Every accepted AXI access completes unless ``cfg_rst_n`` is asserted first.
 How an access to core-side state ends when the core reset begins is given in
 ``doc/interface.rst`` (Resets, ``core_rst_n``). A table command to a lane whose ``tbl_ready`` is low, for example a lane whose
 ADC clock stopped after a swap, gets SLVERR at once, so the register block

@@ -1,7 +1,10 @@
-# RELEASE 1.2 SOURCES
-# The patches in eco/ apply to a copy of the RTL, the testbench and the design
-# files in $(ECO_SRC). The committed sources stay those of release 1.1, so that
-# make still rebuilds its layouts, and the ECO's sign-off reads the copy.
+# RELEASE SOURCES
+# The patches in eco/ apply, in name order, to a copy of the RTL, the testbench
+# and the design files in $(ECO_SRC): rtl.patch and bench.patch are release
+# 1.2's change of the lane, rtl_1_3.patch and bench_1_3.patch release 1.3's
+# change of the top. The committed sources stay those of release 1.1, from
+# which make rebuilds the lane's layout before its ECO. The top is synthesized
+# from the copy, and sign-off reads it.
 ECO_BUILD := $(BUILD)/eco
 ECO_SRC := $(ECO_BUILD)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
