@@ -734,6 +734,72 @@ What these checks leave out:
 - The monitor and the hold mutants run in the team's simulator only, with
   zero delay.
 
+Register port and epoch timer (release 1.3)
+-------------------------------------------
+
+The patched testbench of release 1.3 has four more runs, on the register
+block's accept rules, the epoch timer and the cfg reset at the AXI port. As
+for 1.2, the RTL and testbench changes are patches in ``eco/``. The sign-off
+command takes at most twelve runs, so the new ones are listed in
+two pairs, and ``+test=NAME +then=NAME`` runs the second test in the same
+simulation after every reset has been asserted again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - What it drives and checks
+   * - ``write_response_owed``
+     - Eleven writes back to back, each presented at the falling edge after
+       the last was taken: core writes (a W1C of ``LANE_STATUS``,
+       ``TBL_WRITE`` and ``TBL_SWAP``) between register writes, two SLVERR
+       answers and two responses held with ``bready`` low. No address may
+       be taken while an earlier write's response is owed, and every
+       response must be its own write's.
+   * - ``read_data_owed``
+     - Twelve reads back to back after the lanes have drained, among them
+       ``HIST``, ``EPOCH_COUNT``, ``LANE_STATUS`` and ``STATUS``, three with
+       ``rready`` held low. No address may be taken while an earlier read's
+       data is owed, and every read must get its own data and response,
+       with exact histogram counts.
+   * - ``epoch_length_raised``
+     - With the lanes drained, the first epoch, older than a lowered
+       ``EPOCH_LEN``, must end as soon as epochs are on. The next begins with
+       ``EPOCH_LEN`` 2,000 and epochs off. After its pass (about 4,200
+       cycles) the length is raised to 600 cycles more than its age, epochs
+       are turned on, and it must end at the new length.
+   * - ``cfg_reset_port``
+     - Four cfg resets in traffic, each falling a quarter core cycle after
+       a cfg_clk falling edge while an output is high: in a write handshake,
+       in a read handshake, with ``bvalid`` held and with ``rvalid`` held.
+       The five outputs must not change between rising edges and must be
+       low from the second edge until the release, while every request is
+       presented. The first access after the release must return the reset
+       values, and no response may come for a transfer that the reset cut.
+
+``make bench-1.3`` runs each test alone on the patched sources, and ``make
+bench-1.3-on-1.2`` on the RTL of release 1.2, where each must fail with the
+error of its own fault. In the sign-off command's bench check the two pairs
+took 1.8 s and 3.5 s in Verilator, against 55.6 s for the other ten runs
+(``runs/bench_1_3_tests.rst``).
+
+What these runs cannot show:
+
+- The race inside the register block that the 1.2 reset caused, where the
+  port flag is cleared straight from ``cfg_rst_n`` at any point of the
+  cfg_clk cycle. In a zero-delay two-state simulation that only orders
+  events, so ``cfg_reset_port`` sees just the outputs changing away from a
+  cfg_clk edge. A fall within a setup time of an edge is not run.
+- What a transfer taken at the first or second edge did. The run checks
+  only that it gets no response and that the registers read their reset
+  values after the release.
+- An epoch length to the cycle. Both ends are seen through register polls,
+  so the check allows 24 cycles, as in ``core_reset``.
+- A response and the next address taken at the same edge. The
+  specification does not settle this, and the testbench counts the
+  response first.
+
 Checks seen to fail
 -------------------
 
@@ -766,6 +832,10 @@ Each check below was seen to fail on a bad input:
   (``make gating-selftest``, ``make gating-mutants``).
 - The ``overrun_hold`` run on the 1.1 RTL (``make hold-on-1.1``), the hold
   monitor on the 1.1 RTL, and the nine hold mutants.
+- The four runs of release 1.3 on the 1.2 RTL (``make bench-1.3-on-1.2``),
+  and ``cfg_reset_port`` on a copy of the testbench that opens the reset
+  window without lowering ``cfg_rst_n``, where the checks of the window
+  fail from the second edge on.
 - The four-state run of the ECO'd netlist on a hold flop that takes its
   own QN, from zeros, and cut before the reset ends (``make
   xcheck-eco-selftest``).
