@@ -1,6 +1,7 @@
-# RELEASE 1.2 (laypnr, gatesyn)
+# RELEASE 1.2 LANE (laypnr, gatesyn)
 # The metal-only ECO of the lane on the routed database of release 1.1, and the
-# patched RTL synthesized again as the reference of the equivalence checks.
+# patched lane RTL synthesized again as the reference of its equivalence check.
+# The lane of release 1.3 is this lane unchanged.
 # Stages: edit the netlist on spare cells, route the touched nets alone in a
 # scratch copy, splice their wiring into the edited DEF, then check, extract
 # and write the final files. The views come from the same scripts as 1.1's.
@@ -9,10 +10,7 @@ ECO_LANE_PNR      := $(ECO_LANE)/pnr
 ECO_LANE_FINAL    := $(ECO_LANE)/final
 ECO_LANE_ABSTRACT := $(ECO_LANE)/abstract
 ECO_LANE_SYN      := $(ECO_LANE)/synth
-ECO_TOP_SYN       := $(ECO_BUILD)/top/synth
-ECO_TOP_FINAL     := $(ECO_BUILD)/top/final
 ECO_LANE_RTL       = $(addprefix $(ECO_SRC)/,$(LANE_RTL))
-ECO_TOP_RTL        = $(addprefix $(ECO_SRC)/,$(TOP_RTL))
 
 eco_pnr_env = PLATFORM_DIR=$(PNR_PLATFORM) ECO_DIR=$(ECO_LANE_PNR) FINAL_DIR=$(ECO_LANE_FINAL) \
 	SDC_FILE=$(LANE_SDC) SHIFT_SDC_FILE=$(LANE_SHIFT_SDC) RESULTS_DIR=$(ECO_LANE_PNR) ABSTRACT_DIR=$(ECO_LANE_ABSTRACT)
@@ -25,7 +23,7 @@ define eco_pnr
 		> $(ECO_LANE_PNR)/logs/$(1).log 2>&1 || { tail -30 $(ECO_LANE_PNR)/logs/$(1).log; exit 1; }
 endef
 
-.PHONY: eco-1.2-lane eco-1.2-views-lane eco-1.2-gds-top eco-1.2-synth eco-1.2-layout
+.PHONY: eco-1.2-lane eco-1.2-views-lane eco-1.2-synth eco-1.2-layout
 
 # LANE STAGES
 $(ECO_LANE_PNR)/eco_edit.odb: $(LANE_PNR)/6_final.odb $(LANE_FLOW)/eco_hold.tcl $(lane_flow_common)
@@ -70,30 +68,6 @@ $(ECO_LANE_ABSTRACT)/mlse_lane_%.lib: $(ECO_LANE_PNR)/6_final.odb $(LANE_FLOW)/t
 
 eco-1.2-views-lane: $(ECO_LANE_VIEWS)
 
-# TOP GDS
-# The top's database is 1.1's. Only its GDS is merged again, with the ECO'd lane.
-$(ECO_TOP_FINAL)/mlse_top.gds: $(TOP_FINAL)/mlse_top.gds $(ECO_LANE_FINAL)/mlse_lane.gds $(TOP_FLOW)/gds.py
-	@mkdir -p $(@D)
-	$(PYTHON_KLAYOUT) $(TOP_FLOW)/gds.py --def $(TOP_FINAL)/mlse_top.def --tech $(PNR_PLATFORM)/KLayout/asap7.lyt \
-		$(addprefix --lef ,$(top_gds_lefs)) $(addprefix --gds ,$(filter-out $(TOP_LANE_GDS),$(top_gds_cells)) $(ECO_LANE_FINAL)/mlse_lane.gds) \
-		--abstract 'fakeram7_.*' --top mlse_top --out $@ > $(@D)/gds.log 2>&1 \
-		|| { tail -20 $(@D)/gds.log; exit 1; }
-	cat $(@D)/gds.log
-
-# TOP DATABASE
-# 1.1's routed top read against the ECO'd lane's abstract and written again,
-# unedited, as the layout that the ECO's sign-off judges. 1.1's own DEF is its
-# frozen start.
-$(ECO_TOP_FINAL)/mlse_top.def: $(TOP_FINAL)/mlse_top.gds $(ECO_LANE_ABSTRACT)/mlse_lane.lef $(TOP_FLOW)/eco_views.tcl
-	@mkdir -p $(@D)
-	@echo "laypnr $(TOP_FLOW)/eco_views.tcl > $(@D)/eco_views.log"
-	@env PLATFORM_DIR=$(PNR_PLATFORM) LANE_LEF=$(ECO_LANE_ABSTRACT)/mlse_lane.lef LANE_LIB_SLOW=$(ECO_LANE_ABSTRACT)/mlse_lane_slow.lib \
-	  RESULTS_DIR=$(@D) TOP_DEF=$(TOP_FINAL)/mlse_top.def \
-	  FINAL_DIR=$(@D) $(LAYPNR) -threads $(TOP_PNR_THREADS) -exit $(TOP_FLOW)/eco_views.tcl > $(@D)/eco_views.log 2>&1 \
-	  || { tail -20 $(@D)/eco_views.log; exit 1; }
-
-eco-1.2-gds-top: $(ECO_TOP_FINAL)/mlse_top.gds $(ECO_TOP_FINAL)/mlse_top.def
-
 # SYNTHESIS OF THE PATCHED RTL
 $(ECO_LANE_SYN)/inputs.sha256: FORCE $(ECO_SRC)/applied
 	$(call content_stamp,$(ECO_LANE_RTL) $(LANE_FUNC_SDC) tools/synth.tcl $(SLOW_LIBS) $(KIT_LEFS) $(WIRE_RC),$(GATESYN) --version; echo '$(DONT_USE_CELLS)' '$(LANE_CLOCK_ROOTS)')
@@ -104,29 +78,6 @@ $(ECO_LANE_SYN)/mlse_lane.v: $(ECO_LANE_SYN)/inputs.sha256
 	  || { tail -20 $(ECO_LANE_SYN)/synth.log; exit 1; }
 	cat $(ECO_LANE_SYN)/summary.txt $(ECO_LANE_SYN)/slack.txt
 
-$(ECO_LANE_SYN)/view.sha256: FORCE $(ECO_LANE_SYN)/mlse_lane.v
-	$(call content_stamp,$(ECO_LANE_SYN)/mlse_lane.v constraints/mlse_lane.func.sdc syn/lane_view.tcl $(SLOW_LIBS),$(LAYPNR) --version)
+eco-1.2-synth: $(ECO_LANE_SYN)/mlse_lane.v
 
-$(ECO_LANE_SYN)/mlse_lane.func.lib: $(ECO_LANE_SYN)/view.sha256
-	VIEW_LIBS="$(SLOW_LIBS)" VIEW_NETLIST=$(ECO_LANE_SYN)/mlse_lane.v VIEW_SDC=constraints/mlse_lane.func.sdc VIEW_OUT=$@ \
-	  $(LAYPNR_RUN) syn/lane_view.tcl > $(ECO_LANE_SYN)/view.func.log 2>&1 \
-	  || { tail -20 $(ECO_LANE_SYN)/view.func.log; exit 1; }
-
-$(ECO_TOP_SYN)/inputs.sha256: FORCE $(ECO_SRC)/applied $(ECO_LANE_SYN)/mlse_lane.func.lib
-	$(call content_stamp,$(ECO_TOP_RTL) $(TOP_FUNC_SDC) tools/synth.tcl $(SLOW_LIBS) $(ECO_LANE_SYN)/mlse_lane.func.lib $(RAM_LIB) $(KIT_LEFS) $(RAM_LEF) $(WIRE_RC),$(GATESYN) --version; echo '$(DONT_USE_CELLS)' '$(TOP_CLOCK_ROOTS)')
-
-$(ECO_TOP_SYN)/mlse_top.v: $(ECO_TOP_SYN)/inputs.sha256
-	$(GATESYN) tools/synth.tcl top mlse_top files "$(ECO_TOP_RTL)" sdc $(TOP_FUNC_SDC) \
-	  $(call synth_args,$(ECO_TOP_SYN),$(ECO_LANE_SYN)/mlse_lane.func.lib $(RAM_LIB),$(RAM_LEF),$(TOP_CLOCK_ROOTS)) > $(ECO_TOP_SYN)/synth.log 2>&1 \
-	  || { tail -20 $(ECO_TOP_SYN)/synth.log; exit 1; }
-	cat $(ECO_TOP_SYN)/summary.txt $(ECO_TOP_SYN)/slack.txt
-
-eco-1.2-synth: $(ECO_LANE_SYN)/mlse_lane.v $(ECO_TOP_SYN)/mlse_top.v
-
-eco-1.2-layout: eco-1.2-lane eco-1.2-views-lane eco-1.2-gds-top eco-1.2-synth
-
-# The top's DEF of 1.2 must equal 1.1's byte for byte.
-.PHONY: eco-top-unchanged
-eco-top-unchanged: $(ECO_TOP_FINAL)/mlse_top.def
-	@cmp $(TOP_FINAL)/mlse_top.def $(ECO_TOP_FINAL)/mlse_top.def \
-	  && echo "eco-top-unchanged: $(ECO_TOP_FINAL)/mlse_top.def equals $(TOP_FINAL)/mlse_top.def ($$(md5sum < $(TOP_FINAL)/mlse_top.def | cut -c1-32))"
+eco-1.2-layout: eco-1.2-lane eco-1.2-views-lane eco-1.2-synth

@@ -28,7 +28,7 @@ XCHECK_ECO_TIMESCALE = $(shell $(PYTHON) -c 'import json, sys; print(json.load(o
 # $(call xcheck_eco_files,FOLDER,NETLIST[,EXTRA MODELS]): cell models and
 # FOLDER/files.f for one run. The top's RTL is the patched copy without the lane.
 xcheck_eco_files = $(PYTHON) scripts/eco/xcheck_bench.py files --netlist $(2) --liberty-dir $(LIB_DIR) \
-  --models $(XCHECK_ECO_MODELS) $(3) --clock-gate-model $(XCHECK_ECO_CLOCK_GATE_MODEL) --rtl $(ECO_TOP_RTL) \
+  --models $(XCHECK_ECO_MODELS) $(3) --clock-gate-model $(XCHECK_ECO_CLOCK_GATE_MODEL) --rtl $(TOP_RTL) \
   --bench $(XCHECK_ECO_BENCH) --monitor $(XCHECK_ECO_MONITOR) --out $(1)
 
 # $(call xcheck_eco_run,FOLDER[,OPTIONS]): one run on FOLDER/files.f, with its

@@ -13,7 +13,7 @@ TOP_ROUTED_DETAIL  ?= build/top/pictures/mlse_top_routed_strip.png
 TOP_FINAL        ?= build/top/final
 PYTHON_KLAYOUT   ?= $(or $(PYTHON_EXE),python3)
 TOP_FLOW         := flow/top
-TOP_LANE_VIEWS   ?= build/lane/abstract
+TOP_LANE_VIEWS   ?= $(ECO_BUILD)/lane/abstract
 TOP_CORNERS      ?= slow fast
 
 # The strict run stops at any constraint or view that the router's timer drops or
@@ -74,8 +74,8 @@ $(TOP_PNR)/6_final.odb: $(TOP_PNR)/5_3_eco.odb $(TOP_FLOW)/final.tcl $(top_repor
 
 # GDS
 # The kit's SRAM has no GDS and stays as its LEF view. The lane comes from its
-# own routed GDS.
-TOP_LANE_GDS     ?= build/lane/final/mlse_lane.gds
+# own routed GDS, after the ECO.
+TOP_LANE_GDS     ?= $(ECO_BUILD)/lane/final/mlse_lane.gds
 top_gds_lefs := $(PNR_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,L R SL,$(PNR_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(PNR_PLATFORM)/lef/fakeram7_128x64.lef $(TOP_LANE_VIEWS)/mlse_lane.lef

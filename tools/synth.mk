@@ -28,7 +28,7 @@ $(LANE_SYN)/mlse_lane.%.lib: $(LANE_SYN)/view.%.sha256
 	  || { tail -20 $(LANE_SYN)/view.$*.log; exit 1; }
 
 # TOP SYNTHESIS
-$(TOP_SYN)/inputs.sha256: FORCE $(LANE_VIEW)
+$(TOP_SYN)/inputs.sha256: FORCE $(LANE_VIEW) $(ECO_SRC)/applied
 	$(call content_stamp,$(TOP_RTL) $(TOP_FUNC_SDC) tools/synth.tcl $(SLOW_LIBS) $(LANE_VIEW) $(RAM_LIB) $(KIT_LEFS) $(RAM_LEF) $(WIRE_RC),$(GATESYN) --version; echo '$(DONT_USE_CELLS)' '$(TOP_CLOCK_ROOTS)')
 
 $(TOP_NETLIST): $(TOP_SYN)/inputs.sha256
