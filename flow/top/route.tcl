@@ -38,7 +38,20 @@ lassign [balance_scan_tree [lindex $corners 0] $root_location {estimate_parasiti
 puts "route: $added delay buffers ahead of the scan H-tree, scan_clk at the lanes' scan_clk pins $scan ps, at their core_clk pins $core ps"
 set_dont_touch [get_cells [delay_buffers]]
 
+# SCAN CONTROL NETS
+# Both modes hold scan_en and scan_mode by case analysis, so no repair after the
+# placement stage sees their wires. The case is lifted for one repair on the
+# global routes, with a margin for the routed wires.
+foreach mode {func shift} {
+  set_mode $mode
+  unset_case_analysis [get_ports [list scan_mode $SCAN_ENABLE_PORT]]
+}
+set_mode func
+repair_design -slew_margin 15
+read_modes
+
 # REPAIR ON GLOBAL ROUTES
+estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $GLOBAL_ROUTE_SETUP_MARGIN
 if {[info exists ::env(HOLD_REPAIR_TCL)]} {
