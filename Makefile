@@ -42,10 +42,14 @@ LANE_CLOCK_ROOTS := u_adc_clock_mux u_core_clock_mux
 TOP_CLOCK_ROOTS := u_clocking.u_core_mux
 
 # SOURCES
+# The lane is laid out from the committed RTL of release 1.1 and changed by the
+# ECO of 1.2. The top is synthesized from the release sources, which make
+# patches from the committed ones into $(ECO_SRC) (eco/eco.mk).
 COMMON_RTL := $(sort $(wildcard rtl/common/*.sv))
 LANE_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/lane/*.sv))
 TOP_ONLY_RTL := $(sort $(wildcard rtl/top/*.sv))
-TOP_RTL := $(COMMON_RTL) $(filter %_pkg.sv,$(TOP_ONLY_RTL)) $(filter-out %_pkg.sv,$(TOP_ONLY_RTL))
+TOP_RTL_FILES := $(COMMON_RTL) $(filter %_pkg.sv,$(TOP_ONLY_RTL)) $(filter-out %_pkg.sv,$(TOP_ONLY_RTL))
+TOP_RTL = $(addprefix $(ECO_SRC)/,$(TOP_RTL_FILES))
 
 LANE_FUNC_SDC := constraints/mlse_lane.func.sdc
 TOP_FUNC_SDC := constraints/mlse_top.func.sdc
@@ -64,6 +68,7 @@ LANE_EQ := $(BUILD)/lane/eq/$(basename $(notdir $(LANE_EQ_NETLIST)))
 # The top sees each lane as a black box with a timing view for each mode.
 # Until the placed lane has its own, views of the synthesized lane stand in:
 # ideal clocks, no wires, so top figures that rest on them are estimates.
+# The ECO of 1.2 changes no lane port, so the 1.1 lane's views serve.
 LANE_VIEW ?= $(LANE_SYN)/mlse_lane.func.lib
 LANE_SHIFT_VIEW ?= $(LANE_SYN)/mlse_lane.shift.lib
 
@@ -143,53 +148,51 @@ $(LANE_UNITS_PICTURE): $(LANE_UNITS_DEF) flow/lane/picture_units.tcl
 # side with the top's layout, and the checks side by side with both runs. The
 # top's run waits for the lane's, whose verdict it needs. Each step runs even
 # when an earlier one fails, and the target fails if any did.
-# make signoff is release 1.2: release 1.1 is rebuilt, the ECO is applied to
-# its routed lane (eco/, tools/eco.mk), and the command runs on the ECO
-# configurations, the checks on the ECO'd hierarchy. make signoff-1.1 signs off
-# the 1.1 base with its own configurations.
+# make signoff is release 1.3: the lane of 1.1 is rebuilt and changed by the
+# ECO of 1.2 (eco/, tools/eco.mk), the top is laid out from the release
+# sources around the ECO'd lane, and the checks run on that hierarchy.
 # SIGNOFF_FLAGS=--record writes the figures of both runs to runs/signoff.csv.
 SIGNOFF ?= signoff
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOGS ?= $(BUILD)/signoff-logs
+LANE_CONFIG ?= mlse_lane_eco
+TOP_CONFIG ?= mlse_top
 ECO_CHECK_VARS = CHECK_STAGE=routed CHECKS_DIR=$(ECO_BUILD)/checks CHECK_LANE_PNR=$(ECO_LANE_PNR) \
   CHECK_LANE_VIEWS=$(ECO_LANE_ABSTRACT) CHECK_LANE_FLOORPLAN_DEF=$(LANE_PNR)/2_floorplan.def \
   SCAN_DIR=$(ECO_BUILD)/scan SCAN_LANE_NETLIST=$(ECO_LANE_FINAL)/mlse_lane.v SCAN_LANE_CHAINS=$(ECO_LANE_FINAL)/mlse_lane.chains.tsv \
   XCHECK_DESIGN=$(ECO_SRC)/designs/mlse_top.json XCHECK_DIR=$(ECO_BUILD)/checks/xcheck
 
-# $(call signoff_run,CONFIGURATION SUFFIX,LAYOUT TARGETS,TOP TARGETS,CHECK VARIABLES,MORE CHECKS)
+# $(call signoff_run,LANE CONFIGURATION,TOP CONFIGURATION,LAYOUT TARGETS,CHECK VARIABLES,MORE CHECKS)
 define signoff_run
 	@mkdir -p $(SIGNOFF_LOGS); status=0; \
-	$(MAKE) -j 4 layout-lane views-lane $(2) || status=1; \
-	echo "signoff run signoff/mlse_lane$(1).toml > $(SIGNOFF_LOGS)/mlse_lane$(1).log"; \
-	{ $(SIGNOFF) run signoff/mlse_lane$(1).toml $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/mlse_lane$(1).log 2>&1; } & lane_run=$$!; \
-	$(MAKE) layout-top picture-routed-top $(3) || status=1; \
+	$(MAKE) -j 4 layout-lane views-lane $(3) || status=1; \
+	echo "signoff run signoff/$(1).toml > $(SIGNOFF_LOGS)/$(1).log"; \
+	{ $(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$(1).log 2>&1; } & lane_run=$$!; \
+	$(MAKE) layout-top picture-routed-top || status=1; \
 	$(MAKE) lane-feeds || status=1; \
-	echo "checks > $(SIGNOFF_LOGS)/checks$(1).log"; \
+	echo "checks > $(SIGNOFF_LOGS)/checks.log"; \
 	{ status=0; $(MAKE) -k -j 2 checks CHECK_STAGE=routed $(4) || status=1; \
 	  $(MAKE) -k xcheck scan-shift-lane scan-shift-top $(5) $(4) || status=1; exit $$status; } \
-	  > $(SIGNOFF_LOGS)/checks$(1).log 2>&1 & checks_run=$$!; \
+	  > $(SIGNOFF_LOGS)/checks.log 2>&1 & checks_run=$$!; \
 	wait $$lane_run || status=1; \
-	tail -3 $(SIGNOFF_LOGS)/mlse_lane$(1).log; \
-	echo "signoff run signoff/mlse_top$(1).toml > $(SIGNOFF_LOGS)/mlse_top$(1).log"; \
-	$(SIGNOFF) run signoff/mlse_top$(1).toml $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/mlse_top$(1).log 2>&1 || status=1; \
-	tail -3 $(SIGNOFF_LOGS)/mlse_top$(1).log; \
+	tail -3 $(SIGNOFF_LOGS)/$(1).log; \
+	echo "signoff run signoff/$(2).toml > $(SIGNOFF_LOGS)/$(2).log"; \
+	$(SIGNOFF) run signoff/$(2).toml $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$(2).log 2>&1 || status=1; \
+	tail -3 $(SIGNOFF_LOGS)/$(2).log; \
 	wait $$checks_run || status=1; \
-	tail -40 $(SIGNOFF_LOGS)/checks$(1).log; \
+	tail -40 $(SIGNOFF_LOGS)/checks.log; \
 	exit $$status
 endef
 
-.PHONY: signoff signoff-1.1
+.PHONY: signoff
 signoff:
-	$(call signoff_run,_eco,eco-1.2-lane eco-1.2-views-lane eco-1.2-synth,eco-1.2-gds-top,$(ECO_CHECK_VARS),xcheck-eco hold-monitor eco-top-unchanged eco-masks)
-
-signoff-1.1:
-	$(call signoff_run,,,,,)
+	$(call signoff_run,$(LANE_CONFIG),$(TOP_CONFIG),eco-1.2-lane eco-1.2-views-lane eco-1.2-synth,$(ECO_CHECK_VARS),xcheck-eco hold-monitor eco-masks bench-1.3)
 
 # DRC DRAWS
 # The DRC deck runs on a sample of windows. Two more draws of each level, each
 # in a folder of its own, after the final layouts.
 DRC_SEEDS ?= 1 2
-DRC_LEVELS ?= mlse_lane_eco mlse_top_eco
+DRC_LEVELS ?= $(LANE_CONFIG) $(TOP_CONFIG)
 .PHONY: drc-draws
 drc-draws:
 	@mkdir -p $(BUILD)/signoff-drc; status=0; \
@@ -202,11 +205,9 @@ drc-draws:
 
 # RELEASE
 # The release bars on both levels, on the layouts and the record of the last
-# make signoff. Every open item fails here. release-1.1 takes the 1.1 base.
-RELEASE_LEVELS ?= mlse_lane_eco mlse_top_eco
-.PHONY: release release-1.1
-release-1.1:
-	$(MAKE) release RELEASE_LEVELS="mlse_lane mlse_top"
+# make signoff. Every open item fails here.
+RELEASE_LEVELS ?= $(LANE_CONFIG) $(TOP_CONFIG)
+.PHONY: release
 
 release:
 	@mkdir -p $(SIGNOFF_LOGS); status=0; \
@@ -224,7 +225,7 @@ release:
 # longer matches the top. The lane's IR check must then run again on the file
 # that lane-feeds-update writes.
 FEEDS_TOP_DEF ?= $(BUILD)/top/final/mlse_top.def
-FEEDS_LANE_LEF ?= $(BUILD)/lane/abstract/mlse_lane.lef
+FEEDS_LANE_LEF ?= $(ECO_BUILD)/lane/abstract/mlse_lane.lef
 FEEDS_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(RAM_LEF) $(FEEDS_LANE_LEF)
 FEEDS_OUT ?= $(BUILD)/lane_feeds/mlse_lane.feeds.toml

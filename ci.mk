@@ -5,11 +5,11 @@ SIGNOFF ?= signoff
 CI_OUT := $(BUILD)/ci
 CI_CORES ?= 4
 
-.PHONY: ci ci-model ci-bench-lane ci-bench-top ci-early-lane ci-early-top ci-eq-lane ci-gating
-.PHONY: ci-eco-bench-lane ci-eco-bench-top ci-eco-hold
+.PHONY: ci ci-model ci-bench-lane ci-early-lane ci-early-top ci-eq-lane ci-gating
+.PHONY: ci-release-bench-lane ci-release-bench-top ci-eco-hold ci-bench-1.3
 
-ci: ci-model ci-bench-top ci-bench-lane ci-early-top ci-early-lane ci-eq-lane ci-lane ci-gating \
-  ci-eco-bench-top ci-eco-bench-lane ci-eco-hold
+ci: ci-model ci-bench-lane ci-early-top ci-early-lane ci-eq-lane ci-lane ci-gating \
+  ci-release-bench-top ci-release-bench-lane ci-eco-hold ci-bench-1.3
 	@echo "ci: every step passed"
 
 # MODEL
@@ -18,22 +18,27 @@ ci-model:
 	python3 -m pytest -q tests
 
 # BENCH
-# The 1.1 base runs the locked testbench alone. Its RTL is frozen, and the
-# coverage and mutant draws run on the patched RTL of the ECO configurations,
-# which holds all of it. Static pattern rules, since make looks up no implicit
-# rule for a phony target.
-ci-bench-lane ci-bench-top: ci-bench-%:
-	$(SIGNOFF) run signoff/mlse_$*.toml --only lock,design,bench --out $(CI_OUT)/bench-$* -j $(CI_CORES)
+# The lane's 1.1 base runs the locked testbench alone. The release sources,
+# patched testbench included, run with coverage and mutants through the
+# release configurations.
+ci-bench-lane:
+	$(SIGNOFF) run signoff/mlse_lane.toml --only lock,design,bench --out $(CI_OUT)/bench-lane -j $(CI_CORES)
 
-# RELEASE 1.2
-# The patched testbench on the patched RTL through the ECO configurations, and
-# the output hold's own checks: the new run fails on the 1.1 RTL, the mutants
-# of the hold logic, and the monitor of the exact cycle.
-ci-eco-bench-lane ci-eco-bench-top: ci-eco-bench-%: $(ECO_SRC)/applied
-	$(SIGNOFF) run signoff/mlse_$*_eco.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/eco-bench-$* -j $(CI_CORES)
+ci-release-bench-lane: $(ECO_SRC)/applied
+	$(SIGNOFF) run signoff/$(LANE_CONFIG).toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/release-bench-lane -j $(CI_CORES)
 
+ci-release-bench-top: $(ECO_SRC)/applied
+	$(SIGNOFF) run signoff/$(TOP_CONFIG).toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/release-bench-top -j $(CI_CORES)
+
+# RELEASE CHECKS
+# The output hold of 1.2: its run fails on the 1.1 RTL, the mutants of the hold
+# logic and the monitor of the exact cycle. The runs of 1.3 on the register
+# block and epoch timer: each passes on the release sources and fails on 1.2's.
 ci-eco-hold:
 	$(MAKE) -j 2 hold-on-1.1 hold-mutants hold-monitor
+
+ci-bench-1.3:
+	$(MAKE) -j 2 bench-1.3 bench-1.3-on-1.2
 
 # SURVIVOR GATES
 # The gate check on the RTL, its failing cases and the mutants on the group

@@ -1,13 +1,14 @@
 include = ["signoff/mlse_top.limits.toml", "signoff/mlse_top.bumps.toml"]
-design = "designs/mlse_top.json"
+design = "build/eco/src/designs/mlse_top.json"
 
-# The lane's routed views. CI places no lane to the end, so its early run
+# The top is laid out from the release sources (eco/) around the ECO'd lane,
+# whose routed views it takes. CI places no lane to the end, so its early run
 # clears them and the lane stands as a box with its RTL's ports.
 [vars]
-lane_lef = "build/lane/abstract/mlse_lane.lef"
-lane_lib_slow = "build/lane/abstract/mlse_lane_slow.lib"
-lane_lib_typical = "build/lane/abstract/mlse_lane_typical.lib"
-lane_lib_fast = "build/lane/abstract/mlse_lane_fast.lib"
+lane_lef = "build/eco/lane/abstract/mlse_lane.lef"
+lane_lib_slow = "build/eco/lane/abstract/mlse_lane_slow.lib"
+lane_lib_typical = "build/eco/lane/abstract/mlse_lane_typical.lib"
+lane_lib_fast = "build/eco/lane/abstract/mlse_lane_fast.lib"
 
 [files]
 synth = "build/top/synth/mlse_top.v"
@@ -36,7 +37,7 @@ model = ["rtl/models/fakeram7_128x64.sv"]
 [[macro]]
 name = "mlse_lane"
 lef = "$lane_lef"
-gds = "build/lane/final/mlse_lane.gds"
+gds = "build/eco/lane/final/mlse_lane.gds"
 lib = { slow = "$lane_lib_slow", typical = "$lane_lib_typical", fast = "$lane_lib_fast" }
 
 [[timing.port]]
@@ -90,7 +91,7 @@ reason = "Reset ports wired straight to the lanes' reset pins; inside a lane the
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n"]
-reason = "Asynchronous reset ports, which clear only the top's reset synchronizers and the cfg port flag, all released on their own clock."
+reason = "Asynchronous reset ports, which clear only the first two stages of the top's reset synchronizers. Two plain flip-flops follow each, so the reset asserts and releases on its own clock, and the AXI handshakes see cfg_rst_n only through them."
 
 # RELEASE 1.1
 # Power on the workload: the lanes' 8% carried through from release 1.0

@@ -1,8 +1,10 @@
 include = ["signoff/mlse_top.limits.toml", "signoff/mlse_top.bumps.toml"]
 design = "build/eco/src/designs/mlse_top.json"
 
-# Release 1.2 keeps the top's database of 1.1, whose DEF is copied beside the
-# GDS merged again with the ECO'd lane, and takes the lane's new views.
+# Release 1.2's configuration of the top, which ran at commit 8fe4148 and is
+# no longer built: release 1.2 kept the top's database of 1.1, whose DEF is
+# copied beside the GDS merged again with the ECO'd lane, and took the lane's
+# new views.
 [vars]
 lane_lef = "build/eco/lane/abstract/mlse_lane.lef"
 lane_lib_slow = "build/eco/lane/abstract/mlse_lane_slow.lib"

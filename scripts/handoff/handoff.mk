@@ -5,53 +5,30 @@
 # from this include, and a step whose input is missing fails.
 
 # RELEASE
-# make handoff hands off release 1.2, the metal-only ECO of 1.1's routed lane.
-# Its lane comes from the ECO's folders. The top's database, netlists and SPEF
-# are 1.1's, and only the top's GDS is merged again with the new lane. Sign-off
-# runs on the _eco configurations, and the project's checks of 1.2 write to
-# build/eco/checks. make handoff-1.1 (HANDOFF_RELEASE=1.1) hands off release 1.1
-# from the files and folders that it has always used.
-HANDOFF_RELEASE ?= 1.2
+# make handoff hands off release 1.3: the lane of 1.1 changed by the ECO of 1.2,
+# from the ECO's folders, and the top laid out from the release sources around
+# it. The lane's sign-off runs on mlse_lane_eco, the top's on mlse_top, and the
+# project's checks of the release write to build/eco/checks.
+HANDOFF_RELEASE ?= 1.3
 
 # RUNS
-# The layout and sign-off runs of each release, as runs/runs.csv names them.
-ifeq ($(HANDOFF_RELEASE),1.2)
-HANDOFF_LANE_RUN ?= lane_eco_2
-HANDOFF_TOP_RUN ?= top_route_8
-HANDOFF_LANE_SIGNOFF_RUN ?= lane_signoff_8
-HANDOFF_TOP_SIGNOFF_RUN ?= top_signoff_9
-else ifeq ($(HANDOFF_RELEASE),1.1)
-HANDOFF_LANE_RUN ?= lane_route_11
-HANDOFF_TOP_RUN ?= top_route_8
-HANDOFF_LANE_SIGNOFF_RUN ?= lane_signoff_6
-HANDOFF_TOP_SIGNOFF_RUN ?= top_signoff_7
-else
-$(error HANDOFF_RELEASE is '$(HANDOFF_RELEASE)', not 1.2 or 1.1)
-endif
+# The layout and sign-off runs of the release, as runs/runs.csv names them.
+HANDOFF_LANE_RUN ?= lane_eco_3
+HANDOFF_TOP_RUN ?= top_route_9
+HANDOFF_LANE_SIGNOFF_RUN ?= lane_signoff_9
+HANDOFF_TOP_SIGNOFF_RUN ?= top_signoff_10
 
 # FOLDERS
 HANDOFF_TOP_FINAL ?= $(BUILD)/top/final
 HANDOFF_TOP_LEF ?= $(or $(TOP_VIEWS),$(BUILD)/top/abstract/mlse_top.lef)
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff
-ifeq ($(HANDOFF_RELEASE),1.2)
 HANDOFF_DIR ?= $(ECO_BUILD)/handoff
 HANDOFF_WORK ?= $(ECO_BUILD)/handoff_work
 HANDOFF_LANE_FINAL ?= $(ECO_LANE_FINAL)
 HANDOFF_LANE_PNR ?= $(ECO_LANE_PNR)
 HANDOFF_LANE_VIEWS ?= $(ECO_LANE_ABSTRACT)
-HANDOFF_TOP_GDS ?= $(ECO_TOP_FINAL)/mlse_top.gds
-HANDOFF_SIGNOFF_SUFFIX ?= _eco
-HANDOFF_CAPTURE ?= $(ECO_BUILD)/checks/top
-else
-HANDOFF_DIR ?= $(BUILD)/handoff
-HANDOFF_WORK ?= $(BUILD)/handoff_work
-HANDOFF_LANE_FINAL ?= $(BUILD)/lane/final
-HANDOFF_LANE_PNR ?= $(BUILD)/lane/pnr
-HANDOFF_LANE_VIEWS ?= $(BUILD)/lane/abstract
 HANDOFF_TOP_GDS ?= $(HANDOFF_TOP_FINAL)/mlse_top.gds
-HANDOFF_SIGNOFF_SUFFIX ?=
-HANDOFF_CAPTURE ?= $(BUILD)/checks/top
-endif
+HANDOFF_CAPTURE ?= $(ECO_BUILD)/checks/top
 
 HANDOFF_THREADS ?= 4
 HANDOFF_TIMEOUT ?= 3600
@@ -61,8 +38,8 @@ PYTHON ?= python3
 
 # The sign-off command's output folder of each level, with report.json,
 # layout/final.odb, layout/final.v and parasitics/CORNER.spef.
-HANDOFF_LANE_SIGNOFF ?= $(HANDOFF_SIGNOFF)/mlse_lane$(HANDOFF_SIGNOFF_SUFFIX)
-HANDOFF_TOP_SIGNOFF ?= $(HANDOFF_SIGNOFF)/mlse_top$(HANDOFF_SIGNOFF_SUFFIX)
+HANDOFF_LANE_SIGNOFF ?= $(HANDOFF_SIGNOFF)/$(LANE_CONFIG)
+HANDOFF_TOP_SIGNOFF ?= $(HANDOFF_SIGNOFF)/$(TOP_CONFIG)
 handoff_signoff_dir = $(if $(filter mlse_lane,$(1)),$(HANDOFF_LANE_SIGNOFF),$(HANDOFF_TOP_SIGNOFF))
 
 # The per-lane capture report, which its own target writes.
@@ -128,7 +105,7 @@ handoff_written := lef/mlse_top.lef|$(HANDOFF_TOP_LEF)|top \
     sdc/mlse_$(level).$(mode).$(corner).sdc|constraints/mlse_$(level).$(mode).sdc|$(level))))
 
 .PHONY: handoff handoff-copy handoff-top-lef handoff-sdc handoff-check handoff-capture handoff-manifest \
-  handoff-selftest handoff-1.1 handoff-selftest-1.1
+  handoff-selftest
 
 # Every step runs even when an earlier one fails, and the target fails if
 # any did, so that the manifest shows all that is missing at once.
@@ -142,9 +119,6 @@ handoff:
 	$(MAKE) --no-print-directory handoff-manifest || status=1; \
 	if [ $$status -ne 0 ]; then echo "handoff: release $(HANDOFF_RELEASE) incomplete, see the steps above and $(HANDOFF_DIR)/MANIFEST.tsv"; fi; \
 	exit $$status
-
-handoff-1.1 handoff-selftest-1.1:
-	$(MAKE) --no-print-directory $(@:-1.1=) HANDOFF_RELEASE=1.1
 
 handoff-copy:
 	@missing=0; \

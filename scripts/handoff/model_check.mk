@@ -6,21 +6,14 @@
 # are not prerequisites, so that no layout or view rule can run from here.
 
 # RELEASE
-# The release follows HANDOFF_RELEASE (scripts/handoff/handoff.mk). The top is
-# 1.1's in both releases, since 1.2 changes the lane alone.
+# The lane's views and netlist come from the ECO's folders, and the top is the
+# one laid out around them (scripts/handoff/handoff.mk).
 MODEL_CHECK_TOP_NETLIST ?= $(or $(BUILD),build)/top/final/mlse_top.v
 MODEL_CHECK_TOP_SPEF ?= $(or $(BUILD),build)/top/final/mlse_top.spef
-ifeq ($(HANDOFF_RELEASE),1.2)
 MODEL_CHECK_DIR ?= $(ECO_BUILD)/handoff-checks
 MODEL_CHECK_LANE_NETLIST ?= $(ECO_LANE_FINAL)/mlse_lane.v
 MODEL_CHECK_LANE_SPEF ?= $(ECO_LANE_FINAL)/mlse_lane.spef
 MODEL_CHECK_VIEWS ?= $(ECO_LANE_ABSTRACT)
-else
-MODEL_CHECK_DIR ?= $(or $(BUILD),build)/handoff-checks
-MODEL_CHECK_LANE_NETLIST ?= $(or $(BUILD),build)/lane/final/mlse_lane.v
-MODEL_CHECK_LANE_SPEF ?= $(or $(BUILD),build)/lane/final/mlse_lane.spef
-MODEL_CHECK_VIEWS ?= $(or $(BUILD),build)/lane/abstract
-endif
 MODEL_CHECK_MODES := func shift
 MODEL_CHECK_CORNERS := slow fast
 MODEL_CHECK_LANES := u_lane_0 u_lane_1 u_lane_2 u_lane_3 u_lane_4 u_lane_5 u_lane_6 u_lane_7
@@ -47,7 +40,7 @@ model_check_session = CHECK_TOP=mlse_top CHECK_STAGE=routed CHECK_MODE=$(2) CHEC
     CHECK_BLOCK_SPEF=$(MODEL_CHECK_LANE_SPEF) CHECK_BLOCK_SDC=constraints/mlse_lane.$(2).sdc \
     CHECK_BLOCK_SECTIONS="$(block_sections_$(2))")
 
-.PHONY: model-check-lane model-check-lane-selftest model-check-lane-1.1 model-check-lane-selftest-1.1
+.PHONY: model-check-lane model-check-lane-selftest
 
 # SESSIONS
 define model_check_rules
@@ -77,9 +70,6 @@ model_check_reports := $(foreach mode,$(MODEL_CHECK_MODES),$(foreach corner,$(MO
 model-check-lane: $(model_check_reports)
 	@$(PYTHON) scripts/checks/summary.py $^ > $(MODEL_CHECK_DIR)/model_vs_flat.summary.txt; status=$$?; \
 	  cat $(MODEL_CHECK_DIR)/model_vs_flat.summary.txt; exit $$status
-
-model-check-lane-1.1 model-check-lane-selftest-1.1:
-	$(MAKE) --no-print-directory $(@:-1.1=) HANDOFF_RELEASE=1.1
 
 # BAD VIEW
 # The recipe runs under -e, so every expected failure is caught in the line.
