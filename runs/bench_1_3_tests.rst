@@ -127,3 +127,7 @@ Not checked
   against a repair that breaks it.
 - Coverage, mutants and the gate-level runs of the command were not run
   with the new tests.
+- The new runs drive the AXI master's outputs from ``mlse_tb`` as well as
+  from ``u_axi``, so those signals have two procedural writers. Verilator
+  and the simulator build it, and the runs never drive them from both at
+  once, but no check guards that.
