@@ -147,3 +147,9 @@ lane_eco_2,da15eff,lane,eco,13.8,0.0,10.3,,0,8827.5,46925,"two spare buffers on 
 top_signoff_8,221ce4e,top,signoff,80.7,0.0,14.2,,0,1810.2,13927,"SIGNOFF FAIL: frozen (start equal to the final DEF), levels (the lane run judged another GDS), goals and record; every other check passed (eco_lane.rst)"
 lane_signoff_8,72d859f,lane,signoff,20.2,0.0,9.2,,0,8765.1,46925,"SIGNOFF PASS, 27 passed (ECO configuration); frozen 11 of 11, nets_rerouted 17, no cell added, removed, resized or moved; 17.08 mW; IR 0.548% (release_run_5.rst)"
 top_signoff_9,72d859f,top,signoff,80.7,0.0,14.2,,0,1810.2,13927,"SIGNOFF PASS, 29 passed (ECO configuration); 177.42 mW against 208.0; IR 1.554%; DEF equal to 1.1's (release_run_5.rst)"
+top_route_9,c6055b4,top,cts,20.9,0.0,15.2,,,,14273,"release 1.3: top synthesized from the release sources, on the lane_eco_2 views; scan control nets repaired on global routes (release_run_6.rst)"
+top_route_9,c6055b4,top,global_route,59.2,0.0,15.3,0,,,14304,"up to 22 gcell edges over the adjusted capacity, none short of tracks"
+top_route_9,c6055b4,top,route,46.7,0.0,-8.6,,0,,14304,"hold repaired in the ECO stage"
+top_route_9,c6055b4,top,final,75.6,0.0,15.2,,0,,14355,"byte-identical to a layout of the same commit in the project's build folder"
+lane_signoff_9,c6055b4,lane,signoff,20.2,0.0,9.2,,0,8765.1,46925,"SIGNOFF PASS, 27 passed (mlse_lane_eco); every figure as in lane_signoff_8 (release_run_6.rst)"
+top_signoff_10,c6055b4,top,signoff,95.3,0.0,14.2,,0,1849.7,14355,"SIGNOFF PASS, 28 passed (mlse_top on the release sources); 177.44 mW against 208.0; IR 1.552% (release_run_6.rst)"

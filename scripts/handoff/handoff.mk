@@ -13,7 +13,7 @@ HANDOFF_RELEASE ?= 1.3
 
 # RUNS
 # The layout and sign-off runs of the release, as runs/runs.csv names them.
-HANDOFF_LANE_RUN ?= lane_eco_3
+HANDOFF_LANE_RUN ?= lane_eco_2
 HANDOFF_TOP_RUN ?= top_route_9
 HANDOFF_LANE_SIGNOFF_RUN ?= lane_signoff_9
 HANDOFF_TOP_SIGNOFF_RUN ?= top_signoff_10
