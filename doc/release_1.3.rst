@@ -143,6 +143,14 @@ are those of release 1.2 in every row.
      - 8 + 4 + 68 chains
      - 8 + 4 + 68 chains
 
+Release bars
+------------
+
+The release commit is 80eb707, which adds the run's figures to
+``runs/signoff.csv``. ``make release`` ran on a clone held at it for the
+whole run, from 03:25 to 04:22 UTC, and passed at both levels: the lane on
+28 checks and the top on 29, ``record`` included.
+
 Earlier scripts outside the build
 ---------------------------------
 

@@ -193,6 +193,23 @@ each ready register and removes two flip-flops, which accounts for a few
 dozen cells. The rest follows from a new synthesis and placement, as does
 the higher SLVT share, which the router's timing repair chose.
 
+Release bars
+------------
+
+``make release`` ran on a clean clone held at 80eb707, the commit that adds
+this run's figures to ``runs/signoff.csv``, with the run's build folder,
+from 03:25 to 04:22 UTC. Exit status 0, and the clone's work tree was
+unchanged at the end:
+
+::
+
+   SIGNOFF PASS mlse_lane_eco: 28 passed; not applicable: lock, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mlse_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   PASS  record       17 of 17 items passed
+
+CI (``.ci/run`` with an empty HOME) passed on a clean clone of 80eb707 in
+1,107 s, beside the release run.
+
 Not done in this run
 --------------------
 

@@ -127,10 +127,12 @@ and is needed too. `build/` holds every result and is not committed.
 
 ## Status
 
-- Release 1.3 (register block and epoch timer) is the commit that adds the
-  records of one clean `make signoff SIGNOFF_FLAGS=--record` at commit
-  c6055b4 (`runs/release_run_6.rst`, `doc/release_1.3.rst`). Both levels
-  give SIGNOFF PASS (`lane_signoff_9`: 27 checks; `top_signoff_10`: 28).
+- Release 1.3 (register block and epoch timer) is commit 80eb707, which
+  adds the figures of one clean `make signoff SIGNOFF_FLAGS=--record` at
+  commit c6055b4 (`runs/release_run_6.rst`, `doc/release_1.3.rst`). Both
+  levels give SIGNOFF PASS (`lane_signoff_9`: 27 checks; `top_signoff_10`:
+  28), and `make release` passed on a clone held at 80eb707 for the whole
+  run (lane 28 checks, top 29, `record` included).
   Its RTL and testbench changes are `eco/rtl_1_3.patch` and
   `eco/bench_1_3.patch`, which make applies after 1.2's to the copy in
   `build/eco/src`; `tb/` is the locked testbench. The top is synthesized
