@@ -163,8 +163,18 @@ signed off, released and handed off 1.1 on its own (``make signoff-1.1``,
 ``release-1.1``, ``handoff-1.1`` and ``model-check-lane-1.1``) also run
 there.
 
+Hand-off
+--------
+
+``make model-check-lane`` passes on the 1.3 layouts, and ``make handoff``
+passes 11 of its 12 SDC checks. The top's shift check at FF fails at two
+lane ``scan_in`` pins of ``u_lane_4`` (hold -3.9 and -0.2 ps with the
+lane's shift view), which the top's flow and sign-off time only with the
+func view (``runs/handoff.rst``).
+
 Open items
 ----------
 
 - ``mlse_top.utilization``: 17.57% at the start against 54% (review R6),
   as in every release.
+- ``handoff.top_shift_hold``: the hold misses above.

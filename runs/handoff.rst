@@ -566,3 +566,40 @@ gives +10.3 ps there (``checks_release_5``).
 ``make handoff-selftest`` on the same inputs gave 24 of 24 as expected
 (3 min 10 s), the new cases of a missing sign-off report and of the
 release line included.
+
+Hand-off of release 1.3
+-----------------------
+
+``make model-check-lane`` (03:51 to 04:29 UTC) and then ``make handoff``
+(04:33 to 04:47 UTC) ran in a clone of 80eb707 on the build folder of
+``release_run_6`` (``lane_eco_2``, ``top_route_9``, ``lane_signoff_9``,
+``top_signoff_10``). The model check passes all four views, 3,408 pin
+checks each, with the model at most 1.39 ps optimistic. ``make handoff``
+ended with status 2: the manifest holds 52 rows and finds both GDS files
+equal to those that sign-off read, and 11 of the 12 SDC checks pass within
+1 ps of sign-off. The top's shift check at FF fails:
+
+.. code-block:: text
+
+   RESULT handoff_sdc.mlse_top.shift.FF FAIL hold -3.921 ps with the hand-off Liberty is not met
+
+   Startpoint: scan_in[35] (input port clocked by scan_clk)
+   Endpoint: u_lane_4 (rising edge-triggered flip-flop clocked by scan_clk)
+                        299.482  299.482   clock network delay (propagated)
+      4.036   14.782   15.784  315.684 v input3266/Y (BUFx2_ASAP7_75t_R)
+              16.187    2.293  317.977 v u_lane_4/scan_in[3] (mlse_lane)
+                       171.538  171.538   clock network delay (propagated)
+                       140.359  321.897   library hold time
+                                 -3.921   slack (VIOLATED)
+
+Timed with the hand-off SDC and the lane's shift view, two of the 64 lane
+``scan_in`` pins miss hold at FF (``u_lane_4/scan_in[3]`` by 3.9 ps and
+``u_lane_4/scan_in[5]`` by 0.2 ps), and 18 more have under 10 ps. Each is
+driven from its port through one input buffer. The top's flow and its
+sign-off run time the lane with its func view in every mode, which asks
+less hold at these pins, so neither saw them. In 1.1 the same kind of path
+was met by 2.4 ps. The flat check of ``checks_release_6`` gives +10.26 ps
+as the worst shift hold at FF, and the model check's flat timing of the
+scan pins +8.09 ps, with the project's SDC, whose reference register is
+computed in the session. The hand-off SDC fixes the reference at
+``u_frm_4.frm_data[20]``. The item stays open in ``signoff/pending``.

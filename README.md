@@ -155,11 +155,18 @@ and is needed too. `build/` holds every result and is not committed.
   of 1.2 (`doc/release_1.2.rst`), which also rebuilds 1.1 byte for byte
   (`runs/rebuild_1_1.rst`). Release 1.1 was commit 8cbb730.
 - Every project check of the run passes but the top's utilization, which
-  makes `make signoff` end with exit status 2. It is the one open item in
+  makes `make signoff` end with exit status 2. It stands in
   `signoff/pending` (review R6). A clock gate on each histogram SRAM's
   clock would lower the SRAMs' Liberty power, which the specification's
   1.5 mW an SRAM replaces, so it is left as a possible later change
   (`runs/power_1_0.rst`).
+- `make model-check-lane` passes on the 1.3 layouts (4 of 4 views, the
+  lane's model at most 1.39 ps optimistic). `make handoff` writes release
+  1.3 to `build/eco/handoff` and fails one of its 12 SDC checks: with the
+  hand-off SDC and the lane's shift view, the top misses hold in shift at FF
+  at two lane `scan_in` pins by up to 3.9 ps, which the top's flow and
+  sign-off do not time in shift (`runs/handoff.rst`). It stands in
+  `signoff/pending`.
 - The four runs of 1.3 each fail on the RTL of 1.2 with the error of their
   fault and pass on 1.3 (`make bench-1.3-on-1.2`, `make bench-1.3`,
   `runs/bench_1_3_tests.rst`). What they cannot show, among it the race
@@ -186,6 +193,7 @@ and is needed too. `build/` holds every result and is not committed.
   (`doc/release_1.2.rst`). No tag is kept.
 - CI (`.ci/run`, `make ci`) runs the patched testbench with coverage and
   mutants through both release configurations, the locked testbench on
-  the 1.1 lane, the runs of 1.3 and the hold and survivor gate checks.
+  the 1.1 lane, the runs of 1.3 and the hold and survivor gate checks. It
+  passed on a clean clone of 80eb707 in 18 min 27 s, beside a release run.
 - Sign-off is the machine's `signoff` command; only SIGNOFF PASS at every
   level counts as signed off.
