@@ -170,7 +170,8 @@ Hand-off
 passes 11 of its 12 SDC checks. The top's shift check at FF fails at two
 lane ``scan_in`` pins of ``u_lane_4`` (hold -3.9 and -0.2 ps with the
 lane's shift view), which the top's flow and sign-off time only with the
-func view (``runs/handoff.rst``).
+func view. Flat timing with the same SDC meets both pins by 8.2 ps or more
+(``runs/handoff.rst``).
 
 Open items
 ----------

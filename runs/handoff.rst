@@ -602,4 +602,39 @@ was met by 2.4 ps. The flat check of ``checks_release_6`` gives +10.26 ps
 as the worst shift hold at FF, and the model check's flat timing of the
 scan pins +8.09 ps, with the project's SDC, whose reference register is
 computed in the session. The hand-off SDC fixes the reference at
-``u_frm_4.frm_data[20]``. The item stays open in ``signoff/pending``.
+``u_frm_4.frm_data[20]``.
+
+To tell the view from the layout, the flat session of the model check ran
+once more by hand at FF in shift with the hand-off SDC in place of the
+project's (the routed lane netlists with their SPEF under the top's flow
+SPEF, 5 min 33 s):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hold at FF, shift
+     - ``u_lane_4/scan_in[3]``
+     - ``u_lane_4/scan_in[5]``
+   * - Lane's shift view, hand-off SDC (the failing check)
+     - -3.92 ps
+     - -0.21 ps
+   * - Flat, hand-off SDC
+     - +8.18 ps
+     - +11.82 ps
+   * - Lane's shift view, project SDC (``make model-check-lane``)
+     - +2.66 ps
+     - +6.28 ps
+   * - Flat, project SDC (``make model-check-lane``)
+     - +30.52 ps
+     - +34.16 ps
+
+With the lanes' own netlists the hold at these pins is met by 8.2 ps or
+more, and the shift view is about 12 ps pessimistic there, so the check
+fails on the view, not on the layout. The model check did not flag that,
+because its tolerance judges only optimism. The hand-off check's rule is
+that the hand-off views meet timing, so the item stays open in
+``signoff/pending``. Mending it needs either more hold at these pins in the
+top's layout, for which the flow would have to time the shift scenes with
+the lane's shift view (a first try, giving the shift scenes that view
+through ``define_scene -liberty``, still timed the func view's arc, and was
+dropped), or a shift view that is less pessimistic at the scan pins.

@@ -165,7 +165,9 @@ and is needed too. `build/` holds every result and is not committed.
   1.3 to `build/eco/handoff` and fails one of its 12 SDC checks: with the
   hand-off SDC and the lane's shift view, the top misses hold in shift at FF
   at two lane `scan_in` pins by up to 3.9 ps, which the top's flow and
-  sign-off do not time in shift (`runs/handoff.rst`). It stands in
+  sign-off do not time in shift. Flat timing with the lanes' netlists and
+  the same SDC meets both by 8.2 ps or more, so the shift view is
+  pessimistic there (`runs/handoff.rst`). The item stands in
   `signoff/pending`.
 - The four runs of 1.3 each fail on the RTL of 1.2 with the error of their
   fault and pass on 1.3 (`make bench-1.3-on-1.2`, `make bench-1.3`,
