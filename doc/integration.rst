@@ -41,18 +41,22 @@ M4 change, so the lane's outline, pins, grid, clock tree and M6 bands are
 timing views differ from 1.1's by 3.2 ps at most, in the clock-to-output
 arc of ``tap_valid`` at SS, whose register's new input wires run beside its
 output, by 1.2 ps in that of ``scan_out[0]`` and by under 0.5 ps in every
-other table. The top's database is
-1.1's, and only its GDS is merged again with the new lane. Its figures
-stand beside 1.1's in ``doc/release_1.2.rst``. ``make handoff`` hands off
-1.2 into ``build/eco/handoff``, and ``make handoff-1.1`` hands off 1.1 into
-``build/handoff``. Each manifest names its release and layouts.
+other table. Its figures stand beside 1.1's in ``doc/release_1.2.rst``.
+
+Release 1.3 (``release_run_6``) keeps that lane and lays the top out again
+from its repaired RTL (``doc/release_1.3.rst``): the register block's
+accept rules, the epoch timer and the cfg reset at the AXI port. The top's
+ports, outline, pins, grid, SRAM and lane places and the lanes' feed sites
+are unchanged. In 1.3 core_clk insertion is at most 565.4 ps at SS, skew
+56.0 ps across the hierarchy and 3.9 ps among the lane pins, and capture
+and adc_fclk insertion are as in 1.1. ``make handoff`` hands off 1.3 into
+``build/eco/handoff``, and its manifest names the release and layouts.
 
 Hand-off views
 --------------
 
 ``make handoff`` collects the views that the chip takes into one folder,
-``build/eco/handoff`` for release 1.2 (``build/handoff`` for 1.1 with
-``make handoff-1.1``), from the final databases of both levels and the
+``build/eco/handoff``, from the final databases of both levels and the
 sign-off run's extraction, and writes ``MANIFEST.tsv`` there: each file's sha256, the
 layout run and commit that made it, the sign-off run that read the same
 source, and what the file is for. ``runs/handoff.rst`` records the runs and

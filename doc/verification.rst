@@ -618,7 +618,8 @@ Release 1.2 adds the lane's output hold (``doc/interface.rst``, engine
 overrun and output hold). Its RTL and testbench changes are patches in
 ``eco/`` that make applies to a copy in ``build/eco/src``, so ``tb/`` stays
 the locked testbench and the sign-off command runs the patched one through
-``signoff/mlse_lane_eco.toml`` and ``mlse_top_eco.toml``. The patched
+the release configurations (``signoff/mlse_lane_eco.toml`` and, from 1.3,
+``mlse_top.toml``). The patched
 testbench has one more run, ``overrun_hold``, of 0.84 s in Verilator:
 
 - Four plain ADC resets of lane 0, each with a table write placed a
@@ -694,14 +695,17 @@ hold-mutants`` and ``hold-monitor``) are all killed:
      - monitor
 
 CI runs the patched testbench with coverage and the mutant draw through
-both ECO configurations, and ``hold-on-1.1``, ``hold-mutants`` and
+both release configurations, and ``hold-on-1.1``, ``hold-mutants`` and
 ``hold-monitor``. In ``release_run_5`` the sign-off command's draw on the
 patched RTL catches 29 of 30 and 18 of 20 mutants in the lane and 29 of 30
 and 19 of 20 at the top, with the survivors of 1.1 (27, 92 and 93 in the
 lane, 16 and 100 at the top); none lies in the hold logic. Coverage of the
 patched RTL is 100% of lines and 99.4% of branches in the lane, and 99.5%
 and 98.5% at the top. The patched testbench's ten runs pass on the
-synthesized and the final netlists of both ECO configurations.
+synthesized and the final netlists of both ECO configurations of 1.2. In
+``release_run_6`` the draws and coverage are the same at both levels, and
+the testbench's runs, the 1.3 pairs among them, pass on the netlists of
+both release configurations.
 
 On the ECO'd netlist ``make xcheck-eco`` runs the xcheck run in four states
 with the routed lane netlist in all eight lanes and cell models from the
