@@ -126,7 +126,10 @@ Not checked
 - The lowered-length case also passes on the 1.2 RTL, so it guards only
   against a repair that breaks it.
 - Coverage, mutants and the gate-level runs of the command were not run
-  with the new tests.
+  with the new tests in the runs above. The clean ``make signoff`` of
+  ``release_run_6`` ran them: the bench and gate-level checks pass at both
+  levels (top 24 of 24 items each), and the mutant draws catch the same
+  mutants as in 1.2.
 - The new runs drive the AXI master's outputs from ``mlse_tb`` as well as
   from ``u_axi``, so those signals have two procedural writers. Verilator
   and the simulator build it, and the runs never drive them from both at
