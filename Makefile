@@ -168,7 +168,7 @@ define signoff_run
 	$(MAKE) -j 4 layout-lane views-lane $(3) || status=1; \
 	echo "signoff run signoff/$(1).toml > $(SIGNOFF_LOGS)/$(1).log"; \
 	{ $(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$(1).log 2>&1; } & lane_run=$$!; \
-	$(MAKE) layout-top picture-routed-top || status=1; \
+	$(MAKE) layout-top lane-views-top picture-routed-top || status=1; \
 	$(MAKE) lane-feeds || status=1; \
 	echo "checks > $(SIGNOFF_LOGS)/checks.log"; \
 	{ status=0; $(MAKE) -k -j 2 checks CHECK_STAGE=routed $(4) || status=1; \

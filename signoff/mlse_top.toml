@@ -2,13 +2,15 @@ include = ["signoff/mlse_top.limits.toml", "signoff/mlse_top.bumps.toml"]
 design = "build/eco/src/designs/mlse_top.json"
 
 # The top is laid out from the release sources (eco/) around the ECO'd lane,
-# whose routed views it takes. CI places no lane to the end, so its early run
+# whose routed views it takes. Each corner's Liberty holds the lane's func and
+# shift views in one cell (flow/top/lane_view.py), because the timer takes one
+# view a corner for every mode. CI places no lane to the end, so its early run
 # clears them and the lane stands as a box with its RTL's ports.
 [vars]
 lane_lef = "build/eco/lane/abstract/mlse_lane.lef"
-lane_lib_slow = "build/eco/lane/abstract/mlse_lane_slow.lib"
-lane_lib_typical = "build/eco/lane/abstract/mlse_lane_typical.lib"
-lane_lib_fast = "build/eco/lane/abstract/mlse_lane_fast.lib"
+lane_lib_slow = "build/top/views/mlse_lane_modes_slow.lib"
+lane_lib_typical = "build/top/views/mlse_lane_modes_typical.lib"
+lane_lib_fast = "build/top/views/mlse_lane_modes_fast.lib"
 
 [files]
 synth = "build/top/synth/mlse_top.v"
