@@ -14,6 +14,7 @@ TOP_FINAL        ?= build/top/final
 PYTHON_KLAYOUT   ?= $(or $(PYTHON_EXE),python3)
 TOP_FLOW         := flow/top
 TOP_LANE_VIEWS   ?= $(ECO_BUILD)/lane/abstract
+TOP_LANE_TIMING  ?= build/top/views
 TOP_CORNERS      ?= slow fast
 
 # The strict run stops at any constraint or view that the router's timer drops or
@@ -24,12 +25,18 @@ TOP_PNR_STRICT   ?= --no-guess --allow STA-9716 --allow STA-9764
 
 top_pnr_env = PLATFORM_DIR=$(PNR_PLATFORM) NETLIST=$(TOP_PNR_NETLIST) SDC_FILE=$(TOP_SDC) SHIFT_SDC_FILE=$(TOP_SHIFT_SDC) \
 	RESULTS_DIR=$(TOP_PNR) CORNERS="$(TOP_CORNERS)" LANE_LEF=$(TOP_LANE_VIEWS)/mlse_lane.lef \
-	LANE_LIB_SLOW=$(TOP_LANE_VIEWS)/mlse_lane_slow.lib LANE_LIB_FAST=$(TOP_LANE_VIEWS)/mlse_lane_fast.lib \
-	LANE_LIB_TYPICAL=$(TOP_LANE_VIEWS)/mlse_lane_typical.lib FINAL_DIR=$(TOP_FINAL) \
+	LANE_LIB_SLOW=$(call top_lane_lib,slow) LANE_LIB_FAST=$(call top_lane_lib,fast) \
+	LANE_LIB_TYPICAL=$(call top_lane_lib,typical) FINAL_DIR=$(TOP_FINAL) \
 	PRE_PLACE_TCL=tools/hooks/top_noise_off.tcl POST_PLACE_TCL=tools/hooks/top_place_report.tcl \
 	PRE_CTS_TCL=tools/hooks/top_cts_options.tcl POST_CTS_TCL=tools/hooks/top_cts_report.tcl \
 	PRE_GLOBAL_ROUTE_TCL=tools/hooks/top_trunk_layers.tcl \
 	HOLD_REPAIR_TCL=tools/hooks/top_hold_repair.tcl
+
+# Floorplan and placement repair only setup, which has 10 ns in shift, so they
+# time the lanes with the func view. From the clock tree on, the hold repairs
+# need the lanes' scan_clk arcs and take the view of both modes.
+top_lane_lib = $(TOP_LANE_TIMING)/mlse_lane_modes_$(1).lib
+$(TOP_PNR)/2_floorplan.odb $(TOP_PNR)/3_place.odb: top_lane_lib = $(TOP_LANE_VIEWS)/mlse_lane_$(1).lib
 
 # $(call top_pnr,LOG,SCRIPT,OPTIONS)
 define top_pnr
@@ -40,12 +47,22 @@ define top_pnr
 endef
 
 top_lane_views := $(TOP_LANE_VIEWS)/mlse_lane.lef $(foreach corner,$(TOP_CORNERS),$(TOP_LANE_VIEWS)/mlse_lane_$(corner).lib)
+top_lane_timing := $(foreach corner,$(TOP_CORNERS),$(TOP_LANE_TIMING)/mlse_lane_modes_$(corner).lib)
 top_flow_common := $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/platform.tcl $(TOP_FLOW)/checks.tcl flow/lane/checks.tcl flow/lane/settings.tcl
 top_floorplan_scripts := $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/lanes.tcl $(TOP_FLOW)/srams.tcl \
 	$(TOP_FLOW)/pins.tcl $(TOP_FLOW)/port_buffers.tcl $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/blockages.tcl $(TOP_FLOW)/report_area.tcl
 top_report_scripts := $(TOP_FLOW)/report_area.tcl $(TOP_FLOW)/report_timing.tcl $(TOP_FLOW)/report_clock.tcl
 
-.PHONY: framer-arrival-top floorplan-top place-top cts-top route-top eco-top final-top gds-top picture-routed-top chains-top picture-top check-floorplan-top bumps-top
+.PHONY: lane-views-top framer-arrival-top floorplan-top place-top cts-top route-top eco-top final-top gds-top picture-routed-top chains-top picture-top check-floorplan-top bumps-top
+
+# LANE TIMING VIEWS
+# The lane's func and shift views of each corner in one library, so that the
+# shift scenes time the lanes' scan_clk arcs (flow/top/lane_view.py).
+$(TOP_LANE_TIMING)/mlse_lane_modes_%.lib: $(TOP_LANE_VIEWS)/mlse_lane_%.lib $(TOP_LANE_VIEWS)/mlse_lane_shift_%.lib $(TOP_FLOW)/lane_view.py
+	@mkdir -p $(@D)
+	python3 $(TOP_FLOW)/lane_view.py --func $< --shift $(word 2,$^) --library mlse_lane_modes_$* --out $@
+
+lane-views-top: $(foreach corner,slow typical fast,$(TOP_LANE_TIMING)/mlse_lane_modes_$(corner).lib)
 
 # STAGES
 $(TOP_PNR)/2_floorplan.odb: $(TOP_PNR_NETLIST) $(TOP_SDC) $(top_lane_views) $(top_flow_common) $(top_floorplan_scripts)
@@ -57,7 +74,7 @@ $(TOP_PNR)/3_place.odb: $(TOP_PNR)/2_floorplan.odb $(TOP_SHIFT_SDC) $(TOP_FLOW)/
 		$(TOP_FLOW)/scan_swap.tcl $(TOP_FLOW)/scan_stitch.tcl flow/lane/spare_cells.tcl tools/hooks/top_noise_off.tcl tools/hooks/top_place_report.tcl
 	$(call top_pnr,3_place,$(TOP_FLOW)/place.tcl)
 
-$(TOP_PNR)/4_cts.odb: $(TOP_PNR)/3_place.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/balance.tcl $(TOP_FLOW)/scan_reorder.tcl $(top_report_scripts) \
+$(TOP_PNR)/4_cts.odb: $(TOP_PNR)/3_place.odb $(top_lane_timing) $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/balance.tcl $(TOP_FLOW)/scan_reorder.tcl $(top_report_scripts) \
 		tools/hooks/top_cts_options.tcl tools/hooks/top_cts_report.tcl tools/hooks/top_hold_repair.tcl \
 		tools/hooks/top_trunk_layers.tcl
 	$(call top_pnr,4_cts,$(TOP_FLOW)/cts.tcl)
