@@ -1,7 +1,4 @@
 #!/usr/bin/env python3
-"""Write the lane view that the top is timed with: the functional view's arcs
-and the shift view's scan_clk arcs in one cell."""
-
 import argparse
 import re
 import sys
@@ -134,6 +131,9 @@ def main():
     taken = []
     template_names = {}
     for name, pin in shift_pins.items():
+        others = sorted({item.kind() for item in pin.items if isinstance(item, Group)} - {"timing"})
+        if others:
+            sys.exit(f"lane_view: unread groups {' '.join(others)} at {name} in {args.shift}")
         for timing in pin.groups("timing"):
             related = timing.attribute("related_pin")
             if related == args.clock or (related is None and name == args.clock):
@@ -144,7 +144,7 @@ def main():
                         match = re.match(r"\s*\w+\s*\(\s*(\w+)\s*\)", table.header)
                         if match and match.group(1) != "scalar":
                             template_names[match.group(1)] = "shift_" + match.group(1)
-            elif related is None or related == args.clock:
+            elif related is None:
                 sys.exit(f"lane_view: unread timing group at {name} in {args.shift}")
             else:
                 kept = [item for item in func_pins[name].groups("timing")
