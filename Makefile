@@ -148,7 +148,7 @@ $(LANE_UNITS_PICTURE): $(LANE_UNITS_DEF) flow/lane/picture_units.tcl
 # side with the top's layout, and the checks side by side with both runs. The
 # top's run waits for the lane's, whose verdict it needs. Each step runs even
 # when an earlier one fails, and the target fails if any did.
-# make signoff is release 1.3: the lane of 1.1 is rebuilt and changed by the
+# make signoff is release 1.3.1: the lane of 1.1 is rebuilt and changed by the
 # ECO of 1.2 (eco/, tools/eco.mk), the top is laid out from the release
 # sources around the ECO'd lane, and the checks run on that hierarchy.
 # SIGNOFF_FLAGS=--record writes the figures of both runs to runs/signoff.csv.

@@ -153,3 +153,11 @@ top_route_9,c6055b4,top,route,46.7,0.0,-8.6,,0,,14304,"hold repaired in the ECO 
 top_route_9,c6055b4,top,final,75.6,0.0,15.2,,0,,14355,"byte-identical to a layout of the same commit in the project's build folder"
 lane_signoff_9,c6055b4,lane,signoff,20.2,0.0,9.2,,0,8765.1,46925,"SIGNOFF PASS, 27 passed (mlse_lane_eco); every figure as in lane_signoff_8 (release_run_6.rst)"
 top_signoff_10,c6055b4,top,signoff,95.3,0.0,14.2,,0,1849.7,14355,"SIGNOFF PASS, 28 passed (mlse_top on the release sources); 177.44 mW against 208.0; IR 1.552% (release_run_6.rst)"
+top_timing_trial_1,f9a66dc,top,signoff,95.3,0.0,-3.9,,,,14355,"sign-off timing alone on top_route_9 with the lane views of both modes: hold/shift/FF fails by 3.921 ps at scan_in[35] to u_lane_4/scan_in[3], 2 of 5557 endpoints (release_run_7.rst)"
+top_trial_modes_1,,top,final,27.9,0.0,14.3,,0,,13989,"uncommitted trial: the views of both modes from the floorplan on; timing-driven placement moved and setup fell from 75.6 ps; not kept (release_run_7.rst)"
+top_route_10,ed5e21f,top,cts,27.1,0.0,15.2,,,,14264,"release 1.3.1: placement of top_route_9 byte for byte; lane views of both modes from the clock tree on (release_run_7.rst)"
+top_route_10,ed5e21f,top,global_route,53.4,0.0,12.6,0,,,14270,"up to 9 gcell edges over the adjusted capacity, none short of tracks"
+top_route_10,ed5e21f,top,route,40.8,0.0,-3.7,,0,,14270,"hold repaired in the ECO stage"
+top_route_10,ed5e21f,top,final,69.6,0.0,14.2,,0,,14283,"byte-identical to a layout of the same scripts in the project's build folder"
+lane_signoff_10,ed5e21f,lane,signoff,20.2,0.0,9.2,,0,8765.1,46925,"SIGNOFF PASS, 27 passed (mlse_lane_eco); every figure as in lane_signoff_9 (release_run_7.rst)"
+top_signoff_11,ed5e21f,top,signoff,79.8,0.0,15.1,,0,1851.4,14283,"SIGNOFF PASS, 28 passed (mlse_top, lane views of both modes); shift hold at FF 15.1 ps with the lanes' scan_clk arcs timed; 177.44 mW; IR 1.551% (release_run_7.rst)"

@@ -31,19 +31,19 @@ mlse_lane_eco,timed_endpoints,52455
 mlse_lane_eco,wire_length_um,371423
 mlse_top,bench_decisions_per_kcycle,9705
 mlse_top,bench_latency_cycles,91
-mlse_top,cell_area_um2,1849.66
+mlse_top,cell_area_um2,1851.44
 mlse_top,core_area_um2,140245
 mlse_top,die_area_um2,141031
 mlse_top,excepted_endpoints,140
 mlse_top,exceptions,12
-mlse_top,hold_slack_ns,0.014232
+mlse_top,hold_slack_ns,0.015107
 mlse_top,max_delays_ns,1.411
 mlse_top,period_ns,0.941176
-mlse_top,power_mw,177.44
-mlse_top,setup_slack_ns,0.095285
+mlse_top,power_mw,177.436
+mlse_top,setup_slack_ns,0.079769
 mlse_top,synth_cells,9105
-mlse_top,timed_endpoints,11880
-mlse_top,wire_length_um,202012
+mlse_top,timed_endpoints,12408
+mlse_top,wire_length_um,201728
 mlse_top_eco,bench_decisions_per_kcycle,9705
 mlse_top_eco,bench_latency_cycles,91
 mlse_top_eco,cell_area_um2,1810.19

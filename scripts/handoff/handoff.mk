@@ -5,18 +5,18 @@
 # from this include, and a step whose input is missing fails.
 
 # RELEASE
-# make handoff hands off release 1.3: the lane of 1.1 changed by the ECO of 1.2,
+# make handoff hands off release 1.3.1: the lane of 1.1 changed by the ECO of 1.2,
 # from the ECO's folders, and the top laid out from the release sources around
 # it. The lane's sign-off runs on mlse_lane_eco, the top's on mlse_top, and the
 # project's checks of the release write to build/eco/checks.
-HANDOFF_RELEASE ?= 1.3
+HANDOFF_RELEASE ?= 1.3.1
 
 # RUNS
 # The layout and sign-off runs of the release, as runs/runs.csv names them.
 HANDOFF_LANE_RUN ?= lane_eco_2
-HANDOFF_TOP_RUN ?= top_route_9
-HANDOFF_LANE_SIGNOFF_RUN ?= lane_signoff_9
-HANDOFF_TOP_SIGNOFF_RUN ?= top_signoff_10
+HANDOFF_TOP_RUN ?= top_route_10
+HANDOFF_LANE_SIGNOFF_RUN ?= lane_signoff_10
+HANDOFF_TOP_SIGNOFF_RUN ?= top_signoff_11
 
 # FOLDERS
 HANDOFF_TOP_FINAL ?= $(BUILD)/top/final
