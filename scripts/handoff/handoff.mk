@@ -177,17 +177,17 @@ handoff-sdc: $(handoff_sdc_files)
 HANDOFF_TOLERANCE_PS ?= 1
 HANDOFF_CHECK_CORNERS ?= SS TT FF
 
-# The top's sign-off gives the lane one timing view a corner, its func view,
-# in every mode. In shift that view has no arc at the lanes' adc_data pins
-# (their clock is stopped) or at their scan_in pins, so sign-off leaves those
-# pins and the scan_out ports that they reach untimed. The hand-off gives the
-# integrator the lane's shift view for shift. The check of the top's shift SDC
-# therefore times it twice: with the shift view every endpoint must be timed
-# and met, and with the func view, as sign-off read it, the slack must equal
-# sign-off's and only these endpoints may stay open.
-HANDOFF_TOP_SHIFT_SIGNOFF_OPEN := u_lane_*/adc_data* u_lane_*/scan_in* scan_out*
+# The top's sign-off gives the lane one timing view a corner for every mode,
+# which holds the func view and the shift view's scan_clk arcs
+# (flow/top/lane_view.py). The hand-off gives the integrator the lane's view of
+# each mode. The check of the top's shift SDC therefore times it twice: with
+# the lane's shift view and with the view that sign-off read. Every endpoint
+# must be timed and met in both, and with sign-off's view the slack must equal
+# sign-off's.
+HANDOFF_TOP_LANE_MODES ?= $(BUILD)/top/views
 # $(call handoff_signoff_view,LEVEL,MODE,CORNER NAME)
-handoff_signoff_view = $(if $(filter mlse_top.shift,$(1).$(2)),$(call handoff_libs,mlse_top,$(3),func))
+handoff_signoff_view = $(if $(filter mlse_top.shift,$(1).$(2)),$(strip $(call handoff_kit_libs,$(call handoff_corner_tag,$(3))) \
+  $(RAM_LIB) $(HANDOFF_TOP_LANE_MODES)/mlse_lane_modes_$(3).lib))
 
 # $(call handoff_check_rule,LEVEL,MODE,CORNER)
 define handoff_check_rule
@@ -196,7 +196,7 @@ $(HANDOFF_WORK)/check.$(1).$(2).$(3).stamp: FORCE $(handoff_seq_libs)
 	  $(call handoff_signoff_dir,$(1))/layout/final.v $(call handoff_signoff_dir,$(1))/parasitics/$(3).spef \
 	  $$(call handoff_libs,$(1),$$(call handoff_corner_name,$(3)),$(2)) \
 	  $$(call handoff_signoff_view,$(1),$(2),$$(call handoff_corner_name,$(3))) scripts/handoff/check_sdc.py scripts/handoff/check_sdc.tcl,\
-	  echo $(HANDOFF_TOLERANCE_PS) '$(HANDOFF_TOP_SHIFT_SIGNOFF_OPEN)')
+	  echo $(HANDOFF_TOLERANCE_PS))
 
 $(HANDOFF_DIR)/check/sdc.$(1).$(2).$(3).rpt: $(HANDOFF_WORK)/check.$(1).$(2).$(3).stamp
 	@echo "check: hand-off SDC of $(1), $(2), $(3)"
@@ -205,7 +205,6 @@ $(HANDOFF_DIR)/check/sdc.$(1).$(2).$(3).rpt: $(HANDOFF_WORK)/check.$(1).$(2).$(3
 	  --spef $(call handoff_signoff_dir,$(1))/parasitics/$(3).spef \
 	  $$(addprefix --lib ,$$(call handoff_libs,$(1),$$(call handoff_corner_name,$(3)),$(2))) \
 	  $$(addprefix --signoff-lib ,$$(call handoff_signoff_view,$(1),$(2),$$(call handoff_corner_name,$(3)))) \
-	  $$(if $$(filter mlse_top.shift,$(1).$(2)),$$(foreach pattern,$(HANDOFF_TOP_SHIFT_SIGNOFF_OPEN),--signoff-open '$$(pattern)')) \
 	  --figures $(call handoff_signoff_dir,$(1))/report.json --tolerance-ps $(HANDOFF_TOLERANCE_PS) \
 	  --sta "$(STA) -no_init -threads $(HANDOFF_THREADS) -exit" --timeout $(HANDOFF_TIMEOUT) --report $$@ || true
 endef
@@ -245,4 +244,5 @@ handoff-selftest: $(handoff_seq_libs)
 	  HANDOFF_TOP_SHIFT_LIBS="$(call handoff_libs,mlse_top,slow,shift)" HANDOFF_KIT_LIB_DIR=$(LIB_DIR) \
 	  HANDOFF_TOP_SHIFT_FAST_LIBS="$(call handoff_libs,mlse_top,fast,shift)" \
 	  HANDOFF_TOP_FUNC_FAST_LIBS="$(call handoff_libs,mlse_top,fast,func)" \
+	  HANDOFF_TOP_MODES_FAST_LIBS="$(call handoff_signoff_view,mlse_top,shift,fast)" \
 	  bash scripts/handoff/selftest.sh

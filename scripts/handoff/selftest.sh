@@ -104,19 +104,25 @@ grep -q "unconstrained endpoints" "$work/sdc_shift_kit_clock_gates.rpt" \
   && passed=$((passed + 1)) || { echo "sdc_shift_kit_clock_gates: no unconstrained endpoint named  MISS"; missed=$((missed + 1)); }
 
 # TWO VIEWS
-# The top's shift SDC at FF, timed with the lane's shift view and with the func
-# view that sign-off read. It passes as written. It fails with 3 ps more hold
-# uncertainty, which leaves the scan input of a lane unmet with the shift view
-# while sign-off's view does not time that pin, and it fails where one kind of
-# endpoint that only the shift view times is left off the list.
+# The top's shift SDC at FF, timed with the lane's shift view and with the view
+# of both modes that sign-off read. It passes as written. It fails with 20 ps
+# more hold uncertainty, which leaves hold unmet in shift, and it fails with
+# the func view in place of sign-off's, which leaves the lanes' shift pins
+# open.
 read -r -a fast_shift_libs <<< "${HANDOFF_TOP_SHIFT_FAST_LIBS:?}"
 read -r -a fast_func_libs <<< "${HANDOFF_TOP_FUNC_FAST_LIBS:?}"
-two_view_args=()
+read -r -a fast_modes_libs <<< "${HANDOFF_TOP_MODES_FAST_LIBS:?}"
+shift_args=()
 for lib in "${fast_shift_libs[@]}"; do
-  two_view_args+=(--lib "$lib")
+  shift_args+=(--lib "$lib")
 done
+modes_args=()
+for lib in "${fast_modes_libs[@]}"; do
+  modes_args+=(--signoff-lib "$lib")
+done
+func_args=()
 for lib in "${fast_func_libs[@]}"; do
-  two_view_args+=(--signoff-lib "$lib")
+  func_args+=(--signoff-lib "$lib")
 done
 shift_sdc=$handoff/sdc/mlse_top.shift.fast.sdc
 two_view_check() {
@@ -124,17 +130,21 @@ two_view_check() {
   shift 3
   expect "$name" "$expected" "$PYTHON" scripts/handoff/check_sdc.py --top mlse_top --mode shift --corner FF \
     --sdc "$file" --netlist "$signoff/layout/final.v" --spef "$signoff/parasitics/FF.spef" \
-    "${two_view_args[@]}" --figures "$figures" --sta "$STA" --report "$work/$name.rpt" "$@"
+    "${shift_args[@]}" --figures "$figures" --sta "$STA" --report "$work/$name.rpt" "$@"
 }
-two_view_check sdc_two_views_good PASS "$shift_sdc" \
-  --signoff-open 'u_lane_*/adc_data*' --signoff-open 'u_lane_*/scan_in*' --signoff-open 'scan_out*'
-sed -E 's/^(set_clock_uncertainty -hold )10\.000000 /\113.000000 /' "$shift_sdc" > "$work/shift_hold_3ps.sdc"
-grep -q '^set_clock_uncertainty -hold 13.000000 ' "$work/shift_hold_3ps.sdc" \
-  || { echo "sdc_two_views_hold_3ps: no hold uncertainty of 10 ps to raise  MISS"; missed=$((missed + 1)); }
-two_view_check sdc_two_views_hold_3ps FAIL "$work/shift_hold_3ps.sdc" \
-  --signoff-open 'u_lane_*/adc_data*' --signoff-open 'u_lane_*/scan_in*' --signoff-open 'scan_out*'
-two_view_check sdc_two_views_unlisted FAIL "$shift_sdc" \
-  --signoff-open 'u_lane_*/adc_data*' --signoff-open 'u_lane_*/scan_in*'
+# says NAME TEXT: the case's report must give the reason of its verdict.
+says() {
+  grep -q "$2" "$work/$1.rpt" && passed=$((passed + 1)) \
+    || { echo "$1: no line with '$2' in its report  MISS"; missed=$((missed + 1)); }
+}
+two_view_check sdc_two_views_good PASS "$shift_sdc" "${modes_args[@]}"
+sed -E 's/^(set_clock_uncertainty -hold )10\.000000 /\130.000000 /' "$shift_sdc" > "$work/shift_hold_20ps.sdc"
+grep -q '^set_clock_uncertainty -hold 30.000000 ' "$work/shift_hold_20ps.sdc" \
+  || { echo "sdc_two_views_hold_20ps: no hold uncertainty of 10 ps to raise  MISS"; missed=$((missed + 1)); }
+two_view_check sdc_two_views_hold_20ps FAIL "$work/shift_hold_20ps.sdc" "${modes_args[@]}"
+says sdc_two_views_hold_20ps "with the hand-off Liberty is not met"
+two_view_check sdc_two_views_func_view FAIL "$shift_sdc" "${func_args[@]}"
+says sdc_two_views_func_view "unconstrained endpoints with sign-off's Liberty"
 
 # The copy must stop on a Liberty file without clock gates.
 if "$PYTHON" scripts/checks/icg_arcs.py --lib "${HANDOFF_KIT_LIB_DIR}/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz" \
