@@ -866,25 +866,28 @@ layouts before the spare cells.
      - Setup, SS (ps)
      - Hold, FF (ps)
      - Run
-   * - The top's own timing, lanes by their func views
-     - +438.6
-     - +13.3
-     - ``top_signoff_5``
+   * - The top's own timing, lanes by their views of both modes
+     - +442.8
+     - +15.1
+     - ``top_signoff_11``
    * - Flat timing through the lanes, registers behind the clock gates
        timed
-     - +498.0
+     - +524.2
      - +10.3
-     - ``checks_gates_1``
+     - ``checks_release_7``
 
-The top's sign-off configuration gives the lane one timing view a corner,
-its func view, in both modes. In shift that view gives the top's sign-off no
-check at the lanes' ``adc_data`` pins (their arcs are against the stopped
-``adc_fclk``) nor at one ``scan_in`` pin of each lane, and so none at the
-eight ports ``scan_out[8L]`` that those chains reach: 528 endpoints in all,
-when the hand-off SDC check read the func view in shift
-(``runs/handoff.rst``). The flat timing above and the hand-off SDC check, which reads
-the lane's shift view at the top, time them. The shift view carries the
-func view's reset arcs (``runs/handoff.rst``).
+The lane's flops take ``scan_clk`` at the lane's own ``scan_clk`` pin in
+shift, and only the shift view has those arcs. The sign-off command and the
+router's timer take one view of a block a corner for every mode, so the
+top's sign-off, and its layout from the clock tree on, read a view of each
+corner that holds the func view and the shift view's ``scan_clk`` arcs in
+one cell (``flow/top/lane_view.py``). ``scan_clk`` is held low in func, so
+those arcs time nothing there. In shift they time the lanes' ``adc_data``,
+``scan_in`` and ``scan_out`` pins, 528 endpoints that the func view leaves
+without a check, and the func view's arcs against ``core_clk`` are timed
+too. A chip that times the block with one view a mode takes the lane's func
+and shift views, as the hand-off SDC check does (``runs/handoff.rst``). The
+shift view carries the func view's reset arcs.
 
 The scan shift simulation (``make scan-shift-lane``, ``make
 scan-shift-top``) shifted walking ones, walking zeros, alternating bits and
@@ -966,7 +969,10 @@ are estimates:
   in shift, where the paths end at the synchronizers' bypass gates, the
   shift views carry the func arcs, which are 28 to 79 ps pessimistic there.
   The flat side of that comparison reads the far-side pins' slack property,
-  which was compared with a path search at one pin only.
+  which was compared with a path search at one pin only. The comparison
+  bounds only optimism: on the layouts of release 1.3.1 the shift view's
+  hold at the scan pins at FF is up to 5.4 ps below flat timing
+  (``runs/handoff.rst``).
 - The kit has one set of extraction rules, so the SS and FF timing read the
   same parasitics.
 - Power comes from a simulation without cell delays, so glitch power is left

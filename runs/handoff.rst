@@ -638,3 +638,62 @@ top's layout, for which the flow would have to time the shift scenes with
 the lane's shift view (a first try, giving the shift scenes that view
 through ``define_scene -liberty``, still timed the func view's arc, and was
 dropped), or a shift view that is less pessimistic at the scan pins.
+
+Hand-off of release 1.3.1
+-------------------------
+
+``make model-check-lane`` (08:30 to 09:00 UTC) and ``make handoff`` ran in
+clones on the build folder of ``release_run_7`` (``lane_eco_2``,
+``top_route_10``, ``lane_signoff_10``, ``top_signoff_11``). The model check
+passes all four views, 3,408 pin checks each, with the model at most
+2.65 ps optimistic (func at SS, ``u_lane_0/adc_data[15]`` hold). In shift at
+FF the scan pins' hold is at most 5.44 ps pessimistic against flat timing,
+which the check's tolerance does not judge.
+
+The first ``make handoff``, at commit 4ce0b4d, passed all 12 SDC checks, but
+its second timing of the top's shift SDC still took the func view as the
+view that sign-off read, and listed the 528 endpoints that this view leaves
+open. Sign-off of the top now reads the lane views of both modes, so
+``scripts/handoff/handoff.mk`` takes those at 3fd3de5 and allows no open
+endpoint. ``make handoff`` at 3fd3de5, with the hand-off folder and its work
+folder removed first, ended with status 0 (09:17 to 09:28 UTC). All twelve
+checks pass, and the manifest holds 49 rows and finds both GDS files equal
+to those that sign-off read:
+
+.. code-block:: text
+
+   handoff_sdc.mlse_top.shift.SS   PASS  setup 442.843 ps, hold 36.848 ps with the hand-off Liberty, met on every endpoint; with sign-off's, setup 442.843 ps, hold 36.848 ps, within 1 ps of sign-off
+   handoff_sdc.mlse_top.shift.TT   PASS  setup 569.544 ps, hold 24.605 ps with the hand-off Liberty, met on every endpoint; with sign-off's, setup 569.544 ps, hold 24.605 ps, within 1 ps of sign-off
+   handoff_sdc.mlse_top.shift.FF   PASS  setup 638.721 ps, hold 15.107 ps with the hand-off Liberty, met on every endpoint; with sign-off's, setup 638.721 ps, hold 15.107 ps, within 1 ps of sign-off
+   checks: 12 passed, 0 failed
+   manifest: release 1.3.1, build/eco/handoff/MANIFEST.tsv, 49 rows
+
+   With the Liberty that sign-off read:
+   sign-off library build/top/views/mlse_lane_modes_fast.lib
+   hand-off library build/eco/lane/abstract/mlse_lane_shift_fast.lib
+   0 endpoints open with sign-off's Liberty and timed with the hand-off's (no pattern)
+
+The other nine checks give the figures of sign-off to within 1 ps, as in
+1.3. The timing with the hand-off Liberty, which failed on ``top_route_9``
+(hold -3.921 ps at ``u_lane_4/scan_in[3]``, above), runs the same code in
+both and passes on ``top_route_10`` at 15.107 ps, which is sign-off's worst
+shift hold at FF and lies on the top's own registers. Sign-off's timing of ``top_route_9`` with
+the views of both modes fails at the same pin by the same 3.921 ps
+(``runs/release_run_7.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hand-off check, top, shift, FF
+     - ``top_route_9`` (1.3)
+     - ``top_route_10`` (1.3.1)
+   * - Hold with the lane's shift view
+     - -3.921 ps, FAIL
+     - +15.107 ps, PASS
+   * - Endpoints that sign-off's lane view leaves open
+     - 528 (func view)
+     - 0 (views of both modes)
+
+``make handoff-selftest`` gave 26 of 26 as expected (2 min 15 s). Its
+two-view cases now pass the shift SDC as written, fail it with 20 ps more
+hold uncertainty, and fail it with the func view in place of sign-off's.
