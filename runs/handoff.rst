@@ -574,7 +574,7 @@ Hand-off of release 1.3
 (04:33 to 04:47 UTC) ran in a clone of 80eb707 on the build folder of
 ``release_run_6`` (``lane_eco_2``, ``top_route_9``, ``lane_signoff_9``,
 ``top_signoff_10``). The model check passes all four views, 3,408 pin
-checks each, with the model at most 1.39 ps optimistic. ``make handoff``
+checks each, with the model at most 2.66 ps optimistic (func at SS). ``make handoff``
 ended with status 2: the manifest holds 52 rows and finds both GDS files
 equal to those that sign-off read, and 11 of the 12 SDC checks pass within
 1 ps of sign-off. The top's shift check at FF fails:
