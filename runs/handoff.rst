@@ -694,6 +694,16 @@ the views of both modes fails at the same pin by the same 3.921 ps
      - 528 (func view)
      - 0 (views of both modes)
 
+The same check at commit 5d7711b, run alone (``make
+build/eco/handoff/check/sdc.mlse_top.shift.FF.rpt``, 31 s) on the files of
+1.3 (the hand-off SDC, the sign-off folder of ``top_signoff_10`` and the
+lane's views of ``release_run_6``, with the views of both modes of
+``release_run_7``, whose lane is the same), fails on both timings:
+
+.. code-block:: text
+
+   RESULT handoff_sdc.mlse_top.shift.FF FAIL hold -3.921 ps with the hand-off Liberty is not met; hold -3.921 ps against 14.232 ps at sign-off
+
 ``make handoff-selftest`` gave 26 of 26 as expected (2 min 15 s). Its
 two-view cases now pass the shift SDC as written, fail it with 20 ps more
 hold uncertainty, and fail it with the func view in place of sign-off's.

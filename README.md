@@ -211,7 +211,6 @@ and is needed too. `build/` holds every result and is not committed.
 - CI (`.ci/run`, `make ci`) runs the patched testbench with coverage and
   mutants through both release configurations, the locked testbench on
   the 1.1 lane, the runs of 1.3 and the hold and survivor gate checks. It
-  passed on a clean clone of 3f08d66 in 13 min 9 s on a quiet machine, and
-  of 80eb707 in 18 min 27 s beside a release run.
+  passed on a clean clone of bfe2ad7 in 12 min 59 s with an empty HOME.
 - Sign-off is the machine's `signoff` command; only SIGNOFF PASS at every
   level counts as signed off.
