@@ -179,7 +179,8 @@ and is needed too. `build/` holds every result and is not committed.
   lane's model at most 2.65 ps optimistic). Its tolerance judges only
   optimism: at the scan pins in shift the shift view is up to 5.4 ps
   pessimistic against flat timing. `make handoff` writes release 1.3.1 to
-  `build/eco/handoff` and passes all 12 SDC checks. The top's shift SDC at
+  `build/eco/handoff` and passes all 12 SDC checks at 3fd3de5, which
+  corrects the view that the check takes as sign-off's. The top's shift SDC at
   FF meets hold by 15.1 ps with the lane's shift view, where 1.3 missed it
   by 3.9 ps at two lane `scan_in` pins, and every endpoint is timed with the
   view that sign-off read (`runs/handoff.rst`).
