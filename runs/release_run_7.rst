@@ -26,11 +26,9 @@ times the lanes with their shift view, missed hold at two lane ``scan_in``
 pins, while the top's flow and its sign-off had met every hold check. Both
 gave the lane one Liberty view a corner, the func view, in every mode. The
 router's timer and OpenSTA link the lane to that cell and take its arcs, so
-a shift scene that names the shift view still times the func view's arcs:
-
-.. code-block:: text
-
-   [WARNING STA-1122] mlse_lane_shift_fast/mlse_lane scan_clk to adc_data[63]: the linked cell has no such group, so it is passed by.
+a shift scene that names the shift view still times the func view's arcs,
+and the shift view's own arcs are passed by with a warning
+(``tools/README.rst``, Log excerpts).
 
 In the func view a ``scan_in`` pin has a hold arc against ``core_clk``
 (109 to 134 ps at FF over the table), written with ``scan_en`` free. In
